@@ -1,0 +1,585 @@
+Bundoran-LPM specification
+==========================
+
+Bundoran-LPM is the IPv4 route lookup engine of the forwarding ASIC. It
+serves the chip's eight ingress pipelines, one lookup slice each, and runs at
+1.05 GHz on the ASAP7 kit. The block is built at two levels. ``lpm_slice`` is
+hardened once and placed eight times, each copy with its twenty SRAMs.
+``lpm_top`` holds the eight slices, the bank allocators, the request and
+response crossbars, the update engine and the control registers.
+
+This document is the specification of both levels: the data structures, the
+ports, the cycle-level behaviour that the reference model implements, the
+clocks and resets, the floorplan and the budgets. What software and the
+pipelines see at the ports is in :doc:`interface`.
+
+Data structures
+---------------
+
+A lookup key is a 32-bit destination address. Its top twelve bits index the
+4,096-entry direct table, of which every slice keeps a full copy. A table
+entry is 32 bits wide.
+
+.. list-table:: Direct table entry
+   :header-rows: 1
+
+   * - bits
+     - next hop (bit 31 = 0)
+     - chunk (bit 31 = 1)
+   * - 11:0
+     - next-hop index
+     -
+   * - 13:0
+     -
+     - root line, a global line number
+   * - 15:14
+     -
+     - depth minus one (1 to 4 lines)
+
+Bits of an entry that the table does not name are ignored.
+
+A range line is 256 bits and holds eight 32-bit fields. Field j occupies line
+bits 32j+31 to 32j, with its 20-bit lower bound in field bits 31:12 and a
+12-bit value in bits 11:0. The search key is the low 20 bits of the
+destination. In each line the slot is the number of fields 1 to 7 whose lower
+bound is at most the key, so field 0's bound is never compared. Software keeps
+the bounds of a line in non-decreasing order. In an inner line the value of
+the slot is a child offset, and the next line is the root line plus that
+offset, modulo 16,384. In the last line of the search the value is the next
+hop. A search reads as many lines as the chunk's depth.
+
+There are 16,384 lines, 2,048 in each slice's range bank. Global line g is
+stored at row g[13:3] of bank
+
+   bank(g) = g[2:0] ^ g[5:3] ^ g[8:6] ^ g[11:9] ^ {1'b0, g[13:12]}
+
+The fold keeps any eight aligned lines in eight different banks, and spreads
+chunk roots over the banks wherever software places them. Bank b is the range
+bank of slice b. In a bank, row bits 10:8 select one of eight macro pairs and
+row bits 7:0 the word. The even macro of a pair holds line bits 127:0 and the
+odd one bits 255:128.
+
+In the direct table, entry i is held in macro i[11:10], word i[9:2], 32-bit
+lane i[1:0] (lane k is word bits 32k+31 to 32k). The table is written a whole
+128-bit word, four entries, at a time. A table word index w (0 to 1023)
+selects macro w[9:8] and word w[7:0].
+
+Memories
+--------
+
+Every SRAM is the kit's single-port 256 x 128 macro ``fakeram_256x128``
+behind the wrapper ``lpm_sram_256x128``. A read at a rising edge with chip
+enable high presents the word during the next cycle. Its output is not defined
+in a cycle after an edge at which it was not enabled, so the design selects
+only the outputs of macros that were read. A write at an edge replaces the
+word, and no read of the same macro happens at that edge.
+
+.. list-table:: Memories of one slice
+   :header-rows: 1
+
+   * - use
+     - macros
+     - instances
+   * - direct table
+     - 4
+     - ``u_table.u_sram_0`` to ``u_sram_3``
+   * - range bank, pair p (p = 0 to 7), even and odd
+     - 16
+     - ``u_bank.u_sram_<2p>``, ``u_bank.u_sram_<2p+1>``
+
+The macros' timing rests on a typical-only model, so every SRAM figure in
+this document and in runs/ is an estimate.
+
+Ports
+-----
+
+Top level, ``lpm_top``
+~~~~~~~~~~~~~~~~~~~~~~
+
+P is the pipeline number, 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west, at the southwest corner
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - west
+   * - ``presetn``
+     - in
+     - 1
+     - asynchronous
+     - west
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - west
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - west
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - west
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - west
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - out
+     - 1 each
+     - ``pclk``
+     - west
+   * - ``lookupP_req_valid``
+     - in
+     - 1
+     - ``clk``
+     - north for P 0-3, south for P 4-7
+   * - ``lookupP_req_addr``
+     - in
+     - 32
+     - ``clk``
+     - as above
+   * - ``lookupP_req_tag``
+     - in
+     - 10
+     - ``clk``
+     - as above
+   * - ``lookupP_req_ready``
+     - out
+     - 1
+     - ``clk``
+     - as above
+   * - ``lookupP_rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - as above
+   * - ``lookupP_rsp_hop``
+     - out
+     - 12
+     - ``clk``
+     - as above
+   * - ``lookupP_rsp_tag``
+     - out
+     - 10
+     - ``clk``
+     - as above
+   * - ``scan_en``
+     - in
+     - 1
+     - static in each mode
+     - west
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 19 each
+     - ``clk`` or ``pclk`` in ``shift``
+     - west
+
+Scan chain k of slice s uses ``scan_in[2s+k]`` and ``scan_out[2s+k]`` (k = 0
+or 1). Bits 17:16 are the top's two core chains and bit 18 its APB chain.
+
+Slice, ``lpm_slice``
+~~~~~~~~~~~~~~~~~~~~
+
+The places are drawn with the slice unmirrored. The lookup ports are the
+top's without the pipeline number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - place
+   * - ``lookup_req_valid``, ``lookup_req_addr``, ``lookup_req_tag``
+     - in
+     - 1, 32, 10
+     - north edge, middle
+   * - ``lookup_req_ready``
+     - out
+     - 1
+     - north edge, middle
+   * - ``lookup_rsp_valid``, ``lookup_rsp_hop``, ``lookup_rsp_tag``
+     - out
+     - 1, 12, 10
+     - north edge, middle
+   * - ``bank_req_valid``, ``bank_req_bank``, ``bank_req_row``
+     - out
+     - 1, 3, 11
+     - south edge, east end
+   * - ``bank_grant``
+     - in
+     - 1
+     - south edge, east end
+   * - ``range_en``, ``range_we``, ``range_row``
+     - in
+     - 1, 1, 11
+     - south edge
+   * - ``range_rdata``
+     - out
+     - 256
+     - south edge
+   * - ``line_data``
+     - in
+     - 256
+     - south edge
+   * - ``update_wdata``
+     - in
+     - 256
+     - south edge
+   * - ``table_we``, ``table_word``
+     - in
+     - 1, 10
+     - south edge
+   * - ``drain_busy``
+     - out
+     - 1
+     - south edge
+   * - ``clk``
+     - in
+     - 1
+     - middle of the south edge
+   * - ``rst_n``
+     - in
+     - 1
+     - south edge; synchronous, from the top's reset pipeline
+   * - ``scan_en``
+     - in
+     - 1
+     - south edge
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - south edge
+
+Every slice output is driven by a register, except ``scan_out`` before the
+chains are stitched (tied low in the RTL).
+
+Cycle-level behaviour
+---------------------
+
+Edges are rising edges of ``clk``. A register "loaded at edge t" holds its new
+value during cycle t, the time from edge t to edge t+1, and a signal "sampled
+at edge t" is the value it has during cycle t-1. S(t) is the state after edge
+t. Edges of a lookup are counted from E0, at which ``lookup_req_valid`` and
+``lookup_req_ready`` are both sampled high.
+
+.. list-table:: Two-line search in an idle block
+   :header-rows: 1
+
+   * - edge
+     - what happens
+   * - E0
+     - The transfer. The direct-table macro captures the address from the
+       port, the input register takes the key and tag, and the lowest-numbered
+       free context is assigned.
+   * - E1
+     - The entry is decoded. A next hop loads the result path. A chunk's root
+       request is loaded into the request register, and the allocator sees it
+       during cycle E1.
+   * - E2
+     - The grant came back during cycle E1. The bank register at the middle of
+       the spine captures the winning row.
+   * - E3
+     - The bank's SRAM pair captures the row.
+   * - E4
+     - The bank's slice registers the read data after its pair mux.
+   * - E5
+     - The response crossbar register at the middle of the spine captures the
+       line.
+   * - E6
+     - The requesting slice compares the line with the key. The child request
+       is loaded into the request register.
+   * - E7 to E10
+     - The second line's grant, row, read and crossbar transfer, as E2 to E5.
+   * - E11
+     - The last line's compare loads the result register.
+   * - E12
+     - ``lookup_rsp_valid`` is sampled high with the lookup's tag.
+
+Latency is the number of edges from E0 to the first edge at which
+``lookup_rsp_valid`` is sampled high with that lookup's tag. In an otherwise
+idle block it is 2 for a next hop from the table and 2 + 5d for a chunk of
+depth d, so 12 for a two-line search, against the limit of 15. A line round
+trip is five cycles, from one load of the request register to the compare
+that loads it again. Lines return exactly four edges after their grant, so
+neither crossbar ever stalls, and each slice receives at most one line a
+cycle.
+
+Contexts and ready
+~~~~~~~~~~~~~~~~~~
+
+Each slice owns ``CONTEXTS`` contexts, numbered from 0. ``CONTEXTS`` is a
+constant of the package ``lpm_pkg`` and may be set from 16 to 96. A context
+holds the key (address bits 19:0), the tag, the root line, the depth, the
+level (lines already compared), the current line and an old flag. A context
+is in use from its transfer edge up to the edge at which its result loads the
+result register, where it is freed. The transfer at edge t takes the
+lowest-numbered context that is free in S(t-1).
+
+``lookup_req_ready`` is a register. At edge t it is loaded with 1 exactly when
+the slice is out of reset at t, at least one context is free in S(t), and
+``table_we`` is not sampled high at t (a table write falls on edge t+1).
+
+Direct table
+~~~~~~~~~~~~
+
+At a transfer edge the macro ``addr[31:30]`` captures word ``addr[29:22]``,
+and the lane ``addr[21:20]`` is kept. During the next cycle the entry is
+decoded. At that next edge a next-hop entry gives a table result with hop
+``entry[11:0]``, and a chunk entry makes the context ready for its root line,
+with level 0, depth ``entry[15:14] + 1`` and current line ``entry[13:0]``.
+
+A table write reaches the slice as ``table_we`` high for one cycle with
+``table_word``. At the edge W-1 at which ``table_we`` is sampled high, the
+slice registers the word index. At edge W the macro ``table_word[9:8]`` writes
+word ``table_word[7:0]`` with ``update_wdata[127:0]``, and no transfer happens
+at W because ``lookup_req_ready`` is low during cycle W-1. A transfer at W-1 or
+earlier reads the old entry, and one at W+1 or later reads the new one.
+
+At W every context that is in use in S(W) gets its old flag. A context's old
+flag is cleared when it is freed. ``drain_busy`` is a register loaded at every
+edge with the OR of the old flags before that edge, so that at edge t it holds
+the OR of the flags in S(t-1).
+
+Issue scheduler
+~~~~~~~~~~~~~~~
+
+A context becomes ready for a line when its entry is decoded (the table's
+ready) or when a compare yields a child (the comparator's ready). The slice
+keeps one ready vector of contexts for each bank and one request register. The
+request register drives ``bank_req_valid``, ``bank_req_bank`` (the bank of the
+current line) and ``bank_req_row`` (line bits 13:3).
+
+At edge t the register may load when it was empty in S(t-1), or when it held a
+request and ``bank_grant`` is sampled high at t. When it may load:
+
+1. If any ready vector holds a context in S(t-1), it loads the next one: banks
+   are taken in order from the bank after the last bank loaded, and within
+   that bank contexts in order from the one after the last context loaded.
+   The context leaves its vector.
+2. Otherwise, if the comparator's ready arrives at t, that context is loaded
+   directly.
+3. Otherwise, if the table's ready arrives at t, that context is loaded
+   directly.
+4. Otherwise the register becomes empty.
+
+Every ready that arrives at t and is not loaded directly enters its bank's
+vector at t. When the register cannot load, it keeps its request. The last
+bank and last context loaded change at every load, from any source. After
+reset they are bank 7 and context ``CONTEXTS - 1``, so the first pick starts
+at bank 0, context 0. A context is never in a vector and in the request
+register at once (DR1), and at most one request of a slice is in flight at a
+time per context.
+
+The successor in step 1 depends only on S(t-1), so it is computed during the
+cycle before the edge and the grant only selects.
+
+Bank allocation and the bank read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a round-robin allocator over the eight slices at the middle of
+the spine. During a cycle it sees the request registers of every slice whose
+``bank_req_bank`` names it. The winner is the first requesting slice in order
+from the slice after the bank's pointer, and ``bank_grant`` of that slice is
+high in the same cycle. At the grant edge the pointer moves to the winner, so
+the next search starts at the slice after it; pointers reset to slice 7. A
+pending line write of the update engine is granted the bank only in a cycle in
+which no slice requests it.
+
+At the grant edge G the bank register captures the row, the winner and
+whether it is a write. During cycle G the bank register drives ``range_en``,
+``range_we`` and ``range_row`` of the bank's slice, whose pair
+``range_row[10:8]`` captures word ``range_row[7:0]`` at G+1, writing
+``update_wdata`` for a line write. At G+2 that slice's read data register
+takes the pair's 256 bits. At G+3 the response crossbar register of the winner
+captures the line, and at G+4 the winner compares it.
+
+Compare
+~~~~~~~
+
+At a compare edge the context's level is one less than its depth for the last
+line. The slot and the value are taken from the line as in the data
+structures. The last line gives a line result with the value as the hop.
+Otherwise the current line becomes the root plus the value, modulo 16,384,
+the level rises by one, and the context is the comparator's ready for that
+line's bank.
+
+Results
+~~~~~~~
+
+Results leave through a queue with two write ports and one read port, and the
+result register drives ``lookup_rsp_valid``, ``lookup_rsp_hop`` and
+``lookup_rsp_tag``. At edge t the result register loads the head of the queue
+if the queue holds a result in S(t-1), else the line result of edge t, else the
+table result of edge t, else nothing, in which case valid, hop and tag are 0.
+The results of edge t that it does not load are queued, the line result ahead
+of the table result. The context of the result that it loads is freed at t.
+Results carry no backpressure, and the queue needs no more entries than there
+are contexts.
+
+Top level
+---------
+
+Reset pipeline
+~~~~~~~~~~~~~~
+
+``rst_n`` is sampled by a two-flop synchronizer on ``clk`` and leaves it
+through one more flop. A register at the middle of the spine carries it to the
+eight slices, each of which registers it once at its port, and to the top's
+core logic through two registers of its own. An edge e at which the first
+synchronizer flop samples ``rst_n`` low is followed by reset state in every
+core register from edge e+5, and likewise on release: the first edge of normal
+operation is e+5 after the edge e that first samples ``rst_n`` high. The
+registers use this reset synchronously.
+
+``presetn`` is sampled by a two-flop synchronizer on ``pclk`` and leaves it
+through one more flop, whose low output resets the APB registers at every
+``pclk`` edge: reset state from edge e+3 after the first sampling edge e. Each
+raw reset is also synchronized into the other domain by two flops: ``rst_n``
+into ``pclk`` (the APB side's view of the core reset) and ``presetn`` into
+``clk`` (which clears the core side's command synchronizer). Synchronizer
+flops have no reset and stay out of the scan chains.
+
+Each reset must be held low for at least four periods of each clock, so that
+both domains see it.
+
+Request and response crossbars
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The request crossbar is the eight allocators with their bank registers. The
+bank register of bank b feeds the ``range_*`` inputs of slice b. The top delays
+the winner and a valid read bit of each bank register by two more edges, to
+G+2, to select for each slice the bank whose read data returns to it. At G+3
+the response crossbar register of slice s captures ``range_rdata`` of that
+bank and drives ``line_data`` of slice s. A response crossbar register that
+has no line to capture keeps its value.
+
+Update engine
+~~~~~~~~~~~~~
+
+The update engine has an APB side on ``pclk`` and a core side on ``clk``.
+Software stages a line (eight data registers and a line address) or a table
+word (four data registers and a word index) and then writes a command. The
+APB side raises its request level, which the core side synchronizes with two
+flops. At the edge T at which the synchronized request is high, the core side
+is idle and has not taken this request yet, it takes the command and copies
+the operation, the staged address and the eight data registers. The staged
+registers cannot change while the command is pending, because writes to them
+fail while BUSY is high, so the copy is a qualified crossing.
+
+The copy drives a register at the middle of the spine at T+1, and that
+register is ``update_wdata`` of every slice for as long as the command lasts.
+
+A line write to line g loads the line-write request at T+1. The allocator of
+bank(g) sees it from cycle T+1 and grants it at the first edge G at or after
+T+2 that follows a cycle in which no slice requests that bank. At G the bank
+register captures row g[13:3] as a write, the request is cleared, and the
+pair writes at G+1. The command is done at G+1.
+
+A table write of word w loads a register with ``w`` and a valid bit at T+1,
+and a register at the middle of the spine at T+2, which drives ``table_we``
+and ``table_word`` of all eight slices during cycle T+2. Every slice samples
+it at T+3, so every copy changes at the same edge W = T+4. The core side then
+samples the spine's drain register, which holds the OR of the eight
+``drain_busy`` outputs of the cycle before, at every edge from W+3 on, the
+first of which reflects the old flags in S(W). The command is done at the
+first such edge at which the drain register was 0. A table write therefore
+stays busy until its drain ends.
+
+At the done edge the core side clears its busy flag. Its hold level, the
+busy flag or a taken request whose synchronized request is still high, is
+synchronized into ``pclk`` by two flops. The APB side lowers its request when
+it sees the hold level high, and BUSY is the request or the synchronized hold
+level. BUSY falls once the command is done and the request has been lowered.
+The fall of BUSY is the command's completion and, for a table write, the
+drain report.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A core reset alone drops every lookup in flight, holds every
+``lookup_req_ready`` low, clears the allocators and crossbar pipelines and the
+core side of the update engine, and leaves the SRAM contents as they were.
+When the APB side sees the core reset while BUSY is high, it lowers its
+request and sets STATUS.ABORTED, and BUSY then falls with the interrupt. A
+table write that had reached edge W before the reset has switched the tables
+although it ends as aborted. Command writes while the APB side sees the core
+reset fail with ``apb_pslverr``.
+
+An APB reset alone returns the APB registers to their reset values and leaves
+lookups running. ``apb_pready`` stays low until the APB logic is out of reset.
+The synchronized APB reset clears the core side's request synchronizer, so no
+command appears from a reset. A command that the core side has already taken
+still completes, without setting the interrupt. After an APB reset, BUSY
+follows the synchronized hold level until it falls.
+
+APB side
+~~~~~~~~
+
+The APB side completes every transfer in two cycles and never inserts wait
+states once it is out of reset. At the ``pclk`` edge that samples
+``apb_psel`` high with ``apb_pready`` low and the APB logic out of reset (the
+accept edge), it registers the read data and the error, applies a write that
+has no error, and raises ``apb_pready`` for the access cycle. At the next edge
+the transfer completes and ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``
+return to 0. Reads see the state before the accept edge. The register map and
+the errors are in :doc:`interface`.
+
+Clocks, modes and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``core_clk``
+     - ``clk``
+     - 0.952 ns in ``func``, 10 ns in ``shift``
+     - slices, allocators, crossbars, update engine core side
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns
+     - APB registers, update engine APB side
+
+The clocks are asynchronous. Every crossing goes through a synchronizer or
+carries data qualified by one, with a bounded delay in the constraints. The
+modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz,
+``scan_en`` is 1 and both resets are held inactive.
+
+Registers outside the synchronizers use synchronous resets, because no ASAP7
+scan flop has an asynchronous one. Scan chains are per clock domain and
+stitched by location after global placement. Reset and crossing synchronizers
+stay out of the chains, and no chain ends on a synchronizer's first stage.
+The RTL declares the scan ports at both levels and ties ``scan_out`` low.
+
+Sizing
+------
+
+``CONTEXTS`` is set to come nearest the estimate of 33,000 cells a slice at
+the first synthesis. The count and the setting are recorded in runs/.

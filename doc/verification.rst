@@ -1,0 +1,120 @@
+Bundoran-LPM verification
+=========================
+
+The design is checked against a cycle-accurate reference model in Python
+(``model/``). The model gives every port of ``lpm_top`` in every cycle of both
+clocks, with each synchronizer modelled as its flops. It writes the stimulus
+and the expected outputs of each testbench run to ``tests/cases/<run>/``. The
+self-checking testbench (``tb/lpm_top_tb.sv``) replays a run, compares every
+output in every cycle in which the model marks it as defined, and checks each
+returned hop against the run's route table on its own. The slice is tested
+where it stands, inside the top.
+
+Timing of a run
+---------------
+
+Times are whole picoseconds. Rising edge k of ``clk`` is at C0 + k Tc, and
+rising edge m of ``pclk`` at P0 + m Tp. Line k of a core file holds the inputs
+that rising edge k samples and the outputs that it samples. The testbench
+compares the outputs of line k and then drives its inputs at C0 + k Tc - Tc/2,
+the falling edge before rising edge k, and likewise for the APB file on
+``pclk``. C0 is at least Tc/2. The model chooses C0 and P0 so that no edge of
+one clock, rising or falling, ever coincides with an edge of the other. A run
+ends after the last line of both files.
+
+Case files
+----------
+
+Each file is read with ``$readmemh``, one hexadecimal word per line, without
+comments. Bits not named are 0.
+
+``header.mem``, 32-bit words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - meaning
+   * - 0
+     - Tc, ``clk`` period in ps
+   * - 1
+     - C0, time of ``clk`` rising edge 0 in ps
+   * - 2
+     - Tp, ``pclk`` period in ps
+   * - 3
+     - P0, time of ``pclk`` rising edge 0 in ps
+   * - 4
+     - number of lines of ``core_in.mem`` and ``core_out.mem``
+   * - 5
+     - number of lines of ``apb.mem``
+   * - 6
+     - number of lines of ``route.mem``
+   * - 7
+     - bit 0: print ``FIGURE lookups_per_cycle``; bit 1: print
+       ``FIGURE two_line_latency_cycles``
+   * - 8, 9
+     - first and last core line of the throughput window
+   * - 10, 11
+     - pipeline and tag of the lookup whose latency is printed
+
+``core_in.mem``, 544-bit words. Pipeline P occupies bits 64P+63 to 64P:
+``req_addr`` in bits 31:0, ``req_tag`` in 41:32 and ``req_valid`` in 48. Bit
+512 is ``rst_n``, and bit 513 enables the comparison of the outputs in this
+line.
+
+``core_out.mem``, 256-bit words. Pipeline P occupies bits 32P+31 to 32P:
+``rsp_hop`` in 11:0, ``rsp_tag`` in 21:12, ``rsp_valid`` in 22 and
+``req_ready`` in 23.
+
+``apb.mem``, 128-bit words: ``apb_pwdata`` in 31:0, ``apb_paddr`` in 43:32,
+``apb_pwrite`` 44, ``apb_penable`` 45, ``apb_psel`` 46, ``presetn`` 47, the
+comparison enable 48, and the expected ``apb_prdata`` in 95:64,
+``apb_pready`` 96, ``apb_pslverr`` 97 and ``apb_irq`` 98.
+
+``route.mem``, 128-bit words, one route each: the lowest address in 31:0, the
+highest in 63:32, the hop in 75:64, and the first and last core line at which
+a lookup of that range may be transferred and return that hop in 99:80 and
+119:100. A returned hop passes when some route holds the lookup's address and
+transfer line. Around an update the old and the new route overlap.
+
+``scan_en`` is 0 and ``scan_in`` all zeros in every run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``workload``
+     - sustained lookups on all eight pipelines, two line reads each, chunk
+       roots aligned to 16 lines (DR3), ``pclk`` at 10 ns; prints
+       ``FIGURE lookups_per_cycle``
+   * - ``latency``
+     - one two-line search in an idle block; the only run that prints
+       ``FIGURE two_line_latency_cycles``
+   * - ``depths``
+     - single lookups of depths 1 to 4 and table next hops, one result for
+       each tag (DR1), line 16,383 and the wrap of the child line, key
+       0xFFFFF, table word 1023
+   * - ``hot_bank``
+     - all pipelines on one bank while a line write waits for it
+   * - ``drain``
+     - table writes under traffic, a STATUS read in the next transfer, and an
+       immediate rewrite of an old line after BUSY falls (DR2)
+   * - ``apb_reset``
+     - an APB reset alone while a line write waits on a hot bank, then new
+       staging and a command, and an access in the first cycle after the reset
+       (DR4, DR5)
+   * - ``core_reset``
+     - a core reset alone in mid-traffic and a lookup in the first cycle after
+       it (DR5)
+   * - ``table_reset``
+     - a core reset during a table write, then lookups of that /12 from all
+       eight pipelines (DR6), and a core reset after the switch edge that ends
+       the command as aborted with the new entry live
+   * - ``apb_errors``
+     - every error of the register map, and reads of every register
+   * - ``mixed``
+     - random lookups of every depth with line and table updates

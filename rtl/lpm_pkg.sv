@@ -1,0 +1,29 @@
+// Lookup engine constants
+
+package lpm_pkg;
+
+  // Sizing parameter, 16 to 96
+  localparam int CONTEXTS = 64;
+  localparam int CONTEXT_BITS = $clog2(CONTEXTS);
+
+  localparam int SLICES = 8;
+  localparam int BANKS = 8;
+  localparam int SCAN_CHAINS = 2;
+  localparam int TOP_SCAN_CHAINS = SLICES * SCAN_CHAINS + 3;
+
+  localparam int ADDR_BITS = 32;
+  localparam int TAG_BITS = 10;
+  localparam int HOP_BITS = 12;
+  localparam int KEY_BITS = 20;
+  localparam int LINE_BITS = 14;
+  localparam int ROW_BITS = 11;
+  localparam int WORD_INDEX_BITS = 10;
+  localparam int LINE_WIDTH = 256;
+  localparam int FIELDS = 8;
+
+  // Bank of a global line
+  function automatic logic [2:0] line_bank(input logic [LINE_BITS-1:0] line);
+    line_bank = line[2:0] ^ line[5:3] ^ line[8:6] ^ line[11:9] ^ {1'b0, line[13:12]};
+  endfunction
+
+endpackage
