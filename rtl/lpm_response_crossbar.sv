@@ -1,0 +1,64 @@
+// Response crossbar
+
+module lpm_response_crossbar
+  import lpm_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              reset_n,
+  input  logic [BANKS-1:0]                  read_valid,
+  input  logic [BANKS-1:0][2:0]             read_winner,
+  input  logic [BANKS-1:0][LINE_WIDTH-1:0]  range_rdata,
+  output logic [SLICES-1:0][LINE_WIDTH-1:0] line_data
+);
+
+  logic [BANKS-1:0]             return_valid;
+  logic [BANKS-1:0][2:0]        return_winner;
+  logic [SLICES-1:0][BANKS-1:0] select;
+  logic [SLICES-1:0][LINE_WIDTH-1:0] selected;
+
+  // Follow each bank read to G+1
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      return_valid <= '0;
+      return_winner <= '0;
+    end else begin
+      return_valid <= read_valid;
+      return_winner <= read_winner;
+    end
+  end
+
+  // Decode the one-hot select at G+2
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (!reset_n) begin
+          select[s][b] <= 1'b0;
+        end else begin
+          select[s][b] <= return_valid[b] && return_winner[b] == 3'(s);
+        end
+      end
+    end
+  end
+
+  // Mux the returning line
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      selected[s] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        selected[s] = selected[s] | ({LINE_WIDTH{select[s][b]}} & range_rdata[b]);
+      end
+    end
+  end
+
+  // Capture the line at G+3
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!reset_n) begin
+        line_data[s] <= '0;
+      end else if (|select[s]) begin
+        line_data[s] <= selected[s];
+      end
+    end
+  end
+
+endmodule
