@@ -8,6 +8,7 @@ package lpm_pkg;
 
   localparam int SLICES = 8;
   localparam int BANKS = 8;
+  localparam int BANK_BITS = 3;
   localparam int SCAN_CHAINS = 2;
   localparam int TOP_SCAN_CHAINS = SLICES * SCAN_CHAINS + 3;
 
@@ -17,9 +18,12 @@ package lpm_pkg;
   localparam int KEY_BITS = 20;
   localparam int LINE_BITS = 14;
   localparam int ROW_BITS = 11;
+  localparam int LEVEL_BITS = 2;
   localparam int WORD_INDEX_BITS = 10;
   localparam int LINE_WIDTH = 256;
   localparam int FIELDS = 8;
+  localparam int FIELD_BITS = 32;
+  localparam int VALUE_BITS = 12;
 
   // Bank of a global line
   function automatic logic [2:0] line_bank(input logic [LINE_BITS-1:0] line);

@@ -1,0 +1,124 @@
+// Lookup contexts
+
+module lpm_context_file
+  import lpm_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  reset_n,
+
+  // Allocation at the transfer
+  input  logic [CONTEXTS-1:0]                   allocate,
+  output logic [CONTEXTS-1:0]                   free_contexts,
+
+  // Entry decode
+  input  logic                                  fill_valid,
+  input  logic                                  fill_chunk,
+  input  logic [CONTEXT_BITS-1:0]               fill_context,
+  input  logic [KEY_BITS-1:0]                   fill_key,
+  input  logic [TAG_BITS-1:0]                   fill_tag,
+  input  logic [LINE_BITS-1:0]                  fill_root,
+  input  logic [LEVEL_BITS-1:0]                 fill_last_level,
+  input  logic [BANK_BITS-1:0]                  fill_bank,
+  input  logic [ROW_BITS-1:0]                   fill_row,
+
+  // Child line from the compare
+  input  logic                                  child_valid,
+  input  logic [CONTEXT_BITS-1:0]               child_context,
+  input  logic [LEVEL_BITS-1:0]                 child_level,
+  input  logic [BANK_BITS-1:0]                  child_bank,
+  input  logic [ROW_BITS-1:0]                   child_row,
+
+  // Result loaded into the result register
+  input  logic                                  free_valid,
+  input  logic [CONTEXT_BITS-1:0]               free_context,
+
+  // Table write and drain
+  input  logic                                  table_write,
+  output logic                                  drain_busy,
+
+  // Current lines for the issue scheduler
+  output logic [CONTEXTS-1:0][BANK_BITS-1:0]    current_bank,
+  output logic [CONTEXTS-1:0][ROW_BITS-1:0]     current_row,
+
+  // Read port of the compare
+  input  logic [CONTEXT_BITS-1:0]               compare_read,
+  output logic [KEY_BITS-1:0]                   compare_key,
+  output logic [TAG_BITS-1:0]                   compare_tag,
+  output logic [LINE_BITS-1:0]                  compare_root,
+  output logic [LEVEL_BITS-1:0]                 compare_level,
+  output logic                                  compare_last,
+
+  // Read port of the result queue
+  input  logic [CONTEXT_BITS-1:0]               result_read,
+  output logic [TAG_BITS-1:0]                   result_tag
+);
+
+  logic [CONTEXTS-1:0]                  in_use;
+  logic [CONTEXTS-1:0]                  old;
+  logic [CONTEXTS-1:0]                  freed;
+  logic [CONTEXTS-1:0][KEY_BITS-1:0]    key;
+  logic [CONTEXTS-1:0][TAG_BITS-1:0]    tag;
+  logic [CONTEXTS-1:0][LINE_BITS-1:0]   root;
+  logic [CONTEXTS-1:0][LEVEL_BITS-1:0]  last_level;
+  logic [CONTEXTS-1:0][LEVEL_BITS-1:0]  level;
+
+  // Context freed at this edge
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      freed[c] = free_valid && free_context == CONTEXT_BITS'(c);
+    end
+  end
+
+  // Use and old flags
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_use <= '0;
+      old <= '0;
+    end else begin
+      in_use <= (in_use & ~freed) | allocate;
+      old <= (old | {CONTEXTS{table_write}}) & in_use & ~freed;
+    end
+  end
+
+  assign free_contexts = ~in_use;
+
+  // Drain report
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      drain_busy <= 1'b0;
+    end else begin
+      drain_busy <= |old;
+    end
+  end
+
+  // Fields written at the entry decode and the compare
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (fill_valid && fill_context == CONTEXT_BITS'(c)) begin
+        key[c] <= fill_key;
+        tag[c] <= fill_tag;
+      end
+
+      if (fill_valid && fill_chunk && fill_context == CONTEXT_BITS'(c)) begin
+        root[c] <= fill_root;
+        last_level[c] <= fill_last_level;
+        level[c] <= '0;
+        current_bank[c] <= fill_bank;
+        current_row[c] <= fill_row;
+      end else if (child_valid && child_context == CONTEXT_BITS'(c)) begin
+        level[c] <= child_level;
+        current_bank[c] <= child_bank;
+        current_row[c] <= child_row;
+      end
+    end
+  end
+
+  // Read ports
+  assign compare_key = key[compare_read];
+  assign compare_tag = tag[compare_read];
+  assign compare_root = root[compare_read];
+  assign compare_level = level[compare_read];
+  assign compare_last = level[compare_read] == last_level[compare_read];
+  assign result_tag = tag[result_read];
+
+endmodule

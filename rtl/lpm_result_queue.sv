@@ -1,0 +1,132 @@
+// Result queue and result register
+
+module lpm_result_queue
+  import lpm_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset_n,
+
+  // Line result of the compare
+  input  logic                    line_valid,
+  input  logic [CONTEXT_BITS-1:0] line_context,
+  input  logic [HOP_BITS-1:0]     line_hop,
+  input  logic [TAG_BITS-1:0]     line_tag,
+
+  // Table result of the entry decode
+  input  logic                    table_valid,
+  input  logic [CONTEXT_BITS-1:0] table_context,
+  input  logic [HOP_BITS-1:0]     table_hop,
+  input  logic [TAG_BITS-1:0]     table_tag,
+
+  // Tag of the head's context
+  output logic [CONTEXT_BITS-1:0] head_context,
+  input  logic [TAG_BITS-1:0]     head_tag,
+
+  // Result register
+  output logic                    lookup_rsp_valid,
+  output logic [HOP_BITS-1:0]     lookup_rsp_hop,
+  output logic [TAG_BITS-1:0]     lookup_rsp_tag,
+
+  // Context freed at this edge
+  output logic                    free_valid,
+  output logic [CONTEXT_BITS-1:0] free_context
+);
+
+  localparam int COUNT_BITS = $clog2(CONTEXTS + 1);
+
+  logic [CONTEXTS-1:0][CONTEXT_BITS-1:0] entry_context;
+  logic [CONTEXTS-1:0][HOP_BITS-1:0]     entry_hop;
+  logic [CONTEXT_BITS-1:0]               write_pointer;
+  logic [CONTEXT_BITS-1:0]               write_next;
+  logic [CONTEXT_BITS-1:0]               read_pointer;
+  logic [COUNT_BITS-1:0]                 count;
+  logic                                  queued;
+  logic [HOP_BITS-1:0]                   head_hop;
+  logic                                  push_line;
+  logic                                  push_table;
+  logic                                  push_first;
+  logic                                  push_second;
+  logic [CONTEXT_BITS-1:0]               first_context;
+  logic [HOP_BITS-1:0]                   first_hop;
+
+  // Next entry, wrapping at the queue size
+  function automatic logic [CONTEXT_BITS-1:0] following(input logic [CONTEXT_BITS-1:0] pointer);
+    following = (pointer == CONTEXT_BITS'(CONTEXTS - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign queued = count != '0;
+  assign head_context = entry_context[read_pointer];
+  assign head_hop = entry_hop[read_pointer];
+
+  // Results that the result register does not take
+  assign push_line = line_valid && queued;
+  assign push_table = table_valid && (queued || line_valid);
+  assign push_first = push_line || push_table;
+  assign push_second = push_line && push_table;
+  assign first_context = push_line ? line_context : table_context;
+  assign first_hop = push_line ? line_hop : table_hop;
+  assign write_next = following(write_pointer);
+
+  // Queue entries, line result ahead of table result
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CONTEXTS; e++) begin
+      if (push_first && write_pointer == CONTEXT_BITS'(e)) begin
+        entry_context[e] <= first_context;
+        entry_hop[e] <= first_hop;
+      end else if (push_second && write_next == CONTEXT_BITS'(e)) begin
+        entry_context[e] <= table_context;
+        entry_hop[e] <= table_hop;
+      end
+    end
+  end
+
+  // Pointers and count
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push_second) begin
+        write_pointer <= following(write_next);
+      end else if (push_first) begin
+        write_pointer <= write_next;
+      end
+
+      if (queued) begin
+        read_pointer <= following(read_pointer);
+      end
+
+      count <= count + COUNT_BITS'(push_first) + COUNT_BITS'(push_second) - COUNT_BITS'(queued);
+    end
+  end
+
+  // Result register takes the head, else the line result, else the table result
+  assign free_valid = queued || line_valid || table_valid;
+  assign free_context = queued ? head_context : (line_valid ? line_context : table_context);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_rsp_valid <= 1'b0;
+      lookup_rsp_hop <= '0;
+      lookup_rsp_tag <= '0;
+    end else if (queued) begin
+      lookup_rsp_valid <= 1'b1;
+      lookup_rsp_hop <= head_hop;
+      lookup_rsp_tag <= head_tag;
+    end else if (line_valid) begin
+      lookup_rsp_valid <= 1'b1;
+      lookup_rsp_hop <= line_hop;
+      lookup_rsp_tag <= line_tag;
+    end else if (table_valid) begin
+      lookup_rsp_valid <= 1'b1;
+      lookup_rsp_hop <= table_hop;
+      lookup_rsp_tag <= table_tag;
+    end else begin
+      lookup_rsp_valid <= 1'b0;
+      lookup_rsp_hop <= '0;
+      lookup_rsp_tag <= '0;
+    end
+  end
+
+endmodule
