@@ -1,0 +1,79 @@
+# Slice, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Core clock, shift at 100 MHz (times in ps, loads in fF)
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Derates for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its own delays get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Port drive and load
+set inputs [all_inputs]
+set outputs [all_outputs]
+# Timing views leave the driver out, or every arc would carry its delay
+if {![info exists ::env(LPM_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+}
+set_load 10 $outputs
+
+# Shift holds scan enable high and the reset inactive
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports rst_n]
+
+set outside [at_mean_arrival core_clk]
+
+# Functional ports keep their delays, which come from the same registers and wires
+
+# Lookup request from the pipeline, about 200 ps left to the direct-table address
+set_input_delay {*}$outside -max 720 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
+
+# Lookup ready and response, registers in the logic band wired to the north edge
+set_output_delay {*}$outside -max 650 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]
+
+# Allocation loop, request register beside the pins at both ends
+set_output_delay {*}$outside -max 820 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
+set_input_delay {*}$outside -max 770 [get_ports bank_grant]
+set_input_delay {*}$outside -min 20 [get_ports bank_grant]
+
+# Own bank from the top's bank register, hold buffers to the SRAM included
+set_input_delay {*}$outside -max 600 [get_ports {range_en range_we range_row[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {range_en range_we range_row[*]}]
+
+# Read data register to the top's response crossbar
+set_output_delay {*}$outside -max 800 [get_ports {range_rdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {range_rdata[*]}]
+
+# Returned line from the crossbar register to the comparator and request register
+set_input_delay {*}$outside -max 500 [get_ports {line_data[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {line_data[*]}]
+
+# Update bus from the spine, fanned out to every SRAM's write data
+set_input_delay {*}$outside -max 520 [get_ports {update_wdata[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {update_wdata[*]}]
+
+# Table write and reset from spine registers, registered at the port
+set_input_delay {*}$outside -max 650 [get_ports {table_we table_word[*] rst_n}]
+set_input_delay {*}$outside -min 20 [get_ports {table_we table_word[*] rst_n}]
+
+# Drain report to the spine's drain register
+set_output_delay {*}$outside -max 750 [get_ports drain_busy]
+set_output_delay {*}$outside -min 0 [get_ports drain_busy]
+
+# Scan chains from and to the top's chain ports, which are routed across the top
+set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,136 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set stripe [expr { round(10.0 * $dbu) }]
+
+# Port that drives a net through buffers, inverters and clock gates, or ""
+proc source_port { net } {
+  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+    if { $driver eq "" } { return "" }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin [[$iterm getMTerm] getName]
+        if { $pin in { CLK A } } { set inputs [list $iterm] ; break }
+        lappend inputs $iterm
+      }
+    }
+    if { [llength $inputs] != 1 } { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Net on a pin, made if the pin is open
+proc pin_net { inst pin } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes the cells that only drove a port's old net, such as a tie cell
+proc drop_driver { net } {
+  while { $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] } {
+    set iterm [lindex [$net getITerms] 0]
+    if { ![$iterm isOutputSignal] } { break }
+    set inst [$iterm getInst]
+    set next "NULL"
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } { set next [$input getNet] }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Group the scan flops by clock port
+set flops {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
+  set clock [source_port [[$inst findITerm CLK] getNet]]
+  if { $clock eq "" } {
+    utl::error FLW 931 "scan_stitch.tcl: no clock port found for [$inst getName]"
+  }
+  dict lappend flops $clock $inst
+}
+
+# Chains are given as clock:scan_in:scan_out
+set chains {}
+foreach word $::env(SCAN_CHAINS) {
+  lassign [split $word :] clock scan_in scan_out
+  dict lappend chains $clock [list $scan_in $scan_out]
+}
+foreach clock [dict keys $flops] {
+  if { ![dict exists $chains $clock] } {
+    utl::error FLW 932 "scan_stitch.tcl: [llength [dict get $flops $clock]] scan flops on $clock, which has no chain"
+  }
+}
+
+set report {}
+dict for { clock ends } $chains {
+  if { ![dict exists $flops $clock] } {
+    utl::error FLW 933 "scan_stitch.tcl: no scan flops on $clock"
+  }
+
+  # Order the flops along 10 um stripes, west to east and back
+  set keyed {}
+  foreach inst [dict get $flops $clock] {
+    lassign [$inst getLocation] x y
+    set row [expr { $y / $stripe }]
+    set along [expr { $row % 2 ? -$x : $x }]
+    lappend keyed [list $row $along [$inst getName] $inst]
+  }
+  set ordered [lmap item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] { lindex $item 3 }]
+
+  # Cut the order into equal chains and wire each from its input to its output
+  set count [llength $ends]
+  set total [llength $ordered]
+  for { set chain 0 } { $chain < $count } { incr chain } {
+    lassign [lindex $ends $chain] scan_in scan_out
+    set first [expr { $chain * $total / $count }]
+    set last [expr { ($chain + 1) * $total / $count - 1 }]
+    set members [lrange $ordered $first $last]
+
+    set in_port [$block findBTerm $scan_in]
+    set out_port [$block findBTerm $scan_out]
+    if { $in_port eq "NULL" || $out_port eq "NULL" } {
+      utl::error FLW 934 "scan_stitch.tcl: no port $scan_in or $scan_out"
+    }
+    set net [$in_port getNet]
+    if { $net eq "NULL" } {
+      set net [odb::dbNet_create $block $scan_in]
+      $in_port connect $net
+    }
+    # ASAP7 scan flops have only QN, so the shifted data alternate in polarity along a chain
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      if { [$si getNet] ne "NULL" } { $si disconnect }
+      $si connect $net
+      set net [pin_net $inst QN]
+    }
+    set old [$out_port getNet]
+    $out_port disconnect
+    if { $old ne "NULL" } { drop_driver $old }
+    $out_port connect $net
+
+    lappend report "$scan_in -> $scan_out: [llength $members] flops on $clock"
+    puts "scan_stitch.tcl: $scan_in -> $scan_out, [llength $members] flops on $clock"
+  }
+}
+
+set file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $file [join $report "\n"]
+close $file

@@ -1,0 +1,59 @@
+# Slice flow settings
+
+export DESIGN_NAME = lpm_slice
+export DESIGN_NICKNAME = lpm_slice
+export PLATFORM = asap7
+
+FLOW_SETTINGS := $(dir $(lastword $(MAKEFILE_LIST)))
+FLOW_COMMON := $(abspath $(FLOW_SETTINGS)/../common)
+FLOW_LEVEL := $(abspath $(FLOW_SETTINGS))
+REPO_ROOT := $(abspath $(FLOW_SETTINGS)/../..)
+
+# Synthesis and constraints
+export SDC_FILE = $(REPO_ROOT)/constraints/lpm_slice_func.sdc
+export LPM_SCAN_FREE = 1
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Floorplan
+# Five facing pairs of 16.72 um macros around 8 um channels across the width,
+# a 74.52 um logic band below the macros and a 7.8 um strip above them.
+export DIE_AREA = 0 0 208.008 254.88
+export CORE_AREA = 0 1.08 208.008 253.8
+export LPM_MACRO_CHANNEL = 8
+export LPM_ROW_GAP = 2.4
+export LPM_NORTH_STRIP = 7.8
+export FOOTPRINT_TCL = $(FLOW_LEVEL)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macros.tcl
+export MACRO_PLACE_HALO = 4 2
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_LEVEL)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
+export SCAN_EXCLUDE =
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.02
+export SKIP_REPORT_METRICS = 0
+
+# Floorplan check
+export CHECK_UTILIZATION = 62 2
+export CHECK_MACRO_ORIENTATIONS = N FN
+export CHECK_CHANNEL = 8 8
+export CHECK_SUPPLY_LAYER = M6
+export CHECK_PINS = lookup_*:north:0.4-0.6 bank_req_*:south:0.9-1 bank_grant:south:0.9-1 clk:south:0.45-0.55 *:south

@@ -1,0 +1,464 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check of a level's DEF."""
+
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import sys
+
+FAULTS = ("orientation", "pin-side", "keep-out", "scan", "layer", "utilization")
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(text):
+    print(f"check_floorplan: {text}", flush=True)
+
+
+def read_config(path):
+    """Exported variables of a flow config.mk, without make's own expansion."""
+    if not os.path.isfile(path):
+        raise CheckError(f"missing flow settings {path}")
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            match = re.match(r"(?:export\s+)?(\w+)\s*[:?+]?=\s*(.*)$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def need(settings, name):
+    if not settings.get(name):
+        raise CheckError(f"the flow settings lack {name}")
+    return settings[name]
+
+
+def read_lef_sizes(paths):
+    """Master sizes and signal pin edges (before orientation) from LEF files."""
+    sizes, pin_edges = {}, {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            name, body = macro.group(1), macro.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if not size:
+                continue
+            width, height = float(size.group(1)), float(size.group(2))
+            sizes[name] = (width, height)
+            if not re.search(r"CLASS\s+BLOCK", body):
+                continue
+            edges = set()
+            for pin in re.finditer(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+                if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+                    continue
+                for rect in re.finditer(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", pin.group(2)):
+                    x1, y1, x2, y2 = map(float, rect.groups())
+                    if x1 <= 0.001:
+                        edges.add("west")
+                    elif x2 >= width - 0.001:
+                        edges.add("east")
+                    elif y1 <= 0.001:
+                        edges.add("south")
+                    elif y2 >= height - 0.001:
+                        edges.add("north")
+            pin_edges[name] = edges
+    return sizes, pin_edges
+
+
+def statements(section):
+    return [part.strip() for part in re.split(r";\s*\n", section) if part.strip()]
+
+
+def read_def(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing DEF {path}")
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        raise CheckError(f"{path} has no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    design = {
+        "die": tuple(int(value) / scale for value in die.groups()),
+        "components": {},
+        "pins": {},
+        "nets": {},
+        "special_layers": set(),
+        "blockages": 0,
+    }
+
+    def section(name):
+        match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+        if not match:
+            raise CheckError(f"{path} has no {name} section")
+        return match.group(1)
+
+    for item in statements(section("COMPONENTS")):
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)", item, re.S)
+        if not match:
+            raise CheckError(f"unparsed component line: {item[:80]}")
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
+        location = None
+        if place:
+            location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))
+        design["components"][name.replace("\\", "")] = (master, location)
+
+    for item in statements(section("PINS")):
+        match = re.match(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", item, re.S)
+        if not match:
+            raise CheckError(f"unparsed pin line: {item[:80]}")
+        name, net, rest = match.groups()
+        layer = re.search(r"LAYER\s+(\S+)", rest)
+        place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        design["pins"][name.replace("\\", "")] = {
+            "net": net.replace("\\", ""),
+            "layer": layer.group(1) if layer else None,
+            "at": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None,
+        }
+
+    for item in statements(section("NETS")):
+        match = re.match(r"-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            raise CheckError(f"unparsed net line: {item[:80]}")
+        name, rest = match.groups()
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+", 1)[0])
+        design["nets"][name.replace("\\", "")] = [(a.replace("\\", ""), b) for a, b in connections]
+
+    special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.M | re.S)
+    if special:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", special.group(1)))
+    blockages = re.search(r"^BLOCKAGES\s+(\d+)", text, re.M)
+    design["blockages"] = int(blockages.group(1)) if blockages else 0
+    return design
+
+
+def oriented_edge(edge, orient):
+    flips = {
+        "N": {}, "FN": {"west": "east", "east": "west"},
+        "S": {"west": "east", "east": "west", "north": "south", "south": "north"},
+        "FS": {"north": "south", "south": "north"},
+    }
+    if orient not in flips:
+        raise CheckError(f"unexpected macro orientation {orient}")
+    return flips[orient].get(edge, edge)
+
+
+def box(location, size, orient):
+    x, y = location[0], location[1]
+    width, height = size
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_macros(design, sizes, pin_edges, settings, failures):
+    die = design["die"]
+    macros = {name: value for name, value in design["components"].items() if value[0] in pin_edges}
+    if not macros:
+        raise CheckError("no macros in the DEF")
+    allowed = need(settings, "CHECK_MACRO_ORIENTATIONS").split()
+    boxes = {}
+    for name, (master, location) in sorted(macros.items()):
+        if location is None:
+            failures.append(f"macro {name} is not placed")
+            continue
+        orient = location[2]
+        if orient not in allowed:
+            failures.append(f"macro {name} is {orient}, allowed {' '.join(allowed)}")
+        shape = box(location, sizes[master], orient)
+        boxes[name] = (shape, {oriented_edge(edge, orient) for edge in pin_edges[master]})
+        if shape[0] < die[0] or shape[1] < die[1] or shape[2] > die[2] or shape[3] > die[3]:
+            failures.append(f"macro {name} lies outside the die")
+    say(f"{len(macros)} macros, orientations {sorted({v[1][2] for v in macros.values() if v[1]})}")
+
+    # Every pin edge must face another macro's pin edge across a channel
+    if not settings.get("CHECK_CHANNEL"):
+        say("no CHECK_CHANNEL, so macro pin edges are not paired")
+        return boxes
+    channel_least, channel_most = (float(value) for value in settings["CHECK_CHANNEL"].split())
+    for name, (shape, edges) in sorted(boxes.items()):
+        for edge in edges:
+            partner = None
+            for other, (other_shape, other_edges) in boxes.items():
+                if other == name or other_shape[1] != shape[1]:
+                    continue
+                if edge == "west" and "east" in other_edges:
+                    gap = shape[0] - other_shape[2]
+                elif edge == "east" and "west" in other_edges:
+                    gap = other_shape[0] - shape[2]
+                else:
+                    continue
+                if channel_least - 0.001 <= gap <= channel_most + 0.001:
+                    partner = other
+            if partner is None:
+                failures.append(f"the {edge} pin edge of {name} faces no macro across a channel")
+    return boxes
+
+
+def check_keep_outs(design, sizes, boxes, settings, failures):
+    halo_x, halo_y = (float(value) for value in need(settings, "MACRO_PLACE_HALO").split())
+    zones = [(s[0] - halo_x, s[1] - halo_y, s[2] + halo_x, s[3] + halo_y) for s, _ in boxes.values()]
+    inside = 0
+    placed = 0
+    for name, (master, location) in design["components"].items():
+        if master in [design["components"][m][0] for m in boxes] or location is None:
+            continue
+        if master not in sizes:
+            raise CheckError(f"no LEF size for {master}")
+        placed += 1
+        shape = box(location, sizes[master], location[2])
+        if any(overlaps(shape, zone) for zone in zones):
+            inside += 1
+            if inside <= 5:
+                failures.append(f"cell {name} lies in a macro keep-out")
+    if inside > 5:
+        failures.append(f"{inside} cells lie in macro keep-outs")
+    if design["blockages"] == 0:
+        failures.append("no placement blockages for the macro channels")
+    say(f"{placed} placed cells against {len(zones)} keep-outs, {design['blockages']} blockages")
+
+
+def check_utilization(design, sizes, boxes, settings, failures, stage):
+    core = [float(value) for value in need(settings, "CORE_AREA").split()]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    area = 0.0
+    for name, (master, _) in design["components"].items():
+        if master.startswith(PHYSICAL_ONLY):
+            continue
+        if master not in sizes:
+            raise CheckError(f"no LEF size for {master}")
+        width, height = sizes[master]
+        area += width * height
+    utilization = 100.0 * area / core_area
+    target, tolerance = (float(value) for value in need(settings, "CHECK_UTILIZATION").split())
+    say(f"utilization {utilization:.1f}% of a {core_area:.0f} um2 core at the {stage} (target {target:g} +- {tolerance:g})")
+    if stage == "floorplan" and abs(utilization - target) > tolerance:
+        failures.append(f"utilization {utilization:.1f}% is not within {tolerance:g} of {target:g}%")
+
+
+def check_pins(design, settings, failures):
+    die = design["die"]
+    rules = [rule.split(":") for rule in need(settings, "CHECK_PINS").split()]
+    max_layer = int(need(settings, "MAX_ROUTING_LAYER").lstrip("M"))
+    sides = {}
+    for name, pin in sorted(design["pins"].items()):
+        if pin["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
+            continue
+        if pin["at"] is None:
+            failures.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["at"]
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        side = min(distances, key=distances.get)
+        along = (x - die[0]) / (die[2] - die[0]) if side in ("north", "south") else (y - die[1]) / (die[3] - die[1])
+        sides[side] = sides.get(side, 0) + 1
+        if pin["layer"] and int(pin["layer"].lstrip("M")) > max_layer:
+            failures.append(f"pin {name} is on {pin['layer']}, above {need(settings, 'MAX_ROUTING_LAYER')}")
+        for rule in rules:
+            if not fnmatch.fnmatchcase(name, rule[0]):
+                continue
+            if side != rule[1]:
+                failures.append(f"pin {name} is on the {side} edge, expected {rule[1]}")
+            elif len(rule) > 2:
+                low, high = (float(value) for value in rule[2].split("-"))
+                if not low <= along <= high:
+                    failures.append(f"pin {name} is at {along:.2f} of the {side} edge, expected {low:g} to {high:g}")
+            break
+        else:
+            failures.append(f"pin {name} matches no pin rule")
+    say(f"pins by edge: {sides}")
+
+
+def check_layers(design, settings, failures):
+    supply = need(settings, "CHECK_SUPPLY_LAYER")
+    if not design["special_layers"]:
+        failures.append("no power grid in the DEF")
+        return
+    top = max(design["special_layers"], key=lambda layer: int(layer.lstrip("M")))
+    say(f"power grid on {' '.join(sorted(design['special_layers']))}")
+    if top != supply:
+        failures.append(f"the power grid ends on {top}, expected {supply}")
+    supply_pins = [p for n, p in design["pins"].items() if p["net"] in ("VDD", "VSS")]
+    if not supply_pins or any(p["layer"] != supply for p in supply_pins if p["layer"]):
+        failures.append(f"supply pins are not all on {supply}")
+
+
+def check_scan(design, settings, failures, stitched):
+    components = design["components"]
+    nets = design["nets"]
+    exclude = settings.get("SCAN_EXCLUDE", "").split()
+    flops = {name for name, (master, _) in components.items() if re.match(r"(DFF|SDF|DHL|DLL|ASYNC)", master)}
+    plain = [name for name in flops if not components[name][0].startswith("SDF")
+             and not any(fnmatch.fnmatchcase(name, pattern) for pattern in exclude)]
+    scan = {name for name in flops if components[name][0].startswith("SDF")}
+    say(f"{len(scan)} scan flops, {len(plain)} plain flops outside the exclusions")
+    if not scan:
+        failures.append("no scan flops")
+    if plain:
+        failures.append(f"{len(plain)} flops are not scan flops, such as {sorted(plain)[0]}")
+
+    pin_of = {}
+    loads = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                pin_of[pin] = net
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+    enable_net = pin_of.get(need(settings, "SCAN_ENABLE"))
+    if enable_net is None:
+        failures.append("the scan enable port drives no net")
+
+    net_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance != "PIN":
+                net_of[(instance, pin)] = net
+
+    def fan_out(net):
+        """Loads behind buffer and inverter trees, each with its count of inversions."""
+        found = []
+        frontier = [(net, 0)]
+        seen = set()
+        while frontier:
+            net, inversions = frontier.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in nets.get(net, []):
+                master = components.get(instance, ("",))[0]
+                if instance != "PIN" and re.match(r"(BUF|HB|INV)", master) and pin == "A":
+                    frontier.append((net_of.get((instance, "Y")), inversions + master.startswith("INV")))
+                elif (instance, pin) != ("PIN", None):
+                    found.append((instance, pin, inversions))
+        return found
+
+    # Scan enables reach every scan flop through buffers from the port
+    reached = set()
+    for instance, pin, inversions in fan_out(enable_net) if enable_net else []:
+        if instance in scan and pin == "SE" and inversions % 2 == 0:
+            reached.add(instance)
+    if scan - reached:
+        failures.append(f"{len(scan - reached)} scan flops are not enabled from {need(settings, 'SCAN_ENABLE')}")
+
+    if not stitched:
+        say("chains are not stitched at this stage")
+        return
+
+    # Follow each chain from its input port, one scan input at a time, to its output port
+    chained = set()
+    for word in need(settings, "SCAN_CHAINS").split():
+        clock, scan_in, scan_out = word.split(":")
+        net = pin_of.get(scan_in)
+        length = 0
+        ended = False
+        while net is not None and not ended:
+            reached = fan_out(net)
+            ends = [instance for instance, pin, _ in reached if instance in scan and pin == "SI"]
+            ended = ("PIN", scan_out) in [(instance, pin) for instance, pin, _ in reached]
+            if ended:
+                break
+            if len(ends) != 1 or ends[0] in chained:
+                net = None
+                break
+            chained.add(ends[0])
+            length += 1
+            net = net_of.get((ends[0], "QN"))
+        if not ended:
+            failures.append(f"chain {scan_in} -> {scan_out} is broken after {length} flops")
+        else:
+            say(f"chain {scan_in} -> {scan_out}: {length} flops")
+    if scan - chained:
+        failures.append(f"{len(scan - chained)} scan flops are in no chain")
+
+
+def inject(design, fault, boxes_hint):
+    """Break the design in memory, to see the check fail."""
+    components = design["components"]
+    if fault == "orientation":
+        name = next(n for n, (m, l) in sorted(components.items()) if l and l[2] == "FN")
+        master, location = components[name]
+        components[name] = (master, (location[0], location[1], "N"))
+    elif fault == "pin-side":
+        name = next(n for n in sorted(design["pins"]) if n.startswith("lookup") or n.startswith("clk"))
+        design["pins"][name]["at"] = (design["die"][2], design["die"][3] / 2)
+    elif fault == "keep-out":
+        macro = next(n for n, (m, l) in sorted(components.items()) if m.startswith("fakeram"))
+        cell = next(n for n, (m, l) in sorted(components.items()) if l and not m.startswith("fakeram"))
+        x, y, _ = components[macro][1]
+        components[cell] = (components[cell][0], (x + 1.0, y + 1.0, "N"))
+    elif fault == "scan":
+        net = next(n for n, c in sorted(design["nets"].items()) if any(p == "SI" for _, p in c))
+        design["nets"][net] = [c for c in design["nets"][net] if c[1] != "SI"]
+    elif fault == "layer":
+        design["special_layers"].add("M7")
+    elif fault == "utilization":
+        for name, (master, location) in list(components.items()):
+            if not master.startswith("fakeram"):
+                del components[name]
+    say(f"injected fault: {fault}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--config", required=True, help="the level's flow config.mk")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the level")
+    parser.add_argument("--stage", choices=("floorplan", "placed"), required=True)
+    parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as a block's abstract")
+    parser.add_argument("--inject", choices=FAULTS, help="break the input on purpose; the check must then fail")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        settings = read_config(args.config)
+        say(f"settings from {args.config}")
+        platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", need(settings, "PLATFORM")))
+        lefs = sorted(glob.glob(os.path.join(platform, "lef", "*.lef"))) + args.lef
+        if not lefs:
+            raise CheckError(f"no LEF files in {platform}/lef")
+        for path in lefs:
+            if not os.path.isfile(path):
+                raise CheckError(f"missing LEF {path}")
+        sizes, pin_edges = read_lef_sizes(lefs)
+        say(f"{len(sizes)} masters from {len(lefs)} LEF files")
+        design = read_def(args.def_file)
+        say(f"{args.def_file}: die {design['die']}, {len(design['components'])} components, "
+            f"{len(design['pins'])} pins, {len(design['nets'])} nets")
+        if args.inject:
+            inject(design, args.inject, None)
+
+        boxes = check_macros(design, sizes, pin_edges, settings, failures)
+        check_utilization(design, sizes, boxes, settings, failures, args.stage)
+        check_pins(design, settings, failures)
+        check_layers(design, settings, failures)
+        if args.stage == "placed":
+            check_keep_outs(design, sizes, boxes, settings, failures)
+        check_scan(design, settings, failures, stitched=args.stage == "placed")
+    except CheckError as error:
+        say(f"FAIL: {error}")
+        return 1
+    for failure in failures:
+        say(f"FAIL: {failure}")
+    if failures:
+        say(f"{len(failures)} failures")
+        return 1
+    say("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
