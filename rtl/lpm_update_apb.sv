@@ -34,9 +34,9 @@ module lpm_update_apb
 
   logic        hold_seen;
   logic        busy;
-  logic        busy_before;
+  logic        report_pending;
+  logic        ended;
   logic        aborted;
-  logic        accepted;
   logic        done;
   logic        irq_enable;
   logic        accept;
@@ -166,33 +166,38 @@ module lpm_update_apb
     end
   end
 
-  // Status of the last command
+  // Report the end of an accepted command
+  // A core reset can clear the hold level at the same edge at which CORE_RESET
+  // is first seen, so a command that ends while CORE_RESET is seen counts as
+  // aborted too.
+  assign ended = report_pending && !busy;
+
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
+      report_pending <= 1'b0;
       aborted <= 1'b0;
-      accepted <= 1'b0;
-      busy_before <= 1'b0;
     end else begin
       if (command_write) begin
-        aborted <= 1'b0;
-      end else if (busy && core_reset_seen) begin
-        aborted <= 1'b1;
+        report_pending <= 1'b1;
+      end else if (ended) begin
+        report_pending <= 1'b0;
       end
       if (command_write) begin
-        accepted <= 1'b1;
+        aborted <= 1'b0;
+      end else if (core_reset_seen && (busy || ended)) begin
+        aborted <= 1'b1;
       end
-      busy_before <= busy;
     end
   end
 
-  // Interrupt on the fall of BUSY
+  // Interrupt
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       done <= 1'b0;
       irq_enable <= 1'b0;
       apb_irq <= 1'b0;
     end else begin
-      if (busy_before && !busy && accepted) begin
+      if (ended) begin
         done <= 1'b1;
       end else if (write && apb_paddr == IRQ_STATUS_ADDRESS && apb_pwdata[0]) begin
         done <= 1'b0;
