@@ -1,0 +1,65 @@
+# Top-level layout settings
+
+export DESIGN_NAME = lpm_top
+export DESIGN_NICKNAME = lpm_top
+export PLATFORM = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_BUILD_DIR ?= $(PROJECT_DIR)/build/lpm_top
+SLICE_VIEWS ?= $(PROJECT_DIR)/build/lpm_slice/views
+
+# Slice views
+export SLICE_LEF = $(SLICE_VIEWS)/lpm_slice.lef
+export ADDITIONAL_LEFS += $(SLICE_LEF)
+export ADDITIONAL_LIBS += $(SLICE_VIEWS)/lpm_slice_slow.lib
+
+# Constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/lpm_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/lpm_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/lpm_slice_fast.lib
+
+# Floorplan from the slice outline
+TOP_PLAN_MK := $(TOP_BUILD_DIR)/floorplan.mk
+TOP_PLAN_LOG := $(shell mkdir -p $(TOP_BUILD_DIR) && python3 $(TOP_FLOW_DIR)/floorplan.py --lef $(SLICE_LEF) --out $(TOP_PLAN_MK))
+ifneq ($(.SHELLSTATUS),0)
+  $(error floorplan.py failed on $(SLICE_LEF))
+endif
+include $(TOP_PLAN_MK)
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/place_slices.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Scan chains by clock, synchronizers left out
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_ENABLE = scan_en
+export SCAN_CHAINS = clk:scan_in[16]:scan_out[16] clk:scan_in[17]:scan_out[17] pclk:scan_in[18]:scan_out[18]
+export SCAN_EXCLUDE = *u_*sync.* *u_core_to_apb.* *u_apb_to_core.*
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export SKIP_REPORT_METRICS ?= 0
+
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/repair_timing.tcl
