@@ -1,0 +1,1587 @@
+#!/usr/bin/env python3
+# Testbench case generator
+
+import argparse
+import filecmp
+import random
+import sys
+import tempfile
+from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import lpm_model as lpm
+from lpm_model import (ADDR_COMMAND, ADDR_DATA, ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_STATUS,
+                       ADDR_LINE_ADDR, ADDR_STATUS, ADDR_TABLE_WORD, ID_VALUE, KEY_MASK,
+                       LINE_MASK, OP_LINE, OP_TABLE, line_bank)
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+CLOCK_PERIOD = 952
+RUNS = ["workload", "latency", "depths", "hot_bank", "drain", "apb_reset", "core_reset",
+        "table_reset", "apb_errors", "mixed"]
+
+STATUS_BUSY = 1
+STATUS_ABORTED = 2
+STATUS_CORE_RESET = 4
+
+REGISTER_MASKS = {ADDR_LINE_ADDR: LINE_MASK, ADDR_TABLE_WORD: 0x3FF, ADDR_IRQ_ENABLE: 1,
+                  ADDR_IRQ_STATUS: 0, ADDR_COMMAND: 0}
+
+
+class GenerationError(Exception):
+    pass
+
+
+def fail(message):
+    raise GenerationError(message)
+
+
+# Route data
+
+def make_line(fields):
+    data = 0
+    for index, (bound, value) in enumerate(fields):
+        data |= ((bound & KEY_MASK) << 12 | (value & 0xFFF)) << (32 * index)
+    return data
+
+
+def line_fields(data):
+    return [((data >> (32 * index + 12)) & KEY_MASK, (data >> (32 * index)) & 0xFFF)
+            for index in range(8)]
+
+
+def chunk_entry(root, depth, extra=0):
+    return 1 << 31 | (depth - 1) << 14 | root | extra
+
+
+def hop_entry(hop, extra=0):
+    return hop | extra
+
+
+def entry_routes(index, entry, lines):
+    """Address ranges and hops of one table entry, with the lines it reaches"""
+    base = index << 20
+    reach = set()
+    if not entry >> 31:
+        return [(base, base | KEY_MASK, entry & 0xFFF)], reach
+    root = entry & LINE_MASK
+    depth = ((entry >> 14) & 3) + 1
+    routes = []
+
+    def walk(line, level, low, high):
+        reach.add(line)
+        if line not in lines:
+            fail(f"entry {index:#x} reaches unloaded line {line}")
+        fields = line_fields(lines[line])
+        bounds = [0] + [fields[slot][0] for slot in range(1, 8)] + [KEY_MASK + 1]
+        for slot in range(2, 8):
+            if bounds[slot] < bounds[slot - 1]:
+                fail(f"line {line} has decreasing bounds")
+        for slot in range(8):
+            start = max(low, bounds[slot])
+            end = min(high, bounds[slot + 1] - 1)
+            if start > end:
+                continue
+            value = fields[slot][1]
+            if level == depth - 1:
+                routes.append([base + start, base + end, value])
+            else:
+                walk((root + value) & LINE_MASK, level + 1, start, end)
+
+    walk(root, 0, 0, KEY_MASK)
+    merged = []
+    for route in routes:
+        if merged and merged[-1][2] == route[2] and merged[-1][1] + 1 == route[0]:
+            merged[-1][1] = route[1]
+        else:
+            merged.append(route)
+    return [tuple(route) for route in merged], reach
+
+
+class RouteBook:
+    """Routes that software intends, with the core lines in which each may be returned"""
+
+    def __init__(self):
+        self.lines = {}
+        self.entries = {}
+        self.records = []
+        self.open = defaultdict(list)
+        self.by_prefix = defaultdict(list)
+
+    def reachable(self):
+        lines = set()
+        for sets in self.open.values():
+            for _entry, _records, reach in sets:
+                lines |= reach
+        return lines
+
+    def write_line(self, line, data):
+        if line in self.reachable():
+            fail(f"line {line} is rewritten while a live entry reaches it")
+        self.lines[line] = data
+
+    def begin(self, index, entry, first):
+        sets = self.open[index]
+        if sets and sets[-1][0] == entry:
+            return
+        routes, reach = entry_routes(index, entry, self.lines)
+        records = []
+        for low, high, hop in routes:
+            record = [low, high, hop, first, None]
+            self.records.append(record)
+            self.by_prefix[index].append(record)
+            records.append(record)
+        sets.append((entry, records, reach))
+        self.entries[index] = entry
+
+    def settle(self, index, last):
+        sets = self.open[index]
+        for _entry, records, _reach in sets[:-1]:
+            for record in records:
+                record[4] = last
+        del sets[:-1]
+
+    def hops(self, address, line):
+        found = set()
+        for low, high, hop, first, last in self.by_prefix.get(address >> 20, ()):
+            if low <= address <= high and first <= line and (last is None or line <= last):
+                found.add(hop)
+        return found
+
+    def route_words(self, final_line):
+        return [(low, high, hop, first, final_line if last is None else last)
+                for low, high, hop, first, last in self.records]
+
+
+class LineAllocator:
+    def __init__(self, rng):
+        self.rng = rng
+        self.used = set()
+
+    def claim(self, line):
+        if line in self.used:
+            fail(f"line {line} allocated twice")
+        self.used.add(line)
+        return line
+
+    def near(self, root, bank=None):
+        for _ in range(10000):
+            line = (root + self.rng.randrange(1, 4096)) & LINE_MASK
+            if line not in self.used and (bank is None or line_bank(line) == bank):
+                return self.claim(line)
+        fail("no free line near the root")
+
+    def anywhere(self, bank=None):
+        for _ in range(10000):
+            line = self.rng.randrange(1 << 14)
+            if line not in self.used and (bank is None or line_bank(line) == bank):
+                return self.claim(line)
+        fail("no free line")
+
+
+def split_bounds(rng, low, high, count=7):
+    bounds = sorted(rng.randint(low, high) for _ in range(count))
+    return bounds
+
+
+def random_chunk(rng, lines_out, allocator, depth, root=None, children=2, key_low=0,
+                 key_high=KEY_MASK):
+    """A chunk whose inner lines share a few children per level; returns its root"""
+    if root is None:
+        root = allocator.anywhere()
+    levels = [[root]]
+    for _level in range(1, depth):
+        levels.append([allocator.near(root) for _ in range(children)])
+    for level, members in enumerate(levels):
+        for line in members:
+            fields = [(rng.randrange(1 << 20), 0)]
+            bounds = split_bounds(rng, key_low, key_high)
+            for slot in range(1, 8):
+                fields.append((bounds[slot - 1], 0))
+            for slot in range(8):
+                if level == depth - 1:
+                    value = rng.randrange(1, 4096)
+                else:
+                    child = rng.choice(levels[level + 1])
+                    value = (child - root) & LINE_MASK
+                fields[slot] = (fields[slot][0], value)
+            lines_out[line] = make_line(fields)
+    return root
+
+
+# Masters
+
+class LookupMaster:
+    def __init__(self, pipeline):
+        self.pipeline = pipeline
+        self.offer = None
+        self.source = None
+        self.outstanding = {}
+        self.next_tag = 0
+
+    def new_tag(self):
+        for _ in range(1024):
+            tag = self.next_tag
+            self.next_tag = (self.next_tag + 1) & 0x3FF
+            if tag not in self.outstanding:
+                return tag
+        fail(f"pipeline {self.pipeline}: no free tag")
+
+    def drive(self, line):
+        if self.offer is None and self.source is not None:
+            address = self.source(line)
+            if address is not None:
+                self.offer = (address, self.new_tag())
+        if self.offer is None:
+            return (0, 0, 0)
+        return (1, self.offer[0], self.offer[1])
+
+    def idle(self):
+        return self.offer is None and not self.outstanding and not self.pending()
+
+    def pending(self):
+        return getattr(self.source, "pending", lambda: False)()
+
+
+class ApbMaster:
+    """Two-cycle APB transfers from a program; presetn comes from the scenario"""
+
+    def __init__(self, scenario, program):
+        self.scenario = scenario
+        self.program = program
+        self.state = "fetch"
+        self.action = None
+        self.result = None
+        self.finished = False
+        self.last_outputs = None
+        self.started = False
+
+    def fetch(self):
+        if self.finished:
+            return None
+        try:
+            if not self.started:
+                self.started = True
+                return next(self.program)
+            return self.program.send(self.result)
+        except StopIteration:
+            self.finished = True
+            return None
+
+    def drive(self, line):
+        scenario = self.scenario
+        if self.state == "setup":
+            self.state = "access"
+        elif self.state == "access":
+            outputs = self.last_outputs
+            if outputs is not None and outputs[1]:
+                prdata, _pready, pslverr, _irq = outputs
+                self.result = (prdata, pslverr, line - 2)
+                self.state = "fetch"
+        if self.state == "fetch":
+            action = self.fetch()
+            self.result = None
+            if action is None or action[0] == "idle":
+                return (0, 0, 0, 0, 0, scenario.presetn)
+            kind, address, data = action
+            self.action = (1 if kind == "write" else 0, address, data)
+            self.state = "setup"
+            pwrite, address, data = self.action
+            return (1, 0, pwrite, address, data if pwrite else 0, scenario.presetn)
+        pwrite, address, data = self.action
+        return (1, 1, pwrite, address, data if pwrite else 0, scenario.presetn)
+
+    def sample(self, line, inputs, outputs):
+        self.last_outputs = outputs
+
+
+class Scenario:
+    def __init__(self, name, contexts, pclk_period, pclk_start, seed, clock_start=1000):
+        self.name = name
+        self.contexts = contexts
+        self.rng = random.Random(seed)
+        self.top = lpm.LpmTop(contexts)
+        self.bench = lpm.Bench(self.top, CLOCK_PERIOD, clock_start, pclk_period, pclk_start)
+        self.book = RouteBook()
+        self.allocator = LineAllocator(self.rng)
+        self.masters = [LookupMaster(pipeline) for pipeline in range(lpm.SLICES)]
+        self.rst_n = 0
+        self.presetn = 0
+        self.core_line = 0
+        self.apb_line = 0
+        self.rst_history = []
+        self.drop_at = None
+        self.transfers = 0
+        self.results = []
+        self.latencies = {}
+        self.apb_done = False
+        self.core_done = False
+        self.shadow = {}
+        self.marks = {}
+        self.flags = 0
+        self.window = (0, 0)
+        self.latency_probe = (0, 0)
+        self.result_log = []
+        self.apb_reset_lines = 5
+        self.presetn_until = None
+        self.core_reset_plan = None
+
+    # Time conversions between the two clocks
+    def pclk_time(self, line):
+        return self.bench.pclk_time(line)
+
+    def core_line_after(self, time):
+        bench = self.bench
+        return max(0, (time - bench.clock_start) // bench.clock_period + 1)
+
+    def core_line_before(self, time):
+        bench = self.bench
+        return (time - bench.clock_start - 1) // bench.clock_period
+
+    # Core agent
+    def drive(self, line):
+        self.core_line = line
+        if not self.core_done:
+            try:
+                next(self.core_program)
+            except StopIteration:
+                self.core_done = True
+        plan = self.core_reset_plan
+        if plan is not None:
+            start, length = plan
+            if line == start:
+                self.rst_n = 0
+            elif line == start + length:
+                self.rst_n = 1
+                self.core_reset_plan = None
+        self.rst_history.append(self.rst_n)
+        if self.rst_n == 0 and (line == 0 or self.rst_history[line - 1] == 1):
+            self.drop_at = line + lpm.CORE_RESET_DEPTH
+        lookups = [master.drive(line) for master in self.masters]
+        return lookups, self.rst_n
+
+    def sample(self, line, inputs, outputs):
+        lookups, _rst_n = inputs
+        if outputs is None:
+            return
+        for pipeline, master in enumerate(self.masters):
+            ready, valid, hop, tag = outputs[pipeline]
+            if valid:
+                if tag not in master.outstanding:
+                    fail(f"{self.name}: line {line} pipeline {pipeline}: result with tag {tag} "
+                         f"that is not in flight")
+                address, start = master.outstanding.pop(tag)
+                allowed = self.book.hops(address, start)
+                if hop not in allowed:
+                    fail(f"{self.name}: line {line} pipeline {pipeline}: address {address:#010x} "
+                         f"from line {start} returned hop {hop:#x}, routes allow "
+                         f"{sorted(hex(value) for value in allowed)}")
+                self.results.append(line)
+                self.result_log.append((pipeline, address, start, line, hop))
+                self.latencies[(pipeline, tag, start)] = line - start
+            if lookups[pipeline][0] and ready:
+                address, tag = master.offer
+                master.outstanding[tag] = (address, line)
+                master.offer = None
+                self.transfers += 1
+        if self.drop_at == line:
+            for master in self.masters:
+                master.outstanding.clear()
+            self.drop_at = None
+
+    def finished(self):
+        return self.apb_done and self.core_done and all(master.idle() for master in self.masters)
+
+    # APB agent
+    class ApbAgent:
+        def __init__(self, scenario):
+            self.scenario = scenario
+
+        def drive(self, line):
+            scenario = self.scenario
+            scenario.apb_line = line
+            if scenario.presetn_until is not None and line >= scenario.presetn_until:
+                scenario.presetn = 1
+                scenario.presetn_until = None
+            pins = scenario.apb_master.drive(line)
+            if scenario.apb_master.finished:
+                scenario.apb_done = True
+            return pins
+
+        def sample(self, line, inputs, outputs):
+            self.scenario.apb_master.sample(line, inputs, outputs)
+
+    def run(self, core_program, apb_program, limit_us=200):
+        self.core_program = core_program(self)
+        self.apb_master = ApbMaster(self, apb_program(self))
+        self.bench.run(self, Scenario.ApbAgent(self), self.finished, limit_us * 1000000)
+        for master in self.masters:
+            if master.outstanding:
+                fail(f"{self.name}: pipeline {master.pipeline} ends with "
+                     f"{len(master.outstanding)} lookups without a result")
+
+
+# APB program steps
+
+def idle(count=1):
+    for _ in range(count):
+        yield ("idle",)
+
+
+def wait_until(condition):
+    while not condition():
+        yield ("idle",)
+
+
+def write(scenario, address, data, error=False):
+    result = yield ("write", address, data)
+    _prdata, pslverr, accept = result
+    if pslverr != (1 if error else 0):
+        fail(f"{scenario.name}: write {address:#05x} <= {data:#x} at pclk line {accept}: "
+             f"pslverr {pslverr}, expected {int(error)}")
+    if not pslverr:
+        scenario.shadow[address] = data & REGISTER_MASKS.get(address, 0xFFFFFFFF)
+    return result
+
+
+def read(scenario, address, expect=None, mask=0xFFFFFFFF, error=False):
+    result = yield ("read", address, 0)
+    prdata, pslverr, accept = result
+    if pslverr != (1 if error else 0):
+        fail(f"{scenario.name}: read {address:#05x} at pclk line {accept}: pslverr {pslverr}")
+    if expect is not None and prdata & mask != expect & mask:
+        fail(f"{scenario.name}: read {address:#05x} at pclk line {accept}: {prdata:#x}, "
+             f"expected {expect:#x}")
+    return result
+
+
+def poll_busy(scenario, first_expect_busy=False):
+    """Reads STATUS until BUSY is 0; returns the status and the read's accept line"""
+    first = True
+    while True:
+        prdata, _error, accept = yield from read(scenario, ADDR_STATUS)
+        if first and first_expect_busy and not prdata & STATUS_BUSY:
+            fail(f"{scenario.name}: STATUS right after the command reads {prdata:#x}, BUSY 0")
+        first = False
+        if not prdata & STATUS_BUSY:
+            return prdata, accept
+
+
+def stage(scenario, address, data):
+    if scenario.shadow.get(address, 0) != data:
+        yield from write(scenario, address, data)
+
+
+def apb_reset_values(scenario):
+    scenario.shadow = {}
+
+
+def apb_reset(scenario, lines):
+    """Holds presetn low for the given number of pclk lines, returning once the
+    APB registers are in reset so that the next transfer waits across its end"""
+    scenario.presetn = 0
+    scenario.presetn_until = scenario.apb_line + lines
+    apb_reset_values(scenario)
+    yield from idle(3)
+
+
+def command(scenario, op):
+    result = yield from write(scenario, ADDR_COMMAND, op)
+    accept = result[2]
+    return scenario.core_line_after(scenario.pclk_time(accept))
+
+
+def line_write(scenario, line, data, wait=True):
+    """Stages and writes one line; returns the status after BUSY falls"""
+    scenario.book.write_line(line, data)
+    for index in range(8):
+        yield from stage(scenario, ADDR_DATA + 4 * index, (data >> (32 * index)) & 0xFFFFFFFF)
+    yield from stage(scenario, ADDR_LINE_ADDR, line)
+    yield from command(scenario, OP_LINE)
+    if not wait:
+        return None
+    status, _accept = yield from poll_busy(scenario)
+    if status & STATUS_ABORTED:
+        fail(f"{scenario.name}: line write of {line} aborted")
+    return status
+
+
+def table_write(scenario, word, entries, wait=True, expect_busy=False, allow_abort=False):
+    """Stages and writes one table word of four entries; returns the status"""
+    for lane in range(4):
+        yield from stage(scenario, ADDR_DATA + 4 * lane, entries[lane])
+    yield from stage(scenario, ADDR_TABLE_WORD, word)
+    first = yield from command(scenario, OP_TABLE)
+    for lane in range(4):
+        scenario.book.begin(4 * word + lane, entries[lane], first)
+    if not wait:
+        return None
+    status, accept = yield from poll_busy(scenario, expect_busy)
+    table_settle(scenario, word, status, accept, allow_abort)
+    return status
+
+
+def table_settle(scenario, word, status, accept, allow_abort=False):
+    if status & STATUS_ABORTED:
+        if not allow_abort:
+            fail(f"{scenario.name}: table write of word {word} aborted")
+        return
+    last = scenario.core_line_before(scenario.pclk_time(accept))
+    for lane in range(4):
+        scenario.book.settle(4 * word + lane, last)
+
+
+def load(scenario, lines, words):
+    for line in sorted(lines):
+        yield from line_write(scenario, line, lines[line])
+    for word in sorted(words):
+        yield from table_write(scenario, word, words[word])
+
+
+def reset_start(scenario, core_cycles=48):
+    """Core program head: both resets low from line 0"""
+    scenario.rst_n = 0
+    for _ in range(core_cycles):
+        yield
+    scenario.rst_n = 1
+
+
+def apb_reset_start(scenario):
+    """APB program head: waits out the power-up reset"""
+    while scenario.apb_line < scenario.apb_reset_lines:
+        yield ("idle",)
+    scenario.presetn = 1
+    apb_reset_values(scenario)
+
+
+# Lookup sources
+
+def uniform_source(scenario, prefixes, rng=None, keys=None, rate=1.0):
+    rng = rng or scenario.rng
+    prefixes = list(prefixes)
+
+    def source(_line):
+        if rate < 1.0 and rng.random() >= rate:
+            return None
+        key = rng.randrange(1 << 20) if keys is None else rng.choice(keys)
+        return rng.choice(prefixes) << 20 | key
+    return source
+
+
+def sequence_source(addresses):
+    pending = list(addresses)
+
+    def source(_line):
+        return pending.pop(0) if pending else None
+    source.pending = lambda: bool(pending)
+    return source
+
+
+def wait_mark(scenario, name):
+    while name not in scenario.marks:
+        yield
+
+
+def wait_idle(scenario, masters=None):
+    masters = scenario.masters if masters is None else masters
+    yield
+    while not all(master.idle() for master in masters):
+        yield
+
+
+def leaf_line(rng, bounds=None, hops=None):
+    if bounds is None:
+        bounds = [slot << 17 for slot in range(8)]
+    if hops is None:
+        hops = [rng.randrange(1, 4096) for _ in range(8)]
+    return make_line(list(zip(bounds, hops)))
+
+
+def spread_entries(words, first_index, entries):
+    """Places entries from first_index on, filling whole table words"""
+    for offset, entry in enumerate(entries):
+        index = first_index + offset
+        words.setdefault(index >> 2, [hop_entry(0x100 + (index & 0xFF))] * 4)
+        words[index >> 2] = list(words[index >> 2])
+        words[index >> 2][index & 3] = entry
+
+
+# Runs
+
+def run_latency(contexts):
+    scenario = Scenario("latency", contexts, 2856, 1714, seed=11)
+    rng = scenario.rng
+    root = 0x0410
+    lines = {}
+    children = [root + 3 + slot for slot in range(8)]
+    lines[root] = make_line([(slot << 17, children[slot] - root) for slot in range(8)])
+    for child in children:
+        lines[child] = leaf_line(rng)
+    words = {}
+    spread_entries(words, 0x0A0, [chunk_entry(root, 2), hop_entry(0x5A5)])
+    probe = 0x0A0 << 20 | 0x6789A
+    pipeline = 3
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, lines, words)
+        sc.marks["loaded"] = True
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(20)
+        master = sc.masters[pipeline]
+        master.source = sequence_source([probe])
+        yield from wait_idle(sc)
+        master.source = sequence_source([0x0A1 << 20 | 0x12345])
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    found = [(latency, key) for key, latency in scenario.latencies.items() if key[0] == pipeline]
+    first_latency, (_pipeline, tag, _start) = found[0]
+    if first_latency != 12:
+        fail(f"latency: two-line search took {first_latency} cycles")
+    if found[1][0] != 2:
+        fail(f"latency: table next hop took {found[1][0]} cycles")
+    scenario.flags = 2
+    scenario.latency_probe = (pipeline, tag)
+    scenario.figures = {"two_line_latency_cycles": first_latency}
+    return scenario
+
+
+def idle_core(count):
+    for _ in range(count):
+        yield
+
+
+def run_workload(contexts, warmup=500, window=10000):
+    scenario = Scenario("workload", contexts, 10000, 5002, seed=1)
+    roots = [16 * chunk for chunk in range(8)]
+    children = [256 + child for child in range(8)]
+    lines = {}
+    for chunk, root in enumerate(roots):
+        lines[root] = balanced_root(root, children, chunk)
+    balanced_children(lines, children)
+    prefixes = list(range(0x100, 0x120))
+    words = {}
+    spread_entries(words, prefixes[0], [chunk_entry(roots[prefix % 8], 2) for prefix in prefixes])
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, lines, words)
+        sc.marks["loaded"] = True
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        for master in sc.masters:
+            master.source = uniform_source(sc, prefixes)
+        start = sc.core_line
+        sc.window = (start + warmup, start + warmup + window - 1)
+        while sc.core_line < sc.window[1]:
+            yield
+        for master in sc.masters:
+            master.source = None
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    low, high = scenario.window
+    count = sum(1 for line in scenario.results if low <= line <= high)
+    scenario.flags = 1
+    scenario.figures = {"lookups_per_cycle": f"{count / (high - low + 1):.3f}"}
+    return scenario
+
+
+def boundary_keys(rng, lines, entry, count):
+    """Keys at and around the route boundaries of one entry"""
+    routes, _reach = entry_routes(0, entry, lines)
+    keys = {0, KEY_MASK}
+    for low, high, _hop in routes:
+        keys.update((low, high))
+    keys = sorted(keys)
+    if len(keys) > count:
+        keys = [0, KEY_MASK] + rng.sample(keys[1:-1], count - 2)
+    return keys
+
+
+def entry_depth(entry):
+    return ((entry >> 14) & 3) + 1 if entry >> 31 else 0
+
+
+def run_depths(contexts):
+    scenario = Scenario("depths", contexts, 2856, 1714, seed=3)
+    rng = scenario.rng
+    allocator = scenario.allocator
+    lines = {}
+    roots = {depth: random_chunk(rng, lines, allocator, depth) for depth in (1, 2, 3, 4)}
+
+    # Root at line 16383 whose children wrap to lines 0 to 3
+    wrap_root = allocator.claim(LINE_MASK)
+    wrap_children = [allocator.claim(line) for line in range(4)]
+    bounds = split_bounds(rng, 0, KEY_MASK)
+    lines[wrap_root] = make_line(
+        [(rng.randrange(1 << 20), (wrap_children[0] - wrap_root) & LINE_MASK)] +
+        [(bounds[slot - 1], (wrap_children[slot % 4] - wrap_root) & LINE_MASK) for slot in range(1, 8)])
+    for child in wrap_children:
+        lines[child] = leaf_line(rng, [0] + split_bounds(rng, 0, KEY_MASK))
+
+    def garbage_hop():
+        return rng.randrange(1 << 19) << 12
+
+    def garbage_chunk():
+        return rng.randrange(1 << 15) << 16
+
+    entries = {
+        0x200: hop_entry(0x0AB, garbage_hop()),
+        0x201: chunk_entry(roots[1], 1, garbage_chunk()),
+        0x202: chunk_entry(roots[2], 2),
+        0x203: chunk_entry(roots[3], 3, garbage_chunk()),
+        0x204: chunk_entry(roots[4], 4),
+        0x205: chunk_entry(wrap_root, 2),
+        0x206: hop_entry(0xFFF),
+        0x207: chunk_entry(roots[4], 1),
+        0xFFC: hop_entry(0x123, garbage_hop()),
+        0xFFD: chunk_entry(roots[1], 1),
+        0xFFE: chunk_entry(roots[3], 3),
+        0xFFF: chunk_entry(roots[4], 4, garbage_chunk()),
+    }
+    words = {}
+    for index, entry in entries.items():
+        spread_entries(words, index, [entry])
+    probes = []
+    for index, entry in entries.items():
+        for key in boundary_keys(rng, lines, entry, 10):
+            probes.append((index << 20 | key, entry_depth(entry)))
+    probes.append((0xFFFFFFFF, 4))
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, lines, words)
+        sc.marks["loaded"] = True
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        for number, (address, depth) in enumerate(probes):
+            master = sc.masters[number % 8]
+            master.source = sequence_source([address])
+            yield from wait_idle(sc)
+            _pipeline, _address, start, end, _hop = sc.result_log[-1]
+            if end - start != 2 + 5 * depth:
+                fail(f"depths: lookup of {address:#010x} took {end - start} cycles, "
+                     f"expected {2 + 5 * depth}")
+            yield from idle_core(2)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    return scenario
+
+
+def bank_lines(allocator, bank, count):
+    return [allocator.anywhere(bank) for _ in range(count)]
+
+
+def check_line_written(scenario, line, after_line):
+    """Fails unless the model granted a line write after the given core line"""
+    grants = [edge for kind, edge in scenario.top.core.events if kind == "line_grant"]
+    if not any(edge > after_line for edge in grants):
+        fail(f"{scenario.name}: line {line} was not written after core line {after_line}")
+    return max(grants)
+
+
+def run_hot_bank(contexts):
+    scenario = Scenario("hot_bank", contexts, 2856, 1714, seed=4)
+    rng = scenario.rng
+    allocator = scenario.allocator
+    hot = 5
+    lines = {}
+    hot_roots = bank_lines(allocator, hot, 4)
+    for root in hot_roots:
+        lines[root] = leaf_line(rng)
+    target = allocator.anywhere(hot)
+    target_data = leaf_line(rng, [0] + split_bounds(rng, 0, KEY_MASK))
+    hot_prefixes = [0x300 + index for index in range(4)]
+    words = {}
+    spread_entries(words, 0x300, [chunk_entry(root, 1) for root in hot_roots])
+    spread_entries(words, 0x304, [hop_entry(0x304 + index) for index in range(4)])
+    check_word = [chunk_entry(target, 1)] + words[0x304 >> 2][1:]
+    hammer_cycles = 1200
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, lines, words)
+        sc.marks["loaded"] = True
+        yield from wait_until(lambda: "saturated" in sc.marks)
+        sc.book.write_line(target, target_data)
+        for index in range(8):
+            yield from stage(sc, ADDR_DATA + 4 * index, (target_data >> (32 * index)) & 0xFFFFFFFF)
+        yield from stage(sc, ADDR_LINE_ADDR, target)
+        sc.marks["command"] = yield from command(sc, OP_LINE)
+        while "paused" not in sc.marks:
+            status, _error, _accept = yield from read(sc, ADDR_STATUS)
+            if not status & STATUS_BUSY:
+                fail("hot_bank: line write finished while the bank was hammered")
+        yield from poll_busy(sc)
+        check_line_written(sc, target, sc.marks["paused"])
+        yield from table_write(sc, 0x304 >> 2, check_word)
+        sc.marks["checkable"] = True
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        for master in sc.masters:
+            master.source = uniform_source(sc, hot_prefixes)
+        yield from idle_core(300)
+        sc.marks["saturated"] = sc.core_line
+        yield from wait_mark(sc, "command")
+        yield from idle_core(hammer_cycles)
+        for master in sc.masters:
+            master.source = None
+        sc.marks["paused"] = sc.core_line
+        yield from wait_mark(sc, "checkable")
+        keys = boundary_keys(rng, {**lines, target: target_data}, check_word[0], 16)
+        for number, key in enumerate(keys):
+            sc.masters[number % 8].source = sequence_source([0x304 << 20 | key])
+        yield from wait_idle(sc)
+        for master in sc.masters:
+            master.source = uniform_source(sc, hot_prefixes + [0x304])
+        yield from idle_core(200)
+        for master in sc.masters:
+            master.source = None
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    return scenario
+
+
+def small_chunk(rng, lines, allocator, root=None, bank=None):
+    """A depth-2 chunk of a root and two children; returns the root and its lines"""
+    root = allocator.anywhere(bank) if root is None else root
+    children = [allocator.near(root), allocator.near(root)]
+    bounds = split_bounds(rng, 0, KEY_MASK)
+    lines[root] = make_line([(0, (children[0] - root) & LINE_MASK)] + [
+        (bounds[slot - 1], (children[slot % 2] - root) & LINE_MASK) for slot in range(1, 8)])
+    for child in children:
+        lines[child] = leaf_line(rng, [0] + split_bounds(rng, 0, KEY_MASK))
+    return root, [root] + children
+
+
+def rewrite_chunk(rng, root, members):
+    """New contents for the lines of a depth-2 chunk, keeping its shape"""
+    contents = {}
+    bounds = split_bounds(rng, 0, KEY_MASK)
+    contents[root] = make_line([(0, (members[2] - root) & LINE_MASK)] + [
+        (bounds[slot - 1], (members[1 + slot % 2] - root) & LINE_MASK) for slot in range(1, 8)])
+    for child in members[1:]:
+        contents[child] = leaf_line(rng, [0] + split_bounds(rng, 0, KEY_MASK))
+    return contents
+
+
+def apb_irq(scenario):
+    outputs = scenario.apb_master.last_outputs
+    return bool(outputs and outputs[3])
+
+
+def set_traffic(scenario, source_factory):
+    for master in scenario.masters:
+        master.source = source_factory() if source_factory else None
+
+
+def weighted_source(scenario, heavy, others, share):
+    rng = scenario.rng
+
+    def source(_line):
+        prefix = heavy if rng.random() < share else rng.choice(others)
+        return prefix << 20 | rng.randrange(1 << 20)
+    return source
+
+
+def balanced_root(root, children, rotation):
+    """Root line of a depth-2 chunk over the shared children, slot j to child j + rotation"""
+    return make_line([(slot << 17, children[(slot + rotation) % 8] - root) for slot in range(8)])
+
+
+def balanced_children(lines, children):
+    for child, line in enumerate(children):
+        bounds = [0] + [(slot << 17) + ((child + 1) << 13) for slot in range(1, 8)]
+        lines[line] = make_line([(bounds[slot], 0x200 + 8 * child + slot) for slot in range(8)])
+
+
+def run_drain(contexts):
+    scenario = Scenario("drain", contexts, 2856, 1714, seed=5)
+    roots = [16 * chunk for chunk in range(8)]
+    children = [256 + child for child in range(8)]
+    lines = {}
+    for chunk, root in enumerate(roots):
+        lines[root] = balanced_root(root, children, chunk)
+    balanced_children(lines, children)
+
+    # Chunk B has its root in the bank of chunk A's root, so the load stays even
+    chunk_a = roots[0]
+    chunk_b = 144
+    if line_bank(chunk_b) != line_bank(chunk_a):
+        fail("drain: chunk roots in different banks")
+    lines[chunk_b] = balanced_root(chunk_b, children, 2)
+    switched = 0x400
+    prefixes = list(range(0x400, 0x408))
+    words = {}
+    spread_entries(words, switched, [chunk_entry(roots[index], 2) for index in range(8)])
+    word = switched >> 2
+    first_word = words[word]
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, lines, words)
+        yield from write(sc, ADDR_IRQ_ENABLE, 1)
+        sc.marks["loaded"] = True
+        yield from wait_until(lambda: "saturated" in sc.marks)
+
+        # Switch to chunk B, then rewrite the root of chunk A at once
+        yield from table_write(sc, word, [chunk_entry(chunk_b, 2)] + first_word[1:], expect_busy=True)
+        yield from line_write(sc, chunk_a, balanced_root(chunk_a, children, 4))
+        yield from write(sc, ADDR_IRQ_STATUS, 1)
+        yield from idle(10)
+
+        # Switch back to the rewritten root, waiting for the interrupt
+        yield from table_write(sc, word, first_word, wait=False)
+        status, _error, _accept = yield from read(sc, ADDR_STATUS)
+        if not status & STATUS_BUSY:
+            fail("drain: STATUS right after the command reads BUSY 0")
+        yield from wait_until(lambda: apb_irq(sc))
+        status, _error, accept = yield from read(sc, ADDR_STATUS, expect=0)
+        table_settle(sc, word, status, accept)
+        yield from line_write(sc, chunk_b, balanced_root(chunk_b, children, 6))
+        yield from read(sc, ADDR_IRQ_STATUS, expect=1)
+        yield from write(sc, ADDR_IRQ_STATUS, 1)
+        yield from read(sc, ADDR_IRQ_STATUS, expect=0)
+        yield from idle(10)
+        sc.marks["done"] = True
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        set_traffic(sc, lambda: uniform_source(sc, prefixes))
+        yield from idle_core(300)
+        sc.marks["saturated"] = True
+        yield from wait_mark(sc, "done")
+        set_traffic(sc, None)
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    return scenario
+
+
+def run_apb_reset(contexts):
+    scenario = Scenario("apb_reset", contexts, 10000, 5002, seed=6)
+    rng = scenario.rng
+    allocator = scenario.allocator
+    hot = 2
+    lines = {}
+    hot_roots = bank_lines(allocator, hot, 2)
+    for root in hot_roots:
+        lines[root] = leaf_line(rng)
+    first_target = allocator.anywhere(hot)
+    second_target = allocator.anywhere()
+    first_data = leaf_line(rng, [0] + split_bounds(rng, 0, KEY_MASK))
+    second_data = leaf_line(rng, [0] + split_bounds(rng, 0, KEY_MASK))
+    hot_prefixes = [0x500, 0x501]
+    words = {0x500 >> 2: [chunk_entry(hot_roots[0], 1), chunk_entry(hot_roots[1], 1),
+                          hop_entry(0x502), hop_entry(0x503)]}
+    check_word = [chunk_entry(hot_roots[0], 1), chunk_entry(hot_roots[1], 1),
+                  chunk_entry(first_target, 1), chunk_entry(second_target, 1)]
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, lines, words)
+        sc.marks["loaded"] = True
+        yield from wait_until(lambda: "saturated" in sc.marks)
+
+        # Line write that waits on the hot bank
+        sc.book.write_line(first_target, first_data)
+        for index in range(8):
+            yield from stage(sc, ADDR_DATA + 4 * index, (first_data >> (32 * index)) & 0xFFFFFFFF)
+        yield from stage(sc, ADDR_LINE_ADDR, first_target)
+        yield from command(sc, OP_LINE)
+        yield from read(sc, ADDR_STATUS, expect=STATUS_BUSY)
+        yield from idle(3)
+        if sc.top.core.busy != 1:
+            fail("apb_reset: the core side has not taken the line write")
+
+        # APB reset alone, with a write held across its end
+        yield from apb_reset(sc, 5)
+        yield from write(sc, ADDR_IRQ_ENABLE, 1)
+        yield from read(sc, ADDR_IRQ_ENABLE, expect=1)
+        yield from read(sc, ADDR_STATUS, expect=STATUS_BUSY)
+        yield from read(sc, ADDR_LINE_ADDR, expect=0)
+        yield from write(sc, ADDR_DATA, second_data & 0xFFFFFFFF, error=True)
+        yield from write(sc, ADDR_COMMAND, OP_LINE, error=True)
+        sc.marks["reset_done"] = True
+        for _ in range(6):
+            yield from read(sc, ADDR_STATUS, expect=STATUS_BUSY)
+        sc.marks["pause"] = True
+        status, _accept = yield from poll_busy(sc)
+        if status:
+            fail(f"apb_reset: STATUS {status:#x} after the old line write")
+        check_line_written(sc, first_target, 0)
+        yield from read(sc, ADDR_IRQ_STATUS, expect=0)
+
+        # New staging and a command
+        status = yield from line_write(sc, second_target, second_data)
+        yield from read(sc, ADDR_IRQ_STATUS, expect=1)
+        yield from idle(2)
+        if not apb_irq(sc):
+            fail("apb_reset: no interrupt after the new command")
+        yield from write(sc, ADDR_IRQ_STATUS, 1)
+        yield from table_write(sc, 0x500 >> 2, check_word)
+        yield from write(sc, ADDR_IRQ_STATUS, 1)
+        sc.marks["checkable"] = True
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        set_traffic(sc, lambda: uniform_source(sc, hot_prefixes))
+        yield from idle_core(300)
+        sc.marks["saturated"] = True
+        yield from wait_mark(sc, "pause")
+        set_traffic(sc, None)
+        yield from wait_mark(sc, "checkable")
+        all_lines = {**lines, first_target: first_data, second_target: second_data}
+        probes = [0x502 << 20 | key for key in boundary_keys(rng, all_lines, check_word[2], 12)]
+        probes += [0x503 << 20 | key for key in boundary_keys(rng, all_lines, check_word[3], 12)]
+        for number, address in enumerate(probes):
+            sc.masters[number % 8].source = sequence_source([address])
+            if number % 8 == 7:
+                yield from wait_idle(sc)
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    return scenario
+
+
+def mixed_tables(scenario, count):
+    """Random chunks of depths 1 to 4 and next hops over consecutive table words"""
+    rng = scenario.rng
+    lines = {}
+    entries = []
+    for index in range(count):
+        kind = index % 5
+        if kind == 4:
+            entries.append(hop_entry(rng.randrange(1, 4096)))
+        else:
+            depth = kind + 1
+            root = random_chunk(rng, lines, scenario.allocator, depth)
+            entries.append(chunk_entry(root, depth))
+    return lines, entries
+
+
+def run_core_reset(contexts):
+    scenario = Scenario("core_reset", contexts, 2856, 1714, seed=7)
+    rng = scenario.rng
+    lines, entries = mixed_tables(scenario, 8)
+    prefixes = list(range(0x600, 0x608))
+    words = {}
+    spread_entries(words, prefixes[0], entries)
+    new_root = random_chunk(rng, lines, scenario.allocator, 2)
+    new_lines = set(entry_routes(0, chunk_entry(new_root, 2), lines)[1])
+    word = prefixes[0] >> 2
+    switched_word = [chunk_entry(new_root, 2)] + words[word][1:3] + [hop_entry(0x777)]
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, {line: data for line, data in lines.items() if line not in new_lines},
+                        words)
+        sc.marks["loaded"] = True
+        yield from wait_mark_apb(sc, "core_reset")
+        while True:
+            status, _error, _accept = yield from read(sc, ADDR_STATUS)
+            if status & STATUS_CORE_RESET:
+                break
+        if status != STATUS_CORE_RESET:
+            fail(f"core_reset: STATUS {status:#x} during the core reset")
+        yield from write(sc, ADDR_COMMAND, OP_TABLE, error=True)
+        while status & STATUS_CORE_RESET:
+            status, _error, _accept = yield from read(sc, ADDR_STATUS)
+        if status:
+            fail(f"core_reset: STATUS {status:#x} after the core reset")
+
+        # Updates after the reset, under traffic
+        for line in sorted(new_lines):
+            yield from line_write(sc, line, lines[line])
+        yield from table_write(sc, word, switched_word)
+        yield from idle(60)
+        sc.marks["done"] = True
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        set_traffic(sc, lambda: uniform_source(sc, prefixes, rate=0.3))
+        yield from idle_core(700)
+        sc.core_reset_plan = (sc.core_line + 1, 40)
+        sc.marks["core_reset"] = True
+        yield from wait_mark(sc, "done")
+        set_traffic(sc, None)
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    return scenario
+
+
+def wait_mark_apb(scenario, name):
+    while name not in scenario.marks:
+        yield ("idle",)
+
+
+def same_hops(scenario, results, label):
+    """DR6: every pipeline returns the same hop for one address"""
+    hops = defaultdict(set)
+    pipelines = defaultdict(set)
+    for pipeline, address, _start, _end, hop in results:
+        hops[address].add(hop)
+        pipelines[address].add(pipeline)
+    for address, found in hops.items():
+        if len(found) != 1:
+            fail(f"{scenario.name}: {label}: pipelines return hops {sorted(found)} for {address:#010x}")
+        if len(pipelines[address]) != lpm.SLICES:
+            fail(f"{scenario.name}: {label}: address {address:#010x} not looked up by every pipeline")
+    return {address: found.pop() for address, found in hops.items()}
+
+
+def run_table_reset(contexts):
+    scenario = Scenario("table_reset", contexts, 2856, 1714, seed=8)
+    rng = scenario.rng
+    roots = [16 * chunk for chunk in range(8)]
+    children = [256 + child for child in range(8)]
+    lines = {}
+    for chunk, root in enumerate(roots):
+        lines[root] = balanced_root(root, children, chunk)
+    balanced_children(lines, children)
+    chunk_a = roots[0]
+    chunk_b = 144
+    lines[chunk_b] = balanced_root(chunk_b, children, 3)
+    switched = 0x680
+    prefixes = list(range(0x680, 0x688))
+    words = {}
+    spread_entries(words, switched, [chunk_entry(roots[index], 2) for index in range(8)])
+    word = switched >> 2
+    first_word = words[word]
+    second_word = [chunk_entry(chunk_b, 2)] + first_word[1:]
+    probe_keys = sorted(rng.sample(range(1 << 20), 14) + [0, KEY_MASK])
+    probes = [switched << 20 | key for key in probe_keys]
+
+    def expected(entry):
+        routes, _reach = entry_routes(switched, entry, lines)
+        return {address: next(hop for low, high, hop in routes if low <= address <= high)
+                for address in probes}
+
+    def wait_status_clear(sc):
+        status = STATUS_CORE_RESET
+        while status & STATUS_CORE_RESET:
+            status, _error, _accept = yield from read(sc, ADDR_STATUS)
+
+    def aborted_write(sc, entries, plan):
+        for lane in range(4):
+            yield from stage(sc, ADDR_DATA + 4 * lane, entries[lane])
+        yield from stage(sc, ADDR_TABLE_WORD, word)
+        if plan:
+            # First edge that samples rst_n low is the first clk edge after the
+            # command is accepted, so the core reset state reaches W-1
+            accept = sc.pclk_time(sc.apb_line)
+            sc.core_reset_plan = (sc.core_line_after(accept), 40)
+        first = yield from command(sc, OP_TABLE)
+        for lane in range(4):
+            sc.book.begin(4 * word + lane, entries[lane], first)
+        sc.marks["command"] = first
+        status, _accept = yield from poll_busy(sc)
+        if status & ~STATUS_CORE_RESET != STATUS_ABORTED:
+            fail(f"table_reset: STATUS {status:#x} after a table write cut by a core reset")
+        yield from read(sc, ADDR_IRQ_STATUS, expect=1)
+        yield from write(sc, ADDR_IRQ_STATUS, 1)
+        yield from wait_status_clear(sc)
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, lines, words)
+        sc.marks["loaded"] = True
+        yield from wait_mark_apb(sc, "saturated")
+
+        # Core reset before W: the tables keep the old entry
+        yield from aborted_write(sc, second_word, plan=True)
+        sc.marks["check_before"] = True
+        yield from wait_mark_apb(sc, "checked_before")
+        yield from table_write(sc, word, second_word)
+
+        # Core reset after W, during the drain: the new entry is live
+        yield from idle(20)
+        sc.marks["watch_drain"] = True
+        yield from aborted_write(sc, first_word, plan=False)
+        sc.marks["check_after"] = True
+        yield from wait_mark_apb(sc, "checked_after")
+        yield from table_write(sc, word, first_word)
+        yield from idle(20)
+        sc.marks["done"] = True
+
+    def probe_all(sc, label):
+        set_traffic(sc, None)
+        yield from wait_idle(sc)
+        mark = len(sc.result_log)
+        for master in sc.masters:
+            master.source = sequence_source(probes)
+        yield from wait_idle(sc)
+        return same_hops(sc, sc.result_log[mark:], label)
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        set_traffic(sc, lambda: uniform_source(sc, prefixes))
+        yield from idle_core(300)
+        sc.marks["saturated"] = True
+        yield from wait_mark(sc, "check_before")
+        found = yield from probe_all(sc, "reset before W")
+        if found != expected(first_word[0]):
+            fail("table_reset: a core reset before W switched the table")
+        sc.marks["checked_before"] = True
+        set_traffic(sc, lambda: uniform_source(sc, prefixes))
+
+        # Reset a few cycles after W, while old lookups drain
+        yield from wait_mark(sc, "watch_drain")
+        core_side = sc.top.core
+        while core_side.table_edge is None or sc.core_line < core_side.table_edge + 4:
+            yield
+        sc.core_reset_plan = (sc.core_line + 1, 40)
+        yield from wait_mark(sc, "check_after")
+        found = yield from probe_all(sc, "reset after W")
+        if found != expected(first_word[0]):
+            fail("table_reset: the switched entry is not live after a core reset past W")
+        sc.marks["checked_after"] = True
+        set_traffic(sc, lambda: uniform_source(sc, prefixes))
+        yield from wait_mark(sc, "done")
+        set_traffic(sc, None)
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    return scenario
+
+
+def run_apb_errors(contexts):
+    scenario = Scenario("apb_errors", contexts, 10000, 5002, seed=9)
+    rng = scenario.rng
+    allocator = scenario.allocator
+    hot = 6
+    lines = {}
+    hot_roots = bank_lines(allocator, hot, 2)
+    for root in hot_roots:
+        lines[root] = leaf_line(rng)
+    targets = bank_lines(allocator, hot, 2)
+    target_data = [leaf_line(rng), leaf_line(rng)]
+    hot_prefixes = [0x700, 0x701]
+    words = {0x700 >> 2: [chunk_entry(hot_roots[0], 1), chunk_entry(hot_roots[1], 1),
+                          hop_entry(0x702), hop_entry(0x703)]}
+    registers = [ADDR_ID, ADDR_STATUS, ADDR_COMMAND, ADDR_IRQ_STATUS, ADDR_IRQ_ENABLE,
+                 ADDR_LINE_ADDR, ADDR_TABLE_WORD] + [ADDR_DATA + 4 * index for index in range(8)]
+    unmapped = [0x01C, 0x040, 0x07C, 0x400, 0xFFC, 0x001, 0x006, 0x023]
+    staging = [ADDR_LINE_ADDR, ADDR_TABLE_WORD] + [ADDR_DATA + 4 * index for index in range(8)]
+
+    def read_all(sc, values):
+        for address in registers:
+            yield from read(sc, address, expect=values.get(address, 0))
+
+    def busy_errors(sc, values):
+        for value in (OP_LINE, OP_TABLE, 0, 3):
+            yield from write(sc, ADDR_COMMAND, value, error=True)
+        for address in staging:
+            yield from write(sc, address, 0x5A5A5A5A ^ address, error=True)
+        for address in (ADDR_ID, ADDR_STATUS):
+            yield from write(sc, address, 0, error=True)
+        for address in staging:
+            yield from read(sc, address, expect=values.get(address, 0))
+        yield from read(sc, ADDR_STATUS, expect=STATUS_BUSY)
+
+    def stage_line(sc, line, data):
+        sc.book.write_line(line, data)
+        for index in range(8):
+            yield from stage(sc, ADDR_DATA + 4 * index, (data >> (32 * index)) & 0xFFFFFFFF)
+        yield from stage(sc, ADDR_LINE_ADDR, line)
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+
+        # Reset values and the unmapped addresses
+        yield from read_all(sc, {ADDR_ID: ID_VALUE})
+        for address in unmapped:
+            yield from read(sc, address, expect=0, error=True)
+            yield from write(sc, address, 0xFFFFFFFF, error=True)
+        for address in (ADDR_ID, ADDR_STATUS):
+            yield from write(sc, address, 0xFFFFFFFF, error=True)
+
+        # Named bits of every register
+        values = {ADDR_ID: ID_VALUE, ADDR_LINE_ADDR: 0x3FFF, ADDR_TABLE_WORD: 0x3FF,
+                  ADDR_IRQ_ENABLE: 1}
+        for address in (ADDR_LINE_ADDR, ADDR_TABLE_WORD, ADDR_IRQ_ENABLE):
+            yield from write(sc, address, 0xFFFFFFFF)
+        for index in range(8):
+            pattern = [0xFFFFFFFF, 0xA5A5A5A5, 0x5A5A5A5A, 0x01234567][index % 4] ^ index
+            yield from write(sc, ADDR_DATA + 4 * index, pattern)
+            values[ADDR_DATA + 4 * index] = pattern
+        yield from write(sc, ADDR_IRQ_STATUS, 0xFFFFFFFF)
+        yield from write(sc, ADDR_COMMAND, 0xFFFFFFFF, error=True)
+        yield from write(sc, ADDR_COMMAND, 0xFFFFFFFC, error=True)
+        yield from read_all(sc, values)
+        yield from write(sc, ADDR_IRQ_ENABLE, 0xFFFFFFFE)
+        yield from read(sc, ADDR_IRQ_ENABLE, expect=0)
+
+        # Tables, one command word with unnamed bits set
+        for line in sorted(lines):
+            yield from line_write(sc, line, lines[line])
+        for lane in range(4):
+            yield from stage(sc, ADDR_DATA + 4 * lane, words[0x700 >> 2][lane])
+        yield from stage(sc, ADDR_TABLE_WORD, 0x700 >> 2)
+        first = yield from command(sc, 0xABCD0000 | OP_TABLE)
+        for lane in range(4):
+            sc.book.begin(0x700 + lane, words[0x700 >> 2][lane], first)
+        status, accept = yield from poll_busy(sc)
+        table_settle(sc, 0x700 >> 2, status, accept)
+        sc.marks["loaded"] = True
+        yield from wait_mark_apb(sc, "saturated")
+
+        # Errors while BUSY, with a line write held by the hot bank
+        yield from stage_line(sc, targets[0], target_data[0])
+        yield from command(sc, OP_LINE)
+        values = {address: sc.shadow.get(address, 0) for address in staging}
+        yield from busy_errors(sc, values)
+        yield from write(sc, ADDR_IRQ_ENABLE, 1)
+        yield from write(sc, ADDR_IRQ_STATUS, 1)
+        yield from read(sc, ADDR_IRQ_STATUS, expect=0)
+        sc.marks["pause"] = True
+        status, _accept = yield from poll_busy(sc)
+        if status:
+            fail(f"apb_errors: STATUS {status:#x} after the line write")
+        yield from read(sc, ADDR_IRQ_STATUS, expect=1)
+        yield from idle(1)
+        if not apb_irq(sc):
+            fail("apb_errors: no interrupt")
+        yield from write(sc, ADDR_IRQ_STATUS, 0)
+        yield from read(sc, ADDR_IRQ_STATUS, expect=1)
+        yield from write(sc, ADDR_IRQ_ENABLE, 0)
+        yield from idle(1)
+        if apb_irq(sc):
+            fail("apb_errors: interrupt stays high with IRQ_ENABLE 0")
+        yield from write(sc, ADDR_IRQ_STATUS, 1)
+        yield from read(sc, ADDR_IRQ_STATUS, expect=0)
+
+        # Command during a core reset
+        sc.marks["core_reset"] = True
+        status = 0
+        while not status & STATUS_CORE_RESET:
+            status, _error, _accept = yield from read(sc, ADDR_STATUS)
+        if status != STATUS_CORE_RESET:
+            fail(f"apb_errors: STATUS {status:#x} during the core reset")
+        yield from write(sc, ADDR_COMMAND, OP_LINE, error=True)
+        yield from write(sc, ADDR_LINE_ADDR, targets[1])
+        while status & STATUS_CORE_RESET:
+            status, _error, _accept = yield from read(sc, ADDR_STATUS)
+
+        # Core reset while a line write waits on the hot bank
+        sc.marks["hammer"] = True
+        yield from wait_mark_apb(sc, "saturated_again")
+        yield from stage_line(sc, targets[1], target_data[1])
+        yield from command(sc, OP_LINE)
+        yield from read(sc, ADDR_STATUS, expect=STATUS_BUSY)
+        sc.marks["abort"] = True
+        status, _accept = yield from poll_busy(sc)
+        if not status & STATUS_ABORTED:
+            fail(f"apb_errors: STATUS {status:#x} after a core reset cut the line write")
+        del sc.book.lines[targets[1]]
+        yield from read(sc, ADDR_IRQ_STATUS, expect=1)
+        yield from write(sc, ADDR_IRQ_STATUS, 1)
+        status = STATUS_CORE_RESET
+        while status & STATUS_CORE_RESET:
+            status, _error, _accept = yield from read(sc, ADDR_STATUS)
+        if status != STATUS_ABORTED:
+            fail(f"apb_errors: STATUS {status:#x} after the core reset")
+        sc.marks["pause_again"] = True
+
+        # The next accepted command clears ABORTED
+        yield from wait_mark_apb(sc, "idle")
+        yield from stage_line(sc, targets[1], target_data[1])
+        yield from command(sc, OP_LINE)
+        yield from read(sc, ADDR_STATUS, expect=STATUS_BUSY)
+        status, _accept = yield from poll_busy(sc)
+        if status:
+            fail(f"apb_errors: STATUS {status:#x} after a normal command")
+        values = {address: sc.shadow.get(address, 0) for address in registers}
+        values.update({ADDR_ID: ID_VALUE, ADDR_STATUS: 0, ADDR_COMMAND: 0, ADDR_IRQ_STATUS: 1})
+        yield from read_all(sc, values)
+        sc.marks["done"] = True
+
+    def core(sc):
+        yield from reset_start(sc, 48)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        set_traffic(sc, lambda: uniform_source(sc, hot_prefixes))
+        yield from idle_core(300)
+        sc.marks["saturated"] = True
+        yield from wait_mark(sc, "pause")
+        set_traffic(sc, None)
+        yield from wait_mark(sc, "core_reset")
+        yield from wait_idle(sc)
+        sc.core_reset_plan = (sc.core_line + 1, 48)
+        yield from wait_mark(sc, "hammer")
+        set_traffic(sc, lambda: uniform_source(sc, hot_prefixes))
+        yield from idle_core(300)
+        sc.marks["saturated_again"] = True
+        yield from wait_mark(sc, "abort")
+        yield from idle_core(20)
+        sc.core_reset_plan = (sc.core_line + 1, 48)
+        yield from wait_mark(sc, "pause_again")
+        set_traffic(sc, None)
+        yield from wait_idle(sc)
+        sc.marks["idle"] = True
+        yield from wait_mark(sc, "done")
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    return scenario
+
+
+def run_mixed(contexts):
+    scenario = Scenario("mixed", contexts, 2856, 1714, seed=10)
+    rng = scenario.rng
+    allocator = scenario.allocator
+    lines, entries = mixed_tables(scenario, 12)
+    prefixes = list(range(0x800, 0x80C))
+    words = {}
+    spread_entries(words, prefixes[0], entries)
+    updates = 10
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, lines, words)
+        sc.marks["loaded"] = True
+        for _update in range(updates):
+            yield from idle(rng.randrange(5, 40))
+            index = rng.choice(prefixes)
+            word = index >> 2
+            current = list(sc.book.entries[4 * word + lane] for lane in range(4))
+            old_reach = entry_routes(index, current[index & 3], sc.book.lines)[1]
+            if rng.random() < 0.25:
+                new_entry = hop_entry(rng.randrange(1, 4096), rng.randrange(1 << 19) << 12)
+            else:
+                depth = rng.randint(1, 4)
+                new_lines = {}
+                root = random_chunk(rng, new_lines, allocator, depth)
+                for line in sorted(new_lines):
+                    yield from line_write(sc, line, new_lines[line])
+                new_entry = chunk_entry(root, depth)
+            current[index & 3] = new_entry
+            yield from table_write(sc, word, current, expect_busy=True)
+            for line in old_reach - sc.book.reachable():
+                allocator.used.discard(line)
+        yield from idle(40)
+        sc.marks["done"] = True
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        set_traffic(sc, lambda: uniform_source(sc, prefixes, rate=0.2))
+        yield from wait_mark(sc, "done")
+        set_traffic(sc, None)
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    return scenario
+
+
+RUNNERS = {
+    "workload": run_workload,
+    "latency": run_latency,
+    "depths": run_depths,
+    "hot_bank": run_hot_bank,
+    "drain": run_drain,
+    "apb_reset": run_apb_reset,
+    "core_reset": run_core_reset,
+    "table_reset": run_table_reset,
+    "apb_errors": run_apb_errors,
+    "mixed": run_mixed,
+}
+
+
+def generate(names, folder, contexts):
+    for name in names:
+        scenario = RUNNERS[name](contexts)
+        bench = scenario.bench
+        final_line = len(bench.core_lines) - 1
+        routes = scenario.book.route_words(final_line)
+        lpm.write_case(Path(folder) / name, bench, routes, scenario.flags, scenario.window,
+                       scenario.latency_probe)
+        figures = "".join(f", {key} {value}" for key, value in getattr(scenario, "figures", {}).items())
+        print(f"{name}: {len(bench.core_lines)} core cycles, {len(bench.apb_lines)} pclk cycles, "
+              f"{scenario.transfers} lookups, {len(scenario.results)} results, "
+              f"{len(routes)} routes, edges at least {bench.closest} ps apart{figures}", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Writes tests/cases/<run>/*.mem from the reference model.",
+        usage="python3 model/gen_cases.py [--check] [--runs RUN ...] [--figures]")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and fail if tests/cases differs")
+    parser.add_argument("--runs", nargs="+", choices=RUNS, default=RUNS, help="runs to generate")
+    parser.add_argument("--out", default=str(CASES), help="output folder")
+    parser.add_argument("--figures", action="store_true",
+                        help="print the workload figure at CONTEXTS 16, 32, 64 and 96 and exit")
+    args = parser.parse_args()
+    contexts = lpm.read_contexts(ROOT)
+    try:
+        if args.figures:
+            for count in (16, 32, 64, 96):
+                scenario = run_workload(count)
+                print(f"workload at CONTEXTS {count}: lookups_per_cycle "
+                      f"{scenario.figures['lookups_per_cycle']}", flush=True)
+            return 0
+        if args.check:
+            with tempfile.TemporaryDirectory() as folder:
+                generate(args.runs, folder, contexts)
+                return compare_cases(args.runs, Path(folder), Path(args.out))
+        generate([name for name in RUNS if name in args.runs and name in RUNNERS], args.out, contexts)
+    except (GenerationError, lpm.ModelError) as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+def compare_cases(names, fresh, committed):
+    files = ["header.mem", "core_in.mem", "core_out.mem", "apb.mem", "route.mem"]
+    differ = []
+    for name in names:
+        for file in files:
+            if not (committed / name / file).exists() or not filecmp.cmp(
+                    fresh / name / file, committed / name / file, shallow=False):
+                differ.append(f"{name}/{file}")
+    if differ:
+        print("error: tests/cases differs from the generator: " + " ".join(differ), file=sys.stderr)
+        return 1
+    print(f"tests/cases matches the generator ({len(names)} runs)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
