@@ -69,15 +69,15 @@ $(LEVEL)-floorplan: $(SYNTH_NETLIST)
 
 $(LEVEL)-place: $(SYNTH_NETLIST)
 	$(ORFS_START)
-	$(ORFS) place > $(LEVEL_BUILD)/place.log 2>&1 || (tail -40 $(LEVEL_BUILD)/place.log; exit 1)
+	$(ORFS) place place_repair_timing > $(LEVEL_BUILD)/place.log 2>&1 || (tail -40 $(LEVEL_BUILD)/place.log; exit 1)
 	$(call WRITE_DEF,2_floorplan,floorplan)
-	$(call WRITE_DEF,3_place,placed)
+	$(call WRITE_DEF,3_6_place_repair_timing,placed)
 
 # Abstract for the level above: LEF and one timing view per corner, each in a session of its own
 $(LEVEL)-views:
 	@mkdir -p $(LEVEL_BUILD)/views
 	for corner in slow fast; do \
-	  LPM_VIEWS=1 LEVEL=$(LEVEL) CORNER_NAME=$$corner ODB=$(ORFS_RESULTS)/3_place.odb \
+	  LPM_VIEWS=1 LEVEL=$(LEVEL) CORNER_NAME=$$corner ODB=$(ORFS_RESULTS)/3_6_place_repair_timing.odb \
 	  SDC=$(LEVEL_SDC) OUT_DIR=$(LEVEL_BUILD)/views PLATFORM_DIR=$(PLATFORM_DIR) \
 	  LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_CELL_LIBS); else echo $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)); fi) $(MACRO_LIBS)" \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_views.tcl > $(LEVEL_BUILD)/views/$$corner.log 2>&1 \
