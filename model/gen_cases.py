@@ -422,6 +422,37 @@ class Scenario:
             if master.outstanding:
                 fail(f"{self.name}: pipeline {master.pipeline} ends with "
                      f"{len(master.outstanding)} lookups without a result")
+        self.check_resets()
+
+    def check_resets(self):
+        """Each reset lasts four periods of both clocks and is followed by an access
+        in its first cycle: an APB transfer after each APB reset, a lookup after
+        each core reset but the first"""
+        bench = self.bench
+        shortest = 4 * max(bench.clock_period, bench.pclk_period)
+        core_levels = [inputs[1] for inputs, _outputs in bench.core_lines]
+        apb_levels = [inputs[5] for inputs, _outputs in bench.apb_lines]
+        for levels, period, label in ((core_levels, bench.clock_period, "rst_n"),
+                                      (apb_levels, bench.pclk_period, "presetn")):
+            start = 0
+            for line in range(1, len(levels)):
+                if levels[line] == 0 and levels[line - 1] == 1:
+                    start = line
+                elif levels[line] == 1 and levels[line - 1] == 0:
+                    if (line - start) * period < shortest:
+                        fail(f"{self.name}: {label} low for only {line - start} lines from {start}")
+                    if label == "presetn":
+                        accept = line + 3
+                        pins, _outputs = bench.apb_lines[accept]
+                        _inputs, outputs = bench.apb_lines[accept + 1]
+                        if not pins[0] or not outputs[1]:
+                            fail(f"{self.name}: no APB transfer accepted at pclk line {accept}")
+                    elif start:
+                        first = line + lpm.CORE_RESET_DEPTH + 1
+                        inputs, outputs = bench.core_lines[first]
+                        if not any(inputs[0][pipeline][0] and outputs[pipeline][0]
+                                   for pipeline in range(lpm.SLICES)):
+                            fail(f"{self.name}: no lookup transferred at core line {first}")
 
 
 # APB program steps
@@ -1443,6 +1474,9 @@ def run_apb_errors(contexts):
         yield from wait_mark(sc, "core_reset")
         yield from wait_idle(sc)
         sc.core_reset_plan = (sc.core_line + 1, 48)
+        yield from idle_core(10)
+        for pipeline, master in enumerate(sc.masters):
+            master.source = sequence_source([hot_prefixes[pipeline % 2] << 20 | pipeline])
         yield from wait_mark(sc, "hammer")
         set_traffic(sc, lambda: uniform_source(sc, hot_prefixes))
         yield from idle_core(300)
