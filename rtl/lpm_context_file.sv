@@ -18,14 +18,12 @@ module lpm_context_file
   input  logic [TAG_BITS-1:0]                   fill_tag,
   input  logic [LINE_BITS-1:0]                  fill_root,
   input  logic [LEVEL_BITS-1:0]                 fill_last_level,
-  input  logic [BANK_BITS-1:0]                  fill_bank,
   input  logic [ROW_BITS-1:0]                   fill_row,
 
   // Child line from the compare
   input  logic                                  child_valid,
   input  logic [CONTEXT_BITS-1:0]               child_context,
   input  logic [LEVEL_BITS-1:0]                 child_level,
-  input  logic [BANK_BITS-1:0]                  child_bank,
   input  logic [ROW_BITS-1:0]                   child_row,
 
   // Result loaded into the result register
@@ -36,8 +34,7 @@ module lpm_context_file
   input  logic                                  table_write,
   output logic                                  drain_busy,
 
-  // Current lines for the issue scheduler
-  output logic [CONTEXTS-1:0][BANK_BITS-1:0]    current_bank,
+  // Current rows for the issue scheduler
   output logic [CONTEXTS-1:0][ROW_BITS-1:0]     current_row,
 
   // Read port of the compare
@@ -61,6 +58,10 @@ module lpm_context_file
   logic [CONTEXTS-1:0][LINE_BITS-1:0]   root;
   logic [CONTEXTS-1:0][LEVEL_BITS-1:0]  last_level;
   logic [CONTEXTS-1:0][LEVEL_BITS-1:0]  level;
+  logic [CONTEXTS-1:0][ROW_BITS-1:0]    stored_row;
+  logic                                 child_held;
+  logic [CONTEXT_BITS-1:0]              held_context;
+  logic [ROW_BITS-1:0]                  held_row;
 
   // Context freed at this edge
   always_comb begin
@@ -103,12 +104,44 @@ module lpm_context_file
         root[c] <= fill_root;
         last_level[c] <= fill_last_level;
         level[c] <= '0;
-        current_bank[c] <= fill_bank;
-        current_row[c] <= fill_row;
       end else if (child_valid && child_context == CONTEXT_BITS'(c)) begin
         level[c] <= child_level;
-        current_bank[c] <= child_bank;
-        current_row[c] <= child_row;
+      end
+    end
+  end
+
+  // Hold the child row for one edge; it arrives too late to fan out to every context
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      child_held <= 1'b0;
+    end else begin
+      child_held <= child_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_context <= child_context;
+    held_row <= child_row;
+  end
+
+  // Current rows
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (fill_valid && fill_chunk && fill_context == CONTEXT_BITS'(c)) begin
+        stored_row[c] <= fill_row;
+      end else if (child_held && held_context == CONTEXT_BITS'(c)) begin
+        stored_row[c] <= held_row;
+      end
+    end
+  end
+
+  // Bypass the held child row
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (child_held && held_context == CONTEXT_BITS'(c)) begin
+        current_row[c] = held_row;
+      end else begin
+        current_row[c] = stored_row[c];
       end
     end
   end

@@ -33,6 +33,11 @@ module lpm_ingress
   logic                    any_free;
   logic                    other_free;
 
+  localparam int LEVELS = $clog2(CONTEXTS);
+
+  logic [LEVELS:0][(1<<LEVELS)-1:0] some;
+  logic [LEVELS:0][(1<<LEVELS)-1:0] several;
+
   // Lowest free context
   lpm_priority #(.WIDTH(CONTEXTS)) u_lowest (
     .request (free_contexts),
@@ -40,8 +45,21 @@ module lpm_ingress
     .index   (lowest_index)
   );
 
-  assign any_free = |free_contexts;
-  assign other_free = |(free_contexts & ~lowest_free);
+  // Free contexts: any, and two or more, in a tree of pairs
+  always_comb begin
+    some = '0;
+    several = '0;
+    some[0][CONTEXTS-1:0] = free_contexts;
+    for (int l = 1; l <= LEVELS; l++) begin
+      for (int i = 0; i < (1 << (LEVELS - l)); i++) begin
+        some[l][i] = some[l-1][2*i] || some[l-1][2*i+1];
+        several[l][i] = several[l-1][2*i] || several[l-1][2*i+1] || (some[l-1][2*i] && some[l-1][2*i+1]);
+      end
+    end
+  end
+
+  assign any_free = some[LEVELS][0];
+  assign other_free = several[LEVELS][0];
   assign transfer = lookup_req_valid & lookup_req_ready;
   assign allocate = transfer ? lowest_free : '0;
 

@@ -16,8 +16,7 @@ module lpm_issue
   output logic                                granted,
   output logic [CONTEXT_BITS-1:0]             request_context,
 
-  // Current lines of the contexts
-  input  logic [CONTEXTS-1:0][BANK_BITS-1:0]  current_bank,
+  // Current rows of the contexts
   input  logic [CONTEXTS-1:0][ROW_BITS-1:0]   current_row,
 
   // Table ready
@@ -33,59 +32,95 @@ module lpm_issue
   input  logic [ROW_BITS-1:0]                 compare_row
 );
 
-  logic [CONTEXTS-1:0]                waiting;
-  logic [BANK_BITS-1:0]               last_bank;
-  logic [CONTEXT_BITS-1:0]            last_context;
-  logic [BANKS-1:0][CONTEXTS-1:0]     bank_vector;
+  logic [BANKS-1:0][CONTEXTS-1:0]     vector;
+  logic [BANKS-1:0][CONTEXTS-1:0]     waiting;
+  logic [CONTEXTS-1:0]                held_context;
+  logic [BANKS-1:0]                   held_bank;
+  logic [BANKS-1:0]                   after_bank;
+  logic [CONTEXTS-1:0]                after_context;
   logic [BANKS-1:0]                   bank_waiting;
   logic                               any_waiting;
-  logic [BANKS-1:0]                   next_bank_select;
+  logic [BANKS-1:0]                   bank_select;
   logic [BANK_BITS-1:0]               next_bank;
-  logic [CONTEXTS-1:0]                candidates;
+  logic [BANKS-1:0][CONTEXTS-1:0]     bank_pick;
+  logic [BANKS-1:0][CONTEXT_BITS-1:0] bank_pick_index;
   logic [CONTEXTS-1:0]                next_select;
   logic [CONTEXT_BITS-1:0]            next_context;
   logic [ROW_BITS-1:0]                next_row;
+  logic [BANKS-1:0][CONTEXTS-1:0]     bank_pick_after;
+  logic [CONTEXTS-1:0]                next_after;
+  logic                               other_valid;
+  logic [BANK_BITS-1:0]               other_bank;
+  logic [ROW_BITS-1:0]                other_row;
+  logic [CONTEXT_BITS-1:0]            other_context;
+  logic [BANKS-1:0]                   other_bank_after;
+  logic [CONTEXTS-1:0]                other_after;
+  logic [BANKS-1:0]                   compare_bank_after;
+  logic [CONTEXTS-1:0]                compare_after;
   logic                               load;
-  logic                               take_vector;
+  logic                               direct_compare;
   logic                               take_compare;
-  logic                               take_table;
-  logic [CONTEXTS-1:0]                compare_entry;
+  logic                               update;
+  logic                               loaded_valid;
+  logic [BANK_BITS-1:0]               loaded_bank;
+  logic [ROW_BITS-1:0]                loaded_row;
+  logic [CONTEXT_BITS-1:0]            loaded_context;
+  logic [BANKS-1:0]                   loaded_bank_after;
+  logic [CONTEXTS-1:0]                loaded_after;
   logic [CONTEXTS-1:0]                table_entry;
+  logic [BANKS-1:0][CONTEXTS-1:0]     vector_after_load;
+  logic [BANKS-1:0][CONTEXTS-1:0]     vector_after_hold;
 
-  // Ready vectors, one per bank
+  // Ready vectors, with the held child in its bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        bank_vector[b][c] = waiting[c] && current_bank[c] == BANK_BITS'(b);
+        waiting[b][c] = vector[b][c] || (held_bank[b] && held_context[c]);
       end
-      bank_waiting[b] = |bank_vector[b];
+      bank_waiting[b] = |waiting[b];
     end
   end
 
-  assign any_waiting = |waiting;
+  assign any_waiting = |bank_waiting;
 
   // Next bank after the last one loaded
   lpm_round_robin #(.WIDTH(BANKS)) u_bank_order (
-    .request (bank_waiting),
-    .last    (last_bank),
-    .grant   (next_bank_select),
-    .index   (next_bank)
+    .request    (bank_waiting),
+    .after_last (after_bank),
+    .grant      (bank_select),
+    .index      (next_bank)
   );
 
-  // Next context of that bank after the last one loaded
+  // Next context of every bank after the last one loaded, in parallel
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    lpm_round_robin #(.WIDTH(CONTEXTS)) u_context_order (
+      .request    (waiting[b]),
+      .after_last (after_context),
+      .grant      (bank_pick[b]),
+      .index      (bank_pick_index[b])
+    );
+  end
+
+  // Positions after each bank's pick, for the next pointer
   always_comb begin
-    candidates = '0;
     for (int b = 0; b < BANKS; b++) begin
-      candidates = candidates | (bank_vector[b] & {CONTEXTS{next_bank_select[b]}});
+      for (int c = 0; c < CONTEXTS; c++) begin
+        bank_pick_after[b][c] = CONTEXT_BITS'(c) > bank_pick_index[b];
+      end
     end
   end
 
-  lpm_round_robin #(.WIDTH(CONTEXTS)) u_context_order (
-    .request (candidates),
-    .last    (last_context),
-    .grant   (next_select),
-    .index   (next_context)
-  );
+  // Take the chosen bank's context
+  always_comb begin
+    next_select = '0;
+    next_context = '0;
+    next_after = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      next_select = next_select | (bank_pick[b] & {CONTEXTS{bank_select[b]}});
+      next_context = next_context | (bank_pick_index[b] & {CONTEXT_BITS{bank_select[b]}});
+      next_after = next_after | (bank_pick_after[b] & {CONTEXTS{bank_select[b]}});
+    end
+  end
 
   // Row of the next context
   always_comb begin
@@ -95,77 +130,121 @@ module lpm_issue
     end
   end
 
-  // Load when empty or granted; the grant only selects
+  // Pointer masks of the direct loads
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      compare_bank_after[b] = BANK_BITS'(b) > compare_bank;
+      other_bank_after[b] = BANK_BITS'(b) > other_bank;
+    end
+    for (int c = 0; c < CONTEXTS; c++) begin
+      compare_after[c] = CONTEXT_BITS'(c) > compare_context;
+    end
+  end
+
+  // Candidate other than the comparator's: a waiting context, else the table's
+  assign other_valid = any_waiting || table_ready;
+
+  always_comb begin
+    if (any_waiting) begin
+      other_bank = next_bank;
+      other_row = next_row;
+      other_context = next_context;
+      other_after = next_after;
+    end else begin
+      other_bank = table_bank;
+      other_row = table_row;
+      other_context = table_context;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        other_after[c] = CONTEXT_BITS'(c) > table_context;
+      end
+    end
+  end
+
+  // Load when empty or granted
   assign load = !bank_req_valid || bank_grant;
-  assign take_vector = load && any_waiting;
-  assign take_compare = load && !any_waiting && compare_ready;
-  assign take_table = load && !any_waiting && !compare_ready && table_ready;
   assign granted = bank_req_valid && bank_grant;
+  assign direct_compare = !any_waiting && compare_ready;
+  assign take_compare = load && direct_compare;
 
-  // Request register
-  always_ff @(posedge clk) begin
+  // Loaded state, the late comparator data entering last
+  always_comb begin
     if (!reset_n) begin
-      bank_req_valid <= 1'b0;
-      last_bank <= BANK_BITS'(BANKS - 1);
-      last_context <= CONTEXT_BITS'(CONTEXTS - 1);
-    end else if (load) begin
-      bank_req_valid <= any_waiting || compare_ready || table_ready;
-      if (any_waiting) begin
-        last_bank <= next_bank;
-        last_context <= next_context;
-      end else if (compare_ready) begin
-        last_bank <= compare_bank;
-        last_context <= compare_context;
-      end else if (table_ready) begin
-        last_bank <= table_bank;
-        last_context <= table_context;
+      loaded_valid = 1'b0;
+      loaded_bank = '0;
+      loaded_row = '0;
+      loaded_context = '0;
+      loaded_bank_after = '0;
+      loaded_after = '0;
+    end else if (direct_compare) begin
+      loaded_valid = 1'b1;
+      loaded_bank = compare_bank;
+      loaded_row = compare_row;
+      loaded_context = compare_context;
+      loaded_bank_after = compare_bank_after;
+      loaded_after = compare_after;
+    end else begin
+      loaded_valid = other_valid;
+      loaded_bank = other_bank;
+      loaded_row = other_row;
+      loaded_context = other_context;
+      loaded_bank_after = other_valid ? other_bank_after : after_bank;
+      loaded_after = other_valid ? other_after : after_context;
+    end
+  end
+
+  // Request register and pointers; the grant only selects, and reset forces a load
+  assign update = load || !reset_n;
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      bank_req_valid <= loaded_valid;
+      bank_req_bank <= loaded_bank;
+      bank_req_row <= loaded_row;
+      request_context <= loaded_context;
+      after_bank <= loaded_bank_after;
+      after_context <= loaded_after;
+    end
+  end
+
+  // Hold a child that is not loaded directly; its bank arrives too late to fan out to the vectors
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (!reset_n) begin
+        held_context[c] <= 1'b0;
+      end else begin
+        held_context[c] <= compare_ready && !take_compare && compare_context == CONTEXT_BITS'(c);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      bank_req_bank <= '0;
-      bank_req_row <= '0;
-    end else if (load) begin
-      if (any_waiting) begin
-        bank_req_bank <= next_bank;
-        bank_req_row <= next_row;
-      end else if (compare_ready) begin
-        bank_req_bank <= compare_bank;
-        bank_req_row <= compare_row;
-      end else if (table_ready) begin
-        bank_req_bank <= table_bank;
-        bank_req_row <= table_row;
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      held_bank[b] <= compare_bank == BANK_BITS'(b);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      if (any_waiting) begin
-        request_context <= next_context;
-      end else if (compare_ready) begin
-        request_context <= compare_context;
-      end else if (table_ready) begin
-        request_context <= table_context;
-      end
-    end
-  end
-
-  // Ready contexts not loaded directly enter their vectors
+  // Vectors after a load and while the request is kept
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      compare_entry[c] = compare_ready && !take_compare && compare_context == CONTEXT_BITS'(c);
-      table_entry[c] = table_ready && !take_table && table_context == CONTEXT_BITS'(c);
+      table_entry[c] = table_ready && table_context == CONTEXT_BITS'(c);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (any_waiting) begin
+        vector_after_load[b] = (waiting[b] & ~next_select) | (table_entry & {CONTEXTS{table_bank == BANK_BITS'(b)}});
+      end else if (compare_ready) begin
+        vector_after_load[b] = table_entry & {CONTEXTS{table_bank == BANK_BITS'(b)}};
+      end else begin
+        vector_after_load[b] = '0;
+      end
+      vector_after_hold[b] = waiting[b] | (table_entry & {CONTEXTS{table_bank == BANK_BITS'(b)}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      waiting <= '0;
+      vector <= '0;
     end else begin
-      waiting <= (waiting & ~(next_select & {CONTEXTS{take_vector}})) | compare_entry | table_entry;
+      vector <= load ? vector_after_load : vector_after_hold;
     end
   end
 

@@ -9,17 +9,40 @@ module lpm_priority #(
   output logic [INDEX_BITS-1:0] index
 );
 
-  logic [WIDTH-1:0] prefix;
+  localparam int GROUP = 8;
+  localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
 
-  // Prefix OR in log depth
+  logic [GROUPS*GROUP-1:0] padded;
+  logic [GROUPS-1:0]       group_any;
+  logic [GROUPS-1:0]       group_first;
+  logic [GROUPS*GROUP-1:0] first_in_group;
+
+  assign padded = {{(GROUPS*GROUP-WIDTH){1'b0}}, request};
+
+  // First request of each group of eight, and the first group
   always_comb begin
-    prefix = request;
-    for (int step = 1; step < WIDTH; step = step * 2) begin
-      prefix = prefix | (prefix << step);
+    logic seen;
+    for (int g = 0; g < GROUPS; g++) begin
+      seen = 1'b0;
+      for (int i = 0; i < GROUP; i++) begin
+        first_in_group[g*GROUP+i] = padded[g*GROUP+i] && !seen;
+        seen = seen || padded[g*GROUP+i];
+      end
+      group_any[g] = seen;
+    end
+
+    seen = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = group_any[g] && !seen;
+      seen = seen || group_any[g];
     end
   end
 
-  assign grant = request & ~(prefix << 1);
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      grant[i] = first_in_group[i] && group_first[i/GROUP];
+    end
+  end
 
   // Encode the grant
   always_comb begin

@@ -48,6 +48,10 @@ module lpm_result_queue
   logic                                  push_second;
   logic [CONTEXT_BITS-1:0]               first_context;
   logic [HOP_BITS-1:0]                   first_hop;
+  logic [1:0]                            held;
+  logic [1:0][CONTEXT_BITS-1:0]          held_entry;
+  logic [1:0][CONTEXT_BITS-1:0]          held_context;
+  logic [1:0][HOP_BITS-1:0]              held_hop;
 
   // Next entry, wrapping at the queue size
   function automatic logic [CONTEXT_BITS-1:0] following(input logic [CONTEXT_BITS-1:0] pointer);
@@ -55,8 +59,6 @@ module lpm_result_queue
   endfunction
 
   assign queued = count != '0;
-  assign head_context = entry_context[read_pointer];
-  assign head_hop = entry_hop[read_pointer];
 
   // Results that the result register does not take
   assign push_line = line_valid && queued;
@@ -67,15 +69,41 @@ module lpm_result_queue
   assign first_hop = push_line ? line_hop : table_hop;
   assign write_next = following(write_pointer);
 
+  // Hold the pushes for one edge; the line result arrives too late to fan out to every entry
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held <= '0;
+    end else begin
+      held <= {push_second, push_first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_entry <= {write_next, write_pointer};
+    held_context <= {table_context, first_context};
+    held_hop <= {table_hop, first_hop};
+  end
+
   // Queue entries, line result ahead of table result
   always_ff @(posedge clk) begin
     for (int e = 0; e < CONTEXTS; e++) begin
-      if (push_first && write_pointer == CONTEXT_BITS'(e)) begin
-        entry_context[e] <= first_context;
-        entry_hop[e] <= first_hop;
-      end else if (push_second && write_next == CONTEXT_BITS'(e)) begin
-        entry_context[e] <= table_context;
-        entry_hop[e] <= table_hop;
+      for (int h = 0; h < 2; h++) begin
+        if (held[h] && held_entry[h] == CONTEXT_BITS'(e)) begin
+          entry_context[e] <= held_context[h];
+          entry_hop[e] <= held_hop[h];
+        end
+      end
+    end
+  end
+
+  // Head, bypassing the held pushes
+  always_comb begin
+    head_context = entry_context[read_pointer];
+    head_hop = entry_hop[read_pointer];
+    for (int h = 0; h < 2; h++) begin
+      if (held[h] && held_entry[h] == read_pointer) begin
+        head_context = held_context[h];
+        head_hop = held_hop[h];
       end
     end
   end

@@ -5,24 +5,16 @@ module lpm_round_robin #(
   localparam int INDEX_BITS = (WIDTH > 1) ? $clog2(WIDTH) : 1
 ) (
   input  logic [WIDTH-1:0]      request,
-  input  logic [INDEX_BITS-1:0] last,
+  input  logic [WIDTH-1:0]      after_last,
   output logic [WIDTH-1:0]      grant,
   output logic [INDEX_BITS-1:0] index
 );
 
-  logic [WIDTH-1:0]      after_last;
   logic [WIDTH-1:0]      grant_after;
   logic [INDEX_BITS-1:0] index_after;
   logic                  any_after;
   logic [WIDTH-1:0]      grant_first;
   logic [INDEX_BITS-1:0] index_first;
-
-  // Positions after the pointer
-  always_comb begin
-    for (int i = 0; i < WIDTH; i++) begin
-      after_last[i] = INDEX_BITS'(i) > last;
-    end
-  end
 
   lpm_priority #(.WIDTH(WIDTH)) u_after (
     .request (request & after_last),
@@ -36,7 +28,7 @@ module lpm_round_robin #(
     .index   (index_first)
   );
 
-  // Wrap to the lowest when nothing follows
+  // Wrap to the lowest when nothing follows the pointer
   assign any_after = |(request & after_last);
   assign grant = any_after ? grant_after : grant_first;
   assign index = any_after ? index_after : index_first;

@@ -60,7 +60,6 @@ module lpm_slice
   logic [ROW_BITS-1:0]                 root_row;
   logic [LINE_BITS-1:0]                root;
   logic [LEVEL_BITS-1:0]               last_level;
-  logic [CONTEXTS-1:0][BANK_BITS-1:0]  current_bank;
   logic [CONTEXTS-1:0][ROW_BITS-1:0]   current_row;
   logic                                granted;
   logic [CONTEXT_BITS-1:0]             request_context;
@@ -141,18 +140,15 @@ module lpm_slice
     .fill_tag        (input_tag),
     .fill_root       (root),
     .fill_last_level (last_level),
-    .fill_bank       (root_bank),
     .fill_row        (root_row),
     .child_valid     (child_valid),
     .child_context   (child_context),
     .child_level     (child_level),
-    .child_bank      (child_bank),
     .child_row       (child_row),
     .free_valid      (free_valid),
     .free_context    (free_context),
     .table_write     (table_write),
     .drain_busy      (drain_busy),
-    .current_bank    (current_bank),
     .current_row     (current_row),
     .compare_read    (compare_read),
     .compare_key     (compare_key),
@@ -174,7 +170,6 @@ module lpm_slice
     .bank_grant      (bank_grant),
     .granted         (granted),
     .request_context (request_context),
-    .current_bank    (current_bank),
     .current_row     (current_row),
     .table_ready     (table_chunk_valid),
     .table_context   (input_context),
