@@ -390,7 +390,7 @@ module lpm_top_tb;
     int same_tag;
     match = -1;
     same_tag = -1;
-    foreach (outstanding[p][i]) begin
+    for (int i = 0; i < outstanding[p].size(); i++) begin
       if (outstanding[p][i].tag == rsp_tag[p]) begin
         if (same_tag < 0) begin
           same_tag = i;
@@ -466,7 +466,7 @@ module lpm_top_tb;
         purge_line = k + RESET_DEPTH;
       end
       for (int p = 0; p < PIPELINES; p++) begin
-        foreach (outstanding[p][i]) begin
+        for (int i = 0; i < outstanding[p].size(); i++) begin
           outstanding[p][i].dropping = 1;
         end
       end
@@ -622,7 +622,7 @@ module lpm_top_tb;
     // Lookups that never returned
     open = 0;
     for (int p = 0; p < PIPELINES; p++) begin
-      foreach (outstanding[p][i]) begin
+      for (int i = 0; i < outstanding[p].size(); i++) begin
         if (!outstanding[p][i].dropping) begin
           open++;
           if (open <= 3) begin
