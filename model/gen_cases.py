@@ -182,23 +182,20 @@ class LineAllocator:
         fail("no free line")
 
 
-def split_bounds(rng, low, high, count=7):
-    bounds = sorted(rng.randint(low, high) for _ in range(count))
-    return bounds
+def split_bounds(rng, low, high):
+    return sorted(rng.randint(low, high) for _ in range(7))
 
 
-def random_chunk(rng, lines_out, allocator, depth, root=None, children=2, key_low=0,
-                 key_high=KEY_MASK):
+def random_chunk(rng, lines_out, allocator, depth, children=2):
     """A chunk whose inner lines share a few children per level; returns its root"""
-    if root is None:
-        root = allocator.anywhere()
+    root = allocator.anywhere()
     levels = [[root]]
     for _level in range(1, depth):
         levels.append([allocator.near(root) for _ in range(children)])
     for level, members in enumerate(levels):
         for line in members:
             fields = [(rng.randrange(1 << 20), 0)]
-            bounds = split_bounds(rng, key_low, key_high)
+            bounds = split_bounds(rng, 0, KEY_MASK)
             for slot in range(1, 8):
                 fields.append((bounds[slot - 1], 0))
             for slot in range(8):
@@ -478,12 +475,12 @@ def write(scenario, address, data, error=False):
     return result
 
 
-def read(scenario, address, expect=None, mask=0xFFFFFFFF, error=False):
+def read(scenario, address, expect=None, error=False):
     result = yield ("read", address, 0)
     prdata, pslverr, accept = result
     if pslverr != (1 if error else 0):
         fail(f"{scenario.name}: read {address:#05x} at pclk line {accept}: pslverr {pslverr}")
-    if expect is not None and prdata & mask != expect & mask:
+    if expect is not None and prdata != expect:
         fail(f"{scenario.name}: read {address:#05x} at pclk line {accept}: {prdata:#x}, "
              f"expected {expect:#x}")
     return result
@@ -540,7 +537,7 @@ def line_write(scenario, line, data, wait=True):
     return status
 
 
-def table_write(scenario, word, entries, wait=True, expect_busy=False, allow_abort=False):
+def table_write(scenario, word, entries, wait=True, expect_busy=False):
     """Stages and writes one table word of four entries; returns the status"""
     for lane in range(4):
         yield from stage(scenario, ADDR_DATA + 4 * lane, entries[lane])
@@ -551,15 +548,13 @@ def table_write(scenario, word, entries, wait=True, expect_busy=False, allow_abo
     if not wait:
         return None
     status, accept = yield from poll_busy(scenario, expect_busy)
-    table_settle(scenario, word, status, accept, allow_abort)
+    table_settle(scenario, word, status, accept)
     return status
 
 
-def table_settle(scenario, word, status, accept, allow_abort=False):
+def table_settle(scenario, word, status, accept):
     if status & STATUS_ABORTED:
-        if not allow_abort:
-            fail(f"{scenario.name}: table write of word {word} aborted")
-        return
+        fail(f"{scenario.name}: table write of word {word} aborted")
     last = scenario.core_line_before(scenario.pclk_time(accept))
     for lane in range(4):
         scenario.book.settle(4 * word + lane, last)
@@ -590,14 +585,14 @@ def apb_reset_start(scenario):
 
 # Lookup sources
 
-def uniform_source(scenario, prefixes, rng=None, keys=None, rate=1.0):
-    rng = rng or scenario.rng
+def uniform_source(scenario, prefixes, rate=1.0):
+    rng = scenario.rng
     prefixes = list(prefixes)
 
     def source(_line):
         if rate < 1.0 and rng.random() >= rate:
             return None
-        key = rng.randrange(1 << 20) if keys is None else rng.choice(keys)
+        key = rng.randrange(1 << 20)
         return rng.choice(prefixes) << 20 | key
     return source
 
@@ -616,10 +611,9 @@ def wait_mark(scenario, name):
         yield
 
 
-def wait_idle(scenario, masters=None):
-    masters = scenario.masters if masters is None else masters
+def wait_idle(scenario):
     yield
-    while not all(master.idle() for master in masters):
+    while not all(master.idle() for master in scenario.masters):
         yield
 
 
@@ -895,29 +889,6 @@ def run_hot_bank(contexts):
     return scenario
 
 
-def small_chunk(rng, lines, allocator, root=None, bank=None):
-    """A depth-2 chunk of a root and two children; returns the root and its lines"""
-    root = allocator.anywhere(bank) if root is None else root
-    children = [allocator.near(root), allocator.near(root)]
-    bounds = split_bounds(rng, 0, KEY_MASK)
-    lines[root] = make_line([(0, (children[0] - root) & LINE_MASK)] + [
-        (bounds[slot - 1], (children[slot % 2] - root) & LINE_MASK) for slot in range(1, 8)])
-    for child in children:
-        lines[child] = leaf_line(rng, [0] + split_bounds(rng, 0, KEY_MASK))
-    return root, [root] + children
-
-
-def rewrite_chunk(rng, root, members):
-    """New contents for the lines of a depth-2 chunk, keeping its shape"""
-    contents = {}
-    bounds = split_bounds(rng, 0, KEY_MASK)
-    contents[root] = make_line([(0, (members[2] - root) & LINE_MASK)] + [
-        (bounds[slot - 1], (members[1 + slot % 2] - root) & LINE_MASK) for slot in range(1, 8)])
-    for child in members[1:]:
-        contents[child] = leaf_line(rng, [0] + split_bounds(rng, 0, KEY_MASK))
-    return contents
-
-
 def apb_irq(scenario):
     outputs = scenario.apb_master.last_outputs
     return bool(outputs and outputs[3])
@@ -926,15 +897,6 @@ def apb_irq(scenario):
 def set_traffic(scenario, source_factory):
     for master in scenario.masters:
         master.source = source_factory() if source_factory else None
-
-
-def weighted_source(scenario, heavy, others, share):
-    rng = scenario.rng
-
-    def source(_line):
-        prefix = heavy if rng.random() < share else rng.choice(others)
-        return prefix << 20 | rng.randrange(1 << 20)
-    return source
 
 
 def balanced_root(root, children, rotation):
