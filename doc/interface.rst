@@ -78,7 +78,7 @@ once the APB logic is out of reset.
      - COMMAND
      - WO, reads 0
      - 0
-     - [1:0] OP: 1 line write, 2 table write
+     - [1:0] OP: 1 line write, 2 table write; other bits ignored
    * - 0x00C
      - IRQ_STATUS
      - RW1C
@@ -109,8 +109,9 @@ STATUS.BUSY is high from the transfer that accepts a command until the command
 has ended. STATUS.ABORTED is set when a command ends because of a core reset
 and cleared by the next accepted command. STATUS.CORE_RESET is the core reset
 as the APB side sees it, synchronized into ``pclk``. IRQ_STATUS.DONE is set
-when BUSY falls at the end of a command accepted since the last APB reset,
-normally or aborted. ``apb_irq`` is a register that follows DONE and
+one ``pclk`` cycle after BUSY falls at the end of a command accepted since the
+last APB reset, normally or aborted, and a set wins over a clear at the same
+edge. ``apb_irq`` is a register that follows DONE and
 IRQ_ENABLE.DONE one ``pclk`` cycle later.
 
 A transfer completes with ``apb_pslverr`` and has no effect when:
@@ -176,8 +177,9 @@ When requests meet
      - ``apb_pready`` stays low until the APB logic is out of reset, and the
        transfer then completes normally
    * - a lookup during a core reset
-     - ``req_ready`` is low and nothing is transferred; lookups in flight are
-       dropped without a result
+     - ``req_ready`` is low from the first edge of reset state and nothing is
+       transferred after it; lookups in flight, including one transferred at
+       that edge, are dropped without a result
 
 Resets
 ------

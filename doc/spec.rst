@@ -509,22 +509,39 @@ first of which reflects the old flags in S(W). The command is done at the
 first such edge at which the drain register was 0. A table write therefore
 stays busy until its drain ends.
 
-At the done edge the core side clears its busy flag. Its hold level, the
-busy flag or a taken request whose synchronized request is still high, is
-synchronized into ``pclk`` by two flops. The APB side lowers its request when
-it sees the hold level high, and BUSY is the request or the synchronized hold
+The copy holds the operation, the address (LINE_ADDR for a line write,
+TABLE_WORD for a table write) and DATA0 to DATA7. A line-write grant leaves
+the bank's round-robin pointer where it was.
+
+The core side keeps a busy flag, set at T and cleared at the done edge, and a
+taken flag, which is loaded at every edge with the synchronized request AND
+(taken OR take), so it clears at the first edge that samples the synchronized
+request low. The hold level is busy OR (taken AND the synchronized request).
+It is synchronized into ``pclk`` by two flops. At every ``clk`` edge at which
+the synchronized APB reset is active, both request synchronizer flops load 0.
+The core reset clears busy and taken but not the request synchronizer.
+
+The APB side lowers its request at an edge that samples both the request and
+the synchronized hold level high. BUSY is the request OR the synchronized hold
 level. BUSY falls once the command is done and the request has been lowered.
-The fall of BUSY is the command's completion and, for a table write, the
-drain report.
+The fall of BUSY is the command's completion and, for a table write, the drain
+report.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
-A core reset alone drops every lookup in flight, holds every
-``lookup_req_ready`` low, clears the allocators and crossbar pipelines and the
+A core reset alone drops every lookup in flight, including one transferred
+at the first edge of reset state (e+5), which still saw ``lookup_req_ready``
+high. Results sampled up to and including edge e+5 are presented normally.
+From e+5 the reset holds every ``lookup_req_ready`` low and clears the allocators and crossbar pipelines and the
 core side of the update engine, and leaves the SRAM contents as they were.
-When the APB side sees the core reset while BUSY is high, it lowers its
-request and sets STATUS.ABORTED, and BUSY then falls with the interrupt. A
+STATUS.CORE_RESET is the inverted second flop of the ``rst_n`` synchronizer on
+``pclk``. At a ``pclk`` edge that samples CORE_RESET high while BUSY is high,
+or while the end of a command accepted since the last APB reset is detected at
+that edge, the APB side lowers its request and sets STATUS.ABORTED. The second
+case exists because the core reset clears the hold level five ``clk`` edges
+after ``rst_n`` falls, which can reach the APB side at the same ``pclk`` edge
+as CORE_RESET. BUSY then falls with the interrupt. A
 table write that had reached edge W before the reset has switched the tables
 although it ends as aborted. Command writes while the APB side sees the core
 reset fail with ``apb_pslverr``.
@@ -545,8 +562,15 @@ states once it is out of reset. At the ``pclk`` edge that samples
 accept edge), it registers the read data and the error, applies a write that
 has no error, and raises ``apb_pready`` for the access cycle. At the next edge
 the transfer completes and ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``
-return to 0. Reads see the state before the accept edge. The register map and
-the errors are in :doc:`interface`.
+return to 0. Reads see the state before the accept edge. The address decode is
+exact on all twelve bits. The register map and the errors are in
+:doc:`interface`.
+
+Each accepted command sets an owned flag, which an APB reset clears.
+IRQ_STATUS.DONE is set, and the owned flag cleared, at the first ``pclk`` edge
+that samples BUSY low with the owned flag set, one edge after BUSY falls. A
+set of DONE wins over a write-one-to-clear at the same edge. ``apb_irq`` is a
+register loaded with DONE AND IRQ_ENABLE.DONE from before the edge.
 
 Clocks, modes and scan
 ----------------------
