@@ -39,11 +39,11 @@ set_input_delay {*}$outside -max 720 [get_ports {lookup_req_valid lookup_req_add
 set_input_delay {*}$outside -min 20 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
 
 # Lookup ready and response, registers in the logic band wired to the north edge
-set_output_delay {*}$outside -max 650 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]
+set_output_delay {*}$outside -max 600 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]
 
 # Allocation loop, request register beside the pins at both ends
-set_output_delay {*}$outside -max 820 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
+set_output_delay {*}$outside -max 770 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
 set_input_delay {*}$outside -max 770 [get_ports bank_grant]
 set_input_delay {*}$outside -min 20 [get_ports bank_grant]
@@ -53,7 +53,7 @@ set_input_delay {*}$outside -max 600 [get_ports {range_en range_we range_row[*]}
 set_input_delay {*}$outside -min 20 [get_ports {range_en range_we range_row[*]}]
 
 # Read data register to the top's response crossbar
-set_output_delay {*}$outside -max 800 [get_ports {range_rdata[*]}]
+set_output_delay {*}$outside -max 760 [get_ports {range_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {range_rdata[*]}]
 
 # Returned line from the crossbar register to the comparator and request register

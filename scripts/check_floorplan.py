@@ -341,8 +341,8 @@ def check_scan(design, settings, failures, stitched):
             seen.add(net)
             for instance, pin in nets.get(net, []):
                 master = components.get(instance, ("",))[0]
-                if instance != "PIN" and re.match(r"(BUF|HB|INV)", master) and pin == "A":
-                    frontier.append((net_of.get((instance, "Y")), inversions + master.startswith("INV")))
+                if instance != "PIN" and re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A":
+                    frontier.append((net_of.get((instance, "Y")), inversions + ("INV" in master)))
                 elif (instance, pin) != ("PIN", None):
                     found.append((instance, pin, inversions))
         return found
@@ -386,19 +386,19 @@ def check_scan(design, settings, failures, stitched):
         failures.append(f"{len(scan - chained)} scan flops are in no chain")
 
 
-def inject(design, fault, boxes_hint):
+def inject(design, fault, macro_masters):
     """Break the design in memory, to see the check fail."""
     components = design["components"]
     if fault == "orientation":
-        name = next(n for n, (m, l) in sorted(components.items()) if l and l[2] == "FN")
+        name = next(n for n, (m, l) in sorted(components.items()) if m in macro_masters and l and l[2] == "FN")
         master, location = components[name]
         components[name] = (master, (location[0], location[1], "N"))
     elif fault == "pin-side":
         name = next(n for n in sorted(design["pins"]) if n.startswith("lookup") or n.startswith("clk"))
         design["pins"][name]["at"] = (design["die"][2], design["die"][3] / 2)
     elif fault == "keep-out":
-        macro = next(n for n, (m, l) in sorted(components.items()) if m.startswith("fakeram"))
-        cell = next(n for n, (m, l) in sorted(components.items()) if l and not m.startswith("fakeram"))
+        macro = next(n for n, (m, l) in sorted(components.items()) if m in macro_masters)
+        cell = next(n for n, (m, l) in sorted(components.items()) if l and m not in macro_masters)
         x, y, _ = components[macro][1]
         components[cell] = (components[cell][0], (x + 1.0, y + 1.0, "N"))
     elif fault == "scan":
@@ -408,7 +408,7 @@ def inject(design, fault, boxes_hint):
         design["special_layers"].add("M7")
     elif fault == "utilization":
         for name, (master, location) in list(components.items()):
-            if not master.startswith("fakeram"):
+            if master not in macro_masters:
                 del components[name]
     say(f"injected fault: {fault}")
 
@@ -439,7 +439,7 @@ def main():
         say(f"{args.def_file}: die {design['die']}, {len(design['components'])} components, "
             f"{len(design['pins'])} pins, {len(design['nets'])} nets")
         if args.inject:
-            inject(design, args.inject, None)
+            inject(design, args.inject, set(pin_edges))
 
         boxes = check_macros(design, sizes, pin_edges, settings, failures)
         check_utilization(design, sizes, boxes, settings, failures, args.stage)

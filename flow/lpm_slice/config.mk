@@ -49,6 +49,9 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.02
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/repair.tcl
+export PRE_RESIZE_TCL = $(FLOW_LEVEL)/repair.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/repair.tcl
 export SKIP_REPORT_METRICS = 0
 
 # Floorplan check
