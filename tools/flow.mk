@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: $(LEVEL)-synth $(LEVEL)-floorplan $(LEVEL)-place $(LEVEL)-views $(LEVEL)-clean
+.PHONY: $(LEVEL)-synth $(LEVEL)-floorplan $(LEVEL)-place $(LEVEL)-timing $(LEVEL)-views $(LEVEL)-clean
 
 # Synthesis
 $(LEVEL)-synth: $(SYNTH_DIR)/$(LEVEL).v
@@ -72,6 +72,14 @@ $(LEVEL)-place: $(SYNTH_NETLIST)
 	$(ORFS) place place_repair_timing > $(LEVEL_BUILD)/place.log 2>&1 || (tail -40 $(LEVEL_BUILD)/place.log; exit 1)
 	$(call WRITE_DEF,2_floorplan,floorplan)
 	$(call WRITE_DEF,3_6_place_repair_timing,placed)
+
+# Placed paths at the slow corner
+$(LEVEL)-timing:
+	ODB=$(ORFS_RESULTS)/3_6_place_repair_timing.odb SDC=$(LEVEL_SDC) PATHS=flow/$(LEVEL)/paths.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/report_timing.tcl > $(LEVEL_BUILD)/timing_slow.rpt 2>&1 \
+	|| (tail -20 $(LEVEL_BUILD)/timing_slow.rpt; exit 1)
+	grep -A1 '^wns\|^tns\|^worst slack' $(LEVEL_BUILD)/timing_slow.rpt
 
 # Abstract for the level above: LEF and one timing view per corner, each in a session of its own
 $(LEVEL)-views:
