@@ -521,12 +521,11 @@ module lpm_top
   );
 
   // Return each grant to its slice
+  // Only the bank that a slice names can grant it, and the select comes
+  // straight from the request register, ahead of the late grant.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      bank_grant[s] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        bank_grant[s] = bank_grant[s] | bank_grants[b][s];
-      end
+      bank_grant[s] = bank_grants[bank_req_bank[s]][s];
     end
   end
 
