@@ -67,6 +67,12 @@ module lpm_top_tb;
   int latency_pipeline;
   logic [9:0] latency_tag;
 
+  // Process handshake
+  // These start at 0 by declaration, so that a random start of the bench's variables cannot release the replay early.
+  bit replay_start = 1'b0;
+  bit core_done = 1'b0;
+  bit apb_done = 1'b0;
+
   // Checker state
   int errors;
   string first_error;
@@ -543,9 +549,23 @@ module lpm_top_tb;
     end
   endtask
 
-  // Ends a run that outlives its trace
-  task automatic watchdog();
+  // Replay processes
+  initial begin
+    wait (replay_start);
+    core_replay();
+    core_done = 1;
+  end
+
+  initial begin
+    wait (replay_start);
+    apb_replay();
+    apb_done = 1;
+  end
+
+  // Watchdog
+  initial begin
     longint limit;
+    wait (replay_start);
     limit = core_start + core_lines * core_period;
     if (apb_start + apb_lines * apb_period > limit) begin
       limit = apb_start + apb_lines * apb_period;
@@ -553,7 +573,7 @@ module lpm_top_tb;
     #((limit + WATCHDOG_MARGIN_PS) * 1ps);
     fail($sformatf("watchdog: the run passed %0d ps", limit + WATCHDOG_MARGIN_PS));
     finish_run();
-  endtask
+  end
 
   // Main sequence
   initial begin
@@ -609,15 +629,8 @@ module lpm_top_tb;
       end
     end
 
-    fork
-      begin
-        fork
-          core_replay();
-          apb_replay();
-        join
-      end
-      watchdog();
-    join_any
+    replay_start = 1;
+    wait (core_done && apb_done);
 
     // Lookups that never returned
     open = 0;
