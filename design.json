@@ -55,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

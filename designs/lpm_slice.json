@@ -43,7 +43,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice_0",
     "plusargs": [
