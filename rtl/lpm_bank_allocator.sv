@@ -36,7 +36,7 @@ module lpm_bank_allocator
     below = SLICES'((1 << s) - 1);
   endfunction
 
-  // Request mask of this bank
+  // Mask the requests for this bank
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       request[s] = slice_valid[s] && slice_bank[s] == 3'(BANK);
@@ -59,7 +59,7 @@ module lpm_bank_allocator
 
   assign grant = (|masked) ? (masked & ~masked_before) : (request & ~request_before);
 
-  // Line write only in a free cycle
+  // Grant a line write only in a free cycle
   assign line_grant = line_request && line_request_bank == 3'(BANK) && !any_request;
 
   // Select the winning row
@@ -89,7 +89,7 @@ module lpm_bank_allocator
     end
   end
 
-  // Bank register
+  // Load the bank register
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       range_en <= 1'b0;

@@ -28,8 +28,9 @@ module lpm_reset_pipeline (
   );
 
   // Fan out to the slices and the top
-  // The slices add one register at their port, so the top's own branch takes
-  // two registers after the out flop and every core register resets at e+5.
+  // The slices register the reset once more at their port, so the top's own
+  // branch takes two registers after the out flop and every core register
+  // enters and leaves reset at the same edge.
   always_ff @(posedge clk) begin
     core_out <= core_synced;
     slice_reset_n <= core_out;
@@ -49,7 +50,7 @@ module lpm_reset_pipeline (
     apb_reset_n <= apb_synced;
   end
 
-  // Core reset as the APB side sees it
+  // Show the core reset to the APB side
   lpm_sync u_core_to_apb (
     .clk    (pclk),
     .clear  (1'b0),
@@ -59,7 +60,7 @@ module lpm_reset_pipeline (
 
   assign core_reset_seen = ~core_in_pclk;
 
-  // APB reset as the core side sees it
+  // Show the APB reset to the core side
   lpm_sync u_apb_to_core (
     .clk    (clk),
     .clear  (1'b0),

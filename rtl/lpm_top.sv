@@ -583,7 +583,7 @@ module lpm_top
     .hold_level        (hold_level)
   );
 
-  // Top chains are stitched after placement
+  // Tie off the top's own chains until stitching
   assign scan_out[TOP_SCAN_CHAINS-1:SLICES*SCAN_CHAINS] = '0;
 
 endmodule

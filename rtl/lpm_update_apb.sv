@@ -61,8 +61,8 @@ module lpm_update_apb
   assign busy = command_request || hold_seen;
 
   // Accept a transfer in the setup cycle
-  // apb_penable is not needed, because the access cycle always follows the
-  // accept edge with apb_pready high.
+  // apb_penable stays unread, because a transfer that waited through an APB
+  // reset is accepted in its access cycle.
   assign accept = apb_psel && !apb_pready;
 
   // Decode the address
@@ -132,7 +132,7 @@ module lpm_update_apb
     end
   end
 
-  // Staging registers
+  // Stage the line, word and data
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       staged_line <= '0;
@@ -151,7 +151,7 @@ module lpm_update_apb
     end
   end
 
-  // Command request level
+  // Raise and lower the command request
   // The request falls once the core side holds the command, or when the
   // core reset has dropped it.
   always_ff @(posedge pclk) begin
@@ -190,7 +190,7 @@ module lpm_update_apb
     end
   end
 
-  // Interrupt
+  // Set DONE and the interrupt
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       done <= 1'b0;

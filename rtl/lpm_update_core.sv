@@ -82,7 +82,7 @@ module lpm_update_core
     end
   end
 
-  // Update data on the spine
+  // Drive the update data along the spine
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       update_wdata <= '0;
@@ -91,7 +91,7 @@ module lpm_update_core
     end
   end
 
-  // Line write request
+  // Request the line write
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       line_request <= 1'b0;
@@ -110,7 +110,7 @@ module lpm_update_core
     end
   end
 
-  // Table write pipeline
+  // Pipe the table write to every slice
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       table_valid <= 1'b0;
@@ -151,7 +151,7 @@ module lpm_update_core
     end
   end
 
-  // Busy from take to done
+  // Hold busy from take to done
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       busy <= 1'b0;
@@ -162,7 +162,7 @@ module lpm_update_core
     end
   end
 
-  // Hold level towards the APB side
+  // Report the hold level to the APB side
   // Kept as gates so that it falls at the same edge as the synchronized
   // request. Each term only rises at a take and only falls at a done or a
   // request fall, so the level cannot glitch.
