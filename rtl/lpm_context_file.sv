@@ -110,7 +110,9 @@ module lpm_context_file
     end
   end
 
-  // Hold the child row for one edge; it arrives too late to fan out to every context
+  // Hold the child row for one edge
+  // The row arrives too late in the cycle to fan out to every context, so it is
+  // written one edge later and read through the bypass below until then.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       child_held <= 1'b0;

@@ -45,7 +45,7 @@ module lpm_ingress
     .index   (lowest_index)
   );
 
-  // Free contexts: any, and two or more, in a tree of pairs
+  // Any and two or more free contexts, by a tree of pairs
   always_comb begin
     some = '0;
     several = '0;

@@ -141,7 +141,7 @@ module lpm_issue
     end
   end
 
-  // Candidate other than the comparator's: a waiting context, else the table's
+  // Waiting context, else the table's
   assign other_valid = any_waiting || table_ready;
 
   always_comb begin
@@ -192,7 +192,9 @@ module lpm_issue
     end
   end
 
-  // Request register and pointers; the grant only selects, and reset forces a load
+  // Request register and pointers
+  // The grant arrives late, so it is kept as the final select. Reset forces a load
+  // of the reset values instead of gating each register.
   assign update = load || !reset_n;
 
   always_ff @(posedge clk) begin
@@ -206,7 +208,9 @@ module lpm_issue
     end
   end
 
-  // Hold a child that is not loaded directly; its bank arrives too late to fan out to the vectors
+  // Hold a child that is not loaded directly
+  // Its bank arrives too late to fan out to the vectors, so it enters them one edge
+  // later and counts as waiting through the held selects until then.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!reset_n) begin

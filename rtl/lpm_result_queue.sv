@@ -69,7 +69,9 @@ module lpm_result_queue
   assign first_hop = push_line ? line_hop : table_hop;
   assign write_next = following(write_pointer);
 
-  // Hold the pushes for one edge; the line result arrives too late to fan out to every entry
+  // Hold the pushes for one edge
+  // The line result arrives too late to fan out to every entry, so pushes are
+  // written one edge later and the head reads through the bypass below.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held <= '0;
