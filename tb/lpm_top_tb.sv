@@ -189,7 +189,7 @@ module lpm_top_tb;
     end
     $finish;
 
-    // Hold the caller here while the time step ends
+    // Park the caller, because one simulator completes the time step after $finish
     #1ps;
   endtask
 
@@ -208,6 +208,7 @@ module lpm_top_tb;
     end
   endtask
 
+  // Whether a time falls on a clk edge
   function automatic bit edges_meet(input longint time_ps);
     longint phase;
     phase = ((time_ps - core_start) % core_period + core_period) % core_period;
@@ -407,10 +408,11 @@ module lpm_top_tb;
       end
     end
     if (same_tag < 0) begin
-      fail($sformatf("core line %0d: lookup%0d result with tag %0h matches no outstanding lookup", line, p, rsp_tag[p]));
+      fail($sformatf("core line %0d at %t: lookup%0d result with tag %0h matches no outstanding lookup", line, $realtime, p,
+                     rsp_tag[p]));
     end else if (match < 0) begin
-      fail($sformatf("core line %0d: lookup%0d hop %0h for tag %0h is in no route of address %0h transferred at core line %0d",
-                     line, p, rsp_hop[p], rsp_tag[p], outstanding[p][same_tag].addr, outstanding[p][same_tag].line));
+      fail($sformatf("core line %0d at %t: lookup%0d hop %0h for tag %0h is in no route of address %0h transferred at core line %0d",
+                     line, $realtime, p, rsp_hop[p], rsp_tag[p], outstanding[p][same_tag].addr, outstanding[p][same_tag].line));
       outstanding[p].delete(same_tag);
     end else begin
       outstanding[p].delete(match);
@@ -465,7 +467,8 @@ module lpm_top_tb;
       end
     end
 
-    // A core reset drops the lookups in flight once it has reached every register
+    // Drop the lookups in flight at a core reset
+    // Their results may still leave until the reset reaches the result registers, five edges after the first low sample.
     if (!stimulus[512]) begin
       if (!core_in_reset) begin
         core_in_reset = 1;
