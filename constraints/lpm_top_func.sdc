@@ -21,6 +21,9 @@ set_load 10 [all_outputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The slices' views rest on the SRAMs' typical-only model, so their arcs take 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */lpm_slice]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */lpm_slice]
 
 # Lookup ports, 380 ps outside on the north edge and 475 ps on the south edge
 set core_outside [at_mean_arrival core_clk]
@@ -35,10 +38,12 @@ foreach {pipelines outside} {{0 1 2 3} 380 {4 5 6 7} 475} {
   }
 }
 
-# Core scan chains, idle in this mode
+# Core scan chains, static in this mode, 100 ps outside
 for {set chain 0} {$chain < 18} {incr chain} {
-  set_input_delay {*}$core_outside 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$core_outside 0 [get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}$core_outside -max 100 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$core_outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$core_outside -max 100 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # APB
@@ -50,9 +55,11 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# APB scan chain, idle in this mode
-set_input_delay {*}$apb_outside 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$apb_outside 0 [get_ports {scan_out[18]}]
+# APB scan chain, static in this mode, 100 ps outside
+set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[18]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[18]}]
+set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[18]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[18]}]
 
 # Crossings between core_clk and apb_clk
 set core_reset_stages [get_pins {u_reset.u_core_sync.first*/D u_reset.u_apb_to_core.first*/D}]

@@ -23,6 +23,9 @@ set_load 10 [all_outputs]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The slices' views rest on the SRAMs' typical-only model, so their arcs take 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */lpm_slice]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */lpm_slice]
 
 # Lookup ports, 380 ps outside on the north edge and 475 ps on the south edge
 set core_outside [at_mean_arrival core_clk]
