@@ -64,7 +64,7 @@ def line_slot(data, key):
     slot = 0
     for field in range(1, 8):
         if (data >> (32 * field + 12)) & KEY_MASK <= key:
-            slot += 1
+            slot = field
     return slot
 
 
@@ -104,7 +104,7 @@ class Slice:
         self.vectors = [0] * BANKS
         self.request = None
         self.last_bank = BANKS - 1
-        self.last_context = contexts - 1
+        self.last_context = [contexts - 1] * BANKS
         self.decode = None
         self.compares = {}
         self.queue = deque()
@@ -191,7 +191,7 @@ class Slice:
                 bank = (self.last_bank + step) & 7
                 waiting = vectors[bank]
                 if waiting:
-                    start = self.last_context + 1
+                    start = self.last_context[bank] + 1
                     later = (waiting >> start) << start
                     loaded = lowest_bit(later if later else waiting)
                     vectors[bank] = waiting & ~(1 << loaded)
@@ -210,7 +210,7 @@ class Slice:
                 bank = line_bank(line)
                 self.request = (loaded, bank, line >> 3)
                 self.last_bank = bank
-                self.last_context = loaded
+                self.last_context[bank] = loaded
         for context in (compare_ready, table_ready):
             if context is not None:
                 self.vectors[line_bank(self.line[context])] |= 1 << context

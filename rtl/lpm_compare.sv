@@ -50,7 +50,10 @@ module lpm_compare
   logic [FIELDS-1:0][LINE_BITS-1:0]      candidate;
   logic [FIELDS-1:0][BANK_BITS-1:0]      candidate_bank;
   logic [FIELDS-1:1]                     at_most_key;
-  logic [2:0]                            slot;
+  logic [FIELDS-1:0]                     slot;
+  logic [VALUE_BITS-1:0]                 slot_value;
+  logic [BANK_BITS-1:0]                  slot_bank;
+  logic [ROW_BITS-1:0]                   slot_row;
 
   // Contexts from the grant to the line
   always_ff @(posedge clk) begin
@@ -101,11 +104,25 @@ module lpm_compare
     end
   end
 
-  // Count the bounds at most the key
+  // Highest field whose bound is at most the key, one-hot
   always_comb begin
-    slot = '0;
-    for (int j = 1; j < FIELDS; j++) begin
-      slot = slot + 3'(at_most_key[j]);
+    for (int j = 0; j < FIELDS; j++) begin
+      slot[j] = (j == 0) || at_most_key[j];
+      for (int k = j + 1; k < FIELDS; k++) begin
+        slot[j] = slot[j] && !at_most_key[k];
+      end
+    end
+  end
+
+  // Value and child line of the slot
+  always_comb begin
+    slot_value = '0;
+    slot_bank = '0;
+    slot_row = '0;
+    for (int j = 0; j < FIELDS; j++) begin
+      slot_value = slot_value | (value[j] & {VALUE_BITS{slot[j]}});
+      slot_bank = slot_bank | (candidate_bank[j] & {BANK_BITS{slot[j]}});
+      slot_row = slot_row | (candidate[j][LINE_BITS-1:3] & {ROW_BITS{slot[j]}});
     end
   end
 
@@ -113,13 +130,13 @@ module lpm_compare
   assign child_valid = compare_valid && !last;
   assign child_context = compare_context;
   assign child_level = level + 1'b1;
-  assign child_bank = candidate_bank[slot];
-  assign child_row = candidate[slot][LINE_BITS-1:3];
+  assign child_bank = slot_bank;
+  assign child_row = slot_row;
 
   // Line result
   assign result_valid = compare_valid && last;
   assign result_context = compare_context;
-  assign result_hop = value[slot];
+  assign result_hop = slot_value;
   assign result_tag = tag;
 
 endmodule

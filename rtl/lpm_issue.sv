@@ -38,6 +38,9 @@ module lpm_issue
   logic [BANKS-1:0]                   held_bank;
   logic [BANKS-1:0]                   after_bank;
   logic [CONTEXTS-1:0]                after_context;
+  logic [BANKS-1:0]                   last_bank;
+  logic [BANKS-1:0][CONTEXTS-1:0]     bank_after_context;
+  logic [BANKS-1:0][CONTEXTS-1:0]     pointer;
   logic [BANKS-1:0]                   bank_waiting;
   logic                               any_waiting;
   logic [BANKS-1:0]                   bank_select;
@@ -91,11 +94,38 @@ module lpm_issue
     .index      (next_bank)
   );
 
-  // Next context of every bank after the last one loaded, in parallel
+  // Bank of the last load, from its pointer mask
+  always_comb begin
+    for (int b = 0; b < BANKS - 1; b++) begin
+      last_bank[b] = !after_bank[b] && after_bank[b+1];
+    end
+    last_bank[BANKS-1] = !after_bank[BANKS-1];
+  end
+
+  // Context pointer of each bank
+  // The bank of a direct load arrives too late to enable its pointer, so the
+  // pointers follow the last load one edge later and that bank reads it here.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      pointer[b] = last_bank[b] ? after_context : bank_after_context[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!reset_n) begin
+        bank_after_context[b] <= '0;
+      end else if (last_bank[b]) begin
+        bank_after_context[b] <= after_context;
+      end
+    end
+  end
+
+  // Next context of every bank after its last one loaded, in parallel
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     lpm_round_robin #(.WIDTH(CONTEXTS)) u_context_order (
       .request    (waiting[b]),
-      .after_last (after_context),
+      .after_last (pointer[b]),
       .grant      (bank_pick[b]),
       .index      (bank_pick_index[b])
     );
