@@ -1,6 +1,8 @@
 # Implementation flow of one level
 
-LEVEL ?= lpm_slice
+# The level comes from the goal (lpm_top-place) unless LEVEL is given
+FLOW_STEPS := synth floorplan place timing views clean
+LEVEL ?= $(or $(firstword $(foreach goal,$(MAKECMDGOALS),$(if $(filter $(addprefix %-,$(FLOW_STEPS)),$(goal)),$(firstword $(subst -, ,$(goal)))))),lpm_slice)
 THREADS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 GATESYN ?= $(shell command -v gatesyn)
