@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set stripe [expr { round(10.0 * $dbu) }]
+set column [expr { round(10.0 * $dbu) }]
 
 # Port that drives a net through buffers, inverters and clock gates, or ""
 proc source_port { net } {
@@ -40,12 +40,13 @@ proc pin_net { inst pin } {
   return $net
 }
 
-# Removes the cells that only drove a port's old net, such as a tie cell
+# Removes the tie cell and buffers that only drove a port's old net
 proc drop_driver { net } {
   while { $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]] } {
     set iterm [lindex [$net getITerms] 0]
     if { ![$iterm isOutputSignal] } { break }
     set inst [$iterm getInst]
+    if { ![regexp {^(TIE|BUF|HB|INV)} [[$inst getMaster] getName]] } { break }
     set next "NULL"
     foreach input [$inst getITerms] {
       if { [$input isInputSignal] && [$input getNet] ne "NULL" } { set next [$input getNet] }
@@ -85,35 +86,49 @@ dict for { clock ends } $chains {
     utl::error FLW 933 "scan_stitch.tcl: no scan flops on $clock"
   }
 
-  # Order the flops along 10 um stripes, west to east and back
-  set keyed {}
-  foreach inst [dict get $flops $clock] {
-    lassign [$inst getLocation] x y
-    set row [expr { $y / $stripe }]
-    set along [expr { $row % 2 ? -$x : $x }]
-    lappend keyed [list $row $along [$inst getName] $inst]
-  }
-  set ordered [lmap item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] { lindex $item 3 }]
-
-  # Cut the order into equal chains and wire each from its input to its output
+  # Give each chain a slab of the flops, west to east
   set count [llength $ends]
-  set total [llength $ordered]
+  set by_x [lmap inst [dict get $flops $clock] { list [lindex [$inst getLocation] 0] [$inst getName] $inst }]
+  set by_x [lmap item [lsort -index 0 -integer [lsort -index 1 $by_x]] { lindex $item 2 }]
+  set total [llength $by_x]
   for { set chain 0 } { $chain < $count } { incr chain } {
     lassign [lindex $ends $chain] scan_in scan_out
-    set first [expr { $chain * $total / $count }]
-    set last [expr { ($chain + 1) * $total / $count - 1 }]
-    set members [lrange $ordered $first $last]
+    set slab [lrange $by_x [expr { $chain * $total / $count }] [expr { ($chain + 1) * $total / $count - 1 }]]
+
+    # Run up and down an even number of columns, so the chain starts and ends at the south edge
+    set west [lindex [[lindex $slab 0] getLocation] 0]
+    set east [lindex [[lindex $slab end] getLocation] 0]
+    set columns [expr { max(2, 2 * round(($east - $west) / double($column) / 2)) }]
+    set width [expr { max(1, ($east - $west + 1) / double($columns)) }]
+    set keyed {}
+    foreach inst $slab {
+      lassign [$inst getLocation] x y
+      set index [expr { min($columns - 1, int(($x - $west) / $width)) }]
+      lappend keyed [list $index [expr { $index % 2 ? -$y : $y }] [$inst getName] $inst]
+    }
+    set members [lmap item [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 $keyed]]] { lindex $item 3 }]
+
+    # End the chain at the side of the slab nearer its output pin
+    set out_port [$block findBTerm $scan_out]
+    if { $out_port eq "NULL" } {
+      utl::error FLW 934 "scan_stitch.tcl: no port $scan_out"
+    }
+    set box [$out_port getBBox]
+    set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    if { abs($pin_x - $west) < abs($pin_x - $east) } {
+      set members [lreverse $members]
+    }
 
     set in_port [$block findBTerm $scan_in]
-    set out_port [$block findBTerm $scan_out]
-    if { $in_port eq "NULL" || $out_port eq "NULL" } {
-      utl::error FLW 934 "scan_stitch.tcl: no port $scan_in or $scan_out"
+    if { $in_port eq "NULL" } {
+      utl::error FLW 935 "scan_stitch.tcl: no port $scan_in"
     }
     set net [$in_port getNet]
     if { $net eq "NULL" } {
       set net [odb::dbNet_create $block $scan_in]
       $in_port connect $net
     }
+
     # ASAP7 scan flops have only QN, so the shifted data alternate in polarity along a chain
     foreach inst $members {
       set si [$inst findITerm SI]

@@ -22,11 +22,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Floorplan
 # Five facing pairs of 16.72 um macros around 8 um channels across the width,
-# a 74.52 um logic band below the macros and a 7.8 um strip above them.
+# a 70.2 um logic band below the macros, a 7.8 um strip above them and a 6.72 um
+# strip between the rows, where buffers can reach the upper row's pins.
 export DIE_AREA = 0 0 208.008 254.88
 export CORE_AREA = 0 1.08 208.008 253.8
 export LPM_MACRO_CHANNEL = 8
-export LPM_ROW_GAP = 2.4
+export LPM_ROW_GAP = 6.72
 export LPM_NORTH_STRIP = 7.8
 export FOOTPRINT_TCL = $(FLOW_LEVEL)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_LEVEL)/macros.tcl

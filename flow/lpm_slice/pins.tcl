@@ -52,14 +52,13 @@ place_row $lookup north [expr { $middle - $count * 0.192 / 2 }]
 place_row update_wdata south 2.0
 place_row range_rdata south 52.0
 place_row clk south $middle
-place_row line_data south 106.0
 
-# Bank, table, reset and scan ports east of the returned line
-set control {
-  range_en range_we range_row table_we table_word drain_busy
-  rst_n scan_en scan_in scan_out
-}
-place_row $control south 157.0
+# Own bank address beside the clock, nearest the farthest SRAMs of both rows
+place_row {range_en range_we range_row} south 106.0
+place_row line_data south 110.0
+
+# Table, reset and scan ports east of the returned line
+place_row {table_we table_word drain_busy rst_n scan_en scan_in scan_out} south 161.0
 
 # Allocation ports at the east end of the south edge
 place_row {bank_req_valid bank_req_bank bank_req_row bank_grant} south 202.9
