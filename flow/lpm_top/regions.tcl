@@ -7,11 +7,11 @@ set core [$block getCoreArea]
 set fill 0.35
 set least_width 30.0
 
-# Registers of each region by instance name
+# Registers of each region by instance name: the core side at the middle, the
+# APB side and the reset synchronizers at the west end
 set patterns {
-  middle {^u_alloc_\d+\. ^u_crossbar\. ^u_reset\.(slice_reset_n|core_local|core_reset_n)
-          ^u_update_core\.(update_wdata|table_we|table_word|drain\$)}
-  west   {^u_update_apb\. ^u_update_core\. ^u_reset\.}
+  middle {^u_alloc_\d+\. ^u_crossbar\. ^u_update_core\. ^u_reset\.(slice_reset_n|core_local|core_reset_n)}
+  west   {^u_update_apb\. ^u_reset\.}
 }
 
 # Logic cells join the middle region when they feed its registers. The west region
