@@ -17,14 +17,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Port drive and load
-set inputs [all_inputs]
-set outputs [all_outputs]
-# Timing views leave the driver out, or every arc would carry its delay
+# Port load and drive
+set_load 10 [all_outputs]
+
+# Leave the driver out of timing views, or every arc of the view would carry its delay
 if {![info exists ::env(LPM_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 10 $outputs
 
 # Hold scan enable low in this mode. The flow sets LPM_SCAN_FREE to leave it free,
 # so that scan_en gets its buffer tree and the shift paths get hold repair.
@@ -32,6 +31,7 @@ if {![info exists ::env(LPM_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Port delays count from the mean clock arrival at the registers
 set outside [at_mean_arrival core_clk]
 
 # Lookup request from the pipeline, about 200 ps left to the direct-table address

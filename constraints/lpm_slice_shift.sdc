@@ -17,19 +17,19 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Port drive and load
-set inputs [all_inputs]
-set outputs [all_outputs]
-# Timing views leave the driver out, or every arc would carry its delay
+# Port load and drive
+set_load 10 [all_outputs]
+
+# Leave the driver out of timing views, or every arc of the view would carry its delay
 if {![info exists ::env(LPM_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 10 $outputs
 
 # Shift holds scan enable high and the reset inactive
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 
+# Port delays count from the mean clock arrival at the registers
 set outside [at_mean_arrival core_clk]
 
 # Functional ports keep their delays, which come from the same registers and wires

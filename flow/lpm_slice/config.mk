@@ -39,7 +39,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Scan
-export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LEVEL)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
