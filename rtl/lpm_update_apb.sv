@@ -76,7 +76,11 @@ module lpm_update_apb
     read_value = '0;
     if (data_select) begin
       write_refused = busy;
-      read_value = staged_data[32*data_index +: 32];
+      for (int k = 0; k < LINE_WIDTH / 32; k++) begin
+        if (data_index == 3'(k)) begin
+          read_value = staged_data[32*k +: 32];
+        end
+      end
     end else begin
       case (apb_paddr)
         ID_ADDRESS: begin
@@ -145,8 +149,10 @@ module lpm_update_apb
       if (apb_paddr == TABLE_WORD_ADDRESS) begin
         staged_word <= apb_pwdata[WORD_INDEX_BITS-1:0];
       end
-      if (data_select) begin
-        staged_data[32*data_index +: 32] <= apb_pwdata;
+      for (int k = 0; k < LINE_WIDTH / 32; k++) begin
+        if (data_select && data_index == 3'(k)) begin
+          staged_data[32*k +: 32] <= apb_pwdata;
+        end
       end
     end
   end
