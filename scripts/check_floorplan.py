@@ -250,8 +250,12 @@ def check_utilization(design, sizes, boxes, settings, failures, stage):
         failures.append(f"utilization {utilization:.1f}% is not within {tolerance:g} of {target:g}%")
 
 
-def check_pins(design, settings, failures):
+def check_pins(design, settings, failures, stage):
     die = design["die"]
+    signal_pins = [p for n, p in design["pins"].items() if p["net"] not in ("VDD", "VSS")]
+    if stage == "floorplan" and signal_pins and all(p["at"] is None for p in signal_pins):
+        say("no signal pin is placed yet, so pins are judged after placement")
+        return
     rules = [rule.split(":") for rule in need(settings, "CHECK_PINS").split()]
     max_layer = int(need(settings, "MAX_ROUTING_LAYER").lstrip("M"))
     sides = {}
@@ -292,8 +296,12 @@ def check_layers(design, settings, failures):
     say(f"power grid on {' '.join(sorted(design['special_layers']))}")
     if top != supply:
         failures.append(f"the power grid ends on {top}, expected {supply}")
+    # A chip top takes its supplies from bumps and may have no supply pins
     supply_pins = [p for n, p in design["pins"].items() if p["net"] in ("VDD", "VSS")]
-    if not supply_pins or any(p["layer"] != supply for p in supply_pins if p["layer"]):
+    if settings.get("CHECK_SUPPLY_PINS", "yes") == "none":
+        if supply_pins:
+            failures.append("supply pins where none are expected")
+    elif not supply_pins or any(p["layer"] != supply for p in supply_pins if p["layer"]):
         failures.append(f"supply pins are not all on {supply}")
 
 
@@ -443,7 +451,7 @@ def main():
 
         boxes = check_macros(design, sizes, pin_edges, settings, failures)
         check_utilization(design, sizes, boxes, settings, failures, args.stage)
-        check_pins(design, settings, failures)
+        check_pins(design, settings, failures, args.stage)
         check_layers(design, settings, failures)
         if args.stage == "placed":
             check_keep_outs(design, sizes, boxes, settings, failures)
