@@ -1,7 +1,7 @@
 # Implementation flow of one level
 
 # The level comes from the goal (lpm_top-place) unless LEVEL is given
-FLOW_STEPS := synth floorplan place timing views clean
+FLOW_STEPS := synth floorplan place check timing views clean
 LEVEL ?= $(or $(firstword $(foreach goal,$(MAKECMDGOALS),$(if $(filter $(addprefix %-,$(FLOW_STEPS)),$(goal)),$(firstword $(subst -, ,$(goal)))))),lpm_slice)
 THREADS ?= 6
 FLOW_HOME ?= /opt/orfs/flow
@@ -41,7 +41,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-.PHONY: $(LEVEL)-synth $(LEVEL)-floorplan $(LEVEL)-place $(LEVEL)-timing $(LEVEL)-views $(LEVEL)-clean
+.PHONY: $(LEVEL)-synth $(LEVEL)-floorplan $(LEVEL)-place $(LEVEL)-check $(LEVEL)-timing $(LEVEL)-views $(LEVEL)-clean
 
 # Synthesis
 $(LEVEL)-synth: $(SYNTH_DIR)/$(LEVEL).v
@@ -74,6 +74,14 @@ $(LEVEL)-place: $(SYNTH_NETLIST)
 	$(ORFS) place place_repair_timing > $(LEVEL_BUILD)/place.log 2>&1 || (tail -40 $(LEVEL_BUILD)/place.log; exit 1)
 	$(call WRITE_DEF,2_floorplan,floorplan)
 	$(call WRITE_DEF,3_6_place_repair_timing,placed)
+
+# Floorplan and scan check of both DEFs; CHECK_LEFS adds the views of blocks
+CHECK_LEFS ?=
+$(LEVEL)-check:
+	python3 scripts/check_floorplan.py --config $(LEVEL_CONFIG) --def $(LEVEL_BUILD)/$(LEVEL)_floorplan.def \
+	  --stage floorplan $(addprefix --lef ,$(CHECK_LEFS))
+	python3 scripts/check_floorplan.py --config $(LEVEL_CONFIG) --def $(LEVEL_BUILD)/$(LEVEL)_placed.def \
+	  --stage placed $(addprefix --lef ,$(CHECK_LEFS))
 
 # Placed paths at the slow corner
 $(LEVEL)-timing:
