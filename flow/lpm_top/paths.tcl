@@ -38,3 +38,24 @@ for {set slice 0} {$slice < 8} {incr slice} {
 # Worst ends, one path each
 puts "\n=== worst 30 ends"
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end
+
+# Where the spine's register groups were placed, 10% to 90% of each
+puts "\n=== register groups"
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set places [dict create]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isSequential] } { continue }
+  if { [regexp {^(u_alloc|u_crossbar|u_update_core|u_update_apb|u_reset)} [$inst getName] -> name] } {
+    lassign [$inst getLocation] x y
+    dict lappend places $name [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+}
+dict for { name points } $places {
+  set xs [lsort -real [lmap point $points { lindex $point 0 }]]
+  set ys [lsort -real [lmap point $points { lindex $point 1 }]]
+  set low [expr { [llength $xs] / 10 }]
+  set high [expr { [llength $xs] * 9 / 10 }]
+  puts [format "%-14s %5d registers, x %6.1f to %6.1f, y %6.1f to %6.1f um" $name [llength $xs] \
+    [lindex $xs $low] [lindex $xs $high] [lindex $ys $low] [lindex $ys $high]]
+}
