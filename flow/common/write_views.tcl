@@ -14,7 +14,7 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# The model holds no source latency of the clock
+# Drop the clock's source latency from the model
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(LEVEL)_$::env(CORNER_NAME) $::env(OUT_DIR)/$::env(LEVEL)_$::env(CORNER_NAME).lib
 if { $::env(CORNER_NAME) eq "slow" } {

@@ -11,6 +11,7 @@ REPO_ROOT := $(abspath $(FLOW_SETTINGS)/../..)
 
 # Synthesis and constraints
 export SDC_FILE = $(REPO_ROOT)/constraints/lpm_slice_func.sdc
+# Leave scan enable free in the flow, so that it gets a buffer tree and hold repair
 export LPM_SCAN_FREE = 1
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -24,6 +25,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # Five facing pairs of 16.72 um macros around 8 um channels across the width,
 # a 70.2 um logic band below the macros, a 7.8 um strip above them and a 6.72 um
 # strip between the rows, where buffers can reach the upper row's pins.
+# The core stops 1.08 um short of the north and south edges, so that the M5
+# straps end before the M5 pins there.
 export DIE_AREA = 0 0 208.008 254.88
 export CORE_AREA = 0 1.08 208.008 253.8
 export LPM_MACRO_CHANNEL = 8
