@@ -27,7 +27,7 @@ endif
 .DEFAULT_GOAL := scan-flush
 
 # Build the cell models of every threshold flavour
-# The kit models only RVT, so the LVT and SLVT modules are renamed copies. The
+# The kit models only RVT, so the LVT and SLVT cells, taps and fillers are renamed copies. The
 # UDPs go into a file of their own, read first, because the simulator needs
 # them before the cells that instantiate them.
 CELL_MODELS := $(CELL_DIR)/primitives.v $(foreach vt,R L SL,$(CELL_DIR)/cells_$(vt).v) $(CELL_DIR)/physical.v
@@ -37,11 +37,12 @@ $(CELL_MODELS): $(wildcard $(KIT_CELLS)/*.v)
 	@mkdir -p $(CELL_DIR)
 	cat $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v | awk '/^primitive/ { split($$2, name, "[ (]"); keep = !(name[1] in seen); seen[name[1]] = 1 } \
 	  keep { print } /^endprimitive/ { keep = 0 }' > $(CELL_DIR)/primitives.v
+	rm -f $(CELL_DIR)/physical.v
 	for vt in R L SL; do \
 	  cat $(KIT_CELLS)/asap7sc7p5t_*_RVT_*.v | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' \
 	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(CELL_DIR)/cells_$$vt.v; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_CELLS)/empty.v >> $(CELL_DIR)/physical.v; \
 	done
-	cp $(KIT_CELLS)/empty.v $(CELL_DIR)/physical.v
 
 # Trace the chains and write the testbench's chain list and wrapper
 $(FLUSH_DIR)/scan_chains.svh: $(FLUSH_NETLISTS) scripts/scan_flush.py
