@@ -75,8 +75,7 @@ eqcheck: eqcheck-inputs
 	@$(call PROVE,$(NETLIST),eq_$(notdir $(patsubst %/,%,$(dir $(NETLIST)))))
 
 # Write the placed netlist, with its scan chains, from the database
-$(PLACED_NETLIST): $(ODB) $(EQ_TOOLS)/write_netlist.tcl
-	@test -s $(ODB) || { echo "eqcheck: missing placed database $(ODB)"; exit 1; }
+$(PLACED_NETLIST): $(if $(wildcard $(ODB)),$(ODB),missing-odb) $(EQ_TOOLS)/write_netlist.tcl
 	@mkdir -p $(@D)
 	cp $(ODB) $(@D)/placed.odb
 	ODB=$(@D)/placed.odb NETLIST=$@ $(LAYPNR) -exit -no_init -threads $(EQ_THREADS) $(EQ_TOOLS)/write_netlist.tcl \
@@ -84,6 +83,11 @@ $(PLACED_NETLIST): $(ODB) $(EQ_TOOLS)/write_netlist.tcl
 	@test -s $@ || { echo "eqcheck: laypnr wrote no netlist"; exit 1; }
 
 placed-netlist: $(PLACED_NETLIST)
+
+.PHONY: missing-odb
+missing-odb:
+	@echo "eqcheck: missing placed database $(ODB)"
+	@exit 1
 
 eqcheck-placed: eqcheck-inputs $(PLACED_NETLIST)
 	@$(call PROVE,$(PLACED_NETLIST),eq_placed)

@@ -13,11 +13,16 @@ CELL_DIR := build/checks/cells
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_RAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 
-# Hold the resets inactive, and the slices' chains run through their own netlists
+# Hold the resets inactive, and run the slices' chains through their own netlists
 ifeq ($(LEVEL),lpm_top)
 FLUSH_HOLDS ?= rst_n=1 presetn=1
-SLICE_NETLIST ?= build/checks/lpm_slice/placed/lpm_slice.v
+SLICE_ODB ?= build/lpm_slice/orfs/results/asap7/lpm_slice/base/3_6_place_repair_timing.odb
+SLICE_NETLIST := build/checks/lpm_slice/placed/lpm_slice.v
 FLUSH_NETLISTS = $(PLACED_NETLIST) $(SLICE_NETLIST)
+
+.PHONY: $(SLICE_NETLIST)
+$(SLICE_NETLIST):
+	$(MAKE) --no-print-directory -f tools/eqcheck.mk placed-netlist LEVEL=lpm_slice ODB=$(SLICE_ODB) EQ_THREADS=$(FLUSH_THREADS)
 else
 FLUSH_HOLDS ?= rst_n=1
 FLUSH_NETLISTS = $(PLACED_NETLIST)
