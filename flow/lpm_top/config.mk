@@ -55,7 +55,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
