@@ -1457,6 +1457,126 @@ def run_apb_errors(contexts):
     return scenario
 
 
+# Line bit probes and result bursts
+
+def bit_targets(bounds, hops):
+    """Line bits that a probe at each bound can tell apart, as (kind, field, bit, level)"""
+    found = set()
+    for field in range(1, 8):
+        for bit in range(20):
+            found.add(("bound", field, bit, bounds[field] >> bit & 1))
+    for field in range(8):
+        for bit in range(12):
+            found.add(("value", field, bit, hops[field] >> bit & 1))
+    return found
+
+
+def bit_line(rng):
+    """Leaf line with strictly rising bounds in a window of random width and eight different hops"""
+    width = 1 << rng.randint(3, 19)
+    base = rng.randrange(1, (1 << 20) - width + 1)
+    bounds = [rng.randrange(1 << 20)] + [base + offset for offset in sorted(rng.sample(range(width), 7))]
+    return bounds, rng.sample(range(4096), 8)
+
+
+def bit_probes(bounds):
+    """Keys just below and at each compared bound; together they select every slot"""
+    keys = []
+    for field in range(1, 8):
+        keys += [bounds[field] - 1, bounds[field]]
+    return keys
+
+
+def bank_bit_lines(rng, allocator, bank, tries=24):
+    """Lines of one bank until every compared bound bit and every value bit has been 0 and 1"""
+    wanted = set()
+    for field in range(8):
+        for level in (0, 1):
+            wanted |= {("value", field, bit, level) for bit in range(12)}
+            if field:
+                wanted |= {("bound", field, bit, level) for bit in range(20)}
+    chosen = []
+    while wanted:
+        best = max((bit_line(rng) for _ in range(tries)), key=lambda line: len(bit_targets(*line) & wanted))
+        wanted -= bit_targets(*best)
+        chosen.append((allocator.anywhere(bank), best))
+    return chosen
+
+
+class QueueWatch:
+    """Follows each slice's result queue in the model and notes which entries are
+    read from the queue's storage rather than through the bypass of the last push"""
+
+    def __init__(self, scenario):
+        self.contexts = scenario.contexts
+        self.pushed = [0] * lpm.SLICES
+        self.stored = [set() for _ in range(lpm.SLICES)]
+        self.deepest = [0] * lpm.SLICES
+        self.places = [dict() for _ in range(lpm.SLICES)]
+        for slice_ in scenario.top.core.slices:
+            slice_.edge = self.wrap(slice_, slice_.edge)
+
+    def wrap(self, slice_, edge_method):
+        def edge(edge, *arguments):
+            index = slice_.index
+            before = list(slice_.queue) if slice_.known else []
+            edge_method(edge, *arguments)
+            if not slice_.known:
+                return
+            after = list(slice_.queue)
+            places = self.places[index]
+            if before:
+                entry, pushed_at = places.pop(before[0])
+                if edge >= pushed_at + 2:
+                    self.stored[index].add(entry)
+            for result in after[len(before) - 1 if before else 0:]:
+                places[result] = (self.pushed[index] % self.contexts, edge)
+                self.pushed[index] += 1
+            self.deepest[index] = max(self.deepest[index], len(after))
+        return edge
+
+    def check(self, name):
+        for index in range(lpm.SLICES):
+            missing = self.contexts - len(self.stored[index])
+            if missing:
+                fail(f"{name}: slice {index} reads {missing} result queue entries only through the bypass")
+        return min(self.deepest)
+
+
+def bit_tables(rng, allocator):
+    """Depth-1 chunks over the bit lines of every bank, and table hops for the bursts"""
+    lines = {}
+    entries = []
+    probes = [[] for _ in range(lpm.BANKS)]
+    for bank in range(lpm.BANKS):
+        for line, (bounds, hops) in bank_bit_lines(rng, allocator, bank):
+            lines[line] = make_line(list(zip(bounds, hops)))
+            index = 0x900 + len(entries)
+            entries.append(chunk_entry(line, 1))
+            probes[bank] += [index << 20 | key for key in bit_probes(bounds)]
+    hop_prefixes = [0x9C0 + index for index in range(8)]
+    words = {}
+    spread_entries(words, 0x900, entries)
+    spread_entries(words, hop_prefixes[0],
+                   [hop_entry(rng.randrange(4096), rng.randrange(1 << 19) << 12) for _ in hop_prefixes])
+    return lines, words, probes, hop_prefixes
+
+
+def burst_sequence(rng, probes, hop_prefixes, pipeline, burst=5):
+    """Bit probes of every bank in bursts, each followed by a burst of table hops
+
+    Each pipeline takes the banks in its own order, so no two ask for one bank at
+    once while they keep pace. A burst of table hops follows a burst of one-line
+    searches by the searches' extra latency, so both results reach the queue in
+    the same cycles."""
+    searches = [address for step in range(lpm.BANKS) for address in probes[(pipeline + step) % lpm.BANKS]]
+    addresses = []
+    for start in range(0, len(searches), burst):
+        addresses += searches[start:start + burst]
+        addresses += [rng.choice(hop_prefixes) << 20 | rng.randrange(1 << 20) for _ in range(burst)]
+    return addresses
+
+
 def run_mixed(contexts):
     scenario = Scenario("mixed", contexts, 2856, 1714, seed=10)
     rng = scenario.rng
@@ -1466,6 +1586,7 @@ def run_mixed(contexts):
     words = {}
     spread_entries(words, prefixes[0], entries)
     updates = 10
+    bit_rng = random.Random(12)
 
     def apb(sc):
         yield from apb_reset_start(sc)
@@ -1493,6 +1614,15 @@ def run_mixed(contexts):
         yield from idle(40)
         sc.marks["done"] = True
 
+        # Load bit lines in every bank
+        # They draw from a generator of their own, so the stimulus above stays as it was.
+        bit_allocator = LineAllocator(bit_rng)
+        bit_allocator.used = allocator.used
+        bit_lines, bit_words, probes, hop_prefixes = bit_tables(bit_rng, bit_allocator)
+        yield from load(sc, bit_lines, bit_words)
+        sc.marks["bits"] = (probes, hop_prefixes)
+        sc.figures["bit lines"] = len(bit_lines)
+
     def core(sc):
         yield from reset_start(sc)
         yield from wait_mark(sc, "loaded")
@@ -1500,9 +1630,20 @@ def run_mixed(contexts):
         yield from wait_mark(sc, "done")
         set_traffic(sc, None)
         yield from wait_idle(sc)
+
+        # Probe every line bit from every bank on every slice, with the result queues backed up
+        yield from wait_mark(sc, "bits")
+        yield from idle_core(10)
+        probes, hop_prefixes = sc.marks["bits"]
+        for pipeline, master in enumerate(sc.masters):
+            master.source = sequence_source(burst_sequence(bit_rng, probes, hop_prefixes, pipeline))
+        yield from wait_idle(sc)
         yield from idle_core(10)
 
+    watch = QueueWatch(scenario)
+    scenario.figures = {}
     scenario.run(core, apb)
+    scenario.figures["deepest queue"] = watch.check(scenario.name)
     return scenario
 
 
