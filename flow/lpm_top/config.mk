@@ -40,6 +40,7 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # Scan chains by clock, synchronizers left out
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
