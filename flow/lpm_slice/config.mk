@@ -49,9 +49,7 @@ export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
 export SCAN_EXCLUDE =
 
 # Placement
-# Cells fill only a third of the rows, so pack them closer than the core average;
-# 0.68 to 0.80 were tried, and 0.75 left the least negative slack
-export PLACE_DENSITY = 0.75
+export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Hold margin in ps, the units of the ASAP7 libraries, for the 4 to 6 ps that flat timing adds
