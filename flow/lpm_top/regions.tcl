@@ -21,7 +21,7 @@ proc registers { pattern { except "^$" } } {
   return $found
 }
 
-proc register_area { insts } {
+proc cell_area { insts } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set area 0.0
   foreach inst $insts {
@@ -31,11 +31,38 @@ proc register_area { insts } {
   return $area
 }
 
-# Fence the registers in a box given in um
+# Logic cells that feed the registers, up to other registers, ports and slices
+proc fan_in_cone { seeds } {
+  set cone [dict create]
+  set queue $seeds
+  while { [llength $queue] } {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if { ![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] } {
+          continue
+        }
+        if { ![dict exists $cone [$source getName]] } {
+          dict set cone [$source getName] $source
+          lappend queue $source
+        }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
+# Fence the cells in a box given in um
 proc fence { name insts low_x low_y high_x high_y } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  puts [format "Region %s: %d registers, x %.1f to %.1f, y %.1f to %.1f um" \
+  puts [format "Region %s: %d cells, x %.1f to %.1f, y %.1f to %.1f um" \
     $name [llength $insts] $low_x $high_x $low_y $high_y]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -52,13 +79,15 @@ set west [registers {^u_update_apb[.]|^u_reset[.]} {^u_reset[.](slice_reset_n|co
 set low [expr { [$core xMin] / double($dbu) }]
 fence west $west $low $spine_low [expr { $low + 30.0 }] $spine_high
 
-# Registers that drive all eight slices at the middle of the spine, in a band
-# 10 um high. The allocators and the crossbar are left to the placer, which puts
-# them at the middle by itself, while a fence around them cost 40 to 70 ps on
-# the allocation loop.
-set spine [registers {^u_update_core[.](update_wdata|table_we|table_word|drain[$])|^u_reset[.]slice_reset_n}]
-set width [expr { [register_area $spine] / $fill / 10.0 }]
+# Allocators with their grant logic, and the registers that drive all eight
+# slices, in a fence 40 um high at the very middle of the spine. A fence around
+# the crossbar as well cost 40 to 70 ps on the allocation loop, so the crossbar
+# is left to the placer, which puts it around this one.
 set middle_x [expr { ([$core xMin] + [$core xMax]) / 2.0 / $dbu }]
 set middle_y [expr { ($spine_low + $spine_high) / 2.0 }]
-fence spine $spine [expr { $middle_x - $width / 2 }] [expr { $middle_y - 5.0 }] \
-  [expr { $middle_x + $width / 2 }] [expr { $middle_y + 5.0 }]
+set allocators [registers {^u_alloc_[0-9]+[.]}]
+set spine [registers {^u_update_core[.](update_wdata|table_we|table_word|drain[$])|^u_reset[.]slice_reset_n}]
+set middle [concat $allocators [fan_in_cone $allocators] $spine]
+set width [expr { [cell_area $middle] / $fill / 40.0 }]
+fence middle $middle [expr { $middle_x - $width / 2 }] [expr { $middle_y - 20.0 }] \
+  [expr { $middle_x + $width / 2 }] [expr { $middle_y + 20.0 }]
