@@ -6,7 +6,8 @@ global_connect
 
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
-# Cell rails and the mesh
+# Cell rails and the mesh. Each net has an M9 strap every 25 um, so every bump
+# of the 50 um bump pitch lands on one.
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins

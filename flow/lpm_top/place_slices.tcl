@@ -32,7 +32,8 @@ foreach {number x y orientation} $::env(TOP_SLICE_PLACES) {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
 }
 
-# Keep the standard cells out of the channels beside the slices
+# Keep global placement out of the channels beside the slices. The blockages are
+# soft, so repair buffers may still stand there.
 lassign $::env(TOP_SPINE) spine_low spine_high
 set die [$block getDieArea]
 set core [$block getCoreArea]
