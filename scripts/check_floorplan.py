@@ -421,46 +421,102 @@ def inject(design, fault, macro_masters):
     say(f"injected fault: {fault}")
 
 
+def expand(text, settings):
+    """Resolve $(NAME) references of a setting from the other settings and the environment."""
+    for _ in range(10):
+        match = re.search(r"\$\((\w+)\)", text)
+        if not match:
+            return text
+        name = match.group(1)
+        value = settings.get(name, os.environ.get(name))
+        if value is None:
+            raise CheckError(f"cannot resolve $({name}) in the flow settings")
+        text = text.replace(match.group(0), value)
+    raise CheckError(f"settings nest too deep: {text}")
+
+
+def load_lefs(settings, extra):
+    platform = os.environ.get("PLATFORM_DIR", os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", need(settings, "PLATFORM")))
+    lefs = sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
+    if not lefs:
+        raise CheckError(f"no LEF files in {platform}/lef")
+    lefs += [expand(path, settings) for path in settings.get("CHECK_LEFS", "").split()] + extra
+    for path in lefs:
+        if not os.path.isfile(path):
+            raise CheckError(f"missing LEF {path}")
+    sizes, pin_edges = read_lef_sizes(lefs)
+    say(f"{len(sizes)} masters from {len(lefs)} LEF files")
+    return sizes, pin_edges
+
+
+def check_stage(settings, sizes, pin_edges, def_file, stage, fault=None):
+    """All checks of one DEF; returns the failures."""
+    failures = []
+    design = read_def(def_file)
+    say(f"{def_file}: die {design['die']}, {len(design['components'])} components, "
+        f"{len(design['pins'])} pins, {len(design['nets'])} nets")
+    if fault:
+        inject(design, fault, set(pin_edges))
+    boxes = check_macros(design, sizes, pin_edges, settings, failures)
+    check_utilization(design, sizes, boxes, settings, failures, stage)
+    check_pins(design, settings, failures, stage)
+    check_layers(design, settings, failures)
+    if stage == "placed":
+        check_keep_outs(design, sizes, boxes, settings, failures)
+    check_scan(design, settings, failures, stitched=stage == "placed")
+    for failure in failures:
+        say(f"FAIL: {failure}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", required=True, help="the level's flow config.mk")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the level")
-    parser.add_argument("--stage", choices=("floorplan", "placed"), required=True)
+    parser.add_argument("--level", help="check flow/LEVEL/config.mk against both DEFs in build/LEVEL")
+    parser.add_argument("--config", help="the level's flow config.mk")
+    parser.add_argument("--def", dest="def_file", help="DEF of the level")
+    parser.add_argument("--stage", choices=("floorplan", "placed"))
     parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as a block's abstract")
     parser.add_argument("--inject", choices=FAULTS, help="break the input on purpose; the check must then fail")
+    parser.add_argument("--self-test", action="store_true",
+                        help="break the placed DEF in each way in turn and require every check to fail")
     args = parser.parse_args()
 
-    failures = []
-    try:
-        settings = read_config(args.config)
-        say(f"settings from {args.config}")
-        platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", need(settings, "PLATFORM")))
-        lefs = sorted(glob.glob(os.path.join(platform, "lef", "*.lef"))) + args.lef
-        if not lefs:
-            raise CheckError(f"no LEF files in {platform}/lef")
-        for path in lefs:
-            if not os.path.isfile(path):
-                raise CheckError(f"missing LEF {path}")
-        sizes, pin_edges = read_lef_sizes(lefs)
-        say(f"{len(sizes)} masters from {len(lefs)} LEF files")
-        design = read_def(args.def_file)
-        say(f"{args.def_file}: die {design['die']}, {len(design['components'])} components, "
-            f"{len(design['pins'])} pins, {len(design['nets'])} nets")
-        if args.inject:
-            inject(design, args.inject, set(pin_edges))
+    if args.level or args.self_test:
+        level = args.level or "lpm_slice"
+        config = f"flow/{level}/config.mk"
+        stages = [(f"build/{level}/{level}_floorplan.def", "floorplan"),
+                  (f"build/{level}/{level}_placed.def", "placed")]
+    elif args.config and args.def_file and args.stage:
+        config = args.config
+        stages = [(args.def_file, args.stage)]
+    else:
+        parser.error("give --level, --self-test, or --config with --def and --stage")
 
-        boxes = check_macros(design, sizes, pin_edges, settings, failures)
-        check_utilization(design, sizes, boxes, settings, failures, args.stage)
-        check_pins(design, settings, failures, args.stage)
-        check_layers(design, settings, failures)
-        if args.stage == "placed":
-            check_keep_outs(design, sizes, boxes, settings, failures)
-        check_scan(design, settings, failures, stitched=args.stage == "placed")
+    try:
+        settings = read_config(config)
+        say(f"settings from {config}")
+        sizes, pin_edges = load_lefs(settings, args.lef)
+        if args.self_test:
+            def_file, stage = stages[-1]
+            if check_stage(settings, sizes, pin_edges, def_file, stage):
+                say("FAIL: the unbroken input already fails")
+                return 1
+            missed = []
+            for fault in FAULTS:
+                if not check_stage(settings, sizes, pin_edges, def_file, stage, fault):
+                    missed.append(fault)
+            if missed:
+                say(f"FAIL: no check caught {', '.join(missed)}")
+                return 1
+            say(f"PASS: each of {len(FAULTS)} faults was caught")
+            return 0
+        failures = []
+        for def_file, stage in stages:
+            failures += check_stage(settings, sizes, pin_edges, def_file, stage, args.inject)
     except CheckError as error:
         say(f"FAIL: {error}")
         return 1
-    for failure in failures:
-        say(f"FAIL: {failure}")
     if failures:
         say(f"{len(failures)} failures")
         return 1
