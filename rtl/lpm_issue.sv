@@ -36,9 +36,17 @@ module lpm_issue
   logic [BANKS-1:0][CONTEXTS-1:0]     waiting;
   logic [CONTEXTS-1:0]                held_context;
   logic [BANKS-1:0]                   held_bank;
+  logic                               loaded_last;
+  logic                               loaded_valid;
+  logic [BANK_BITS-1:0]               loaded_bank;
+  logic                               moved;
+  logic [CONTEXTS-1:0]                loaded_select;
+  logic [CONTEXTS-1:0]                loaded_after;
+  logic [BANKS-1:0]                   loaded_bank_after;
+  logic [BANKS-1:0]                   loaded_bank_last;
+  logic [CONTEXTS-1:0]                leaving;
   logic [BANKS-1:0]                   after_bank;
-  logic [CONTEXTS-1:0]                after_context;
-  logic [BANKS-1:0]                   last_bank;
+  logic [BANKS-1:0]                   bank_pointer;
   logic [BANKS-1:0][CONTEXTS-1:0]     bank_after_context;
   logic [BANKS-1:0][CONTEXTS-1:0]     pointer;
   logic [BANKS-1:0]                   bank_waiting;
@@ -56,29 +64,40 @@ module lpm_issue
   logic [BANK_BITS-1:0]               other_bank;
   logic [ROW_BITS-1:0]                other_row;
   logic [CONTEXT_BITS-1:0]            other_context;
-  logic [BANKS-1:0]                   other_bank_after;
+  logic [CONTEXTS-1:0]                other_select;
   logic [CONTEXTS-1:0]                other_after;
-  logic [BANKS-1:0]                   compare_bank_after;
+  logic [CONTEXTS-1:0]                compare_select;
   logic [CONTEXTS-1:0]                compare_after;
-  logic                               load;
   logic                               direct_compare;
-  logic                               take_compare;
-  logic                               update;
-  logic                               loaded_valid;
-  logic [BANK_BITS-1:0]               loaded_bank;
-  logic [ROW_BITS-1:0]                loaded_row;
-  logic [CONTEXT_BITS-1:0]            loaded_context;
-  logic [BANKS-1:0]                   loaded_bank_after;
-  logic [CONTEXTS-1:0]                loaded_after;
+  (* keep *) logic                    empty;
+  (* keep *) logic                    update;
+  (* keep *) logic                    candidate_valid;
+  (* keep *) logic [BANK_BITS-1:0]    candidate_bank;
+  (* keep *) logic [ROW_BITS-1:0]     candidate_row;
+  (* keep *) logic [CONTEXT_BITS-1:0] candidate_context;
+  logic [CONTEXTS-1:0]                candidate_select;
+  logic [CONTEXTS-1:0]                candidate_after;
   logic [CONTEXTS-1:0]                table_entry;
-  logic [BANKS-1:0][CONTEXTS-1:0]     vector_after_load;
-  logic [BANKS-1:0][CONTEXTS-1:0]     vector_after_hold;
+  logic [BANKS-1:0][CONTEXTS-1:0]     entering;
+
+  // Apply the last load one edge late
+  // The grant arrives late in the cycle, so it only selects the request register
+  // and sets loaded_last. The other effects of a load (its context leaving the
+  // vectors, the bank and context pointers) are registered from the candidate at
+  // every edge and applied through moved during the next cycle.
+  assign moved = loaded_last && loaded_valid;
+
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      leaving[c] = moved && loaded_select[c];
+    end
+  end
 
   // Ready vectors, with the held child in its bank
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        waiting[b][c] = vector[b][c] || (held_bank[b] && held_context[c]);
+        waiting[b][c] = (vector[b][c] || (held_bank[b] && held_context[c])) && !leaving[c];
       end
       bank_waiting[b] = |waiting[b];
     end
@@ -86,38 +105,45 @@ module lpm_issue
 
   assign any_waiting = |bank_waiting;
 
+  // Bank of the last load
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      loaded_bank_last[b] = moved && loaded_bank == BANK_BITS'(b);
+      loaded_bank_after[b] = BANK_BITS'(b) > loaded_bank;
+    end
+  end
+
+  // Bank pointer
+  assign bank_pointer = moved ? loaded_bank_after : after_bank;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      after_bank <= '0;
+    end else begin
+      after_bank <= bank_pointer;
+    end
+  end
+
   // Next bank after the last one loaded
   lpm_round_robin #(.WIDTH(BANKS)) u_bank_order (
     .request    (bank_waiting),
-    .after_last (after_bank),
+    .after_last (bank_pointer),
     .grant      (bank_select),
     .index      (next_bank)
   );
 
-  // Bank of the last load, from its pointer mask
-  always_comb begin
-    for (int b = 0; b < BANKS - 1; b++) begin
-      last_bank[b] = !after_bank[b] && after_bank[b+1];
-    end
-    last_bank[BANKS-1] = !after_bank[BANKS-1];
-  end
-
   // Context pointer of each bank
-  // The bank of a direct load arrives too late to enable its pointer, so the
-  // pointers follow the last load one edge later and that bank reads it here.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      pointer[b] = last_bank[b] ? after_context : bank_after_context[b];
+      pointer[b] = loaded_bank_last[b] ? loaded_after : bank_after_context[b];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (!reset_n) begin
-        bank_after_context[b] <= '0;
-      end else if (last_bank[b]) begin
-        bank_after_context[b] <= after_context;
-      end
+    if (!reset_n) begin
+      bank_after_context <= '0;
+    end else begin
+      bank_after_context <= pointer;
     end
   end
 
@@ -160,14 +186,12 @@ module lpm_issue
     end
   end
 
-  // Pointer masks of the direct loads
+  // Decode the direct loads
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      compare_bank_after[b] = BANK_BITS'(b) > compare_bank;
-      other_bank_after[b] = BANK_BITS'(b) > other_bank;
-    end
     for (int c = 0; c < CONTEXTS; c++) begin
+      compare_select[c] = compare_context == CONTEXT_BITS'(c);
       compare_after[c] = CONTEXT_BITS'(c) > compare_context;
+      table_entry[c] = table_ready && table_context == CONTEXT_BITS'(c);
     end
   end
 
@@ -179,75 +203,78 @@ module lpm_issue
       other_bank = next_bank;
       other_row = next_row;
       other_context = next_context;
+      other_select = next_select;
       other_after = next_after;
     end else begin
       other_bank = table_bank;
       other_row = table_row;
       other_context = table_context;
+      other_select = table_entry;
       for (int c = 0; c < CONTEXTS; c++) begin
         other_after[c] = CONTEXT_BITS'(c) > table_context;
       end
     end
   end
 
-  // Load when empty or granted
-  assign load = !bank_req_valid || bank_grant;
-  assign granted = bank_req_valid && bank_grant;
+  // Candidate for the next load, the late comparator data entering last
   assign direct_compare = !any_waiting && compare_ready;
-  assign take_compare = load && direct_compare;
 
-  // Loaded state, the late comparator data entering last
   always_comb begin
     if (!reset_n) begin
-      loaded_valid = 1'b0;
-      loaded_bank = '0;
-      loaded_row = '0;
-      loaded_context = '0;
-      loaded_bank_after = '0;
-      loaded_after = '0;
+      candidate_valid = 1'b0;
+      candidate_bank = '0;
+      candidate_row = '0;
+      candidate_context = '0;
     end else if (direct_compare) begin
-      loaded_valid = 1'b1;
-      loaded_bank = compare_bank;
-      loaded_row = compare_row;
-      loaded_context = compare_context;
-      loaded_bank_after = compare_bank_after;
-      loaded_after = compare_after;
+      candidate_valid = 1'b1;
+      candidate_bank = compare_bank;
+      candidate_row = compare_row;
+      candidate_context = compare_context;
     end else begin
-      loaded_valid = other_valid;
-      loaded_bank = other_bank;
-      loaded_row = other_row;
-      loaded_context = other_context;
-      loaded_bank_after = other_valid ? other_bank_after : after_bank;
-      loaded_after = other_valid ? other_after : after_context;
+      candidate_valid = other_valid;
+      candidate_bank = other_bank;
+      candidate_row = other_row;
+      candidate_context = other_context;
     end
   end
 
-  // Request register and pointers
-  // The grant arrives late, so it is kept as the final select. Reset forces a load
-  // of the reset values instead of gating each register.
-  assign update = load || !reset_n;
+  assign candidate_select = direct_compare ? compare_select : other_select;
+  assign candidate_after = direct_compare ? compare_after : other_after;
+
+  // Request register
+  // The select and the candidate are kept as nets, so that synthesis leaves the
+  // late grant one OR gate and the register's 2:1 select. Reset loads the
+  // candidate, which is 0 then.
+  assign empty = !bank_req_valid || !reset_n;
+  assign update = bank_grant || empty;
+  assign granted = bank_req_valid && bank_grant;
 
   always_ff @(posedge clk) begin
     if (update) begin
-      bank_req_valid <= loaded_valid;
-      bank_req_bank <= loaded_bank;
-      bank_req_row <= loaded_row;
-      request_context <= loaded_context;
-      after_bank <= loaded_bank_after;
-      after_context <= loaded_after;
+      bank_req_valid <= candidate_valid;
+      bank_req_bank <= candidate_bank;
+      bank_req_row <= candidate_row;
+      request_context <= candidate_context;
     end
   end
 
-  // Hold a child that is not loaded directly
+  // Register the candidate at every edge
+  always_ff @(posedge clk) begin
+    loaded_last <= update;
+    loaded_valid <= candidate_valid;
+    loaded_bank <= candidate_bank;
+    loaded_select <= candidate_select;
+    loaded_after <= candidate_after;
+  end
+
+  // Hold every child for a cycle
   // Its bank arrives too late to fan out to the vectors, so it enters them one edge
   // later and counts as waiting through the held selects until then.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      if (!reset_n) begin
-        held_context[c] <= 1'b0;
-      end else begin
-        held_context[c] <= compare_ready && !take_compare && compare_context == CONTEXT_BITS'(c);
-      end
+    if (!reset_n) begin
+      held_context <= '0;
+    end else begin
+      held_context <= compare_select & {CONTEXTS{compare_ready}};
     end
   end
 
@@ -257,20 +284,10 @@ module lpm_issue
     end
   end
 
-  // Vectors after a load and while the request is kept
+  // Enter every table ready, including one loaded directly
   always_comb begin
-    for (int c = 0; c < CONTEXTS; c++) begin
-      table_entry[c] = table_ready && table_context == CONTEXT_BITS'(c);
-    end
     for (int b = 0; b < BANKS; b++) begin
-      if (any_waiting) begin
-        vector_after_load[b] = (waiting[b] & ~next_select) | (table_entry & {CONTEXTS{table_bank == BANK_BITS'(b)}});
-      end else if (compare_ready) begin
-        vector_after_load[b] = table_entry & {CONTEXTS{table_bank == BANK_BITS'(b)}};
-      end else begin
-        vector_after_load[b] = '0;
-      end
-      vector_after_hold[b] = waiting[b] | (table_entry & {CONTEXTS{table_bank == BANK_BITS'(b)}});
+      entering[b] = table_entry & {CONTEXTS{table_bank == BANK_BITS'(b)}};
     end
   end
 
@@ -278,7 +295,7 @@ module lpm_issue
     if (!reset_n) begin
       vector <= '0;
     end else begin
-      vector <= load ? vector_after_load : vector_after_hold;
+      vector <= waiting | entering;
     end
   end
 
