@@ -608,6 +608,158 @@ stitched by location after global placement. Reset and crossing synchronizers
 stay out of the chains, and no chain ends on a synchronizer's first stage.
 The RTL declares the scan ports at both levels and ties ``scan_out`` low.
 
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is 208.008 x 254.88 um, with its core inset 1.08 um from the north
+and south edges. The width holds ten 16.72 um macros and five 8 um channels,
+207.2 um, rounded up to the 0.054 um site grid. The macros sit in two rows of
+ten across the north part. Each row holds five facing pairs, the left macro
+MY and the right one R0, so the pin edges of both face the 8 um channel
+between them. The four direct-table macros are the second and third pairs
+from the west in the upper row, nearest the lookup pins. The range bank's
+eight pairs fill the other slots, each bank pair in one pair of macros. The height holds the two macro rows
+(168 um), a 6.72 um strip between them where buffers can reach the upper
+row's pins, a 7.8 um strip along the north edge for the lookup pins' buffers,
+and a logic band of 70.2 um along the south edge, on the 0.27 um row grid.
+
+The macros take 28,090 um2. About 33,000 cells at an average of 0.14 um2 take
+about 4,600 um2, so the core of 52,568 um2 starts at 62% utilization.
+
+The lookup pins are in the middle of the north edge. The allocation pins
+(``bank_req_*``, ``bank_grant``) are at the east end of the south edge, beside
+the issue scheduler, and ``clk`` is in the middle of the south edge. Every
+other pin is on the south edge, facing the spine. The slice routes on M1 to M6
+and its supply grid ends in M6 straps, which are its supply pins.
+
+Top
+~~~
+
+The top is 892.242 x 662.04 um, an aspect of 1.35. Slices 0 to 3 form the
+north row from west to east and slices 4 to 7 the south row, at a pitch of
+220.05 um with 12 um channels between them and at the east and west edges.
+Slices 0 and 1 are placed R0, 2 and 3 MY, 4 and 5 MX, and 6 and 7 R180, so
+every slice faces its pipeline's edge, its south edge faces the spine, and its
+allocation corner faces the middle of the spine.
+
+The spine between the rows is 139.86 um high. It must carry about 2,700
+horizontal wires where the crossbars converge: eight 256-bit read buses in,
+eight 256-bit line buses out, and the update bus. M4 and M6 give 36.46
+horizontal tracks per um, and at 53% use that is 139.86 um on the row grid.
+6.21 um margins at the north and south edges hold the lookup pins' buffers.
+
+The allocators, the bank registers and the response crossbar registers are
+fenced at the middle of the spine, 40 um high, with room beside the
+allocators for the functional ECO. The APB side and the reset synchronizers
+are fenced at the west end of the spine, next to the APB pins. The core side
+of the update engine is left to the placer, which puts it between the west
+end and the middle. The top routes signals up to M7. M8 and M9 carry a power
+mesh that lands on the slices' M6 supply pins and the spine's cell rails.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner, next to the chip's clock generator. A
+trunk of large buffers on double-width M7 and M6 wires runs to the middle of
+the spine. An H-tree there reaches the eight slices' clock pins at equal
+length, about 400 um. The top's own registers hang from the H-tree's ends
+through branches with the same mix of wire and cells as a slice's own tree, so
+that skew holds at the slow and the fast corner. ``pclk`` has an ordinary tree
+over the west end of the spine.
+
+.. list-table:: Clock budget at the slow corner, with derate
+   :header-rows: 1
+
+   * - part
+     - budget
+   * - trunk, southwest corner to the middle of the spine
+     - 240 ps
+   * - H-tree to the slice clock pins
+     - 150 ps
+   * - slice tree to its flops and SRAMs
+     - 200 ps
+   * - insertion to every flop, limit
+     - 650 ps
+   * - skew across both levels, limit
+     - 120 ps, 45 ps at each level
+
+Budgets
+-------
+
+Times are of 922 ps, the period less the setup uncertainty, before the 5%
+derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - allocation loop, request register to request register, outer slices
+     - 650 to 790 ps
+   * - bank register to SRAM address, hold buffers included
+     - 700 ps
+   * - SRAM (218 ps typical plus 10% derate), pair mux and read data register
+     - 400 ps, an estimate
+   * - read data register to the crossbar register, up to 700 um
+     - 700 ps
+   * - crossbar register to the comparator and the request register
+     - 600 ps
+   * - lookup port to the direct-table address
+     - 380 or 475 ps outside, then 200 ps inside
+
+The slice's port budgets follow from these. Each is the time that the top
+takes outside the slice, measured from the mean clock arrival at the slice's
+registers.
+
+.. list-table:: Slice port budgets, ``func`` mode
+   :header-rows: 1
+
+   * - ports
+     - input delay, min and max
+     - output delay, min and max
+   * - ``lookup_req_*``
+     - 20, 720 ps
+     -
+   * - ``lookup_req_ready``, ``lookup_rsp_*``
+     -
+     - 0, 600 ps
+   * - ``bank_req_*``
+     -
+     - 0, 770 ps
+   * - ``bank_grant``
+     - 20, 770 ps
+     -
+   * - ``range_en``, ``range_we``, ``range_row``
+     - 20, 600 ps
+     -
+   * - ``range_rdata``
+     -
+     - 0, 760 ps
+   * - ``line_data``
+     - 20, 500 ps
+     -
+   * - ``update_wdata``
+     - 20, 520 ps
+     -
+   * - ``table_we``, ``table_word``, ``rst_n``
+     - 20, 650 ps
+     -
+   * - ``drain_busy``
+     -
+     - 0, 750 ps
+
+The allocation loop's budgets at both ends of the slice add up to more than
+the period on purpose: each end is held to a short internal share, and the
+top's flat timing of the loop decides.
+
+The static IR drop of 3% is shared as 1.0% inside the slice and 2.0% in the
+top's grid. The top is fed from VDD and VSS bumps that each repeat every 50 um
+over the die, taken as the M9 strap segments under a 16 um pad. For IR
+analysis every SRAM draws 2.5 mW.
+
 Sizing
 ------
 
