@@ -94,10 +94,15 @@ $(LEVEL)-timing:
 # Abstract for the level above: LEF and one timing view per corner, each in a session of its own
 $(LEVEL)-views:
 	@mkdir -p $(LEVEL_BUILD)/views
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_CELL_LIBS)" ;; \
+	    typical) libs="$(subst _SS_,_TT_,$(SLOW_CELL_LIBS))" ;; \
+	    fast) libs="$(subst _SS_,_FF_,$(SLOW_CELL_LIBS))" ;; \
+	  esac; \
 	  LPM_VIEWS=1 LEVEL=$(LEVEL) CORNER_NAME=$$corner ODB=$(ORFS_RESULTS)/3_6_place_repair_timing.odb \
 	  SDC=$(LEVEL_SDC) OUT_DIR=$(LEVEL_BUILD)/views PLATFORM_DIR=$(PLATFORM_DIR) \
-	  LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_CELL_LIBS); else echo $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)); fi) $(MACRO_LIBS)" \
+	  LIBS="$$libs $(MACRO_LIBS)" \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_views.tcl > $(LEVEL_BUILD)/views/$$corner.log 2>&1 \
 	  || { tail -20 $(LEVEL_BUILD)/views/$$corner.log; exit 1; }; \
 	done
