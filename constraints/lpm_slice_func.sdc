@@ -72,8 +72,12 @@ set_input_delay {*}$outside -min 20 [get_ports {table_we table_word[*] rst_n}]
 set_output_delay {*}$outside -max 750 [get_ports drain_busy]
 set_output_delay {*}$outside -min 0 [get_ports drain_busy]
 
-# Scan enable and chain ends at the south edge
-set_input_delay {*}$outside -max 650 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {scan_en scan_in[*]}]
+# Scan enable is static in each mode, so the flow, which leaves it free, may take a whole cycle
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 20 [get_ports scan_en]
+
+# Scan chain ends at the south edge
+set_input_delay {*}$outside -max 650 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
