@@ -49,7 +49,16 @@ export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = clk:scan_in[16]:scan_out[16] clk:scan_in[17]:scan_out[17] pclk:scan_in[18]:scan_out[18]
 export SCAN_EXCLUDE = *u_*sync.* *u_core_to_apb.* *u_apb_to_core.*
 
+# Clock tree: the core clock's trunk and H-tree are placed by script, and the
+# tree builder works below the eight taps and on the APB clock
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -clk_nets {clk_tap_0 clk_tap_1 clk_tap_2 clk_tap_3 clk_tap_4 clk_tap_5 clk_tap_6 clk_tap_7 pclk} \
+  -sink_clustering_enable -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4

@@ -1,0 +1,229 @@
+# Core clock trunk and H-tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set trunk_cell BUFx24_ASAP7_75t_SL
+set htree_cell BUFx24_ASAP7_75t_SL
+set tap_cell BUFx16f_ASAP7_75t_SL
+set trunk_stages 4
+set slice_halo 2.0
+set slice_pin_limit 100.0
+
+# Find one master by name
+proc master { name } {
+  set found [[ord::get_db] findMaster $name]
+  if { $found eq "NULL" } {
+    utl::error FLW 9401 "No cell $name in the libraries."
+  }
+  return $found
+}
+
+# A buffer inside a fence joins the fence's group, or legalization moves it out
+proc join_fence { inst x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr { round($x * $dbu) }]
+  set y [expr { round($y * $dbu) }]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        set group [$block findGroup [$region getName]]
+        if { $group ne "NULL" } {
+          $group addInst $inst
+          puts "  [$inst getName] joins the fence [$region getName]"
+        }
+      }
+    }
+  }
+}
+
+# Add a clock buffer at a point in um, driven by a net, and return its output net
+proc add_buffer { name cell x y input { output_name "" } } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [master $cell] $name]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set row [expr { int(round($y * $dbu)) / $row_height }]
+  $inst setOrient [expr { $row % 2 ? "MX" : "R0" }]
+  $inst setLocation [expr { int(round($x * $dbu)) }] [expr { $row * $row_height }]
+  $inst setPlacementStatus PLACED
+  join_fence $inst $x $y
+  [$inst findITerm A] connect $input
+  if { $output_name eq "" } {
+    set output_name ${name}_out
+  }
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $inst setDoNotTouch 1
+  return $output
+}
+
+# Slice clock pins, by slice number
+set pins [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "lpm_slice" && [regexp {u_slice_([0-7])$} [$inst getName] -> number] } {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    dict set pins $number [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+  }
+}
+if { [dict size $pins] != 8 } {
+  utl::error FLW 9402 "Found [dict size $pins] slice clock pins, expected 8."
+}
+
+# Take every sink off the clock port's net
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  if { [$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+    lappend sinks $iterm
+  }
+}
+foreach iterm $sinks {
+  $iterm disconnect
+}
+$port_net setSigType CLOCK
+puts [format "Clock port clk: %d sinks taken off for the trunk" [llength $sinks]]
+
+# H-tree points from the slice pins: four columns, one row of pins on each side of the spine
+set columns [lsort -real -unique [lmap {number point} $pins { format %.3f [lindex $point 0] }]]
+if { [llength $columns] != 4 } {
+  utl::error FLW 9403 "Slice clock pins stand in [llength $columns] columns, expected 4."
+}
+set pin_rows [lsort -real -unique [lmap {number point} $pins { format %.3f [lindex $point 1] }]]
+lassign $pin_rows south_y north_y
+set middle_y [expr { ($south_y + $north_y) / 2.0 }]
+set west_x [expr { ([lindex $columns 0] + [lindex $columns 1]) / 2.0 }]
+set east_x [expr { ([lindex $columns 2] + [lindex $columns 3]) / 2.0 }]
+set root_x [expr { ($west_x + $east_x) / 2.0 }]
+
+# Trunk from the port along the south edge, then north up the middle channel to the root
+set port_box [$port getBBox]
+set start_x [expr { [$port_box xMax] / double($dbu) + 1.0 }]
+set start_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu }]
+set east_leg [expr { $root_x - $start_x }]
+set north_leg [expr { $middle_y - $start_y }]
+set trunk_length [expr { $east_leg + $north_leg }]
+puts [format "Trunk: %.1f um east and %.1f um north to the root at (%.1f, %.1f)" \
+  $east_leg $north_leg $root_x $middle_y]
+
+set trunk_nets {}
+set net [add_buffer clk_trunk_0 $trunk_cell $start_x $start_y $port_net]
+lappend trunk_nets $net
+for { set stage 1 } { $stage < $trunk_stages } { incr stage } {
+  set along [expr { $trunk_length * $stage / $trunk_stages }]
+  if { $along <= $east_leg } {
+    set x [expr { $start_x + $along }]
+    set y $start_y
+  } else {
+    set x $root_x
+    set y [expr { $start_y + $along - $east_leg }]
+  }
+  puts [format "  stage %d at (%.1f, %.1f)" $stage $x $y]
+  set net [add_buffer clk_trunk_$stage $trunk_cell $x $y $net]
+  lappend trunk_nets $net
+}
+
+# H-tree: root, one branch point on each side, one at each column of slices
+set htree_nets {}
+set root [add_buffer clk_htree_root $htree_cell $root_x $middle_y $net]
+lappend htree_nets $root
+set column_nets [dict create]
+foreach {side side_x} [list west $west_x east $east_x] {
+  set branch [add_buffer clk_htree_$side $htree_cell $side_x $middle_y $root]
+  lappend htree_nets $branch
+  foreach column_x $columns {
+    if { ($side eq "west") == ($column_x < $root_x) } {
+      set column [lsearch -exact $columns $column_x]
+      set leaf [add_buffer clk_htree_column_$column $htree_cell $column_x $middle_y $branch]
+      lappend htree_nets $leaf
+      dict set column_nets $column_x $leaf
+    }
+  }
+}
+
+# A slice view without a clock tree loads its pin with every register of the
+# slice. Drive such a pin from a buffer of its own on the H-tree, outside the
+# tap net, so that the tree builder does not balance the top's registers
+# against that load. A view with a tree goes on the tap net.
+set pin_load [get_property [lindex [get_lib_pins */lpm_slice/clk] 0] capacitance]
+set ::lpm_slice_treed [expr { $pin_load < $slice_pin_limit }]
+puts [format "Slice clock pin load %.1f fF: %s" $pin_load \
+  [expr { $::lpm_slice_treed ? "on the tap nets" : "no tree in the view, own buffers" }]]
+
+# One tap at each slice clock pin, just outside the slice halo
+set tap_nets [dict create]
+set tap_points [dict create]
+set row_height [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) }]
+dict for {number point} $pins {
+  lassign $point x y
+  set column_net [dict get $column_nets [format %.3f $x]]
+  if { $y > $middle_y } {
+    set tap_y [expr { $y - $slice_halo - 2 * $row_height }]
+  } else {
+    set tap_y [expr { $y + $slice_halo + $row_height }]
+  }
+  set tap [add_buffer clk_tap_$number $tap_cell $x $tap_y $column_net clk_tap_$number]
+  set slice_pin [[$block findInst u_slice_$number] findITerm clk]
+  if { $::lpm_slice_treed } {
+    $slice_pin connect $tap
+  } else {
+    set pin_x [expr { $x + 3.0 }]
+    set pin_net [add_buffer clk_pin_$number $htree_cell $pin_x $tap_y $column_net]
+    $slice_pin connect $pin_net
+  }
+  dict set tap_nets $number $tap
+  dict set tap_points $number [list $x $tap_y]
+}
+
+# Hang every other sink on its nearest tap
+set counts [dict create]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] eq "lpm_slice" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [expr { $x / double($dbu) }]
+  set y [expr { $y / double($dbu) }]
+  set best {}
+  set best_distance 1e9
+  dict for {number point} $tap_points {
+    set distance [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
+    if { $distance < $best_distance } {
+      set best $number
+      set best_distance $distance
+    }
+  }
+  $iterm connect [dict get $tap_nets $best]
+  dict incr counts $best
+}
+foreach number [lsort [dict keys $tap_nets]] {
+  set count [expr { [dict exists $counts $number] ? [dict get $counts $number] : 0 }]
+  puts [format "Tap clk_tap_%d at (%.1f, %.1f): %d registers" $number \
+    {*}[dict get $tap_points $number] $count]
+}
+
+# Wide M6 and M7 for the trunk and the H-tree. The kit's width table on these
+# layers goes from 0.032 to 0.16 um, so twice the least width is not drawn and
+# the next width is taken, with the spacing that the kit asks of wide wires.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+foreach net [concat $trunk_nets $htree_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  $net setDoNotTouch 1
+}
+set_net_routing -layers M6-M7 [get_nets {clk_trunk_* clk_htree_*}]
+
+# Legalize the new buffers and keep them where they land
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [regexp {^clk_(trunk|htree|tap|pin)_} [$inst getName]] } {
+    lassign [$inst getLocation] x y
+    puts [format "  %-20s %-22s at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] \
+      [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    $inst setPlacementStatus FIRM
+  }
+}

@@ -1,0 +1,109 @@
+# Flat timing of the top and its slices
+
+proc stop { message } {
+  puts "FAIL: $message"
+  exit 1
+}
+
+foreach name { MODE CORNER_NAME SDC LIBS TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    stop "$name is not set"
+  }
+}
+set mode $::env(MODE)
+set corner $::env(CORNER_NAME)
+foreach path [concat $::env(LIBS) $::env(SDC) $::env(TOP_NETLIST) $::env(TOP_SPEF) \
+    $::env(SLICE_NETLIST) $::env(SLICE_SPEF)] {
+  if { ![file readable $path] } {
+    stop "missing input $path"
+  }
+}
+puts "Flat timing of lpm_top in $mode mode at the $corner corner"
+
+# One corner's cells and the SRAM model
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+
+# Both levels' netlists, every cell resolved
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+if { ![link_design -no_black_boxes lpm_top] } {
+  stop "the netlists name cells that no library holds"
+}
+set slices [get_cells u_slice_*]
+if { [llength $slices] != 8 } {
+  stop "expected 8 slices, found [llength $slices]"
+}
+
+# Constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# The SRAMs inside the slices have only a typical view, so their arcs take 10%
+set srams [get_lib_cells -quiet */fakeram_256x128]
+if { [llength $srams] == 0 } {
+  stop "no SRAM model among the libraries"
+}
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+
+# Parasitics of the top and of each slice copy
+read_spef $::env(TOP_SPEF)
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+}
+
+# Every driven net must carry parasitics
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if { ![regexp {Found ([0-9]+) unannotated drivers} $annotation] } {
+  stop "the annotation report has no count of unannotated drivers"
+}
+
+# Drivers of nets without loads, such as unused carry outputs, need none
+set missing {}
+foreach line [split $annotation "\n"] {
+  if { ![regexp {^\s+(\S+)$} $line -> name] } {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] == 0 } {
+    stop "the annotation report names $name, which is no pin"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { [llength $net] == 0 } {
+    continue
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
+    [get_ports -quiet -of_objects $net -filter "direction==output"]]
+  if { [llength $loads] } {
+    lappend missing $name
+  }
+}
+if { [llength $missing] } {
+  puts [join [lrange $missing 0 20] "\n"]
+  stop "[llength $missing] loaded nets have no parasitics"
+}
+puts "Every loaded net carries parasitics"
+
+# Setup and hold
+puts "\n=== worst setup paths"
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+puts "\n=== worst hold paths"
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+set setup_tns [sta::total_negative_slack -max]
+set hold_tns [sta::total_negative_slack -min]
+puts "\n=== summary $mode $corner"
+puts [format "setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
+puts [format "hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+if { $setup_wns < 0 || $hold_wns < 0 } {
+  puts "flat_timing: FAIL in $mode mode at the $corner corner"
+  exit 1
+}
+puts "flat_timing: PASS in $mode mode at the $corner corner"
