@@ -1,0 +1,127 @@
+# Top clock tree, routing, GDS and timing across the levels
+
+LEVEL := lpm_top
+include tools/flow.mk
+.DEFAULT_GOAL := lpm_top-final
+
+# The later stages run in a work folder of their own, seeded from the placed
+# top, so that a new placement run does not remove them
+TOP_BUILD := build/lpm_top
+BACKEND_WORK := $(abspath $(TOP_BUILD)/backend)
+BACKEND_RESULTS := $(BACKEND_WORK)/results/asap7/lpm_top/base
+BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/lpm_top/config.mk) \
+  WORK_HOME=$(BACKEND_WORK) \
+  FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYPNR) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  NUM_CORES=$(THREADS) $(BACKEND_ARGS)
+BACKEND_ARGS ?=
+
+SLICE_BUILD := build/lpm_slice
+SLICE_VIEWS ?= $(SLICE_BUILD)/views
+SLICE_GDS ?= $(SLICE_BUILD)/lpm_slice.gds
+FAST_CELL_LIBS := $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
+SRAM_LIB := $(LIB_DIR)/fakeram_256x128.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Save one stage's database and DEF under the top's build folder
+SAVE_STAGE = cp $(BACKEND_RESULTS)/$(1).odb $(TOP_BUILD)/lpm_top_$(2).odb && \
+  ODB=$(BACKEND_RESULTS)/$(1).odb DEF=$(TOP_BUILD)/lpm_top_$(2).def \
+  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP_BUILD)/$(2)_def.log 2>&1 \
+  || (tail -20 $(TOP_BUILD)/$(2)_def.log; exit 1)
+
+.PHONY: lpm_top-cts lpm_top-route lpm_top-final lpm_top-gds lpm_top-clock-report lpm_top-flat-timing \
+  lpm_top-clock-report-fault lpm_top-flat-timing-fault
+
+# Clock tree, with the port budgets read again behind it
+lpm_top-cts:
+	@test -f $(ORFS_RESULTS)/3_place.odb || { echo "lpm_top-cts: no placed top in $(ORFS_RESULTS)"; exit 1; }
+	rm -rf $(BACKEND_WORK) && mkdir -p $(BACKEND_RESULTS)
+	cp -p $(addprefix $(ORFS_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc \
+	  3_place.odb 3_place.sdc) $(BACKEND_RESULTS)/
+	$(BACKEND) do-cts > $(TOP_BUILD)/cts.log 2>&1 || (tail -40 $(TOP_BUILD)/cts.log; exit 1)
+	$(call SAVE_STAGE,4_cts,cts)
+
+# Global and detailed routing with filler cells
+lpm_top-route:
+	@test -f $(BACKEND_RESULTS)/4_cts.odb || { echo "lpm_top-route: run lpm_top-cts first"; exit 1; }
+	$(BACKEND) do-route > $(TOP_BUILD)/route.log 2>&1 || (tail -40 $(TOP_BUILD)/route.log; exit 1)
+	$(call SAVE_STAGE,5_route,routed)
+	grep -h 'GRT-0096\|overflow\|DRT-0199\|Number of violations' $(BACKEND_WORK)/logs/asap7/lpm_top/base/5_*.log | tail -8
+
+# Final database, netlist and parasitics
+lpm_top-final:
+	@test -f $(BACKEND_RESULTS)/5_route.odb || { echo "lpm_top-final: run lpm_top-route first"; exit 1; }
+	$(BACKEND) do-finish > $(TOP_BUILD)/final.log 2>&1 || (tail -40 $(TOP_BUILD)/final.log; exit 1)
+	$(call SAVE_STAGE,6_final,final)
+	cp $(BACKEND_RESULTS)/6_final.v $(BACKEND_RESULTS)/6_final.spef $(TOP_BUILD)/
+
+# GDS with the slices' layout merged in
+lpm_top-gds:
+	@test -f $(BACKEND_RESULTS)/6_final.def || { echo "lpm_top-gds: run lpm_top-final first"; exit 1; }
+	@test -f $(SLICE_GDS) || { echo "lpm_top-gds: no slice layout $(SLICE_GDS) yet"; exit 1; }
+	$(BACKEND) ADDITIONAL_GDS=$(abspath $(SLICE_GDS)) do-gds > $(TOP_BUILD)/gds.log 2>&1 \
+	  || (tail -40 $(TOP_BUILD)/gds.log; exit 1)
+	cp $(BACKEND_RESULTS)/6_final.gds $(TOP_BUILD)/lpm_top.gds
+
+# Clock insertion and skew over both levels, one corner a session. With a
+# slice netlist and SPEF the slices are read flat, else by their views.
+CLOCK_STAGE ?= cts
+SLICE_NETLIST ?=
+SLICE_SPEF ?=
+TOP_SPEF ?=
+CLOCK_REPORT = \
+  TOP_DB=$(1) CORNER_NAME=$(2) TOP_SDC=constraints/lpm_top_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" SLICE_LEF=$(SLICE_VIEWS)/lpm_slice.lef \
+  LIBS="$$(if [ $(2) = slow ]; then echo $(SLOW_CELL_LIBS); else echo $(FAST_CELL_LIBS); fi) $(SRAM_LIB)" \
+  SLICE_LIB=$(SLICE_VIEWS)/lpm_slice_$(2).lib SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
+  TOP_SPEF=$(TOP_SPEF) \
+  $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/clock_tree_report.tcl
+
+lpm_top-clock-report:
+	@status=0; for corner in slow fast; do \
+	  $(call CLOCK_REPORT,$(TOP_BUILD)/lpm_top_$(CLOCK_STAGE).def,$$corner) \
+	    > $(TOP_BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt 2>&1 || status=1; \
+	  grep -A40 '^=== summary' $(TOP_BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt || tail -5 $(TOP_BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	done; exit $$status
+
+# A DEF with one register cut from its clock must fail the clock report, and
+# so must a missing DEF
+lpm_top-clock-report-fault:
+	ODB=$(TOP_BUILD)/lpm_top_$(CLOCK_STAGE).odb DEF=$(TOP_BUILD)/clock_fault.def \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) tests/cases/clock_pin_cut.tcl > $(TOP_BUILD)/clock_fault_def.log 2>&1 \
+	  || (tail -5 $(TOP_BUILD)/clock_fault_def.log; exit 1)
+	@if $(call CLOCK_REPORT,$(TOP_BUILD)/clock_fault.def,slow) > $(TOP_BUILD)/clock_fault.rpt 2>&1; then \
+	  echo "clock report passed a cut clock pin"; exit 1; fi
+	@grep 'have no arrival' $(TOP_BUILD)/clock_fault.rpt || { echo "clock report missed the cut clock pin"; exit 1; }
+	@if $(call CLOCK_REPORT,$(TOP_BUILD)/no_such.def,slow) > $(TOP_BUILD)/clock_missing.rpt 2>&1; then \
+	  echo "clock report passed a missing DEF"; exit 1; fi
+	@grep 'missing input' $(TOP_BUILD)/clock_missing.rpt
+	@echo "clock report failed the cut clock pin and the missing DEF, as it must"
+
+# Flat setup and hold in each mode at the slow and fast corners, a session each
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/lpm_slice_final.v
+FLAT_SLICE_SPEF ?= $(SLICE_BUILD)/lpm_slice_final.spef
+FLAT_TIMING = \
+  MODE=$(1) CORNER_NAME=$(2) SDC=constraints/lpm_top_$(1).sdc \
+  LIBS="$$(if [ $(2) = slow ]; then echo $(SLOW_CELL_LIBS); else echo $(FAST_CELL_LIBS); fi) $(SRAM_LIB)" \
+  TOP_NETLIST=$(3) TOP_SPEF=$(4) SLICE_NETLIST=$(5) SLICE_SPEF=$(6) \
+  $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_timing.tcl
+
+lpm_top-flat-timing:
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  $(call FLAT_TIMING,$$mode,$$corner,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF)) \
+	    > $(TOP_BUILD)/flat_$${mode}_$$corner.rpt 2>&1 || status=1; \
+	  grep -A12 '^=== summary' $(TOP_BUILD)/flat_$${mode}_$$corner.rpt || tail -5 $(TOP_BUILD)/flat_$${mode}_$$corner.rpt; \
+	done; done; exit $$status
+
+# A slice SPEF cut short must stop the flat timing
+lpm_top-flat-timing-fault:
+	head -c 200000 $(FLAT_SLICE_SPEF) > $(TOP_BUILD)/slice_cut.spef
+	if $(call FLAT_TIMING,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(TOP_BUILD)/slice_cut.spef) \
+	  > $(TOP_BUILD)/flat_fault.rpt 2>&1; then echo "flat timing passed a cut SPEF"; exit 1; \
+	else tail -3 $(TOP_BUILD)/flat_fault.rpt; echo "flat timing stopped on the cut SPEF, as it must"; fi
