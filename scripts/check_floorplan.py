@@ -137,6 +137,13 @@ def read_def(path):
     special = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END\s+SPECIALNETS", text, re.M | re.S)
     if special:
         design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", special.group(1)))
+    rows = [(int(x) / scale, int(y) / scale, int(count) * int(step) / scale)
+            for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M)]
+    if rows:
+        heights = sorted({y for _, y, _ in rows})
+        pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0.0)
+        design["rows"] = (min(x for x, _, _ in rows), heights[0],
+                          max(x + width for x, _, width in rows), heights[-1] + pitch)
     blockages = re.search(r"^BLOCKAGES\s+(\d+)", text, re.M)
     design["blockages"] = int(blockages.group(1)) if blockages else 0
     return design
@@ -233,7 +240,13 @@ def check_keep_outs(design, sizes, boxes, settings, failures):
 
 
 def check_utilization(design, sizes, boxes, settings, failures, stage):
-    core = [float(value) for value in need(settings, "CORE_AREA").split()]
+    if settings.get("CORE_AREA"):
+        core = [float(value) for value in settings["CORE_AREA"].split()]
+    elif design.get("rows"):
+        core = list(design["rows"])
+        say("no CORE_AREA in the settings, so the rows of the DEF give the core")
+    else:
+        raise CheckError("neither the settings nor the DEF give the core area")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = 0.0
     for name, (master, _) in design["components"].items():
@@ -456,6 +469,16 @@ def check_stage(settings, sizes, pin_edges, def_file, stage, fault=None):
     design = read_def(def_file)
     say(f"{def_file}: die {design['die']}, {len(design['components'])} components, "
         f"{len(design['pins'])} pins, {len(design['nets'])} nets")
+    # A hardened block's abstract stands in build/NAME/views, where its own flow writes it
+    masters = {master for master, _ in design["components"].values()}
+    for master in sorted(masters - set(sizes)):
+        view = f"build/{master}/views/{master}.lef"
+        if not os.path.isfile(view):
+            raise CheckError(f"no LEF for {master}, and no {view}")
+        more_sizes, more_edges = read_lef_sizes([view])
+        sizes.update(more_sizes)
+        pin_edges.update(more_edges)
+        say(f"{master} from {view}")
     if fault:
         inject(design, fault, set(pin_edges))
     boxes = check_macros(design, sizes, pin_edges, settings, failures)
