@@ -34,12 +34,12 @@ if {![info exists ::env(LPM_SCAN_FREE)]} {
 # Port delays count from the mean clock arrival at the registers
 set outside [at_mean_arrival core_clk]
 
-# Lookup request from the pipeline, about 200 ps left to the direct-table address
-set_input_delay {*}$outside -max 720 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
+# Lookup request from the pipeline, the top's 475 ps and its port buffer and wire
+set_input_delay {*}$outside -max 520 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
 set_input_delay {*}$outside -min 20 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
 
-# Lookup ready and response, registers in the logic band wired to the north edge
-set_output_delay {*}$outside -max 600 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]
+# Lookup ready and response, the top's 475 ps and its port buffer and wire
+set_output_delay {*}$outside -max 520 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]
 
 # Allocation loop, request register beside the pins at both ends

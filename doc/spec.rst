@@ -721,11 +721,11 @@ registers.
      - input delay, min and max
      - output delay, min and max
    * - ``lookup_req_*``
-     - 20, 720 ps
+     - 20, 520 ps
      -
    * - ``lookup_req_ready``, ``lookup_rsp_*``
      -
-     - 0, 600 ps
+     - 0, 520 ps
    * - ``bank_req_*``
      -
      - 0, 770 ps
@@ -751,7 +751,9 @@ registers.
      -
      - 0, 750 ps
 
-The allocation loop's budgets at both ends of the slice add up to more than
+The lookup ports take the top's budget of 475 ps on the south edge and 45 ps
+for the top's port buffer and the short wire to the slice, which stands 6 um
+from the die edge. The allocation loop's budgets at both ends of the slice add up to more than
 the period on purpose: each end is held to a short internal share, and the
 top's flat timing of the loop decides.
 

@@ -28,12 +28,12 @@ load_ff = 10.0
 [[timing.port]]
 name = ["lookup_req_valid", "lookup_req_addr", "lookup_req_tag"]
 modes = ["func"]
-input_ns = [0.020, 0.720]
+input_ns = [0.020, 0.520]
 
 [[timing.port]]
 name = ["lookup_req_ready", "lookup_rsp_valid", "lookup_rsp_hop", "lookup_rsp_tag"]
 modes = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = ["bank_req_valid", "bank_req_bank", "bank_req_row"]

@@ -48,17 +48,17 @@ set lookup {
 set count [llength [concat {*}[lmap name $lookup { port_bits $name }]]]
 place_row $lookup north [expr { $middle - $count * 0.192 / 2 }]
 
-# Wide buses on the south edge, the clock alone at its middle
-place_row update_wdata south 2.0
-place_row range_rdata south 52.0
-place_row clk south $middle
+# Update bus and static ports at the west end
+place_row update_wdata south 1.0
+place_row {table_we table_word drain_busy rst_n scan_en scan_in scan_out} south 51.0
 
 # Own bank address beside the clock, nearest the farthest SRAMs of both rows
-place_row {range_en range_we range_row} south 106.0
-place_row line_data south 110.0
+place_row {range_en range_we range_row} south 90.0
+place_row clk south $middle
 
-# Table, reset and scan ports east of the returned line
-place_row {table_we table_word drain_busy rst_n scan_en scan_in scan_out} south 161.0
+# Read data and returned line toward the allocation corner, which faces the middle of the spine
+place_row range_rdata south 105.0
+place_row line_data south 154.5
 
 # Allocation ports at the east end of the south edge
-place_row {bank_req_valid bank_req_bank bank_req_row bank_grant} south 202.9
+place_row {bank_req_valid bank_req_bank bank_req_row bank_grant} south 204.4
