@@ -43,9 +43,10 @@ set_output_delay {*}$outside -max 520 [get_ports {lookup_req_ready lookup_rsp_va
 set_output_delay {*}$outside -min 0 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]
 
 # Allocation loop, request register beside the pins at both ends
+# The grant arrives about 700 ps in, and the top's flat timing of the loop decides.
 set_output_delay {*}$outside -max 770 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
-set_input_delay {*}$outside -max 770 [get_ports bank_grant]
+set_input_delay {*}$outside -max 700 [get_ports bank_grant]
 set_input_delay {*}$outside -min 20 [get_ports bank_grant]
 
 # Own bank from the top's bank register, hold buffers to the SRAM included
@@ -56,8 +57,9 @@ set_input_delay {*}$outside -min 20 [get_ports {range_en range_we range_row[*]}]
 set_output_delay {*}$outside -max 760 [get_ports {range_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {range_rdata[*]}]
 
-# Returned line from the crossbar register to the comparator and request register
-set_input_delay {*}$outside -max 500 [get_ports {line_data[*]}]
+# Returned line from the crossbar register at the middle of the spine, about
+# 400 um and 420 ps away for the outer slices
+set_input_delay {*}$outside -max 420 [get_ports {line_data[*]}]
 set_input_delay {*}$outside -min 20 [get_ports {line_data[*]}]
 
 # Update bus from the spine, fanned out to every SRAM's write data

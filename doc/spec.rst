@@ -730,7 +730,7 @@ registers.
      -
      - 0, 770 ps
    * - ``bank_grant``
-     - 20, 770 ps
+     - 20, 700 ps
      -
    * - ``range_en``, ``range_we``, ``range_row``
      - 20, 600 ps
@@ -739,7 +739,7 @@ registers.
      -
      - 0, 760 ps
    * - ``line_data``
-     - 20, 500 ps
+     - 20, 420 ps
      -
    * - ``update_wdata``
      - 20, 520 ps

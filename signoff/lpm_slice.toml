@@ -27,53 +27,64 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["lookup_req_valid", "lookup_req_addr", "lookup_req_tag"]
-modes = ["func"]
 input_ns = [0.020, 0.520]
 
 [[timing.port]]
 name = ["lookup_req_ready", "lookup_rsp_valid", "lookup_rsp_hop", "lookup_rsp_tag"]
-modes = ["func"]
 output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = ["bank_req_valid", "bank_req_bank", "bank_req_row"]
-modes = ["func"]
 output_ns = [0.0, 0.770]
 
 [[timing.port]]
 name = ["bank_grant"]
-modes = ["func"]
-input_ns = [0.020, 0.770]
+input_ns = [0.020, 0.700]
 
 [[timing.port]]
 name = ["range_en", "range_we", "range_row"]
-modes = ["func"]
 input_ns = [0.020, 0.600]
 
 [[timing.port]]
 name = ["range_rdata"]
-modes = ["func"]
 output_ns = [0.0, 0.760]
 
 [[timing.port]]
 name = ["line_data"]
-modes = ["func"]
-input_ns = [0.020, 0.500]
+input_ns = [0.020, 0.420]
 
 [[timing.port]]
 name = ["update_wdata"]
-modes = ["func"]
 input_ns = [0.020, 0.520]
 
 [[timing.port]]
 name = ["table_we", "table_word", "rst_n"]
-modes = ["func"]
 input_ns = [0.020, 0.650]
 
 [[timing.port]]
 name = ["drain_busy"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.020, 0.650]
+
+[[timing.port]]
+name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.750]
+
+# Shift at 100 MHz
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.020, 3.000]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 3.000]
 
 # Scan flops and chains come after the floorplan
 [[inserted]]
