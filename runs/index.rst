@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner with 5% derate and 30 ps setup uncertainty, in ps. Hold is the worst
+hold slack at the fast corner unless noted. Area is the standard-cell and
+macro area of the level. Records of the runs are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - S1
+     - 5c3469a
+     - slice
+     - placed
+     - -177.7
+     - -93,407
+     - +20.9 (slow)
+     -
+     -
+     - 33,996
+     - :doc:`place`
+   * - S2
+     - c24e83f
+     - slice
+     - placed
+     - -63.7
+     - -2,930
+     - +1.0
+     -
+     -
+     - 33,875
+     - :doc:`place`
+   * - T1
+     - 3a38898
+     - top
+     - placed
+     - -127.8
+     - -7,884
+     - positive
+     - GRT trial -89 ps
+     -
+     -
+     - :doc:`place`
+   * - T2
+     - 4bcbc4e
+     - top
+     - placed
+     - -108.8
+     - -3,231
+     - positive
+     -
+     -
+     -
+     - :doc:`place`
+   * - T3
+     - a52d23f
+     - top
+     - placed
+     - -79.3
+     - -1,305
+     - positive
+     - GRT trial -25 ps
+     -
+     - 429,623
+     - :doc:`place`
