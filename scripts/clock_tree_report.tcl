@@ -113,7 +113,8 @@ if { ![regexp {Found ([0-9]+) unannotated drivers} $annotation] } {
   stop "the annotation report has no count of unannotated drivers"
 }
 
-# Drivers of nets without loads, such as unused carry outputs, need none
+# Drivers of nets without loads, such as unused carry outputs, need none, and
+# neither do tie cells, whose nets never switch
 set missing {}
 foreach line [split $annotation "\n"] {
   if { ![regexp {^\s+(\S+)$} $line -> name] } {
@@ -124,7 +125,7 @@ foreach line [split $annotation "\n"] {
     stop "the annotation report names $name, which is no pin"
   }
   set net [get_nets -quiet -of_objects $pin]
-  if { [llength $net] == 0 } {
+  if { [llength $net] == 0 || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]] } {
     continue
   }
   set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
