@@ -119,9 +119,11 @@ lpm_top-flat-timing:
 	  grep -A12 '^=== summary' $(TOP_BUILD)/flat_$${mode}_$$corner.rpt || tail -5 $(TOP_BUILD)/flat_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
 
-# A slice SPEF cut short must stop the flat timing
+# A slice SPEF without one of its nets must stop the flat timing
 lpm_top-flat-timing-fault:
-	head -c 200000 $(FLAT_SLICE_SPEF) > $(TOP_BUILD)/slice_cut.spef
-	if $(call FLAT_TIMING,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(TOP_BUILD)/slice_cut.spef) \
-	  > $(TOP_BUILD)/flat_fault.rpt 2>&1; then echo "flat timing passed a cut SPEF"; exit 1; \
-	else tail -3 $(TOP_BUILD)/flat_fault.rpt; echo "flat timing stopped on the cut SPEF, as it must"; fi
+	awk '/^\*D_NET/ { count++ } count == 5 { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; count++ }' \
+	  $(FLAT_SLICE_SPEF) > $(TOP_BUILD)/slice_net_dropped.spef
+	@if $(call FLAT_TIMING,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(TOP_BUILD)/slice_net_dropped.spef) \
+	  > $(TOP_BUILD)/flat_fault.rpt 2>&1; then echo "flat timing passed a slice SPEF without a net"; exit 1; fi
+	@grep 'have no parasitics' $(TOP_BUILD)/flat_fault.rpt || { echo "flat timing missed the dropped net"; exit 1; }
+	@echo "flat timing stopped on the slice SPEF without a net, as it must"
