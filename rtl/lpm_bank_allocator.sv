@@ -7,13 +7,14 @@ module lpm_bank_allocator
 ) (
   input  logic                               clk,
   input  logic                               reset_n,
-  input  logic [SLICES-1:0]                  slice_valid,
+  input  logic [SLICES-1:0]                  slice_request,
   input  logic [SLICES-1:0][2:0]             slice_bank,
   input  logic [SLICES-1:0][ROW_BITS-1:0]    slice_row,
+  input  logic [SLICES-1:0]                  slice_grant,
   input  logic                               line_request,
   input  logic [2:0]                         line_request_bank,
   input  logic [ROW_BITS-1:0]                line_request_row,
-  output logic [SLICES-1:0]                  grant,
+  output logic [SLICES-1:0][SLICES-1:0]      ahead,
   output logic                               line_grant,
   output logic                               range_en,
   output logic                               range_we,
@@ -21,43 +22,43 @@ module lpm_bank_allocator
   output logic [2:0]                         winner
 );
 
-  logic [SLICES-1:0] request;
-  logic [SLICES-1:0] after_pointer;
-  logic [SLICES-1:0] masked;
-  logic [SLICES-1:0] masked_before;
-  logic [SLICES-1:0] request_before;
-  logic [SLICES-1:0] grant_before;
-  logic              any_request;
+  logic [SLICES-1:0]   request;
+  logic [SLICES-1:0]   granted;
+  logic [SLICES-1:0]   after_pointer;
+  logic [SLICES-1:0]   granted_before;
+  logic                any_request;
   logic [ROW_BITS-1:0] winner_row;
-  logic [2:0]        winner_index;
+  logic [2:0]          winner_index;
 
-  // Slices numbered below s
-  function automatic logic [SLICES-1:0] below(input int s);
-    below = SLICES'((1 << s) - 1);
-  endfunction
-
-  // Mask the requests for this bank
+  // Select the requests for this bank
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      request[s] = slice_valid[s] && slice_bank[s] == 3'(BANK);
+      request[s] = slice_request[s] && slice_bank[s] == 3'(BANK);
     end
   end
 
   assign any_request = |request;
 
-  // Search from the slice after the pointer
-  // after_pointer holds the slices numbered above the last winner, so the
-  // grant needs only two priority encoders and a select.
-  assign masked = request & after_pointer;
-
+  // Order the slices from the one after the pointer
+  // after_pointer holds the slices numbered above the last winner. Slice o is
+  // ahead of slice s when it lies after the pointer and s does not, or when
+  // both lie on the same side and o is numbered lower.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      masked_before[s] = |(masked & below(s));
-      request_before[s] = |(request & below(s));
+      for (int o = 0; o < SLICES; o++) begin
+        if (o == s) begin
+          ahead[s][o] = 1'b0;
+        end else if (after_pointer[o] != after_pointer[s]) begin
+          ahead[s][o] = after_pointer[o];
+        end else begin
+          ahead[s][o] = o < s;
+        end
+      end
     end
   end
 
-  assign grant = (|masked) ? (masked & ~masked_before) : (request & ~request_before);
+  // Take the winner from the slice grants
+  assign granted = slice_grant & request;
 
   // Grant a line write only in a free cycle
   assign line_grant = line_request && line_request_bank == 3'(BANK) && !any_request;
@@ -67,7 +68,7 @@ module lpm_bank_allocator
     winner_row = '0;
     winner_index = '0;
     for (int s = 0; s < SLICES; s++) begin
-      if (grant[s]) begin
+      if (granted[s]) begin
         winner_row = winner_row | slice_row[s];
         winner_index = winner_index | 3'(s);
       end
@@ -77,7 +78,7 @@ module lpm_bank_allocator
   // Move the pointer to the winner
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      grant_before[s] = |(grant & below(s));
+      granted_before[s] = |(granted & SLICES'((1 << s) - 1));
     end
   end
 
@@ -85,7 +86,7 @@ module lpm_bank_allocator
     if (!reset_n) begin
       after_pointer <= '0;
     end else if (any_request) begin
-      after_pointer <= grant_before;
+      after_pointer <= granted_before;
     end
   end
 

@@ -106,7 +106,10 @@ module lpm_top
   logic [SLICES-1:0][2:0]            bank_req_bank;
   logic [SLICES-1:0][ROW_BITS-1:0]   bank_req_row;
   logic [SLICES-1:0]                 bank_grant;
-  logic [BANKS-1:0][SLICES-1:0]      bank_grants;
+  logic [SLICES-1:0]                 slice_request;
+  logic [BANKS-1:0][SLICES-1:0][SLICES-1:0] bank_ahead;
+  logic [SLICES-1:0][SLICES-1:0]     ahead;
+  logic [SLICES-1:0][SLICES-1:0]     same_bank;
   logic [BANKS-1:0]                  line_grants;
   logic [BANKS-1:0]                  range_en;
   logic [BANKS-1:0]                  range_we;
@@ -367,19 +370,26 @@ module lpm_top
     .scan_out         (scan_out[15:14])
   );
 
+  // Mask the slice requests
+  // A withheld bank enters here, selected by bank_req_bank beside the
+  // compares, so it costs at most one gate. The compares keep bank_req_valid,
+  // because a withheld bank withholds every slice that asks for it.
+  assign slice_request = bank_req_valid;
+
   // Bank allocators
   lpm_bank_allocator #(
     .BANK (0)
   ) u_alloc_0 (
     .clk               (clk),
     .reset_n           (core_reset_n),
-    .slice_valid       (bank_req_valid),
+    .slice_request     (slice_request),
     .slice_bank        (bank_req_bank),
     .slice_row         (bank_req_row),
+    .slice_grant       (bank_grant),
     .line_request      (line_request),
     .line_request_bank (line_request_bank),
     .line_request_row  (line_request_row),
-    .grant             (bank_grants[0]),
+    .ahead             (bank_ahead[0]),
     .line_grant        (line_grants[0]),
     .range_en          (range_en[0]),
     .range_we          (range_we[0]),
@@ -392,13 +402,14 @@ module lpm_top
   ) u_alloc_1 (
     .clk               (clk),
     .reset_n           (core_reset_n),
-    .slice_valid       (bank_req_valid),
+    .slice_request     (slice_request),
     .slice_bank        (bank_req_bank),
     .slice_row         (bank_req_row),
+    .slice_grant       (bank_grant),
     .line_request      (line_request),
     .line_request_bank (line_request_bank),
     .line_request_row  (line_request_row),
-    .grant             (bank_grants[1]),
+    .ahead             (bank_ahead[1]),
     .line_grant        (line_grants[1]),
     .range_en          (range_en[1]),
     .range_we          (range_we[1]),
@@ -411,13 +422,14 @@ module lpm_top
   ) u_alloc_2 (
     .clk               (clk),
     .reset_n           (core_reset_n),
-    .slice_valid       (bank_req_valid),
+    .slice_request     (slice_request),
     .slice_bank        (bank_req_bank),
     .slice_row         (bank_req_row),
+    .slice_grant       (bank_grant),
     .line_request      (line_request),
     .line_request_bank (line_request_bank),
     .line_request_row  (line_request_row),
-    .grant             (bank_grants[2]),
+    .ahead             (bank_ahead[2]),
     .line_grant        (line_grants[2]),
     .range_en          (range_en[2]),
     .range_we          (range_we[2]),
@@ -430,13 +442,14 @@ module lpm_top
   ) u_alloc_3 (
     .clk               (clk),
     .reset_n           (core_reset_n),
-    .slice_valid       (bank_req_valid),
+    .slice_request     (slice_request),
     .slice_bank        (bank_req_bank),
     .slice_row         (bank_req_row),
+    .slice_grant       (bank_grant),
     .line_request      (line_request),
     .line_request_bank (line_request_bank),
     .line_request_row  (line_request_row),
-    .grant             (bank_grants[3]),
+    .ahead             (bank_ahead[3]),
     .line_grant        (line_grants[3]),
     .range_en          (range_en[3]),
     .range_we          (range_we[3]),
@@ -449,13 +462,14 @@ module lpm_top
   ) u_alloc_4 (
     .clk               (clk),
     .reset_n           (core_reset_n),
-    .slice_valid       (bank_req_valid),
+    .slice_request     (slice_request),
     .slice_bank        (bank_req_bank),
     .slice_row         (bank_req_row),
+    .slice_grant       (bank_grant),
     .line_request      (line_request),
     .line_request_bank (line_request_bank),
     .line_request_row  (line_request_row),
-    .grant             (bank_grants[4]),
+    .ahead             (bank_ahead[4]),
     .line_grant        (line_grants[4]),
     .range_en          (range_en[4]),
     .range_we          (range_we[4]),
@@ -468,13 +482,14 @@ module lpm_top
   ) u_alloc_5 (
     .clk               (clk),
     .reset_n           (core_reset_n),
-    .slice_valid       (bank_req_valid),
+    .slice_request     (slice_request),
     .slice_bank        (bank_req_bank),
     .slice_row         (bank_req_row),
+    .slice_grant       (bank_grant),
     .line_request      (line_request),
     .line_request_bank (line_request_bank),
     .line_request_row  (line_request_row),
-    .grant             (bank_grants[5]),
+    .ahead             (bank_ahead[5]),
     .line_grant        (line_grants[5]),
     .range_en          (range_en[5]),
     .range_we          (range_we[5]),
@@ -487,13 +502,14 @@ module lpm_top
   ) u_alloc_6 (
     .clk               (clk),
     .reset_n           (core_reset_n),
-    .slice_valid       (bank_req_valid),
+    .slice_request     (slice_request),
     .slice_bank        (bank_req_bank),
     .slice_row         (bank_req_row),
+    .slice_grant       (bank_grant),
     .line_request      (line_request),
     .line_request_bank (line_request_bank),
     .line_request_row  (line_request_row),
-    .grant             (bank_grants[6]),
+    .ahead             (bank_ahead[6]),
     .line_grant        (line_grants[6]),
     .range_en          (range_en[6]),
     .range_we          (range_we[6]),
@@ -506,13 +522,14 @@ module lpm_top
   ) u_alloc_7 (
     .clk               (clk),
     .reset_n           (core_reset_n),
-    .slice_valid       (bank_req_valid),
+    .slice_request     (slice_request),
     .slice_bank        (bank_req_bank),
     .slice_row         (bank_req_row),
+    .slice_grant       (bank_grant),
     .line_request      (line_request),
     .line_request_bank (line_request_bank),
     .line_request_row  (line_request_row),
-    .grant             (bank_grants[7]),
+    .ahead             (bank_ahead[7]),
     .line_grant        (line_grants[7]),
     .range_en          (range_en[7]),
     .range_we          (range_we[7]),
@@ -520,12 +537,17 @@ module lpm_top
     .winner            (read_winner[7])
   );
 
-  // Return each grant to its slice
-  // Only the bank that a slice names can grant it, and the select comes
-  // straight from the request register, ahead of the late grant.
+  // Grant each slice directly
+  // A slice wins when no other slice that asks for the same bank is ahead of
+  // it in that bank's order. The compares of bank_req_bank run beside the
+  // select of the order, so the grant is a few gates deep.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      bank_grant[s] = bank_grants[bank_req_bank[s]][s];
+      ahead[s] = bank_ahead[bank_req_bank[s]][s];
+      for (int o = 0; o < SLICES; o++) begin
+        same_bank[s][o] = bank_req_valid[o] && bank_req_bank[o] == bank_req_bank[s];
+      end
+      bank_grant[s] = slice_request[s] && !(|(same_bank[s] & ahead[s]));
     end
   end
 
