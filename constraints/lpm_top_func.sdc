@@ -46,6 +46,18 @@ for {set chain 0} {$chain < 18} {incr chain} {
   set_output_delay {*}$core_outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
+# Update bus to the slices
+set update_bus [get_pins {u_update_core.update_wdata*/CLK}]
+set update_bus_pins [get_pins {u_slice_*/update_wdata*}]
+# update_wdata loads one edge after a command is copied, and no SRAM writes with it
+# until two edges later (a line write at G+1 >= T+3, a table write at T+4), so the
+# spine register has two cycles to every slice. The assertion update_wdata_settled
+# in the update engine fails any testbench run in which it changes at the edge
+# before a write.
+set_multicycle_path -setup 2 -from $update_bus -to $update_bus_pins
+# Hold stays at the launch edge, as for a one-cycle path.
+set_multicycle_path -hold 1 -from $update_bus -to $update_bus_pins
+
 # APB
 set apb_outside [at_mean_arrival apb_clk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

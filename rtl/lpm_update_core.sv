@@ -91,6 +91,18 @@ module lpm_update_core
     end
   end
 
+  // Check the update bus ahead of every SRAM write
+  // The constraints give update_wdata two cycles to the slices' SRAMs, so it
+  // must not load a new value from copy_data at an edge that is followed by a
+  // write edge: a line grant, which loads a bank register with range_we, or an
+  // edge at which the slices sample table_we.
+  always_ff @(posedge clk) begin
+    if (reset_n && (line_grant || table_we)) begin
+      update_wdata_settled: assert (copy_data == update_wdata)
+        else $error("update_wdata changes at the edge before an SRAM write");
+    end
+  end
+
   // Request the line write
   always_ff @(posedge clk) begin
     if (!reset_n) begin
