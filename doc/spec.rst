@@ -498,6 +498,12 @@ fail while BUSY is high, so the copy is a qualified crossing.
 
 The copy drives a register at the middle of the spine at T+1, and that
 register is ``update_wdata`` of every slice for as long as the command lasts.
+It loads a new value only at T+1, and every SRAM write that uses it comes at
+T+3 or later, so the path from it to the slices' pins is timed over two
+cycles. An assertion in the core side fails any run in which the register
+loads a new value at an edge that a write edge follows. Inside the slice the
+bus keeps a one-cycle budget of 520 ps, so the slice's timing view holds an
+ordinary setup arc and the top does not count the second cycle twice.
 
 A line write to line g loads the line-write request at T+1. The allocator of
 bank(g) sees it from cycle T+1 and grants it at the first edge G at or after
