@@ -8,7 +8,9 @@ set_propagated_clock [all_clocks]
 set_net_routing -layers M6-M7 [get_nets {clk_trunk_* clk_htree_*}]
 estimate_parasitics -placement
 
-# Mean late clock arrival at the registers below one tap, or nothing
+# Mean late clock arrival at the registers below one tap, or nothing. The
+# slices count as no registers here, because the tree builder has already
+# matched each tap's registers to its slice's own tree.
 proc tap_latency { number } {
   set block [ord::get_db_block]
   set total 0.0
@@ -18,8 +20,8 @@ proc tap_latency { number } {
       continue
     }
     foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL"
-           && [[[$iterm getInst] getMaster] isSequential] } {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] } {
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set total [expr { $total + [get_property $pin arrival_max_rise] }]
         incr count
