@@ -117,4 +117,23 @@ Runs
    * - ``apb_errors``
      - every error of the register map, and reads of every register
    * - ``mixed``
-     - random lookups of every depth with line and table updates
+     - random lookups of every depth with line and table updates, then every
+       compared bound bit and hop bit of lines from every bank on every
+       slice, in bursts of one-line searches and table next hops whose
+       results meet and back up each slice's result queue
+
+Other checks
+------------
+
+A four-state simulation (``tb/reset_x_tb.sv``, ``make -f tools/reset_check.mk
+reset-x``) starts the top from unknown values everywhere, applies both resets,
+reads ID and STATUS, applies a core reset alone, and fails when any output is
+unknown at a sample after the reset has taken effect (core outputs from edge
+e+5, APB outputs from e+3). Given ``NETLIST``, it runs the synthesized
+netlists of both levels with the kit's cell models.
+
+A scan flush (``tb/scan_flush_tb.sv``, ``make -f tools/scan_flush.mk
+scan-flush``) shifts a pattern through every chain of a level's stitched
+netlist in ``shift`` mode and fails on any chain that does not return it,
+with the chain's length and inversion measured from what returns.
+

@@ -34,26 +34,92 @@ Mutants
 -------
 
 The first run that drew mutants caught enough of both draws, with five
-survivors. Each gets a better test in the ``mixed`` run:
+survivors. Four needed a better test. The result queue's three only show when
+an entry is read from its storage rather than through the bypass of the last
+push, which needs a line result and a table result in one cycle while the
+queue already holds one. The crossbar's bit 81 is bound bit 5 of field 2,
+which shows only for a key just below that bound with the bit set, returned
+from another bank. The ``mixed`` run now sends bursts of one-line searches and
+table next hops whose results meet, and probes every compared bound bit and
+hop bit of lines from every bank on every slice. The generator fails unless
+every entry of every slice's queue is read from storage at least once.
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
-     - what it changes
+     - what exposes it
+     - now
    * - ``lpm_result_queue.sv:93``, constant bit 2 inverted
-     - the queue entry that a held result fills
+     - queued results read from storage
+     - caught
    * - ``lpm_result_queue.sv:93``, condition stuck at 1
-     - the same, for every entry
+     - the same
+     - caught
    * - ``lpm_result_queue.sv:93``, condition inverted
      - the same
+     - caught
    * - ``lpm_response_crossbar.sv:48``, bit 81 stuck at 0
-     - bound bit 1 of field 2 in every returned line
+     - keys just below field 2's bound
+     - caught
    * - ``lpm_context_file.sv:103``, ``fill_chunk`` stuck at 1
-     - the last level of a table next hop
+     - none
+     - survives
+
+The last one makes a next-hop decode also write the context's root, level and
+last level. Nothing reads them before the context's next chunk decode writes
+all three again, so no input changes an output. Its sibling in the same
+expression was proved to change no output. It stays a survivor, within the
+bars. The run after the new tests caught 30 of 30 in the draw over all modules
+(one more proved equivalent) and 19 of 20 in control logic, in 963 s.
+Coverage reached all 567 lines and 178 branches.
 
 Testbench run times
 -------------------
 
-The ten runs took 4.35 s together on the RTL in the sign-off command's bench
-check, against 40 s allowed (DR10).
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL, s
+     - synthesized netlists, s
+   * - workload
+     - 2.60
+     - 7.00
+   * - latency
+     - 0.15
+     - 1.08
+   * - depths
+     - 0.51
+     - 3.22
+   * - hot_bank
+     - 0.44
+     - 2.03
+   * - drain
+     - 0.54
+     - 2.31
+   * - apb_reset
+     - 0.35
+     - 1.41
+   * - core_reset
+     - 0.61
+     - 1.82
+   * - table_reset
+     - 0.45
+     - 1.43
+   * - apb_errors
+     - 0.86
+     - 5.10
+   * - mixed
+     - 1.58
+     - 5.74
+   * - total
+     - 8.1
+     - 31.1
+
+Both totals are within the 40 s of DR10. The netlists are those of the top
+and the slice after synthesis at 02:47, with the kit's cell models, in
+Verilator from a random start. Their build took 16 minutes at three jobs. The
+sign-off command's gate-level check, which simulates the slices as RTL at the
+top, passed every run on the synthesized and the placed netlist from three
+random starts and from all ones in 174 s.
