@@ -26,7 +26,7 @@ module lpm_compare
   output logic [CONTEXT_BITS-1:0] child_context,
   output logic [LEVEL_BITS-1:0]   child_level,
   output logic [BANK_BITS-1:0]    child_bank,
-  output logic [ROW_BITS-1:0]     child_row,
+  output logic [LINE_BITS-1:0]    child_line,
 
   // Line result
   output logic                    result_valid,
@@ -36,6 +36,9 @@ module lpm_compare
 );
 
   localparam int FLIGHT = 3;
+  localparam int GROUPS = (LINE_BITS + BANK_BITS - 1) / BANK_BITS;
+  localparam int WIDE_BITS = GROUPS * BANK_BITS;
+  localparam int CHUNKS = KEY_BITS / 4;
 
   logic [FLIGHT-1:0]                     flight_valid;
   logic [FLIGHT-1:0][CONTEXT_BITS-1:0]   flight_context;
@@ -47,13 +50,18 @@ module lpm_compare
   logic [LEVEL_BITS-1:0]                 level;
   logic                                  last;
   logic [FIELDS-1:0][VALUE_BITS-1:0]     value;
+  logic [WIDE_BITS-1:0]                  root_wide;
+  logic [FIELDS-1:0][GROUPS-1:0][BANK_BITS:0]   group_sum;
+  logic [FIELDS-1:0][GROUPS-1:0][BANK_BITS-1:0] group_step;
+  logic [FIELDS-1:0][GROUPS-1:0]         group_carry;
+  logic [FIELDS-1:0][GROUPS-1:0]         group_full;
   logic [FIELDS-1:0][LINE_BITS-1:0]      candidate;
   logic [FIELDS-1:0][BANK_BITS-1:0]      candidate_bank;
   logic [FIELDS-1:1]                     at_most_key;
   logic [FIELDS-1:0]                     slot;
   logic [VALUE_BITS-1:0]                 slot_value;
   logic [BANK_BITS-1:0]                  slot_bank;
-  logic [ROW_BITS-1:0]                   slot_row;
+  logic [LINE_BITS-1:0]                  slot_line;
 
   // Contexts from the grant to the line
   always_ff @(posedge clk) begin
@@ -89,18 +97,75 @@ module lpm_compare
   end
 
   // Fields and their child lines, in parallel with the compares
+  // Add in 3-bit groups, one per term of the bank fold. Each group adds without
+  // its carry-in, and a carry-in only flips the group's trailing ones, so the
+  // bank folds the group sums and the flips of the carried groups and waits for
+  // the group carries rather than for a full sum. Bits above the line drop out.
+  assign root_wide = WIDE_BITS'(root);
+
   always_comb begin
     for (int j = 0; j < FIELDS; j++) begin
+      logic [WIDE_BITS-1:0] value_wide;
       value[j] = line_data[FIELD_BITS*j +: VALUE_BITS];
-      candidate[j] = root + LINE_BITS'(value[j]);
-      candidate_bank[j] = line_bank(candidate[j]);
+      value_wide = WIDE_BITS'(value[j]);
+
+      for (int g = 0; g < GROUPS; g++) begin
+        group_sum[j][g] = {1'b0, root_wide[BANK_BITS*g +: BANK_BITS]} + {1'b0, value_wide[BANK_BITS*g +: BANK_BITS]};
+        group_full[j][g] = &group_sum[j][g][BANK_BITS-1:0];
+        group_step[j][g] = {group_sum[j][g][1:0] == 2'b11, group_sum[j][g][0], 1'b1};
+      end
+
+      // Group carries by lookahead
+      for (int g = 0; g < GROUPS; g++) begin
+        group_carry[j][g] = 1'b0;
+        for (int k = 0; k < g; k++) begin
+          logic through;
+          through = group_sum[j][k][BANK_BITS];
+          for (int m = k + 1; m < g; m++) begin
+            through = through && group_full[j][m];
+          end
+          group_carry[j][g] = group_carry[j][g] || through;
+        end
+      end
+
+      // Line and bank of the field
+      candidate_bank[j] = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [BANK_BITS-1:0] group_line;
+        group_line = group_sum[j][g][BANK_BITS-1:0] ^ (group_step[j][g] & {BANK_BITS{group_carry[j][g]}});
+        for (int b = 0; b < BANK_BITS; b++) begin
+          if (BANK_BITS * g + b < LINE_BITS) begin
+            candidate[j][BANK_BITS*g+b] = group_line[b];
+            candidate_bank[j][b] = candidate_bank[j][b] ^ group_sum[j][g][b]
+                                   ^ (group_step[j][g][b] && group_carry[j][g]);
+          end
+        end
+      end
     end
   end
 
   // Bounds of fields 1 to 7 against the key
+  // Compare in 4-bit chunks and combine them from the top chunk down, so that
+  // synthesis starts from a tree rather than a 20-bit ripple.
   always_comb begin
     for (int j = 1; j < FIELDS; j++) begin
-      at_most_key[j] = line_data[FIELD_BITS*j+VALUE_BITS +: KEY_BITS] <= key;
+      logic [KEY_BITS-1:0] bound;
+      logic [CHUNKS-1:0]   chunk_less;
+      logic [CHUNKS-1:0]   chunk_equal;
+      bound = line_data[FIELD_BITS*j+VALUE_BITS +: KEY_BITS];
+      for (int k = 0; k < CHUNKS; k++) begin
+        chunk_less[k] = bound[4*k +: 4] < key[4*k +: 4];
+        chunk_equal[k] = bound[4*k +: 4] == key[4*k +: 4];
+      end
+      at_most_key[j] = &chunk_equal;
+      for (int k = 0; k < CHUNKS; k++) begin
+        logic decides;
+        decides = chunk_less[k];
+        for (int m = k + 1; m < CHUNKS; m++) begin
+          decides = decides && chunk_equal[m];
+        end
+        at_most_key[j] = at_most_key[j] || decides;
+      end
     end
   end
 
@@ -118,11 +183,11 @@ module lpm_compare
   always_comb begin
     slot_value = '0;
     slot_bank = '0;
-    slot_row = '0;
+    slot_line = '0;
     for (int j = 0; j < FIELDS; j++) begin
       slot_value = slot_value | (value[j] & {VALUE_BITS{slot[j]}});
       slot_bank = slot_bank | (candidate_bank[j] & {BANK_BITS{slot[j]}});
-      slot_row = slot_row | (candidate[j][LINE_BITS-1:3] & {ROW_BITS{slot[j]}});
+      slot_line = slot_line | (candidate[j] & {LINE_BITS{slot[j]}});
     end
   end
 
@@ -131,7 +196,7 @@ module lpm_compare
   assign child_context = compare_context;
   assign child_level = level + 1'b1;
   assign child_bank = slot_bank;
-  assign child_row = slot_row;
+  assign child_line = slot_line;
 
   // Line result
   assign result_valid = compare_valid && last;

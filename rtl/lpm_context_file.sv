@@ -6,11 +6,10 @@ module lpm_context_file
   input  logic                                  clk,
   input  logic                                  reset_n,
 
-  // Allocation at the transfer
-  input  logic [CONTEXTS-1:0]                   allocate,
+  // Contexts free for the next transfer
   output logic [CONTEXTS-1:0]                   free_contexts,
 
-  // Entry decode
+  // Entry decode, one edge after the transfer
   input  logic                                  fill_valid,
   input  logic                                  fill_chunk,
   input  logic [CONTEXT_BITS-1:0]               fill_context,
@@ -51,6 +50,8 @@ module lpm_context_file
 );
 
   logic [CONTEXTS-1:0]                  in_use;
+  logic [CONTEXTS-1:0]                  pending;
+  logic [CONTEXTS-1:0]                  taken;
   logic [CONTEXTS-1:0]                  old;
   logic [CONTEXTS-1:0]                  freed;
   logic [CONTEXTS-1:0][KEY_BITS-1:0]    key;
@@ -63,25 +64,31 @@ module lpm_context_file
   logic [CONTEXT_BITS-1:0]              held_context;
   logic [ROW_BITS-1:0]                  held_row;
 
-  // Context freed at this edge
+  // Context freed at this edge, and the one in the input register
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       freed[c] = free_valid && free_context == CONTEXT_BITS'(c);
+      pending[c] = fill_valid && fill_context == CONTEXT_BITS'(c);
     end
   end
 
   // Use and old flags
+  // The transfer's context enters in_use one edge late, from the input register,
+  // and counts as taken through pending until then. A table result can free it
+  // at that same edge, so the free clears it after the set.
+  assign taken = in_use | pending;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_use <= '0;
       old <= '0;
     end else begin
-      in_use <= (in_use & ~freed) | allocate;
-      old <= (old | {CONTEXTS{table_write}}) & in_use & ~freed;
+      in_use <= taken & ~freed;
+      old <= (old | {CONTEXTS{table_write}}) & taken & ~freed;
     end
   end
 
-  assign free_contexts = ~in_use;
+  assign free_contexts = ~taken;
 
   // Drain report
   always_ff @(posedge clk) begin
@@ -149,11 +156,28 @@ module lpm_context_file
   end
 
   // Read ports
-  assign compare_key = key[compare_read];
-  assign compare_tag = tag[compare_read];
-  assign compare_root = root[compare_read];
-  assign compare_level = level[compare_read];
-  assign compare_last = level[compare_read] == last_level[compare_read];
-  assign result_tag = tag[result_read];
+  // Selected by compare rather than by index, so that an index past the last
+  // context reads 0 when CONTEXTS is not a power of two.
+  always_comb begin
+    compare_key = '0;
+    compare_tag = '0;
+    compare_root = '0;
+    compare_level = '0;
+    compare_last = 1'b0;
+    result_tag = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (compare_read == CONTEXT_BITS'(c)) begin
+        compare_key = key[c];
+        compare_tag = tag[c];
+        compare_root = root[c];
+        compare_level = level[c];
+        compare_last = level[c] == last_level[c];
+      end
+
+      if (result_read == CONTEXT_BITS'(c)) begin
+        result_tag = tag[c];
+      end
+    end
+  end
 
 endmodule

@@ -6,8 +6,9 @@ module lpm_direct_table
   input  logic                       clk,
   input  logic                       reset_n,
 
-  // Lookup port address bits 31:20
-  input  logic                       transfer,
+  // Lookup port, address bits 31:20
+  input  logic                       lookup_req_valid,
+  input  logic                       lookup_req_ready,
   input  logic [11:0]                lookup_index,
 
   // Table write from the update engine
@@ -27,7 +28,9 @@ module lpm_direct_table
   output logic [LEVEL_BITS-1:0]      last_level
 );
 
-  logic [WORD_INDEX_BITS-1:0] write_word;
+  logic [7:0]                 write_address;
+  logic [3:0]                 write_macro;
+  logic [3:0]                 read_macro_ready;
   logic [1:0]                 read_macro;
   logic [1:0]                 read_lane;
   logic [3:0][127:0]          read_data;
@@ -39,26 +42,33 @@ module lpm_direct_table
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       table_write <= 1'b0;
+      write_macro <= '0;
     end else begin
       table_write <= table_we;
+      for (int m = 0; m < 4; m++) begin
+        write_macro[m] <= table_we && table_word[9:8] == 2'(m);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    write_word <= table_word;
+    write_address <= table_word[7:0];
   end
 
   // Macro enables and address, straight from the port
+  // Ready is low while a write is pending, so the two enables never meet. The
+  // port's valid enters only the last gate of each enable.
   logic [3:0] enable;
   logic [7:0] address;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      enable[m] = table_write ? (write_word[9:8] == 2'(m)) : (transfer && lookup_index[11:10] == 2'(m));
+      read_macro_ready[m] = lookup_req_ready && lookup_index[11:10] == 2'(m);
+      enable[m] = write_macro[m] || (lookup_req_valid && read_macro_ready[m]);
     end
   end
 
-  assign address = table_write ? write_word[7:0] : lookup_index[9:2];
+  assign address = table_write ? write_address : lookup_index[9:2];
 
   // Macros
   lpm_sram_256x128 u_sram_0 (

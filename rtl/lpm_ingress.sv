@@ -18,8 +18,6 @@ module lpm_ingress
   // Context state
   input  logic [CONTEXTS-1:0]     free_contexts,
   input  logic                    context_freed,
-  output logic                    transfer,
-  output logic [CONTEXTS-1:0]     allocate,
 
   // Input register
   output logic                    input_valid,
@@ -28,10 +26,11 @@ module lpm_ingress
   output logic [TAG_BITS-1:0]     input_tag
 );
 
-  logic [CONTEXTS-1:0]     lowest_free;
   logic [CONTEXT_BITS-1:0] lowest_index;
   logic                    any_free;
   logic                    other_free;
+  logic                    ready_after_transfer;
+  logic                    ready_after_idle;
 
   localparam int LEVELS = $clog2(CONTEXTS);
 
@@ -39,11 +38,13 @@ module lpm_ingress
   logic [LEVELS:0][(1<<LEVELS)-1:0] several;
 
   // Lowest free context
+  /* verilator lint_off PINCONNECTEMPTY */
   lpm_priority #(.WIDTH(CONTEXTS)) u_lowest (
     .request (free_contexts),
-    .grant   (lowest_free),
+    .grant   (),
     .index   (lowest_index)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Any and two or more free contexts, by a tree of pairs
   always_comb begin
@@ -60,27 +61,26 @@ module lpm_ingress
 
   assign any_free = some[LEVELS][0];
   assign other_free = several[LEVELS][0];
-  assign transfer = lookup_req_valid & lookup_req_ready;
-  assign allocate = transfer ? lowest_free : '0;
 
   // Ready when a context stays free
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      lookup_req_ready <= 1'b0;
-    end else begin
-      lookup_req_ready <= !table_we && (context_freed || other_free || (any_free && !transfer));
-    end
-  end
+  // Both outcomes are formed ahead of the port's valid, which then only selects
+  // between them. The transfer's context is marked in use one edge later, from
+  // the input register, so the valid fans out to nothing else in this block.
+  assign ready_after_transfer = reset_n && !table_we && (context_freed || other_free);
+  assign ready_after_idle = reset_n && !table_we && (context_freed || any_free);
 
-  // Input register
+  // Ready and the input register's valid
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (lookup_req_valid && lookup_req_ready) begin
+      lookup_req_ready <= ready_after_transfer;
+      input_valid <= reset_n;
+    end else begin
+      lookup_req_ready <= ready_after_idle;
       input_valid <= 1'b0;
-    end else begin
-      input_valid <= transfer;
     end
   end
 
+  // Input register fields
   always_ff @(posedge clk) begin
     input_context <= lowest_index;
     input_key <= lookup_req_key;

@@ -29,13 +29,15 @@ module lpm_issue
   input  logic                                compare_ready,
   input  logic [CONTEXT_BITS-1:0]             compare_context,
   input  logic [BANK_BITS-1:0]                compare_bank,
-  input  logic [ROW_BITS-1:0]                 compare_row
+  input  logic [LINE_BITS-1:0]                compare_line
 );
 
   logic [BANKS-1:0][CONTEXTS-1:0]     vector;
   logic [BANKS-1:0][CONTEXTS-1:0]     waiting;
   logic [CONTEXTS-1:0]                held_context;
+  logic [LINE_BITS-1:0]               held_line;
   logic [BANKS-1:0]                   held_bank;
+  logic [ROW_BITS-1:0]                compare_row;
   logic                               loaded_last;
   logic                               loaded_valid;
   logic [BANK_BITS-1:0]               loaded_bank;
@@ -195,11 +197,17 @@ module lpm_issue
     end
   end
 
-  // Waiting context, else the table's
-  assign other_valid = any_waiting || table_ready;
+  // Waiting context, else the table's, cleared in reset
+  assign other_valid = reset_n && (any_waiting || table_ready);
 
   always_comb begin
-    if (any_waiting) begin
+    if (!reset_n) begin
+      other_bank = '0;
+      other_row = '0;
+      other_context = '0;
+      other_select = '0;
+      other_after = '0;
+    end else if (any_waiting) begin
       other_bank = next_bank;
       other_row = next_row;
       other_context = next_context;
@@ -217,15 +225,12 @@ module lpm_issue
   end
 
   // Candidate for the next load, the late comparator data entering last
-  assign direct_compare = !any_waiting && compare_ready;
+  // Reset only steers the select, so the child line meets one 2:1 select here.
+  assign compare_row = compare_line[LINE_BITS-1:3];
+  assign direct_compare = reset_n && !any_waiting && compare_ready;
 
   always_comb begin
-    if (!reset_n) begin
-      candidate_valid = 1'b0;
-      candidate_bank = '0;
-      candidate_row = '0;
-      candidate_context = '0;
-    end else if (direct_compare) begin
+    if (direct_compare) begin
       candidate_valid = 1'b1;
       candidate_bank = compare_bank;
       candidate_row = compare_row;
@@ -269,7 +274,8 @@ module lpm_issue
 
   // Hold every child for a cycle
   // Its bank arrives too late to fan out to the vectors, so it enters them one edge
-  // later and counts as waiting through the held selects until then.
+  // later and counts as waiting through the held selects until then. The line is
+  // held rather than its bank, and folded after the edge.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       held_context <= '0;
@@ -279,8 +285,12 @@ module lpm_issue
   end
 
   always_ff @(posedge clk) begin
+    held_line <= compare_line;
+  end
+
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      held_bank[b] <= compare_bank == BANK_BITS'(b);
+      held_bank[b] = line_bank(held_line) == BANK_BITS'(b);
     end
   end
 

@@ -3,7 +3,7 @@
 package lpm_pkg;
 
   // Sizing parameter, 16 to 96
-  localparam int CONTEXTS = 64;
+  localparam int CONTEXTS = 60;
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);
 
   localparam int SLICES = 8;

@@ -100,8 +100,15 @@ module lpm_result_queue
 
   // Head, bypassing the held pushes
   always_comb begin
-    head_context = entry_context[read_pointer];
-    head_hop = entry_hop[read_pointer];
+    head_context = '0;
+    head_hop = '0;
+    for (int e = 0; e < CONTEXTS; e++) begin
+      if (read_pointer == CONTEXT_BITS'(e)) begin
+        head_context = entry_context[e];
+        head_hop = entry_hop[e];
+      end
+    end
+
     for (int h = 0; h < 2; h++) begin
       if (held[h] && held_entry[h] == read_pointer) begin
         head_context = held_context[h];

@@ -45,8 +45,6 @@ module lpm_slice
 );
 
   logic                                reset_n;
-  logic                                transfer;
-  logic [CONTEXTS-1:0]                 allocate;
   logic [CONTEXTS-1:0]                 free_contexts;
   logic                                input_valid;
   logic [CONTEXT_BITS-1:0]             input_context;
@@ -73,7 +71,7 @@ module lpm_slice
   logic [CONTEXT_BITS-1:0]             child_context;
   logic [LEVEL_BITS-1:0]               child_level;
   logic [BANK_BITS-1:0]                child_bank;
-  logic [ROW_BITS-1:0]                 child_row;
+  logic [LINE_BITS-1:0]                child_line;
   logic                                line_result_valid;
   logic [CONTEXT_BITS-1:0]             line_result_context;
   logic [HOP_BITS-1:0]                 line_result_hop;
@@ -99,8 +97,6 @@ module lpm_slice
     .table_we         (table_we),
     .free_contexts    (free_contexts),
     .context_freed    (free_valid),
-    .transfer         (transfer),
-    .allocate         (allocate),
     .input_valid      (input_valid),
     .input_context    (input_context),
     .input_key        (input_key),
@@ -109,29 +105,29 @@ module lpm_slice
 
   // Direct table
   lpm_direct_table u_table (
-    .clk          (clk),
-    .reset_n      (reset_n),
-    .transfer     (transfer),
-    .lookup_index (lookup_req_addr[ADDR_BITS-1:KEY_BITS]),
-    .table_we     (table_we),
-    .table_word   (table_word),
-    .update_wdata (update_wdata[127:0]),
-    .table_write  (table_write),
-    .input_valid  (input_valid),
-    .hop_valid    (table_hop_valid),
-    .hop          (table_hop),
-    .chunk_valid  (table_chunk_valid),
-    .root_bank    (root_bank),
-    .root_row     (root_row),
-    .root         (root),
-    .last_level   (last_level)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .lookup_req_valid (lookup_req_valid),
+    .lookup_req_ready (lookup_req_ready),
+    .lookup_index     (lookup_req_addr[ADDR_BITS-1:KEY_BITS]),
+    .table_we         (table_we),
+    .table_word       (table_word),
+    .update_wdata     (update_wdata[127:0]),
+    .table_write      (table_write),
+    .input_valid      (input_valid),
+    .hop_valid        (table_hop_valid),
+    .hop              (table_hop),
+    .chunk_valid      (table_chunk_valid),
+    .root_bank        (root_bank),
+    .root_row         (root_row),
+    .root             (root),
+    .last_level       (last_level)
   );
 
   // Contexts
   lpm_context_file u_contexts (
     .clk             (clk),
     .reset_n         (reset_n),
-    .allocate        (allocate),
     .free_contexts   (free_contexts),
     .fill_valid      (input_valid),
     .fill_chunk      (table_chunk_valid),
@@ -144,7 +140,7 @@ module lpm_slice
     .child_valid     (child_valid),
     .child_context   (child_context),
     .child_level     (child_level),
-    .child_row       (child_row),
+    .child_row       (child_line[LINE_BITS-1:3]),
     .free_valid      (free_valid),
     .free_context    (free_context),
     .table_write     (table_write),
@@ -178,7 +174,7 @@ module lpm_slice
     .compare_ready   (child_valid),
     .compare_context (child_context),
     .compare_bank    (child_bank),
-    .compare_row     (child_row)
+    .compare_line    (child_line)
   );
 
   // Compare
@@ -198,7 +194,7 @@ module lpm_slice
     .child_context   (child_context),
     .child_level     (child_level),
     .child_bank      (child_bank),
-    .child_row       (child_row),
+    .child_line      (child_line),
     .result_valid    (line_result_valid),
     .result_context  (line_result_context),
     .result_hop      (line_result_hop),
