@@ -1,8 +1,20 @@
 # Top clock tree, routing, GDS and timing across the levels
 
-LEVEL := lpm_top
-include tools/flow.mk
-.DEFAULT_GOAL := lpm_top-final
+# Settings as in the level flow, whose placed top this file starts from
+THREADS ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= $(shell command -v laypnr)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* ASYNC* DHL* DLL*
+PLACED_RESULTS := $(abspath build/lpm_top/orfs/results/asap7/lpm_top/base)
+.DEFAULT_GOAL := top-final
 
 # The later stages run in a work folder of their own, seeded from the placed
 # top, so that a new placement run does not remove them
@@ -32,36 +44,36 @@ SAVE_STAGE = cp $(BACKEND_RESULTS)/$(1).odb $(TOP_BUILD)/lpm_top_$(2).odb && \
   $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP_BUILD)/$(2)_def.log 2>&1 \
   || (tail -20 $(TOP_BUILD)/$(2)_def.log; exit 1)
 
-.PHONY: lpm_top-cts lpm_top-route lpm_top-final lpm_top-gds lpm_top-clock-report lpm_top-flat-timing \
-  lpm_top-clock-report-fault lpm_top-flat-timing-fault
+.PHONY: top-cts top-route top-final top-gds top-clock-report top-flat-timing \
+  top-clock-report-fault top-flat-timing-fault
 
 # Clock tree, with the port budgets read again behind it
-lpm_top-cts:
-	@test -f $(ORFS_RESULTS)/3_place.odb || { echo "lpm_top-cts: no placed top in $(ORFS_RESULTS)"; exit 1; }
+top-cts:
+	@test -f $(PLACED_RESULTS)/3_place.odb || { echo "top-cts: no placed top in $(PLACED_RESULTS)"; exit 1; }
 	rm -rf $(BACKEND_WORK) && mkdir -p $(BACKEND_RESULTS)
-	cp -p $(addprefix $(ORFS_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc \
+	cp -p $(addprefix $(PLACED_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc \
 	  3_place.odb 3_place.sdc) $(BACKEND_RESULTS)/
 	$(BACKEND) do-cts > $(TOP_BUILD)/cts.log 2>&1 || (tail -40 $(TOP_BUILD)/cts.log; exit 1)
 	$(call SAVE_STAGE,4_cts,cts)
 
 # Global and detailed routing with filler cells
-lpm_top-route:
-	@test -f $(BACKEND_RESULTS)/4_cts.odb || { echo "lpm_top-route: run lpm_top-cts first"; exit 1; }
+top-route:
+	@test -f $(BACKEND_RESULTS)/4_cts.odb || { echo "top-route: run top-cts first"; exit 1; }
 	$(BACKEND) do-route > $(TOP_BUILD)/route.log 2>&1 || (tail -40 $(TOP_BUILD)/route.log; exit 1)
 	$(call SAVE_STAGE,5_route,routed)
 	grep -h 'GRT-0096\|overflow\|DRT-0199\|Number of violations' $(BACKEND_WORK)/logs/asap7/lpm_top/base/5_*.log | tail -8
 
 # Final database, netlist and parasitics
-lpm_top-final:
-	@test -f $(BACKEND_RESULTS)/5_route.odb || { echo "lpm_top-final: run lpm_top-route first"; exit 1; }
+top-final:
+	@test -f $(BACKEND_RESULTS)/5_route.odb || { echo "top-final: run top-route first"; exit 1; }
 	$(BACKEND) do-finish > $(TOP_BUILD)/final.log 2>&1 || (tail -40 $(TOP_BUILD)/final.log; exit 1)
 	$(call SAVE_STAGE,6_final,final)
 	cp $(BACKEND_RESULTS)/6_final.v $(BACKEND_RESULTS)/6_final.spef $(TOP_BUILD)/
 
 # GDS with the slices' layout merged in
-lpm_top-gds:
-	@test -f $(BACKEND_RESULTS)/6_final.def || { echo "lpm_top-gds: run lpm_top-final first"; exit 1; }
-	@test -f $(SLICE_GDS) || { echo "lpm_top-gds: no slice layout $(SLICE_GDS) yet"; exit 1; }
+top-gds:
+	@test -f $(BACKEND_RESULTS)/6_final.def || { echo "top-gds: run top-final first"; exit 1; }
+	@test -f $(SLICE_GDS) || { echo "top-gds: no slice layout $(SLICE_GDS) yet"; exit 1; }
 	$(BACKEND) ADDITIONAL_GDS=$(abspath $(SLICE_GDS)) do-gds > $(TOP_BUILD)/gds.log 2>&1 \
 	  || (tail -40 $(TOP_BUILD)/gds.log; exit 1)
 	cp $(BACKEND_RESULTS)/6_final.gds $(TOP_BUILD)/lpm_top.gds
@@ -80,7 +92,7 @@ CLOCK_REPORT = \
   TOP_SPEF=$(TOP_SPEF) \
   $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/clock_tree_report.tcl
 
-lpm_top-clock-report:
+top-clock-report:
 	@status=0; for corner in slow fast; do \
 	  $(call CLOCK_REPORT,$(TOP_BUILD)/lpm_top_$(CLOCK_STAGE).def,$$corner) \
 	    > $(TOP_BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt 2>&1 || status=1; \
@@ -89,7 +101,7 @@ lpm_top-clock-report:
 
 # A DEF with one register cut from its clock must fail the clock report, and
 # so must a missing DEF
-lpm_top-clock-report-fault:
+top-clock-report-fault:
 	ODB=$(TOP_BUILD)/lpm_top_$(CLOCK_STAGE).odb DEF=$(TOP_BUILD)/clock_fault.def \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) tests/cases/clock_pin_cut.tcl > $(TOP_BUILD)/clock_fault_def.log 2>&1 \
 	  || (tail -5 $(TOP_BUILD)/clock_fault_def.log; exit 1)
@@ -112,7 +124,7 @@ FLAT_TIMING = \
   TOP_NETLIST=$(3) TOP_SPEF=$(4) SLICE_NETLIST=$(5) SLICE_SPEF=$(6) \
   $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_timing.tcl
 
-lpm_top-flat-timing:
+top-flat-timing:
 	@status=0; for mode in func shift; do for corner in slow fast; do \
 	  $(call FLAT_TIMING,$$mode,$$corner,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF)) \
 	    > $(TOP_BUILD)/flat_$${mode}_$$corner.rpt 2>&1 || status=1; \
@@ -120,7 +132,7 @@ lpm_top-flat-timing:
 	done; done; exit $$status
 
 # A slice SPEF without one of its nets must stop the flat timing
-lpm_top-flat-timing-fault:
+top-flat-timing-fault:
 	awk '/^\*D_NET/ { count++ } count == 5 { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; count++ }' \
 	  $(FLAT_SLICE_SPEF) > $(TOP_BUILD)/slice_net_dropped.spef
 	@if $(call FLAT_TIMING,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(TOP_BUILD)/slice_net_dropped.spef) \
