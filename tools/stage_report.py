@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+"""Figures of one layout stage from the flow's logs and metrics."""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+# Stage: (log, metrics file, metrics prefix)
+STAGES = {
+    "place": ("3_6_place_repair_timing.log", "3_6_place_repair_timing.json", "place_repair_timing"),
+    "cts": ("4_1_cts.log", "4_1_cts.json", "cts"),
+    "grt": ("5_1_grt.log", "5_1_grt.json", "globalroute"),
+    "route": ("5_2_route.log", "5_2_route.json", "detailedroute"),
+    "final": ("6_report.log", "6_report.json", "finish"),
+}
+# Lines that the repair hooks print after their last repair
+HOOK_MARKER = "=== figures after repair"
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_metrics(path):
+    if not os.path.isfile(path):
+        raise ReportError(f"missing metrics {path}")
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def hook_figures(log_text):
+    """WNS, TNS and hold slack that a hook printed after its marker, or None."""
+    at = log_text.rfind(HOOK_MARKER)
+    if at < 0:
+        return None
+    tail = log_text[at:]
+    found = {}
+    for key, pattern in (("wns", r"^wns max (\S+)"), ("tns", r"^tns max (\S+)"), ("hold", r"^worst slack min (\S+)")):
+        match = re.search(pattern, tail, re.M)
+        if not match:
+            raise ReportError(f"the hook's figures lack '{key}' after '{HOOK_MARKER}'")
+        found[key] = float(match.group(1))
+    return found
+
+
+def overflow(log_text):
+    """Total overflow of the last congestion report of global routing."""
+    rows = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", log_text, re.M)
+    if not rows:
+        raise ReportError("the global route log has no congestion report")
+    return int(rows[-1][2])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--logs", required=True, help="the flow's log folder of the level")
+    parser.add_argument("--stage", required=True, choices=sorted(STAGES))
+    parser.add_argument("--max-overflow", type=int, help="fail above this global-route overflow")
+    parser.add_argument("--min-wns", type=float, help="fail below this setup WNS in ps")
+    parser.add_argument("--quiet-missing", action="store_true", help="skip a stage that has not run")
+    args = parser.parse_args()
+
+    log_name, metrics_name, prefix = STAGES[args.stage]
+    log_path = os.path.join(args.logs, log_name)
+    if args.quiet_missing and not os.path.isfile(log_path):
+        return 0
+    if not os.path.isfile(log_path):
+        raise ReportError(f"missing log {log_path}")
+    with open(log_path) as handle:
+        log_text = handle.read()
+    metrics = read_metrics(os.path.join(args.logs, metrics_name))
+
+    def metric(name):
+        key = f"{prefix}__{name}"
+        if key not in metrics:
+            raise ReportError(f"{metrics_name} lacks {key}")
+        return metrics[key]
+
+    figures = {}
+    hooked = hook_figures(log_text)
+    if hooked:
+        figures.update(hooked)
+        source = "hook"
+    elif args.stage == "route":
+        source = "none"
+    else:
+        figures["wns"] = metric("timing__setup__ws")
+        figures["tns"] = metric("timing__setup__tns")
+        figures["hold"] = metric("timing__hold__ws")
+        source = "metrics"
+    if args.stage == "grt":
+        figures["overflow"] = overflow(log_text)
+    if args.stage == "route":
+        figures["drc"] = metric("route__drc_errors")
+    if args.stage != "route":
+        figures["cell_area"] = metric("design__instance__area__stdcell")
+        figures["cells"] = metric("design__instance__count__stdcell")
+
+    parts = []
+    for key, unit in (("wns", " ps"), ("tns", " ps"), ("hold", " ps"), ("overflow", ""), ("drc", ""),
+                      ("cell_area", " um2"), ("cells", "")):
+        if key in figures:
+            value = figures[key]
+            text = f"{value:.1f}" if isinstance(value, float) else str(value)
+            parts.append(f"{key} {text}{unit}")
+    print(f"stage_report: {args.stage} ({source}): " + ", ".join(parts))
+
+    failed = []
+    if args.max_overflow is not None and figures.get("overflow", 0) > args.max_overflow:
+        failed.append(f"overflow {figures['overflow']} is above {args.max_overflow}")
+    if args.min_wns is not None and figures.get("wns", 0.0) < args.min_wns:
+        failed.append(f"setup WNS {figures['wns']:.1f} ps is below {args.min_wns:g} ps")
+    if failed:
+        print("stage_report: not ready for detailed routing: " + "; ".join(failed))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (ReportError, ValueError, json.JSONDecodeError) as error:
+        print(f"stage_report: {error}")
+        sys.exit(1)
