@@ -117,7 +117,8 @@ top-clock-report-fault:
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
 FLAT_SLICE_NETLIST ?= $(SLICE_BUILD)/lpm_slice_final.v
-FLAT_SLICE_SPEF ?= $(SLICE_BUILD)/lpm_slice_final.spef
+# The slice's routed views come with one SPEF a corner; % stands for the corner
+FLAT_SLICE_SPEF ?= $(SLICE_VIEWS)/lpm_slice_%.spef
 FLAT_TIMING = \
   MODE=$(1) CORNER_NAME=$(2) SDC=constraints/lpm_top_$(1).sdc \
   LIBS="$$(if [ $(2) = slow ]; then echo $(SLOW_CELL_LIBS); else echo $(FAST_CELL_LIBS); fi) $(SRAM_LIB)" \
@@ -126,7 +127,7 @@ FLAT_TIMING = \
 
 top-flat-timing:
 	@status=0; for mode in func shift; do for corner in slow fast; do \
-	  $(call FLAT_TIMING,$$mode,$$corner,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(FLAT_SLICE_SPEF)) \
+	  $(call FLAT_TIMING,$$mode,$$corner,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(subst %,$$corner,$(FLAT_SLICE_SPEF))) \
 	    > $(TOP_BUILD)/flat_$${mode}_$$corner.rpt 2>&1 || status=1; \
 	  grep -A12 '^=== summary' $(TOP_BUILD)/flat_$${mode}_$$corner.rpt || tail -5 $(TOP_BUILD)/flat_$${mode}_$$corner.rpt; \
 	done; done; exit $$status
@@ -134,7 +135,7 @@ top-flat-timing:
 # A slice SPEF without one of its nets must stop the flat timing
 top-flat-timing-fault:
 	awk '/^\*D_NET/ { count++ } count == 5 { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; count++ }' \
-	  $(FLAT_SLICE_SPEF) > $(TOP_BUILD)/slice_net_dropped.spef
+	  $(subst %,slow,$(FLAT_SLICE_SPEF)) > $(TOP_BUILD)/slice_net_dropped.spef
 	@if $(call FLAT_TIMING,func,slow,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST),$(TOP_BUILD)/slice_net_dropped.spef) \
 	  > $(TOP_BUILD)/flat_fault.rpt 2>&1; then echo "flat timing passed a slice SPEF without a net"; exit 1; fi
 	@grep 'have no parasitics' $(TOP_BUILD)/flat_fault.rpt || { echo "flat timing missed the dropped net"; exit 1; }
