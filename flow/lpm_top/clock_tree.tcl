@@ -1,9 +1,9 @@
 # Core clock trunk and H-tree
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Take SLVT for the trunk and the H-tree, about 12% faster than LVT at the slow corner
 set trunk_cell BUFx24_ASAP7_75t_SL
 set htree_cell BUFx24_ASAP7_75t_SL
 set tap_cell BUFx16f_ASAP7_75t_SL
@@ -20,7 +20,7 @@ proc master { name } {
   return $found
 }
 
-# A buffer inside a fence joins the fence's group, or legalization moves it out
+# Add a buffer inside a fence to the fence's group, or legalization moves it out
 proc join_fence { inst x y } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -61,7 +61,7 @@ proc add_buffer { name cell x y input { output_name "" } } {
   return $output
 }
 
-# Slice clock pins, by slice number
+# Find the slice clock pins, by slice number
 set pins [dict create]
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "lpm_slice" && [regexp {u_slice_([0-7])$} [$inst getName] -> number] } {
@@ -88,7 +88,7 @@ foreach iterm $sinks {
 $port_net setSigType CLOCK
 puts [format "Clock port clk: %d sinks taken off for the trunk" [llength $sinks]]
 
-# H-tree points from the slice pins: four columns, one row of pins on each side of the spine
+# Derive the H-tree points from the slice pins: four columns, one row of pins on each side of the spine
 set columns [lsort -real -unique [lmap {number point} $pins { format %.3f [lindex $point 0] }]]
 if { [llength $columns] != 4 } {
   utl::error FLW 9403 "Slice clock pins stand in [llength $columns] columns, expected 4."
@@ -100,7 +100,7 @@ set west_x [expr { ([lindex $columns 0] + [lindex $columns 1]) / 2.0 }]
 set east_x [expr { ([lindex $columns 2] + [lindex $columns 3]) / 2.0 }]
 set root_x [expr { ($west_x + $east_x) / 2.0 }]
 
-# Trunk from the port along the south edge, then north up the middle channel to the root
+# Run the trunk from the port along the south edge, then north up the middle channel to the root
 set port_box [$port getBBox]
 set start_x [expr { [$port_box xMax] / double($dbu) + 1.0 }]
 set start_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu }]
@@ -127,7 +127,7 @@ for { set stage 1 } { $stage < $trunk_stages } { incr stage } {
   lappend trunk_nets $net
 }
 
-# H-tree: root, one branch point on each side, one at each column of slices
+# Build the H-tree: root, one branch point on each side, one at each column of slices
 set htree_nets {}
 set root [add_buffer clk_htree_root $htree_cell $root_x $middle_y $net]
 lappend htree_nets $root
@@ -154,7 +154,7 @@ set ::lpm_slice_treed [expr { $pin_load < $slice_pin_limit }]
 puts [format "Slice clock pin load %.1f fF: %s" $pin_load \
   [expr { $::lpm_slice_treed ? "on the tap nets" : "no tree in the view, own buffers" }]]
 
-# One tap at each slice clock pin, just outside the slice halo
+# Put one tap at each slice clock pin, just outside the slice halo
 set tap_nets [dict create]
 set tap_points [dict create]
 set row_height [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) }]
@@ -207,9 +207,10 @@ foreach number [lsort [dict keys $tap_nets]] {
     {*}[dict get $tap_points $number] $count]
 }
 
-# Wide M6 and M7 for the trunk and the H-tree. The kit's width table on these
-# layers goes from 0.032 to 0.16 um, so twice the least width is not drawn and
-# the next width is taken, with the spacing that the kit asks of wide wires.
+# Route the trunk and the H-tree on wide M6 and M7. The kit's width table on
+# these layers goes from 0.032 to 0.16 um, so twice the least width is not
+# drawn and the next width is taken, with the spacing that the kit asks of
+# wide wires.
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach net [concat $trunk_nets $htree_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]

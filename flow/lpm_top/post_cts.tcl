@@ -44,7 +44,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pads {}
 
-# A held tap bars a buffer behind it, so the taps are held again afterwards
+# Release the taps while pads go in behind them, since a held driver bars a new buffer
 foreach number {0 1 2 3 4 5 6 7} {
   [$block findInst clk_tap_$number] setDoNotTouch 0
 }
