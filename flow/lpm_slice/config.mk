@@ -59,6 +59,19 @@ export PRE_RESIZE_TCL = $(FLOW_LEVEL)/repair.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/repair.tcl
 export SKIP_REPORT_METRICS = 0
 
+# Clock tree
+# Skew is bounded, or the tree builder spends it on setup. With the bound it
+# also balances the SRAM clock pins against the registers.
+export LPM_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_LEVEL)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_LEVEL)/post_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/route_setup.tcl
+
 # Floorplan check
 export CHECK_UTILIZATION = 62 2
 export CHECK_MACRO_ORIENTATIONS = N FN

@@ -1,0 +1,33 @@
+# Slice steps after the clock tree
+
+# Report where the SRAMs are clocked from. The tree builder takes their clock
+# pins as sinks of the register tree when the skew is bounded, and balances
+# them against the registers.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  set net [[$inst findITerm clk] getNet]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock] } { incr registers }
+  }
+  puts "post_cts.tcl: [$inst getName] clocked from [$net getName] with $registers registers"
+}
+
+# Read the constraints again, so the port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(LPM_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize the new cells
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+puts "\n=== figures after repair"
+report_wns
+report_tns
+report_worst_slack -min
+report_clock_skew
