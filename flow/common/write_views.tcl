@@ -36,7 +36,6 @@ write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
   if { $::env(STAGE_NAME) eq "routed" } {
-    write_verilog -remove_cells [lmap master [get_lib_cells -quiet {*FILLER* TAPCELL*}] { get_name $master }] $out/$level.v
     write_sdc -no_timestamp $out/$level.sdc
   }
 }

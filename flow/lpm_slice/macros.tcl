@@ -81,3 +81,11 @@ foreach y [list $lower_y $upper_y] {
     create_blockage -region [list $x [expr { $y - $halo_y }] [expr { $x + $channel }] [expr { $y + $height + $halo_y }]]
   }
 }
+
+# Keep the placer a little further from the mouths of the lower row's channels,
+# where every wire to that row's pins climbs out of the logic band
+set mouth 4.0
+for { set column 0 } { $column < 5 } { incr column } {
+  set x [expr { $left + $column * $pair_width + $width }]
+  create_blockage -soft -region [list $x [expr { $lower_y - $halo_y - $mouth }] [expr { $x + $channel }] [expr { $lower_y - $halo_y }]]
+}

@@ -6,4 +6,4 @@ set_wire_rc -clock -layer M5
 # Give global routing more of each layer's tracks. At the platform's share of
 # 0.25 the strip between the macro rows, where the channels meet, ends about
 # 220 tracks over capacity with 28% of the tracks in use overall.
-set_global_routing_layer_adjustment M2-M6 0.10
+set_global_routing_layer_adjustment M2-M6 0.05
