@@ -203,6 +203,7 @@ $(STAMPS)/cts.key: $(call stale,cts,$(CTS_KEY),$(ORFS_RESULTS)/4_cts.odb) | $(ST
 
 # Global route, judged before the detailed router starts
 ROUTE_MIN_WNS ?= -20
+ROUTE_MAX_OVERFLOW ?= 0
 $(LEVEL)-grt: $(STAMPS)/grt.key
 
 $(STAMPS)/grt.key: $(call stale,grt,$(GRT_KEY),$(ORFS_RESULTS)/5_1_grt.odb) | $(STAMPS)/cts.key
@@ -211,12 +212,12 @@ $(STAMPS)/grt.key: $(call stale,grt,$(GRT_KEY),$(ORFS_RESULTS)/5_1_grt.odb) | $(
 	$(STAGE_REPORT) --stage grt
 	$(call STAMP,grt,$(GRT_KEY))
 
-# Detailed route and filler cells, only from a global route without overflow
-# and within ROUTE_MIN_WNS ps of the clock
+# Detailed route and filler cells, only from a global route with at most
+# ROUTE_MAX_OVERFLOW tracks of overflow and within ROUTE_MIN_WNS ps of the clock
 $(LEVEL)-route: $(STAMPS)/route.key
 
 $(STAMPS)/route.key: $(call stale,route,$(ROUTE_KEY),$(ORFS_RESULTS)/5_route.odb) | $(STAMPS)/grt.key
-	$(STAGE_REPORT) --stage grt --max-overflow 0 --min-wns $(ROUTE_MIN_WNS)
+	$(STAGE_REPORT) --stage grt --max-overflow $(ROUTE_MAX_OVERFLOW) --min-wns $(ROUTE_MIN_WNS)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LEVEL_BUILD)/route.log 2>&1 \
 	  || (tail -40 $(LEVEL_BUILD)/route.log; exit 1)
 	$(call SAVE_STAGE,5_route,routed)
@@ -231,6 +232,7 @@ $(STAMPS)/final.key: $(call stale,final,$(FINAL_KEY),$(ORFS_RESULTS)/6_final.gds
 	$(ORFS) do-gds > $(LEVEL_BUILD)/gds.log 2>&1 || (tail -40 $(LEVEL_BUILD)/gds.log; exit 1)
 	$(call SAVE_STAGE,6_final,final)
 	cp $(ORFS_RESULTS)/6_final.v $(LEVEL_BUILD)/$(LEVEL)_final.v
+	cp $(ORFS_RESULTS)/6_final.spef $(LEVEL_BUILD)/$(LEVEL)_final.spef
 	cp $(ORFS_RESULTS)/6_final.gds $(LEVEL_BUILD)/$(LEVEL).gds
 	$(STAGE_REPORT) --stage final
 	$(call STAMP,final,$(FINAL_KEY))
@@ -241,6 +243,7 @@ $(LEVEL)-views-routed: $(STAMPS)/views.key
 
 $(STAMPS)/views.key: $(call stale,views,$(VIEW_KEY),$(LEVEL_BUILD)/views/$(LEVEL)_fast.lib) | $(STAMPS)/final.key
 	$(call WRITE_VIEWS,$(ORFS_RESULTS)/6_final.odb,routed)
+	cp $(ORFS_RESULTS)/6_final.v $(LEVEL_BUILD)/views/$(LEVEL).v
 	$(call STAMP,views,$(VIEW_KEY))
 
 # Insertion and skew at the slow and fast corners, a session each; CLOCK_STAGE picks the database
