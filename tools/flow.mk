@@ -188,8 +188,8 @@ $(LEVEL)-clean:
 # has stages of its own in top_backend.mk.
 ifneq ($(LEVEL),lpm_top)
 
-# Placed views until the routed ones are in use
-$(LEVEL)-views: $(LEVEL)-views-placed
+# Views from the routed database
+$(LEVEL)-views: $(LEVEL)-views-routed
 
 # Clock tree, then timing repair against the port budgets read again behind it
 $(LEVEL)-cts: $(STAMPS)/cts.key
