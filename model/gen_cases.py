@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import itertools
 import random
 import sys
 import tempfile
@@ -1577,6 +1578,180 @@ def burst_sequence(rng, probes, hop_prefixes, pipeline, burst=5):
     return addresses
 
 
+# Child line carries
+
+CARRY_GROUPS = 5
+
+
+def carry_groups(root, value):
+    """Group sums of root + value as the comparator forms them, with each group's
+    carry out, its all-ones flag and the carry in that the lookahead gives it"""
+    sums = [(root >> (3 * group) & 7) + (value >> (3 * group) & 7) for group in range(CARRY_GROUPS)]
+    outs = [total >> 3 for total in sums]
+    full = [total == 7 for total in sums]
+    carries = [any(outs[low] and all(full[low + 1:group]) for low in range(group))
+               for group in range(CARRY_GROUPS)]
+    return sums, outs, full, carries
+
+
+def carry_line(root, value, flipped=None):
+    """Child line from the group sums, with the carry into one group inverted if asked"""
+    sums, _outs, _full, carries = carry_groups(root, value)
+    line = 0
+    for group, total in enumerate(sums):
+        carry = carries[group] != (group == flipped)
+        line |= ((total + carry) & 7) << (3 * group)
+    return line & LINE_MASK
+
+
+def carry_states(root, value):
+    """Each group generates (G), propagates (P) or kills (K) a carry"""
+    _sums, outs, full, _carries = carry_groups(root, value)
+    return "".join("G" if out else "P" if whole else "K" for out, whole in zip(outs, full))
+
+
+def carry_items(states):
+    """Lookahead terms that a sum exercises, each with the group whose carry it decides
+
+    A generate is a carry out of group low passed through full groups up to
+    group high, a missing generate has group low killing instead, and a kill has
+    one group between them that is not full."""
+    found = set()
+    for high in range(1, CARRY_GROUPS):
+        for low in range(high):
+            between = states[low + 1:high]
+            if states[low] == "G" and between == "P" * len(between):
+                found.add(("generate", low, high))
+            if states[low] == "K" and between == "P" * len(between):
+                found.add(("no generate", low, high))
+            for middle in range(low + 1, high):
+                rest = between[:middle - low - 1] + between[middle - low:]
+                if states[low] == "G" and states[middle] == "K" and rest == "P" * len(rest):
+                    found.add(("kill", low, middle, high))
+    return found
+
+
+def all_carry_states():
+    """Every state of groups 0 to 3; group 4 holds only root bits 13:12, so it never carries out"""
+    return ["".join(states) + "K" for states in itertools.product("GPK", repeat=CARRY_GROUPS - 1)]
+
+
+def lookahead_terms():
+    return set().union(*(carry_items(states) for states in all_carry_states()))
+
+
+def carry_vectors():
+    """Group states that together exercise every lookahead term"""
+    vectors = all_carry_states()
+    wanted = lookahead_terms()
+    chosen = []
+    while wanted:
+        best = max(vectors, key=lambda states: len(carry_items(states) & wanted))
+        chosen.append(best)
+        wanted -= carry_items(best)
+    return chosen
+
+
+def carry_value(rng, root, states):
+    """Child offset that gives the wanted group states with the given root"""
+    value = 0
+    for group, state in enumerate(states[:CARRY_GROUPS - 1]):
+        part = root >> (3 * group) & 7
+        if state == "G":
+            choice = rng.randint(8 - part, 7)
+        elif state == "P":
+            choice = 7 - part
+        else:
+            choice = rng.randint(0, 6 - part)
+        value |= choice << (3 * group)
+    return value
+
+
+def carry_tables(rng, allocator, first_index):
+    """Depth-2 chunks whose root lines send every field to one child over a chosen
+    set of group states, with a line of its own hop at the child and at every
+    line that an inverted group carry would read instead"""
+    lines = {}
+    entries = []
+    chunks = []
+    for number, states in enumerate(carry_vectors()):
+        for _ in range(10000):
+            # Keep groups 0 to 3 of the root between 1 and 6, where every state can be made
+            root = rng.randrange(1 << 14)
+            if line_bank(root) != number % lpm.BANKS or root in allocator.used:
+                continue
+            if not all(1 <= (root >> (3 * group) & 7) <= 6 for group in range(CARRY_GROUPS - 1)):
+                continue
+            value = carry_value(rng, root, states)
+            child = carry_line(root, value)
+            wrong = [carry_line(root, value, group) for group in range(1, CARRY_GROUPS)]
+            leaves = [child] + wrong
+            if line_bank(child) != (number + 4) % lpm.BANKS or len(set(leaves)) != len(leaves):
+                continue
+            if root in leaves or any(line in allocator.used and lines.get(line, 0) is not None
+                                     for line in leaves):
+                continue
+            break
+        else:
+            fail("no free root for a carry chunk")
+        if carry_states(root, value) != states or child != (root + value) & LINE_MASK:
+            fail(f"carry chunk {number}: root {root} and offset {value:#x} miss states {states}")
+        allocator.claim(root)
+        lines[root] = make_line([(field << 17, value) for field in range(8)])
+        for line in leaves:
+            if line not in lines:
+                allocator.claim(line)
+                lines[line] = None
+        entries.append(chunk_entry(root, 2))
+        chunks.append((first_index + number, root, value))
+
+    # One hop for each leaf line, so that any other line returns another hop
+    leaves = sorted(line for line, data in lines.items() if data is None)
+    for line, hop in zip(leaves, rng.sample(range(1, 4096), len(leaves))):
+        lines[line] = make_line([(field << 17, hop) for field in range(8)])
+    words = {}
+    spread_entries(words, first_index, entries)
+    return lines, words, chunks
+
+
+def carry_sequence(rng, chunks, pipeline):
+    """Lookups that select each field of every carry root, from a chunk of the pipeline's own"""
+    addresses = []
+    for step in range(len(chunks)):
+        index, _root, _value = chunks[(pipeline + step) % len(chunks)]
+        addresses += [index << 20 | field << 17 | rng.randrange(1 << 17) for field in range(8)]
+    return addresses
+
+
+def check_carries(scenario, chunks, results):
+    """Fails unless every slice has every lookahead term of every field decide a
+    returned hop, with the line of the inverted carry loaded and holding another hop"""
+    lines = scenario.book.lines
+    by_index = {index: (root, value) for index, root, value in chunks}
+    wanted = lookahead_terms()
+    seen = defaultdict(set)
+    for pipeline, address, _start, _end, hop in results:
+        root, value = by_index[address >> 20]
+        key = address & KEY_MASK
+        field = lpm.line_slot(lines[root], key)
+        child = carry_line(root, value)
+        if hop != line_fields(lines[child])[lpm.line_slot(lines[child], key)][1]:
+            fail(f"{scenario.name}: carry lookup {address:#010x} did not return the hop of line {child}")
+        for item in carry_items(carry_states(root, value)):
+            wrong = carry_line(root, value, item[-1])
+            if wrong not in lines or line_fields(lines[wrong])[lpm.line_slot(lines[wrong], key)][1] == hop:
+                fail(f"{scenario.name}: inverting the carry into group {item[-1]} of line {root} "
+                     f"plus {value:#x} leads to line {wrong}, which returns no other hop")
+            seen[(pipeline, field)].add(item)
+    for pipeline in range(lpm.SLICES):
+        for field in range(8):
+            missing = wanted - seen[(pipeline, field)]
+            if missing:
+                fail(f"{scenario.name}: slice {pipeline} field {field} leaves {len(missing)} "
+                     f"lookahead terms unexercised, such as {sorted(missing)[0]}")
+    return len(wanted)
+
+
 def run_mixed(contexts):
     scenario = Scenario("mixed", contexts, 2856, 1714, seed=10)
     rng = scenario.rng
@@ -1587,6 +1762,7 @@ def run_mixed(contexts):
     spread_entries(words, prefixes[0], entries)
     updates = 10
     bit_rng = random.Random(12)
+    carry_rng = random.Random(13)
 
     def apb(sc):
         yield from apb_reset_start(sc)
@@ -1623,6 +1799,15 @@ def run_mixed(contexts):
         sc.marks["bits"] = (probes, hop_prefixes)
         sc.figures["bit lines"] = len(bit_lines)
 
+        # Load carry chunks while the bit probes run
+        # They also draw from a generator of their own.
+        carry_allocator = LineAllocator(carry_rng)
+        carry_allocator.used = allocator.used
+        carry_lines, carry_words, chunks = carry_tables(carry_rng, carry_allocator, 0xA00)
+        yield from load(sc, carry_lines, carry_words)
+        sc.marks["carries"] = chunks
+        sc.figures["carry lines"] = len(carry_lines)
+
     def core(sc):
         yield from reset_start(sc)
         yield from wait_mark(sc, "loaded")
@@ -1639,6 +1824,16 @@ def run_mixed(contexts):
             master.source = sequence_source(burst_sequence(bit_rng, probes, hop_prefixes, pipeline))
         yield from wait_idle(sc)
         yield from idle_core(10)
+
+        # Select every field of every carry root on every slice
+        yield from wait_mark(sc, "carries")
+        chunks = sc.marks["carries"]
+        first = len(sc.result_log)
+        for pipeline, master in enumerate(sc.masters):
+            master.source = sequence_source(carry_sequence(carry_rng, chunks, pipeline))
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+        sc.figures["lookahead terms"] = check_carries(sc, chunks, sc.result_log[first:])
 
     watch = QueueWatch(scenario)
     scenario.figures = {}
