@@ -73,7 +73,6 @@ if { $flat } {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics: read, extracted from routed wires, or estimated from placement
 if { $flat } {
@@ -82,9 +81,11 @@ if { $flat } {
     read_spef -path [get_full_name $inst] $::env(SLICE_SPEF)
   }
 } elseif { [info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne "" } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
   need_file $::env(TOP_SPEF)
   read_spef $::env(TOP_SPEF)
 } else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getWire] ne "NULL" } {

@@ -8,10 +8,14 @@ set_propagated_clock [all_clocks]
 set_net_routing -layers M6-M7 [get_nets {clk_trunk_* clk_htree_*}]
 estimate_parasitics -placement
 
-# Mean late clock arrival at the registers below one tap, or nothing. The
-# slices count as no registers here, because the tree builder has already
-# matched each tap's registers to its slice's own tree.
+# Late clock arrival below one tap, or nothing. With slices on the taps it
+# is the arrival at the slice's clock pin, since the tree builder has matched
+# each tap's registers to its slice's own tree and every tap has a slice. Else
+# it is the mean over the registers below the tap.
 proc tap_latency { number } {
+  if { $::lpm_slice_treed } {
+    return [get_property [get_pins u_slice_$number/clk] arrival_max_rise]
+  }
   set block [ord::get_db_block]
   set total 0.0
   set count 0
@@ -35,8 +39,8 @@ proc tap_latency { number } {
 }
 
 # Balance the taps: each tree below a tap was built alone, so pad the faster
-# taps with buffers right after the tap until their registers' mean arrival
-# is within half a pad (a pad adds about 30 ps) of the slowest tap's
+# taps with buffers right after the tap until their arrival is within half a
+# pad (a pad adds about 30 ps) of the slowest tap's
 set pad_cell BUFx16f_ASAP7_75t_R
 set pad_tolerance 15.0
 set pad_limit 8
