@@ -44,7 +44,7 @@ SAVE_STAGE = cp $(BACKEND_RESULTS)/$(1).odb $(TOP_BUILD)/lpm_top_$(2).odb && \
   $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP_BUILD)/$(2)_def.log 2>&1 \
   || (tail -20 $(TOP_BUILD)/$(2)_def.log; exit 1)
 
-.PHONY: top-cts top-route top-final top-gds top-clock-report top-flat-timing \
+.PHONY: top-cts top-route top-final top-gds top-clock-report top-clock-report-flat top-flat-timing \
   top-clock-report-fault top-flat-timing-fault
 
 # Clock tree, with the port budgets read again behind it
@@ -97,6 +97,18 @@ top-clock-report:
 	  $(call CLOCK_REPORT,$(TOP_BUILD)/lpm_top_$(CLOCK_STAGE).def,$$corner) \
 	    > $(TOP_BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt 2>&1 || status=1; \
 	  grep -A40 '^=== summary' $(TOP_BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt || tail -5 $(TOP_BUILD)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	done; exit $$status
+
+# The same on the flat clock network: both levels' final netlists and SPEF
+top-clock-report-flat:
+	@status=0; for corner in slow fast; do \
+	  CORNER_NAME=$$corner TOP_SDC=constraints/lpm_top_func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_CELL_LIBS); else echo $(FAST_CELL_LIBS); fi) $(SRAM_LIB)" \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  SLICE_SPEF=$(subst %,$$corner,$(FLAT_SLICE_SPEF)) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/clock_tree_report.tcl \
+	    > $(TOP_BUILD)/clock_flat_$$corner.rpt 2>&1 || status=1; \
+	  grep -A40 '^=== summary' $(TOP_BUILD)/clock_flat_$$corner.rpt || tail -5 $(TOP_BUILD)/clock_flat_$$corner.rpt; \
 	done; exit $$status
 
 # A DEF with one register cut from its clock must fail the clock report, and
