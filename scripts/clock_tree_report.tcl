@@ -140,29 +140,50 @@ if { [llength $missing] } {
   stop "[llength $missing] loaded nets have no parasitics"
 }
 puts "Every loaded net carries parasitics"
-# Internal latency of a slice view, early and late, from its clock pin's arcs
-proc view_latency { path } {
+# Internal latency of a slice view, early and late, for a rising edge at its
+# clock pin with the given slew, from the rise tables of its clock-pin arcs
+proc view_latency { path slew } {
   set file [open $path]
-  set text [read $file]
+  set text [string map {" " "" "\t" "" "\\\n" ""} [read $file]]
   close $file
   set found {}
   foreach side { min max } {
-    set at [string first "${side}_clock_tree_path" $text]
+    set at [string first "timing_type:${side}_clock_tree_path;" $text]
     if { $at < 0 } {
       stop "$path has no ${side}_clock_tree_path arc"
     }
-    # Both tables of the arc, rise and fall, follow within a few lines
-    set arc [string range $text $at [expr { $at + 600 }]]
-    set values {}
-    foreach {- numbers} [regexp -all -inline {values\("([^"]*)"\)} [string map {" " ""} $arc]] {
-      foreach value [split $numbers ,] {
-        lappend values $value
+    if { ![regexp -start $at {cell_rise\(([A-Za-z0-9_]+)\)\{\s*values\("([^"]*)"\)} $text -> template values] } {
+      stop "$path: no rise table in its ${side}_clock_tree_path arc"
+    }
+    set values [split $values ,]
+    if { $template eq "scalar" } {
+      lappend found [lindex $values 0]
+      continue
+    }
+    set at [string first "lu_table_template($template)" $text]
+    if { $at < 0 || ![regexp -start $at {index_1\("([^"]*)"\)} $text -> index] } {
+      stop "$path: no index for the table template $template"
+    }
+    set index [split $index ,]
+    if { [llength $index] != [llength $values] } {
+      stop "$path: the ${side}_clock_tree_path table does not match its template"
+    }
+    # Interpolate at the slew, holding the end values beyond the table
+    set latency [lindex $values end]
+    if { $slew <= [lindex $index 0] } {
+      set latency [lindex $values 0]
+    } else {
+      for { set i 1 } { $i < [llength $index] } { incr i } {
+        set low [lindex $index [expr { $i - 1 }]]
+        set high [lindex $index $i]
+        if { $slew <= $high } {
+          set share [expr { ($slew - $low) / double($high - $low) }]
+          set latency [expr { [lindex $values [expr { $i - 1 }]] * (1 - $share) + [lindex $values $i] * $share }]
+          break
+        }
       }
     }
-    if { [llength $values] == 0 || ![string is double -strict [lindex $values 0]] } {
-      stop "$path: no values in its ${side}_clock_tree_path arc"
-    }
-    lappend found [expr { $side eq "min" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values] }]
+    lappend found $latency
   }
   return $found
 }
@@ -217,16 +238,21 @@ if { ![dict exists $groups pins] || [llength [dict get $groups pins]] != 8 } {
   stop "expected 8 slice clock pins"
 }
 
-# In view mode each slice pin stands for the slice's registers, shifted by the view's latency
+# In view mode each slice pin stands for the slice's registers, shifted by the
+# view's latency. The view's early and late latencies carry the slice's own
+# derates, so the slice skew taken from them is early against late.
 if { !$flat } {
-  lassign [view_latency $::env(SLICE_LIB)] inside_early inside_late
-  puts [format "Slice view: %.1f to %.1f ps from its clock pin to its registers" $inside_early $inside_late]
-  if { $inside_late <= 0.0 } {
-    fail "the slice view $::env(SLICE_LIB) has no clock tree (latency $inside_late ps)"
-  }
+  set inside 0.0
   foreach entry [dict get $groups pins] {
     lassign $entry name early late
     regexp {^(u_slice_[0-7])/} $name -> slice
+    set slew [get_property [get_pins $name] slew_max]
+    lassign [view_latency $::env(SLICE_LIB) $slew] inside_early inside_late
+    if { $inside_late <= 0.0 } {
+      fail "the slice view $::env(SLICE_LIB) has no clock tree (latency $inside_late ps)"
+    }
+    puts [format "%s: slew %.1f ps, view latency %.1f to %.1f ps" $slice $slew $inside_early $inside_late]
+    set inside [expr { max($inside, $inside_late - $inside_early) }]
     dict lappend groups $slice [list "$slice (view)" [expr { $early + $inside_early }] [expr { $late + $inside_late }]]
   }
 }
@@ -306,8 +332,7 @@ if { $flat } {
     }
   }
 } else {
-  set inside [expr { $inside_late - $inside_early }]
-  puts [format "slice skew %.1f ps from its view (limit %.0f)" $inside $level_skew_limit]
+  puts [format "slice skew %.1f ps from its view, early against late (limit %.0f)" $inside $level_skew_limit]
   if { $inside > $level_skew_limit } {
     fail [format "slice skew %.1f ps over %.0f" $inside $level_skew_limit]
   }
