@@ -34,9 +34,10 @@ if {![info exists ::env(LPM_SCAN_FREE)]} {
 # Port delays count from the mean clock arrival at the registers
 set outside [at_mean_arrival core_clk]
 
-# Lookup request from the pipeline, the top's 475 ps and its port buffer and wire
-set_input_delay {*}$outside -max 520 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
+# Lookup request from the pipeline, the top's 475 ps and its port buffer and wire,
+# and no minimum, as at the top's ports
+set_input_delay {*}$outside -max 540 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
 
 # Lookup ready and response, the top's 475 ps and its port buffer and wire
 set_output_delay {*}$outside -max 520 [get_ports {lookup_req_ready lookup_rsp_valid lookup_rsp_hop[*] lookup_rsp_tag[*]}]

@@ -53,10 +53,11 @@ set update_bus_pins [get_pins {u_slice_*/update_wdata*}]
 # until two edges later (a line write at G+1 >= T+3, a table write at T+4), so the
 # spine register has two cycles to every slice. The assertion update_wdata_settled
 # in the update engine fails any testbench run in which it changes at the edge
-# before a write.
-set_multicycle_path -setup 2 -from $update_bus -to $update_bus_pins
+# before a write. The slice pins are named as a point of the path, so the same
+# exception holds on the slice's timing view and on the flat netlist.
+set_multicycle_path -setup 2 -from $update_bus -through $update_bus_pins
 # Hold stays at the launch edge, as for a one-cycle path.
-set_multicycle_path -hold 1 -from $update_bus -to $update_bus_pins
+set_multicycle_path -hold 1 -from $update_bus -through $update_bus_pins
 
 # APB
 set apb_outside [at_mean_arrival apb_clk]

@@ -727,7 +727,7 @@ registers.
      - input delay, min and max
      - output delay, min and max
    * - ``lookup_req_*``
-     - 20, 520 ps
+     - 0, 540 ps
      -
    * - ``lookup_req_ready``, ``lookup_rsp_*``
      -
@@ -757,9 +757,11 @@ registers.
      -
      - 0, 750 ps
 
-The lookup ports take the top's budget of 475 ps on the south edge and 45 ps
+The lookup ports take the top's budget of 475 ps on the south edge and 65 ps
 for the top's port buffer and the short wire to the slice, which stands 6 um
-from the die edge. The allocation loop's budgets at both ends of the slice add up to more than
+from the die edge, and no minimum delay, as at the top's ports. The flat
+timing of the first routed top missed by 1 ps of setup and 8 ps of hold on
+these paths with a budget of 20 to 520 ps. The allocation loop's budgets at both ends of the slice add up to more than
 the period on purpose: each end is held to a short internal share, and the
 top's flat timing of the loop decides.
 

@@ -27,7 +27,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["lookup_req_valid", "lookup_req_addr", "lookup_req_tag"]
-input_ns = [0.020, 0.520]
+input_ns = [0.0, 0.540]
 
 [[timing.port]]
 name = ["lookup_req_ready", "lookup_rsp_valid", "lookup_rsp_hop", "lookup_rsp_tag"]
