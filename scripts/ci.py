@@ -12,8 +12,8 @@ STEPS = [
     ("cases", "make cases-check"),
     ("function_slice", "make function LEVEL=lpm_slice"),
     ("function_top", "make function LEVEL=lpm_top"),
-    ("floorplan_fault", "make check-floorplan-fault"),
     ("slice_place", "make slice"),
+    ("floorplan_fault", "make check-floorplan-fault"),
     ("slice_early", "make early LEVEL=lpm_slice"),
     ("slice_floorplan", "make check-floorplan LEVEL=lpm_slice"),
     ("slice_flow", "make check-flow LEVEL=lpm_slice"),
@@ -27,6 +27,7 @@ STEPS = [
 
 # Steps that need an earlier one to have passed
 NEEDS = {
+    "floorplan_fault": "slice_place",
     "slice_early": "slice_place",
     "slice_floorplan": "slice_place",
     "slice_flow": "slice_place",
