@@ -120,7 +120,12 @@ Runs
      - random lookups of every depth with line and table updates, then every
        compared bound bit and hop bit of lines from every bank on every
        slice, in bursts of one-line searches and table next hops whose
-       results meet and back up each slice's result queue
+       results meet and back up each slice's result queue. Last come
+       two-line searches on every field, from every slice, of root lines
+       whose child sums carry out of, propagate through and kill a carry in
+       the comparator's 3-bit groups in every combination that its lookahead
+       decides, and every line that a wrong group carry would read is loaded
+       with a hop of its own
 
 Other checks
 ------------
