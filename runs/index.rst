@@ -75,3 +75,14 @@ macro area of the level. Records of the runs are beside this table.
      -
      - 429,623
      - :doc:`place`
+   * - T4
+     - a141def
+     - top
+     - GDS
+     - -20.1 (flow), -535.9 (flat)
+     - -220
+     - -8.4 (flat)
+     - 0
+     - 0
+     -
+     - :doc:`top_route`
