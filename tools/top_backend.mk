@@ -152,3 +152,10 @@ top-flat-timing-fault:
 	  > $(TOP_BUILD)/flat_fault.rpt 2>&1; then echo "flat timing passed a slice SPEF without a net"; exit 1; fi
 	@grep 'have no parasitics' $(TOP_BUILD)/flat_fault.rpt || { echo "flat timing missed the dropped net"; exit 1; }
 	@echo "flat timing stopped on the slice SPEF without a net, as it must"
+
+# Supply bumps for the static drop, from the final DEF's M9 straps
+POWER_SOURCES := signoff/lpm_top_power.toml
+.PHONY: top-power-sources
+top-power-sources:
+	@test -f $(TOP_BUILD)/lpm_top_final.def || { echo "top-power-sources: run top-final first"; exit 1; }
+	python3 scripts/bumps.py --def $(TOP_BUILD)/lpm_top_final.def --out $(POWER_SOURCES)
