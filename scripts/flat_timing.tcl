@@ -96,6 +96,41 @@ puts "\n=== worst hold paths"
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 
+# Worst slack by where a path ends: at the top's own registers and outputs,
+# or inside a slice, entered through its pins or launched inside it
+set top_ends [all_outputs]
+set slice_ends {}
+foreach pin [all_registers -data_pins] {
+  if { [string match u_slice_* [get_full_name $pin]] } {
+    lappend slice_ends $pin
+  } else {
+    lappend top_ends $pin
+  }
+}
+set slice_inputs [get_pins -quiet u_slice_*/* -filter "direction==input"]
+puts "\n=== worst paths by place"
+foreach {place from through to} [list \
+    "top endpoints" {} {} $top_ends \
+    "through the slice pins" {} $slice_inputs $slice_ends] {
+  foreach {kind delay} {setup max hold min} {
+    set options [list -path_delay $delay -format end -group_path_count 5 -endpoint_path_count 1 -to $to]
+    if { [llength $through] } {
+      lappend options -through $through
+    }
+    with_output_to_variable paths { report_checks {*}$options }
+    set worst {}
+    foreach line [split $paths "\n"] {
+      if { [regexp {^\S+.*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> slack] } {
+        if { $worst eq "" || $slack < $worst } {
+          set worst $slack
+        }
+      }
+    }
+    puts [format "%-24s %-5s worst %s ps" $place $kind [expr { $worst eq "" ? "none" : $worst }]]
+    puts $paths
+  }
+}
+
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 set setup_tns [sta::total_negative_slack -max]

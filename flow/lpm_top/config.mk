@@ -74,7 +74,9 @@ export CHECK_PINS = lookup0_*:north:0.10-0.16 lookup1_*:north:0.35-0.41 lookup2_
 export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 10
+# Repair hold to 15 ps at both corners. A path into a slice reads 4 to 6 ps
+# less hold slack flat than through the slice's view.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS ?= 0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/repair.tcl
