@@ -21,9 +21,15 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getWire] ne "NULL" } { set routed 1 ; break }
 }
-if { $routed } {
+if { [info exists ::env(SPEF)] && [file exists $::env(SPEF)] } {
+  read_spef $::env(SPEF)
+  puts "clock_report.tcl: parasitics from $::env(SPEF)"
+} elseif { $routed } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file rootname $::env(ODB)]_$::env(CORNER_NAME).spef
+  write_spef $spef
+  read_spef $spef
   puts "clock_report.tcl: extracted parasitics of the routed database"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
