@@ -775,3 +775,27 @@ Sizing
 
 ``CONTEXTS`` is set to come nearest the estimate of 33,000 cells a slice at
 the first synthesis. The count and the setting are recorded in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3c2f7d6. From there on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. At
+the freeze the outlines that 62% starting utilization of the slice gives are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die, um
+     - die area, um2
+     - core area, um2
+   * - ``lpm_slice``
+     - 208.008 x 254.88
+     - 53,017
+     - 52,568
+   * - ``lpm_top``
+     - 892.242 x 662.04
+     - 590,701
+     - 590,701
+
