@@ -823,6 +823,258 @@ def check_line_written(scenario, line, after_line):
     return max(grants)
 
 
+# Pair lines, bank sweeps and the free-context walk
+
+PAIR_FIELD_HOP = 0xFEE
+
+
+def bank_line(bank, row):
+    """Global line held at one row of one bank"""
+    return row << 3 | (bank ^ line_bank(row << 3))
+
+
+def pair_lines(rng, allocator):
+    """Lines that share a word of each bank, in the order they are written, and
+    the line of each pair that a write to another pair at its word follows
+
+    At one word pairs 1 to 7 are written and then pair 0, at another pair 0 and
+    then pair 1. The lines differ only in field 0, whose hop is their own, so that
+    a rewrite costs two staging writes."""
+    hops = iter(rng.sample([hop for hop in range(1, 4096) if hop != PAIR_FIELD_HOP], 10 * lpm.BANKS))
+    order = []
+    older = {}
+    for bank in range(lpm.BANKS):
+        groups = []
+        for word in rng.sample(range(256), 256):
+            pairs = list(range(1, 8)) + [0] if not groups else [0, 1]
+            members = [bank_line(bank, pair << 8 | word) for pair in pairs]
+            if not any(line in allocator.used for line in members):
+                groups.append(members)
+            if len(groups) == 2:
+                break
+        if len(groups) != 2:
+            fail(f"no free word for the pair lines of bank {bank}")
+        for members in groups:
+            for line in members:
+                allocator.claim(line)
+                order.append((line, make_line([(0, next(hops))] + [(KEY_MASK, PAIR_FIELD_HOP)] * 7)))
+            for line in members[:-1]:
+                older[(bank, line >> 11)] = line
+    return order, older
+
+
+def last_line(book, address):
+    """Line whose value a lookup returns, following the live entry of its prefix"""
+    entry = book.entries[address >> 20]
+    root = entry & LINE_MASK
+    line = root
+    key = address & KEY_MASK
+    for _level in range(entry_depth(entry) - 1):
+        data = book.lines[line]
+        line = (root + lpm.line_value(data, lpm.line_slot(data, key))) & LINE_MASK
+    return line
+
+
+def check_pairs(scenario, order, results, first_line):
+    """Fails unless every pair of every bank holds a line that a write to another
+    pair at the same word followed, and a lookup after both returned the line's
+    own hop where the later line holds another"""
+    position = {line: number for number, (line, _data) in enumerate(order)}
+    covered = set()
+    for _pipeline, address, start, _end, hop in results:
+        if start < first_line or not scenario.book.entries.get(address >> 20, 0) >> 31:
+            continue
+        line = last_line(scenario.book, address)
+        if line not in position:
+            continue
+        key = address & KEY_MASK
+        for later, data in order[position[line] + 1:]:
+            if (line_bank(later) == line_bank(line) and later >> 3 & 0xFF == line >> 3 & 0xFF
+                    and later >> 11 != line >> 11
+                    and line_fields(data)[lpm.line_slot(data, key)][1] != hop):
+                covered.add((line_bank(line), line >> 11))
+    missing = sorted({(bank, pair) for bank in range(lpm.BANKS) for pair in range(8)} - covered)
+    if missing:
+        fail(f"{scenario.name}: pair {missing[0][1]} of bank {missing[0][0]} has no line looked up "
+             f"after a write to another pair at its word, with {len(missing)} such pairs")
+    return len(covered)
+
+
+def rotating_source(rng, prefixes, start):
+    """Lookups of each prefix in turn, with keys below the top bound of the pair lines"""
+    count = itertools.count(start)
+
+    def source(_line):
+        return prefixes[next(count) % len(prefixes)] << 20 | rng.randrange(KEY_MASK)
+    return source
+
+
+def rotate_pick(waiting, after):
+    later = waiting & after
+    return lpm.lowest_bit(later if later else waiting)
+
+
+class PickWatch:
+    """Counts, for each slice, bank and odd context c, the picks from a ready
+    vector that would differ had the pointer bit of position c, after the bank's
+    last pick from that vector, compared c with bit 0 of the picked context
+    inverted. At an even position the comparison does not depend on bit 0."""
+
+    def __init__(self, scenario):
+        self.contexts = scenario.contexts
+        self.changed = defaultdict(int)
+        self.last_pick = [[None] * lpm.BANKS for _ in range(lpm.SLICES)]
+        for slice_ in scenario.top.core.slices:
+            slice_.edge = self.wrap_edge(slice_, slice_.edge)
+            slice_.reset = self.wrap_reset(slice_, slice_.reset)
+
+    def wrap_reset(self, slice_, reset_method):
+        def reset():
+            reset_method()
+            self.last_pick[slice_.index] = [None] * lpm.BANKS
+        return reset
+
+    def wrap_edge(self, slice_, edge_method):
+        def edge(edge, offer, grant, *arguments):
+            loads = slice_.known and (slice_.request is None or grant)
+            if loads:
+                vectors = list(slice_.vectors)
+                last_bank = slice_.last_bank
+                last_context = list(slice_.last_context)
+            edge_method(edge, offer, grant, *arguments)
+            if not loads or slice_.request is None:
+                return
+            index = slice_.index
+            loaded, bank, _row = slice_.request
+            picked = next((candidate for candidate in
+                           ((last_bank + step) & 7 for step in range(1, lpm.BANKS + 1))
+                           if vectors[candidate]), None)
+            if picked is None:
+                self.last_pick[index][bank] = None
+                return
+            after = ~((2 << last_context[bank]) - 1)
+            if picked != bank or rotate_pick(vectors[bank], after) != loaded:
+                fail(f"slice {index} edge {edge}: the pick watch disagrees with the model")
+            previous = self.last_pick[index][bank]
+            if previous is not None and rotate_pick(vectors[bank], after ^ 1 << (previous | 1)) != loaded:
+                self.changed[(index, bank, previous | 1)] += 1
+            self.last_pick[index][bank] = loaded
+        return edge
+
+    def check(self, name):
+        sites = [(index, bank, context) for index in range(lpm.SLICES) for bank in range(lpm.BANKS)
+                 for context in range(1, self.contexts, 2)]
+        fewest = min(sites, key=lambda site: self.changed[site])
+        if self.changed[fewest] == 0:
+            index, bank, context = fewest
+            missing = sum(1 for site in sites if not self.changed[site])
+            fail(f"{name}: slice {index} never picks in bank {bank} where an inverted bit 0 of the "
+                 f"last context would move context {context}, with {missing} such places")
+        return self.changed[fewest]
+
+
+def free_tree_needs(contexts):
+    """Free context pairs that the tree of two or more free contexts must see: at
+    each node one in each child, and two in one child that holds two or more"""
+    levels = (contexts - 1).bit_length()
+    needs = []
+    for level in range(1, levels + 1):
+        half = 1 << (level - 1)
+        for node in range(1 << (levels - level)):
+            left = {context for context in range(2 * node * half, (2 * node + 1) * half) if context < contexts}
+            right = {context for context in range((2 * node + 1) * half, (2 * node + 2) * half)
+                     if context < contexts}
+            if left and right:
+                needs.append((level, node, "across", left, right))
+            for side, members in (("left", left), ("right", right)):
+                if level > 1 and len(members) > 1:
+                    needs.append((level, node, side, members, members))
+    return needs
+
+
+class FreeWatch:
+    """Notes each transfer that finds exactly one or two contexts free, at an edge
+    that frees no context and writes no table"""
+
+    def __init__(self, scenario):
+        contexts = scenario.contexts
+        self.contexts = contexts
+        self.singles = [set() for _ in range(lpm.SLICES)]
+        self.pairs = [set() for _ in range(lpm.SLICES)]
+        self.needs = [free_tree_needs(contexts) for _ in range(lpm.SLICES)]
+        for slice_ in scenario.top.core.slices:
+            slice_.edge = self.wrap(slice_, slice_.edge)
+
+    def wrap(self, slice_, edge_method):
+        def edge(edge, offer, grant, line_data, table_we, *arguments):
+            transfer = slice_.known and offer is not None and slice_.ready
+            free = slice_.all_contexts & ~slice_.in_use if transfer else 0
+            edge_method(edge, offer, grant, line_data, table_we, *arguments)
+            if not transfer or table_we or slice_.response[0]:
+                return
+            found = [context for context in range(self.contexts) if free >> context & 1]
+            index = slice_.index
+            if len(found) == 1:
+                self.singles[index].add(found[0])
+            elif len(found) == 2:
+                low, high = found
+                self.pairs[index].add((low, high))
+                self.needs[index] = [need for need in self.needs[index]
+                                     if not (low in need[3] and high in need[4])]
+        return edge
+
+    def singles_done(self, index):
+        return len(self.singles[index]) == self.contexts
+
+    def pairs_done(self, index):
+        return not self.needs[index]
+
+    def check(self, name):
+        for index in range(lpm.SLICES):
+            missing = sorted(set(range(self.contexts)) - self.singles[index])
+            if missing:
+                fail(f"{name}: slice {index} never transfers with only context {missing[0]} free")
+            if self.needs[index]:
+                level, node, side, _low, _high = self.needs[index][0]
+                fail(f"{name}: slice {index} never transfers with two free contexts {side} at node "
+                     f"{node} of level {level} of the free tree, with {len(self.needs[index])} such nodes")
+        return min(len(pairs) for pairs in self.pairs)
+
+
+def free_walk_source(scenario, rng, pipeline, prefixes, watch, limit=4000):
+    """Keeps a slice full, then walks one free context up through the file
+
+    While every freed context is refilled at once, each transfer finds exactly
+    one free context. Then a freed context is left free until the next one frees,
+    and the transfer takes the lower of the two. With every context waiting in
+    one bank they free in order, so the two free contexts step through every
+    neighbouring pair of the file, which between them cover every node of the
+    free tree. The top context is refilled alone, which carries the walk round."""
+    slice_ = scenario.top.core.slices[pipeline]
+    top_context = 1 << (slice_.contexts - 1)
+    count = itertools.count(pipeline)
+    state = {"walking": False, "done": False, "start": None}
+
+    def source(line):
+        if state["done"]:
+            return None
+        if state["start"] is None:
+            state["start"] = line
+        if line - state["start"] > limit or watch.pairs_done(pipeline):
+            state["done"] = True
+            return None
+        address = prefixes[next(count) % len(prefixes)] << 20 | rng.randrange(KEY_MASK)
+        if not state["walking"]:
+            state["walking"] = watch.singles_done(pipeline)
+            return address
+        free = slice_.all_contexts & ~slice_.in_use
+        if free.bit_count() > 1 or free == top_context:
+            return address
+        return None
+    source.pending = lambda: not state["done"]
+    return source
+
+
 def run_hot_bank(contexts):
     scenario = Scenario("hot_bank", contexts, 2856, 1714, seed=4)
     rng = scenario.rng
@@ -840,6 +1092,19 @@ def run_hot_bank(contexts):
     spread_entries(words, 0x304, [hop_entry(0x304 + index) for index in range(4)])
     check_word = [chunk_entry(target, 1)] + words[0x304 >> 2][1:]
     hammer_cycles = 1200
+
+    # Pair lines of every bank, with a depth-1 chunk on each line that a later write follows
+    # They draw from generators of their own, so the stimulus above stays as it was.
+    pair_rng = random.Random(14)
+    sweep_rng = random.Random(15)
+    pair_allocator = LineAllocator(pair_rng)
+    pair_allocator.used = allocator.used
+    pair_order, older = pair_lines(pair_rng, pair_allocator)
+    bank_prefixes = [[0x380 + 8 * bank + pair for pair in range(8)] for bank in range(lpm.BANKS)]
+    pair_words = {}
+    spread_entries(pair_words, 0x380, [chunk_entry(older[(bank, pair)], 1)
+                                       for bank in range(lpm.BANKS) for pair in range(8)])
+    sweep_cycles = 300
 
     def apb(sc):
         yield from apb_reset_start(sc)
@@ -859,6 +1124,13 @@ def run_hot_bank(contexts):
         check_line_written(sc, target, sc.marks["paused"])
         yield from table_write(sc, 0x304 >> 2, check_word)
         sc.marks["checkable"] = True
+
+        # Write the pair lines in order, then their entries
+        for line, data in pair_order:
+            yield from line_write(sc, line, data)
+        for word in sorted(pair_words):
+            yield from table_write(sc, word, pair_words[word])
+        sc.marks["pairs"] = True
 
     def core(sc):
         yield from reset_start(sc)
@@ -886,7 +1158,31 @@ def run_hot_bank(contexts):
         yield from wait_idle(sc)
         yield from idle_core(10)
 
+        # Hammer each bank from two pipelines, every bank in turn
+        # Two pipelines share a bank, so that each is granted every other cycle and
+        # its contexts back up in that bank's ready vector.
+        yield from wait_mark(sc, "pairs")
+        first = sc.core_line
+        mark = len(sc.result_log)
+        for step in range(lpm.BANKS):
+            for pipeline, master in enumerate(sc.masters):
+                bank = (pipeline % (lpm.SLICES // 2) + step) % lpm.BANKS
+                master.source = rotating_source(sweep_rng, bank_prefixes[bank], pipeline)
+            yield from idle_core(sweep_cycles)
+
+        # Walk a free context through every slice, all on one bank
+        for pipeline, master in enumerate(sc.masters):
+            master.source = free_walk_source(sc, sweep_rng, pipeline, bank_prefixes[-1], free_watch)
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+        sc.figures["pair lines checked"] = check_pairs(sc, pair_order, sc.result_log[mark:], first)
+
+    pick_watch = PickWatch(scenario)
+    free_watch = FreeWatch(scenario)
+    scenario.figures = {}
     scenario.run(core, apb)
+    scenario.figures["fewest changed picks"] = pick_watch.check(scenario.name)
+    scenario.figures["fewest free pairs"] = free_watch.check(scenario.name)
     return scenario
 
 
