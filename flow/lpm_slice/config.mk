@@ -52,8 +52,9 @@ export SCAN_EXCLUDE =
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Hold margin in ps, the units of the ASAP7 libraries, for the 4 to 6 ps that flat timing adds
-export HOLD_SLACK_MARGIN = 10
+# Hold margin in ps, the units of the ASAP7 libraries, for the 4 to 6 ps that flat
+# timing adds and the 3 to 4 ps that detailed routing takes
+export HOLD_SLACK_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/repair.tcl
 export PRE_RESIZE_TCL = $(FLOW_LEVEL)/repair.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/repair.tcl
