@@ -1,7 +1,7 @@
 # Implementation flow of one level
 
 # The level comes from the goal (lpm_top-place) unless LEVEL is given
-FLOW_STEPS := synth floorplan place check timing views views-placed views-routed cts grt route final eco \
+FLOW_STEPS := synth floorplan place check timing views views-placed views-routed cts grt route final \
   clock-report stages clean
 LEVEL ?= $(or $(firstword $(foreach goal,$(MAKECMDGOALS),$(if $(filter $(addprefix %-,$(FLOW_STEPS)),$(goal)),$(firstword $(subst -, ,$(goal)))))),lpm_slice)
 THREADS ?= 4
@@ -81,10 +81,9 @@ BLOCK_VIEWS_lpm_top := $(wildcard build/lpm_slice/views/lpm_slice.lef build/lpm_
 CTS_SCRIPTS := $(wildcard flow/$(LEVEL)/*cts*.tcl flow/$(LEVEL)/clock*.tcl)
 ROUTE_SCRIPTS := $(wildcard flow/$(LEVEL)/*route*.tcl)
 FINAL_SCRIPTS := $(wildcard flow/$(LEVEL)/final*.tcl flow/$(LEVEL)/layer_rc.tcl)
-ECO_SCRIPTS := $(wildcard flow/$(LEVEL)/eco*.tcl)
 VIEW_SCRIPTS := flow/common/write_views.tcl
 REPORT_SCRIPTS := flow/common/clock_report.tcl flow/common/report_timing.tcl flow/$(LEVEL)/paths.tcl
-PLACE_SCRIPTS := $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) $(ECO_SCRIPTS) $(VIEW_SCRIPTS) \
+PLACE_SCRIPTS := $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) $(VIEW_SCRIPTS) \
   $(REPORT_SCRIPTS),$(wildcard flow/$(LEVEL)/*.tcl flow/$(LEVEL)/*.py flow/common/*.tcl))
 
 SYNTH_KEY := $(call content_key,$(RTL_HASHED) $(LEVEL_SDC) $(MACRO_LIBS) tools/synth.tcl flow/common/cell_share.py,\
@@ -96,7 +95,6 @@ CTS_KEY := $(call content_key,$(CTS_SCRIPTS),$(PLACE_KEY) cts)
 GRT_KEY := $(call content_key,$(ROUTE_SCRIPTS),$(CTS_KEY) grt)
 ROUTE_KEY := $(call content_key,$(ROUTE_SCRIPTS),$(GRT_KEY) route)
 FINAL_KEY := $(call content_key,$(FINAL_SCRIPTS),$(ROUTE_KEY) final)
-ECO_KEY := $(call content_key,$(ECO_SCRIPTS),$(FINAL_KEY) eco)
 
 # Save one stage's database and DEF in the level's build folder
 SAVE_STAGE = cp $(ORFS_RESULTS)/$(1).odb $(LEVEL_BUILD)/$(LEVEL)_$(2).odb && \
