@@ -39,8 +39,10 @@ proc join_fence { inst x y } {
   }
 }
 
-# Add a clock buffer at a point in um, driven by a net, and return its output net
-proc add_buffer { name cell x y input { output_name "" } } {
+# Add a clock buffer at a point in um, driven by a net, and return its output
+# net. The net takes a name of its own, since a netlist cannot give a wire and
+# an instance the same name.
+proc add_buffer { name cell x y input } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [master $cell] $name]
@@ -51,10 +53,7 @@ proc add_buffer { name cell x y input { output_name "" } } {
   $inst setPlacementStatus PLACED
   join_fence $inst $x $y
   [$inst findITerm A] connect $input
-  if { $output_name eq "" } {
-    set output_name ${name}_out
-  }
-  set output [odb::dbNet_create $block $output_name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   $inst setDoNotTouch 1
@@ -166,7 +165,7 @@ dict for {number point} $pins {
   } else {
     set tap_y [expr { $y + $slice_halo + $row_height }]
   }
-  set tap [add_buffer clk_tap_$number $tap_cell $x $tap_y $column_net clk_tap_$number]
+  set tap [add_buffer clk_tap_$number $tap_cell $x $tap_y $column_net]
   set slice_pin [[$block findInst u_slice_$number] findITerm clk]
   if { $::lpm_slice_treed } {
     $slice_pin connect $tap

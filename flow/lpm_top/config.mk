@@ -52,7 +52,7 @@ export SCAN_EXCLUDE = *u_*sync.* *u_core_to_apb.* *u_apb_to_core.*
 # Clock tree: the core clock's trunk and H-tree are placed by script, and the
 # tree builder works below the eight taps and on the APB clock
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
-export CTS_ARGS = -clk_nets {clk_tap_0 clk_tap_1 clk_tap_2 clk_tap_3 clk_tap_4 clk_tap_5 clk_tap_6 clk_tap_7 pclk} \
+export CTS_ARGS = -clk_nets {clk_tap_0_out clk_tap_1_out clk_tap_2_out clk_tap_3_out clk_tap_4_out clk_tap_5_out clk_tap_6_out clk_tap_7_out pclk} \
   -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

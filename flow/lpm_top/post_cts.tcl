@@ -20,7 +20,7 @@ proc tap_latency { number } {
   set total 0.0
   set count 0
   foreach net [$block getNets] {
-    if { ![regexp "^(clk_tap_$number|clk_pad_${number}_?\[0-9\]*|clknet_.*_clk_(tap|pad)_${number}_?\[0-9\]*)\$" [$net getName]] } {
+    if { ![regexp "^(clknet_.*_)?(clk_tap_${number}_out|clk_pad_${number}_?\[0-9\]*)\$" [$net getName]] } {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -70,7 +70,7 @@ for { set round 0 } { $round < $pad_limit } { incr round } {
     }
     set tap [$block findInst clk_tap_$number]
     lassign [$tap getLocation] x y
-    lappend pads [insert_buffer -buffer_cell $pad_cell -net clk_tap_$number \
+    lappend pads [insert_buffer -buffer_cell $pad_cell -net clk_tap_${number}_out \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
       -buffer_name clk_pad_$number -net_name clk_pad_$number]
     incr padded
@@ -102,3 +102,11 @@ if { $::lpm_slice_treed } {
 }
 detailed_placement
 check_placement
+
+# Report the repaired tree's figures
+estimate_parasitics -placement
+puts "\n=== figures after repair"
+report_wns
+report_tns
+report_worst_slack -min
+report_clock_skew
