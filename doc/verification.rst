@@ -99,7 +99,19 @@ Runs
        each tag (DR1), line 16,383 and the wrap of the child line, key
        0xFFFFF, table word 1023
    * - ``hot_bank``
-     - all pipelines on one bank while a line write waits for it
+     - all pipelines on one bank while a line write waits for it. Then each
+       bank is written with lines of pairs 1 to 7 and then pair 0 at one
+       word, and of pair 0 and then pair 1 at another, and each line that a
+       later write to another pair followed is looked up and must return its
+       own hop. Next, two pipelines at a time hammer each bank, every
+       pipeline visiting every bank in turn, so that nearly every context of
+       a slice waits in one bank's ready vector and the round-robin order
+       within the bank shows in the order of the results. Last, all
+       pipelines hammer one bank while each slice refills every freed
+       context at once and then walks one free context up through the file,
+       so that transfers find exactly one and exactly two free contexts
+       under every node of the ingress tree that tells whether two or more
+       are free
    * - ``drain``
      - table writes under traffic, a STATUS read in the next transfer, and an
        immediate rewrite of an old line after BUSY falls (DR2)

@@ -74,6 +74,43 @@ bars. The run after the new tests caught 30 of 30 in the draw over all modules
 (one more proved equivalent) and 19 of 20 in control logic, in 963 s.
 Coverage reached all 567 lines and 178 branches.
 
+The slice's own draw
+--------------------
+
+The slice's configuration draws its mutants from the slice's RTL alone.
+After the RTL changes of commit 3c2f7d6 it left three survivors: a pair
+enable of the range bank stuck at 1, which also writes that pair at the word
+of every line write, bit 0 of a context position inverted in one bank's
+round-robin pointer, and one node of the ingress tree that tells whether two
+or more contexts are free stuck at 0. The ``hot_bank`` run now writes lines of
+every pair at a shared word of every bank, hammers every bank from two
+pipelines at a time, and walks a free context through every slice's file. The
+generator checks each of these and was seen to fail when each was cut short.
+Two survivors are now caught. The third inverts bit 0 of the operand of a
+comparison against 44, whose result never depends on that bit, so it changes
+no output. Its proof stopped at a frame limit, so it counts as a survivor.
+Inverting bit 0 at an odd position of the same comparator was caught in a
+trial copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw over all modules
+     - control draw
+   * - slice
+     - 29 of 30 caught, 1 set aside
+     - 20 of 20
+   * - top
+     - 30 of 30 caught, 1 proved equivalent
+     - 19 of 20
+
+A later change of the compare stage's adder to 3-bit groups with a carry
+lookahead left one survivor at the top, an inverted propagate term. The
+``mixed`` run now ends with searches whose child sums carry out of, propagate
+through and kill a carry in every combination of groups that the lookahead
+decides, on every field of every slice, and it is caught.
+
 Testbench run times
 -------------------
 
