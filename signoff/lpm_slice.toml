@@ -5,7 +5,7 @@ design = "designs/lpm_slice.json"
 
 [files]
 synth = "build/lpm_slice/synth/lpm_slice.v"
-def = "build/lpm_slice/lpm_slice_placed.def"
+def = "build/lpm_slice/lpm_slice_final.def"
 gds = "build/lpm_slice/lpm_slice.gds"
 
 [[macro]]
