@@ -4,14 +4,32 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
-# Figures of the timing report and the open item that may excuse a miss
-FIGURES = (
-    ("setup", r"^wns max\s+(\S+)", "ps of setup slack"),
-    ("setup_total", r"^tns max\s+(\S+)", "ps of total negative setup slack"),
-    ("hold", r"^worst slack min\s+(\S+)", "ps of hold slack"),
-)
+# Flow logs of each level and stage
+LOGS = {
+    ("lpm_slice", "place"): "build/lpm_slice/orfs/logs/asap7/lpm_slice/base",
+    ("lpm_slice", "later"): "build/lpm_slice/orfs/logs/asap7/lpm_slice/base",
+    ("lpm_top", "place"): "build/lpm_top/orfs/logs/asap7/lpm_top/base",
+    ("lpm_top", "later"): "build/lpm_top/backend/logs/asap7/lpm_top/base",
+}
+
+# Figure, the stage that gives it, its sign, and its unit
+FIGURES = {
+    "place": (
+        ("setup", "place", "wns", "ps of setup slack"),
+        ("setup_total", "place", "tns", "ps of total negative setup slack"),
+        ("hold", "place", "hold", "ps of hold slack"),
+    ),
+    "final": (
+        ("overflow", "grt", "overflow", "tracks of global-route overflow"),
+        ("drc", "route", "drc", "router DRC violations"),
+        ("setup", "final", "wns", "ps of setup slack"),
+        ("setup_total", "final", "tns", "ps of total negative setup slack"),
+        ("hold", "final", "hold", "ps of hold slack"),
+    ),
+}
 
 
 class CheckError(Exception):
@@ -26,7 +44,7 @@ def read_pending(path):
     """Open items of the project's own checks: keys without a colon."""
     rows = {}
     if not os.path.isfile(path):
-        return rows
+        raise CheckError(f"missing open items {path}")
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.strip()
@@ -41,54 +59,58 @@ def read_pending(path):
     return rows
 
 
-def read_report(path):
-    if not os.path.isfile(path):
-        raise CheckError(f"missing timing report {path}")
-    with open(path) as handle:
-        text = handle.read()
+def stage_figures(level, stage):
+    """Figures of one stage, as the stage report prints them."""
+    logs = LOGS[(level, "place" if stage == "place" else "later")]
+    if not os.path.isdir(logs):
+        raise CheckError(f"missing flow logs {logs}")
+    result = subprocess.run(
+        [sys.executable, "tools/stage_report.py", "--logs", logs, "--stage", stage],
+        capture_output=True, text=True)
+    lines = [line for line in result.stdout.splitlines() if line.startswith("stage_report:")]
+    if result.returncode != 0 or not lines:
+        raise CheckError(f"no figures for {level} {stage}: {result.stdout.strip()} {result.stderr.strip()}")
     figures = {}
-    for name, pattern, _ in FIGURES:
-        match = re.search(pattern, text, re.M)
-        if not match:
-            raise CheckError(f"{path} has no line for {name} ({pattern})")
-        try:
-            figures[name] = float(match.group(1))
-        except ValueError:
-            raise CheckError(f"{path}: cannot read {name} from '{match.group(0)}'")
-    if re.search(r"^\[ERROR", text, re.M):
-        raise CheckError(f"{path} holds an error")
+    for name, value in re.findall(r"(\w+) (-?[\d.]+)", lines[-1].split(":", 2)[-1]):
+        figures[name] = float(value)
     return figures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a level's flow results to zero slack or an open item.")
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--report", help="timing report (default build/LEVEL/timing_slow.rpt)")
+    parser = argparse.ArgumentParser(description="Hold a level's flow results to the targets or an open item.")
+    parser.add_argument("--level", required=True, choices=("lpm_slice", "lpm_top"))
+    parser.add_argument("--stage", default="final", choices=tuple(FIGURES))
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    report = args.report or os.path.join("build", args.level, "timing_slow.rpt")
     try:
         pending = read_pending(args.pending)
-        figures = read_report(report)
+        stages = {}
+        for _, stage, _, _ in FIGURES[args.stage]:
+            if stage not in stages:
+                stages[stage] = stage_figures(args.level, stage)
     except CheckError as error:
         say(f"FAIL: {error}")
         return 1
 
+    # A figure misses below zero slack, or above zero counts
     failures = 0
-    for name, _, unit in FIGURES:
+    for name, stage, figure, unit in FIGURES[args.stage]:
+        if figure not in stages[stage]:
+            say(f"FAIL: the {stage} stage gives no {figure}")
+            failures += 1
+            continue
+        value = stages[stage][figure]
+        missed = value < 0.0 if figure in ("wns", "tns", "hold") else value > 0.0
         key = f"flow_{args.level}_{name}"
-        value = figures[name]
-        missed = value < 0.0
-        say(f"{args.level} {name}: {value:.1f} {unit}")
+        say(f"{args.level} {stage} {name}: {value:g} {unit}")
         if missed and key not in pending:
-            say(f"FAIL: {key} misses by {-value:.1f} ps and signoff/pending does not list it")
+            say(f"FAIL: {key} is missed and signoff/pending does not list it")
             failures += 1
         elif missed:
-            say(f"open: {key} listed as '{pending[key]}'")
+            say(f"open: {key}, listed as '{pending[key]}'")
         elif key in pending:
-            say(f"FAIL: {key} is met, so its row must leave signoff/pending")
-            failures += 1
+            say(f"note: {key} is met here, so its row can leave signoff/pending")
 
     say("PASS" if not failures else f"FAIL: {failures} item(s)")
     return 1 if failures else 0

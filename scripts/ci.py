@@ -12,13 +12,13 @@ STEPS = [
     ("cases", "make cases-check"),
     ("function_slice", "make function LEVEL=lpm_slice"),
     ("function_top", "make function LEVEL=lpm_top"),
-    ("slice_place", "make slice"),
+    ("slice_layout", "make slice"),
     ("floorplan_fault", "make check-floorplan-fault"),
     ("slice_early", "make early LEVEL=lpm_slice"),
     ("slice_floorplan", "make check-floorplan LEVEL=lpm_slice"),
     ("slice_flow", "make check-flow LEVEL=lpm_slice"),
     ("slice_equivalence", "make equivalence LEVEL=lpm_slice"),
-    ("top_place", "make place LEVEL=lpm_top"),
+    ("top_layout", "make layout LEVEL=lpm_top"),
     ("top_early", "make early LEVEL=lpm_top"),
     ("top_floorplan", "make check-floorplan LEVEL=lpm_top"),
     ("top_flow", "make check-flow LEVEL=lpm_top"),
@@ -27,16 +27,16 @@ STEPS = [
 
 # Steps that need an earlier one to have passed
 NEEDS = {
-    "floorplan_fault": "slice_place",
-    "slice_early": "slice_place",
-    "slice_floorplan": "slice_place",
-    "slice_flow": "slice_place",
-    "slice_equivalence": "slice_place",
-    "top_place": "slice_place",
-    "top_early": "top_place",
-    "top_floorplan": "top_place",
-    "top_flow": "top_place",
-    "top_equivalence": "top_place",
+    "floorplan_fault": "slice_layout",
+    "slice_early": "slice_layout",
+    "slice_floorplan": "slice_layout",
+    "slice_flow": "slice_layout",
+    "slice_equivalence": "slice_layout",
+    "top_layout": "slice_layout",
+    "top_early": "top_layout",
+    "top_floorplan": "top_layout",
+    "top_flow": "top_layout",
+    "top_equivalence": "top_layout",
 }
 
 
