@@ -86,3 +86,14 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      -
      - :doc:`top_route`
+   * - S3
+     - 3c2f7d6, 0c9d448
+     - slice
+     - GDS, sign-off
+     - +8.0 (flow), +19.2 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 1
+     - 0
+     - 33,836
+     - :doc:`slice_route`
