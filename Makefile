@@ -12,7 +12,8 @@ SLICE_VIEWS := build/lpm_slice/views
 SLICE_LIB := $(SLICE_VIEWS)/lpm_slice_slow.lib
 
 .PHONY: test cases cases-check function coverage synth place layout views slice top early \
-  check-floorplan check-floorplan-fault check-flow equivalence picture signoff-level signoff clean
+  check-floorplan check-floorplan-fault check-flow equivalence picture checks handoff \
+  signoff-level signoff clean
 
 # Continuous-integration suite
 test:
@@ -31,7 +32,7 @@ include tools/sim.mk
 
 # Sign-off function checks of one level
 function:
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) \
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/$(LEVEL)-function
 
 coverage:
@@ -93,13 +94,44 @@ picture:
 	  DEF=build/lpm_top/lpm_top_final.def RESOLUTION=1.5 PNG=$(CURDIR)/runs/img/lpm_top.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 
-# Whole sign-off run of one level, then of both
+# The project's own checks on the final layouts of both levels: scan flush,
+# clock insertion and skew across both levels, flat timing, the four-state
+# reset simulation, the SLVT share and the core utilization
+KIT_LEF = $${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
+CELL_LEFS = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef
+SLICE_FINAL := build/lpm_slice/lpm_slice_final
+TOP_FINAL := build/lpm_top/lpm_top_final
+checks:
+	$(MAKE) --no-print-directory -f tools/scan_flush.mk scan-flush LEVEL=lpm_slice ODB=$(SLICE_FINAL).odb
+	$(MAKE) --no-print-directory -f tools/scan_flush.mk scan-flush LEVEL=lpm_top ODB=$(TOP_FINAL).odb \
+	  SLICE_ODB=$(SLICE_FINAL).odb
+	$(BACKEND) top-clock-report-flat top-flat-timing
+	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-x NETLIST=build/lpm_top/synth/lpm_top.v
+	python3 scripts/slvt_share.py $(SLICE_FINAL).v --limit 32
+	python3 scripts/slvt_share.py build/lpm_top/6_final.v --limit 32
+	python3 scripts/utilization.py build/lpm_slice/lpm_slice_floorplan.def --target 62 --tolerance 2 \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+handoff:
+	mkdir -p $(HANDOFF)/lpm_slice $(HANDOFF)/lpm_top
+	cp build/lpm_slice/lpm_slice.gds $(SLICE_VIEWS)/lpm_slice.lef $(SLICE_VIEWS)/lpm_slice_*.lib \
+	  $(SLICE_VIEWS)/lpm_slice.v $(SLICE_VIEWS)/lpm_slice_*.spef $(SLICE_VIEWS)/lpm_slice.sdc $(HANDOFF)/lpm_slice/
+	cp build/lpm_top/lpm_top.gds build/lpm_top/6_final.v build/lpm_top/6_final.spef \
+	  constraints/lpm_top_func.sdc constraints/lpm_top_shift.sdc $(HANDOFF)/lpm_top/
+	ls -l $(HANDOFF)/*
+
+# Whole sign-off run of one level, then of both with the project's own checks
 signoff-level:
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS)
 
-signoff:
+signoff: top
 	$(MAKE) signoff-level LEVEL=lpm_slice
 	$(MAKE) signoff-level LEVEL=lpm_top
+	$(MAKE) checks
+	$(MAKE) handoff
 
 clean:
 	rm -rf build/*
