@@ -5,6 +5,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Free the scan enable, which the functional constraints hold low, so that
+# repair sizes its buffer tree for slew and mends hold on the shift paths
+unset_case_analysis [get_ports scan_en]
+
 set_net_routing -layers M6-M7 [get_nets {clk_trunk_* clk_htree_*}]
 estimate_parasitics -placement
 
