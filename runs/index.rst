@@ -97,3 +97,14 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 33,836
      - :doc:`slice_route`
+   * - T5
+     - 14fdfa1
+     - top
+     - GDS, sign-off
+     - +0.7 (flow, S), -24.7 (sign-off, F1)
+     - 0 (S)
+     - -10.7 (sign-off, F1)
+     - 0
+     - 0
+     - 5,599 cells
+     - :doc:`top_signoff`

@@ -1,11 +1,14 @@
 # Route lookup engine top level
 
-include = "signoff/lpm_top.limits.toml"
+include = ["signoff/lpm_top.limits.toml", "signoff/lpm_top_power.toml"]
 design = "design.json"
+
+# Eight slices and 67,000 cells take the checks longer than a block
+patience = 3
 
 [files]
 synth = "build/lpm_top/synth/lpm_top.v"
-def = "build/lpm_top/lpm_top_placed.def"
+def = "build/lpm_top/lpm_top_final.def"
 gds = "build/lpm_top/lpm_top.gds"
 
 [[macro]]
@@ -38,3 +41,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Resets, each synchronized in both domains
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each synchronized on assertion and release in both clock domains"
+
+# Command request into the core side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update_apb.command_request"]
+gated_by = ["u_reset.u_apb_to_core.synced"]
+reason = "the request level. The synchronized APB reset clears both stages so no command appears from a reset"
+
+# Staged command, copied when the synchronized request is seen
+[[crossing]]
+scheme = "qualified"
+from = ["u_update_apb.staged_word", "u_update_apb.command_op", "u_update_apb.staged_line", "u_update_apb.staged_data"]
+reason = "held stable while the request is pending, because writes to them fail while BUSY is high, and copied when the synchronized request is taken"
+
+# Hold level back to the APB side
+[[crossing]]
+scheme = "other"
+from = ["u_update_core.busy", "u_update_core.taken", "u_update_core.u_request_sync.synced"]
+reason = "busy OR (taken AND the synchronized request), flops of one clock whose terms only rise together at the take edge and only fall at a done or release edge, so the level cannot glitch before it enters a two-flop synchronizer"
+
+# The APB side accepts in the setup cycle or, after a reset, in the waiting access cycle
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "a transfer is accepted when apb_psel is high and apb_pready low, whichever phase it is in, so the enable is never needed"
+
