@@ -154,7 +154,10 @@ Testbench run times
      - 8.1
      - 31.1
 
-Both totals are within the 40 s of DR10. The netlists are those of the top
+Both totals are within the 40 s of DR10. The table is from the cases of
+commit 1c00546. The ``mixed`` and ``hot_bank`` runs have grown since, and the
+ten runs took about 10.5 s together on the RTL at commit 2d9600a. The
+netlists have not been timed again. The netlists are those of the top
 and the slice after synthesis at 02:47, with the kit's cell models, in
 Verilator from a random start. Their build took 16 minutes at three jobs. The
 sign-off command's gate-level check, which simulates the slices as RTL at the
