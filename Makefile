@@ -86,9 +86,7 @@ check-flow:
 	python3 scripts/check_flow.py --level $(LEVEL) --stage final
 
 # Last netlist of the level's flow against its RTL
-equivalence:
-	$(MAKE) --no-print-directory -f tools/eqcheck.mk eqcheck-placed LEVEL=$(LEVEL) \
-	  ODB=build/$(LEVEL)/$(LEVEL)_final.odb
+equivalence: equivalence-final
 
 # Layout picture of the final top for the README
 picture:
