@@ -89,6 +89,20 @@ slices. The wells failure lies in the middle of mirrored slice 3, whose own
 run passes the check, and its cause was not found. The scan enable's slew
 (376 ps against 320 ps at 107 pins) is mended in layout S. The run also
 listed 290 crossings without an entry and the unread ``apb_penable``. Both
-now have entries in ``signoff/lpm_top.toml``. Its DRC had checked 76 of
-1,206 windows at the last report, so no DRC verdict is recorded. Layout S has
-not been signed off.
+now have entries in ``signoff/lpm_top.toml``, and the crossings and
+structure checks then passed. Its DRC had checked 76 of 1,206 windows at the
+last report, so no DRC verdict is recorded.
+
+On layout S, ``signoff run --only slack,electrical`` passed the electrical
+check, so the scan enable's slew is mended, and still missed on the lookup
+ports:
+
+::
+
+    fail setup/func/SS: -0.021165 ns (at least 0), lookup7_req_addr[22] to
+         u_slice_7/lookup_req_addr[22]; 26 of 11010 endpoints miss
+    fail hold/func/FF: -0.009641 ns (at least 0), lookup5_req_valid to
+         u_slice_5/lookup_req_valid; 39 of 11005 endpoints miss
+
+The next step is the slice's lookup budget against its view, or a port
+register at the top, since flat timing of the same layout meets both.
