@@ -101,9 +101,9 @@ macro area of the level. Records of the runs are beside this table.
      - 14fdfa1
      - top
      - GDS, sign-off
-     - +0.7 (flow, S), -24.7 (sign-off, F1)
+     - +0.7 (flow, S), -21.2 (sign-off, S)
      - 0 (S)
-     - -10.7 (sign-off, F1)
+     - -9.6 (sign-off, S)
      - 0
      - 0
      - 5,599 cells
