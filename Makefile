@@ -29,6 +29,7 @@ cases-check:
 # Tool commands: testbench, equivalence, scan flush and reset check
 include tools/ci.mk
 include tools/sim.mk
+include eco/eco.mk
 
 # Sign-off function checks of one level
 function:
