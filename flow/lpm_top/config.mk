@@ -20,6 +20,10 @@ export TOP_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
+# Take the slice's tap cell, so that every n-well of the die is tied by one
+# tap master whether it lies in a slice or at the top
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
 # Corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/lpm_slice_slow.lib
