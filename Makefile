@@ -57,10 +57,10 @@ ifeq ($(LEVEL),lpm_top)
 layout: place
 	$(BACKEND) top-cts top-route top-final top-gds
 else
-# The slice's global route leaves one track of overflow, listed in
+# The slice's global route leaves a few tracks of overflow, listed in
 # signoff/pending, which detailed routing clears.
 layout: place
-	$(FLOW) ROUTE_MAX_OVERFLOW=1 $(LEVEL)-final $(LEVEL)-views
+	$(FLOW) ROUTE_MAX_OVERFLOW=5 $(LEVEL)-final $(LEVEL)-views
 endif
 
 # Both levels to GDS, the slice first

@@ -34,9 +34,12 @@ set outside [at_mean_arrival core_clk]
 
 # Functional ports keep their delays, which come from the same registers and wires
 
-# Lookup request from the pipeline, the top's 475 ps and its port buffer and wire,
-# and no minimum, as at the top's ports
-set_input_delay {*}$outside -max 540 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
+# Lookup request from the pipeline, the top's 475 ps and its port buffer and
+# wire, and no minimum, as at the top's ports. The maximum also holds the
+# 85 ps by which the top's registers, against whose mean the top counts the
+# port, arrive after this level's own registers at the slow corner, with the
+# top's 5% derate on both clock paths (run T6).
+set_input_delay {*}$outside -max 560 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {lookup_req_valid lookup_req_addr[*] lookup_req_tag[*]}]
 
 # Lookup ready and response, the top's 475 ps and its port buffer and wire

@@ -139,7 +139,19 @@ dict for { clock ends } $chains {
     set old [$out_port getNet]
     $out_port disconnect
     if { $old ne "NULL" } { drop_driver $old }
-    $out_port connect $net
+
+    # Drive the port through a buffer of its own, since the last flop's output
+    # may also feed logic
+    set last [lindex $members end]
+    set stem [regsub -all {[^A-Za-z0-9]+} $scan_out _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${stem}buffer]
+    set location [$last getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block ${stem}port]
+    [$buffer findITerm Y] connect $port_net
+    $out_port connect $port_net
 
     lappend report "$scan_in -> $scan_out: [llength $members] flops on $clock"
     puts "scan_stitch.tcl: $scan_in -> $scan_out, [llength $members] flops on $clock"
