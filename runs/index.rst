@@ -108,3 +108,25 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 5,599 cells
      - :doc:`top_signoff`
+   * - T6
+     - e45246c
+     - top
+     - GDS, sign-off checks
+     - +2.7 (flow), -15.2 (sign-off)
+     - 0
+     - -21.1 (sign-off)
+     - 2
+     - 0
+     - 69,743 cells
+     - :doc:`top_close`
+   * - S4
+     - 0d9eefc
+     - slice
+     - GDS
+     - -0.9 (flow), +10.8 (sign-off, trial S4f)
+     - -0.9
+     - +15.3 (flow)
+     - 4
+     - 0
+     - 44,908 cells
+     - :doc:`top_close`
