@@ -99,3 +99,66 @@ With T7 on S4f every south slice has a positive window (setup plus hold
 between +4 and +7 ps), but slices 4, 6 and 7 still miss setup by 3 to 16 ps.
 S4f and the SLVT trees are committed. The top has not yet been rebuilt and
 signed off on them, so the pending rows keep the figures of T6.
+
+Run T9: the top on slice S4
+---------------------------
+
+Run T9 is the top of commit 0898e72, built on the slice of run S4 with the
+SLVT register trees. ``signoff run --only slack,electrical`` on it passed
+electrical and hold (+0.6 ps at the fast corner, lookup5_req_addr[30] into
+slice 5) and missed setup by 12.9 ps on 33 endpoints, all of them lookup
+inputs of the south slices.
+
+A timing script of the same session read each slice's clock pin and its worst
+lookup-port paths from the sign-off check's database and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - clock pin, slow (ps)
+     - clock pin, fast (ps)
+     - setup, slow (ps)
+     - hold, fast (ps)
+     - sum (ps)
+   * - 4
+     - 463.7
+     - 363.0
+     - -11.6
+     - +11.8
+     - +0.2
+   * - 5
+     - 475.8
+     - 374.1
+     - -0.9
+     - +0.6
+     - -0.3
+   * - 6
+     - 466.0
+     - 365.2
+     - -9.8
+     - +9.5
+     - -0.3
+   * - 7
+     - 462.5
+     - 362.1
+     - -12.9
+     - +12.6
+     - -0.3
+
+Slice 5 reaches its clock 12 ps later than slices 4 and 7 at the slow corner
+and 11 ps later at the fast one, and it gains 11 ps of setup and loses 11 ps
+of hold for it. The SLVT clock buffers scale almost alike between the
+corners, so moving a slice's clock only moves its slack from one side to the
+other. Setup plus hold stays between -0.3 and +0.2 ps on every south slice,
+so no clock arrival closes both. The north slices, at 380 ps, keep 81 to
+93 ps of setup.
+
+The window is set by the slice's port-to-SRAM path, whose hold buffers take
+about twice as long at the slow corner as at the fast one, and by the top's
+port buffer on each lookup input (17 ps slow, about half that fast). Taking
+that buffer out would widen the window by about 8 ps, but slice 5 would then
+need its clock about 9 ps earlier than now, and the H-tree's routed arrivals
+differ by 12 ps where the placement estimate gave 1 ps. Neither is in this
+layout. The row in signoff/pending now carries the T9 figure, and the hold
+rows are gone.
