@@ -1,7 +1,7 @@
 # Bundoran-LPM
 
 SLICE_THREADS ?= 4
-TOP_THREADS ?= 6
+TOP_THREADS ?= 4
 SIGNOFF_THREADS ?= 4
 LEVEL ?= lpm_slice
 

@@ -56,11 +56,14 @@ export SCAN_EXCLUDE = *u_*sync.* *u_core_to_apb.* *u_apb_to_core.*
 # Clock tree: the core clock's trunk and H-tree are placed by script, and the
 # tree builder works below the eight taps and on the APB clock. Its buffers
 # are SLVT, as in the slice's tree, so that the top's registers and the
-# slices' keep their offset from the slow corner to the fast one.
+# slices' keep their offset from the slow corner to the fast one. Skew is
+# bounded at 30 ps, since without a bound the builder delays registers on
+# purpose, which spread the top's registers over 131 ps (run T9).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -clk_nets {clk_tap_0_out clk_tap_1_out clk_tap_2_out clk_tap_3_out clk_tap_4_out clk_tap_5_out clk_tap_6_out clk_tap_7_out pclk} \
   -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 
