@@ -55,7 +55,7 @@ place: synth
 # Clock tree, routing, GDS and, for the slice, its hand-off views
 ifeq ($(LEVEL),lpm_top)
 layout: place
-	$(BACKEND) top-cts top-route top-final top-gds
+	$(BACKEND) top-cts top-route top-final top-hold-eco top-gds
 else
 # The slice's global route leaves a few tracks of overflow, listed in
 # signoff/pending, which detailed routing clears.

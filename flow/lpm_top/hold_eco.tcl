@@ -1,0 +1,167 @@
+# Lookup port hold ECO
+
+# A lookup input reaches the slice through one port buffer. Where the routed
+# top leaves that path short of hold at the fast corner, the buffer takes a
+# slower threshold flavor of the same size. Flavors share one footprint, so
+# the routing stays as it is. The slow session records each flavor's setup
+# slack, and the fast session picks the fastest flavor that holds both
+# margins, then writes the database. The margins are small because the
+# sessions read sign-off's own parasitics and constraints.
+
+foreach name { ODB SPEF SDC LIBS CORNER_NAME TABLE } {
+  if { ![info exists ::env($name)] } {
+    error "hold_eco.tcl: $name is not set"
+  }
+}
+set corner $::env(CORNER_NAME)
+set hold_margin 1.0
+set setup_margin 2.0
+set flavors { SL L R }
+
+# Load the routed top at one corner
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+
+# Find the port buffers in front of the slices' lookup inputs
+set buffers {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "lpm_slice" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { ![string match lookup_req_* [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set buffer [$driver getInst]
+      set input [$buffer findITerm A]
+      if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+        continue
+      }
+      foreach port [[$input getNet] getBTerms] {
+        if { [string match lookup*_req_* [$port getName]] } {
+          lappend buffers [list [$buffer getName] [$port getName]]
+        }
+      }
+    }
+  }
+}
+puts [format "hold_eco: %d lookup port buffers at the %s corner" [llength $buffers] $corner]
+if { [llength $buffers] == 0 } {
+  error "hold_eco.tcl: no lookup port buffers found"
+}
+
+# Return the worst slack in ps through one port
+proc port_slack { port side } {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay $side]
+  if { [llength $paths] == 0 } {
+    error "hold_eco.tcl: no $side path from $port"
+  }
+  return [expr { [get_property [lindex $paths 0] slack] }]
+}
+
+# Name a buffer's master in another flavor
+proc flavor_master { master flavor } {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master "_ASAP7_75t_$flavor" name
+  return $name
+}
+
+# Record setup at the slow corner for every flavor of every buffer
+proc record_setup { block buffers flavors } {
+  set table [open $::env(TABLE) w]
+  foreach entry $buffers {
+    lassign $entry name port
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    foreach flavor $flavors {
+      replace_cell $name [flavor_master $master $flavor]
+      puts $table [join [list $name $port $flavor [format %.2f [port_slack $port max]]] "\t"]
+    }
+    replace_cell $name $master
+  }
+  close $table
+  puts "hold_eco: wrote $::env(TABLE)"
+}
+
+# Swap and save at the fast corner
+proc swap_short { block buffers flavors hold_margin setup_margin } {
+
+  # Read the slow corner's setup slack by buffer and flavor
+  set setup [dict create]
+  set table [open $::env(TABLE)]
+  while { [gets $table line] >= 0 } {
+    lassign [split $line "\t"] name port flavor slack
+    dict set setup $name $flavor $slack
+  }
+  close $table
+
+  # Swap each short buffer to the fastest flavor that holds both margins
+  set swapped 0
+  foreach entry $buffers {
+    lassign $entry name port
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set hold [port_slack $port min]
+    if { $hold >= $hold_margin } {
+      continue
+    }
+    if { ![dict exists $setup $name] } {
+      error "hold_eco.tcl: the slow corner's table has no $name"
+    }
+    set chosen ""
+    foreach flavor $flavors {
+      replace_cell $name [flavor_master $master $flavor]
+      set flavor_hold [port_slack $port min]
+      set flavor_setup [dict get $setup $name $flavor]
+      if { $flavor_hold >= $hold_margin && $flavor_setup >= $setup_margin } {
+        set chosen $flavor
+        break
+      }
+    }
+    if { $chosen eq "" } {
+      replace_cell $name $master
+      puts [format "hold_eco: %s (%s) hold %.1f ps, no flavor holds both margins" $name $port $hold]
+      continue
+    }
+    puts [format "hold_eco: %s (%s) %s to %s, hold %.1f to %.1f ps, setup %.1f ps" $name $port \
+      $master [flavor_master $master $chosen] $hold $flavor_hold $flavor_setup]
+    incr swapped
+  }
+  puts "hold_eco: $swapped buffers swapped"
+
+  # Save the database, then the DEF without routing obstructions and the
+  # netlist without physical cells, as the flow's final stage writes them
+  write_db $::env(ODB)
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_def [file rootname $::env(ODB)].def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [llength [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] { $mterm getSigType }] {POWER|GROUND}]] == 0 } {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical [file rootname $::env(ODB)].v
+}
+
+if { $corner eq "slow" } {
+  record_setup $block $buffers $flavors
+} else {
+  swap_short $block $buffers $flavors $hold_margin $setup_margin
+}
