@@ -44,7 +44,7 @@ SAVE_STAGE = cp $(BACKEND_RESULTS)/$(1).odb $(TOP_BUILD)/lpm_top_$(2).odb && \
   $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP_BUILD)/$(2)_def.log 2>&1 \
   || (tail -20 $(TOP_BUILD)/$(2)_def.log; exit 1)
 
-.PHONY: top-cts top-route top-final top-gds top-clock-report top-clock-report-flat top-flat-timing \
+.PHONY: top-cts top-route top-final top-hold-eco top-gds top-clock-report top-clock-report-flat top-flat-timing \
   top-clock-report-fault top-flat-timing-fault
 
 # Clock tree, with the port budgets read again behind it
@@ -69,6 +69,27 @@ top-final:
 	$(BACKEND) do-finish > $(TOP_BUILD)/final.log 2>&1 || (tail -40 $(TOP_BUILD)/final.log; exit 1)
 	$(call SAVE_STAGE,6_final,final)
 	cp $(BACKEND_RESULTS)/6_final.v $(BACKEND_RESULTS)/6_final.spef $(TOP_BUILD)/
+
+# Lookup port hold ECO on the final database, timed with sign-off's own
+# parasitics of the final layout, since the flow's extraction read these
+# ports about 11 ps more optimistic (run T10). The slow corner's session
+# records setup by flavor, the fast corner's swaps and saves.
+HOLD_ECO_RC := build/signoff/lpm_top-eco-rc
+HOLD_ECO = CORNER_NAME=$(1) ODB=$(BACKEND_RESULTS)/6_final.odb SPEF=$(HOLD_ECO_RC)/parasitics/$(3).spef \
+  SDC=constraints/lpm_top_func.sdc TABLE=$(TOP_BUILD)/hold_eco_setup.tsv \
+  LIBS="$(2) $(SRAM_LIB) $(SLICE_VIEWS)/lpm_slice_$(1).lib" \
+  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/lpm_top/hold_eco.tcl > $(TOP_BUILD)/hold_eco_$(1).log 2>&1 \
+  || (tail -20 $(TOP_BUILD)/hold_eco_$(1).log; exit 1)
+
+top-hold-eco:
+	@test -f $(BACKEND_RESULTS)/6_final.odb || { echo "top-hold-eco: run top-final first"; exit 1; }
+	signoff run signoff/lpm_top.toml --only parasitics -j $(THREADS) --out $(HOLD_ECO_RC) > $(TOP_BUILD)/hold_eco_rc.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/hold_eco_rc.log; exit 1)
+	$(call HOLD_ECO,slow,$(SLOW_CELL_LIBS),SS)
+	$(call HOLD_ECO,fast,$(FAST_CELL_LIBS),FF)
+	grep -h '^hold_eco:' $(TOP_BUILD)/hold_eco_slow.log $(TOP_BUILD)/hold_eco_fast.log
+	$(call SAVE_STAGE,6_final,final)
+	cp $(BACKEND_RESULTS)/6_final.v $(TOP_BUILD)/
 
 # GDS with the slices' layout merged in
 top-gds:
