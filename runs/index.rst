@@ -130,3 +130,47 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 44,908 cells
      - :doc:`top_close`
+   * - S4 (whole)
+     - 0d9eefc
+     - slice
+     - sign-off, whole
+     - +6.3 (sign-off)
+     - 0
+     - +15.3 (sign-off)
+     - 4
+     - 0
+     - 44,908 cells
+     - :doc:`top_close`
+   * - T9
+     - 0898e72
+     - top
+     - GDS, sign-off checks
+     - +7.3 (flow), -12.9 (sign-off)
+     - 0
+     - +0.6 (sign-off)
+     - 8
+     - 0
+     - 67,721 cells
+     - :doc:`top_close`
+   * - T10
+     - eab7a04
+     - top
+     - GDS, sign-off checks
+     - +29.8 (flow), +7.4 (sign-off)
+     - 0
+     - -2.2 (sign-off)
+     - 2
+     - 0
+     - 67,449 cells
+     - :doc:`top_close`
+   * - T11
+     - 721512c
+     - top
+     - GDS, hold ECO
+     - +29.8 (flow), +7.5 (ECO timing)
+     - 0
+     - +1.1 (ECO timing)
+     - 2
+     - 0
+     - 67,449 cells
+     - :doc:`top_close`

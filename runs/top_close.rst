@@ -162,3 +162,68 @@ need its clock about 9 ps earlier than now, and the H-tree's routed arrivals
 differ by 12 ps where the placement estimate gave 1 ps. Neither is in this
 layout. The row in signoff/pending now carries the T9 figure, and the hold
 rows are gone.
+
+Runs T10 and T11: skew bound and the hold ECO
+---------------------------------------------
+
+The flat clock report of T9 (``make checks``) missed three limits at the slow
+corner: insertion 686 ps against 650, skew across both levels 132.7 ps
+against 120, and 131.3 ps among the top's registers against 45. Sign-off's
+clocks check failed on the port skew of ``u_reset.core_out`` (85 ps against
+47.6 ps). The tree builder's log showed why: below the taps of slices 0 and
+4 the registers reached their clock up to 298 ps after the tap, against 168
+to 205 ps elsewhere. With no skew bound the builder delays registers on
+purpose where it helps a path.
+
+T10 passes ``-max_skew 30`` to the tree builder. The tree below every tap
+then ends between 176 and 196 ps, and the lookup ports gain as well, because
+the reference register of the port budgets moved with the mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T9
+     - T10
+     - limit
+   * - flat insertion, slow corner
+     - 686.0 ps
+     - 580.4 ps
+     - 650 ps
+   * - skew across both levels, slow corner
+     - 132.7 ps
+     - 39.6 ps
+     - 120 ps
+   * - skew among the top's registers, slow corner
+     - 131.3 ps
+     - 32.9 ps
+     - 45 ps
+   * - sign-off setup
+     - -12.9 ps
+     - +7.4 ps
+     - 0
+   * - sign-off hold
+     - +0.6 ps
+     - -2.2 ps (one endpoint)
+     - 0
+   * - global-route overflow
+     - 8
+     - 2
+     - listed
+
+Setup plus hold at the south lookup ports is now between +11.4 and +12.4 ps
+on every slice, so the remaining hold miss (lookup5_req_addr[30] into
+slice 5, whose clock pin arrives about 5 ps after the others') has room.
+The flow's own timing put that path at +8.5 ps of hold, about 11 ps more
+optimistic than sign-off, so its repair never saw it.
+
+T11 adds the hold ECO of ``flow/lpm_top/hold_eco.tcl`` after the final
+stage. It times the 331 lookup port buffers with sign-off's parasitics of
+the final layout and gives each buffer short of 1 ps of hold the fastest
+threshold flavor of its size that keeps 2 ps of setup. On T11 it changed one
+cell:
+
+::
+
+  hold_eco: input288 (lookup5_req_addr[30]) BUFx3_ASAP7_75t_SL to BUFx3_ASAP7_75t_R, hold -2.1 to 1.1 ps, setup 7.5 ps
+  hold_eco: 1 buffers swapped
