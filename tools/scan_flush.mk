@@ -20,9 +20,12 @@ SLICE_ODB ?= build/lpm_slice/orfs/results/asap7/lpm_slice/base/3_6_place_repair_
 SLICE_NETLIST := build/checks/lpm_slice/placed/lpm_slice.v
 FLUSH_NETLISTS = $(PLACED_NETLIST) $(SLICE_NETLIST)
 
+# Pin the slice's check folder, because an EQ_DIR given to this file on the
+# command line reaches the sub-make too
 .PHONY: $(SLICE_NETLIST)
 $(SLICE_NETLIST):
-	$(MAKE) --no-print-directory -f tools/eqcheck.mk placed-netlist LEVEL=lpm_slice ODB=$(SLICE_ODB) EQ_THREADS=$(FLUSH_THREADS)
+	$(MAKE) --no-print-directory -f tools/eqcheck.mk placed-netlist LEVEL=lpm_slice ODB=$(SLICE_ODB) EQ_THREADS=$(FLUSH_THREADS) \
+	  EQ_DIR=build/checks/lpm_slice
 else
 FLUSH_HOLDS ?= rst_n=1
 FLUSH_NETLISTS = $(PLACED_NETLIST)
