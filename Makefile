@@ -30,6 +30,7 @@ cases-check:
 include tools/ci.mk
 include tools/sim.mk
 include eco/eco.mk
+include tools/eco_layout.mk
 
 # Sign-off function checks of one level
 function:
@@ -133,6 +134,8 @@ signoff: top
 	$(MAKE) signoff-level LEVEL=lpm_top
 	$(MAKE) checks
 	$(MAKE) handoff
+	$(MAKE) eco-layout
+	$(MAKE) eco-signoff
 
 clean:
 	rm -rf build/*

@@ -212,4 +212,5 @@ sides held the ECO revision, since ``hot_bank`` then passes.
 
 The sign-off configurations used here are copies of the level configurations
 with ``design`` set to the descriptions that ``eco-design`` writes. Physical
-figures of the ECO revision come from its layout and are not recorded here.
+figures of the ECO revision come from its layout and are recorded in
+runs/eco.rst.

@@ -8,7 +8,8 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch
 # Name each step's stamp after the contents of everything that the steps read,
 # so that a repeated call finds its stamps and does nothing
 eco_hash = $(shell find $(1) -type f ! -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-16)
-ECO_HASH := $(call eco_hash,rtl model tb design.json designs/lpm_slice.json eco tools/sim.mk)
+ECO_HASH := $(call eco_hash,rtl model tb design.json designs/lpm_slice.json $(ECO_PATCHES) eco/eco_design.py \
+  eco/eco.mk tools/sim.mk)
 ECO_TREE_STAMP := $(ECO_STAMPS)/tree-$(ECO_HASH)
 ECO_CASES_STAMP := $(ECO_STAMPS)/cases-$(ECO_HASH)
 ECO_BENCH_STAMP := $(ECO_STAMPS)/bench-$(ECO_HASH)

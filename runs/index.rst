@@ -174,3 +174,14 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 67,449 cells
      - :doc:`top_close`
+   * - E7
+     - 721512c
+     - top, ECO on T11
+     - GDS, sign-off checks
+     - +8.9 (script), +6.6 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     -
+     - 0
+     - 91 cells added
+     - :doc:`eco`
