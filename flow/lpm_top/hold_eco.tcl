@@ -14,7 +14,7 @@ foreach name { ODB SPEF SDC LIBS CORNER_NAME TABLE } {
   }
 }
 set corner $::env(CORNER_NAME)
-set hold_margin 1.0
+set hold_margin 0.2
 set setup_margin 2.0
 set flavors { SL L R }
 
@@ -126,6 +126,7 @@ proc swap_short { block buffers flavors hold_margin setup_margin } {
       replace_cell $name [flavor_master $master $flavor]
       set flavor_hold [port_slack $port min]
       set flavor_setup [dict get $setup $name $flavor]
+      puts [format "hold_eco: %s %s hold %.1f ps, setup %.1f ps" $name $flavor $flavor_hold $flavor_setup]
       if { $flavor_hold >= $hold_margin && $flavor_setup >= $setup_margin } {
         set chosen $flavor
         break

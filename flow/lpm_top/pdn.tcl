@@ -18,8 +18,10 @@ add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {1.525} -pitch {6.2
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 
-# Via stacks through M7 carry no M7 strap, and the deck wants V6 and V8 cuts wider apart
-add_pdn_connect -grid {top} -layers {M5 M8} -cut_pitch {0.114 0.114}
+# Via stacks through M7 carry no M7 strap, and the deck wants V6 and V8 cuts
+# wider apart. Four rows of cuts keep the stack's M6 pads under the deck's
+# 0.64 um limit on an M6 shape's height, which the full 1.6 um crossing broke.
+add_pdn_connect -grid {top} -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slices: M7 straps cross the slices' M6 supply straps and join them to the
