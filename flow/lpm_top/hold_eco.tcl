@@ -1,11 +1,12 @@
 # Lookup port hold ECO
 
 # A lookup input reaches the slice through one port buffer. Where the routed
-# top leaves that path short of hold at the fast corner, the buffer takes a
-# slower threshold flavor of the same size. Flavors share one footprint, so
-# the routing stays as it is. The slow session records each flavor's setup
-# slack, and the fast session picks the fastest flavor that holds both
-# margins, then writes the database. The margins are small because the
+# top leaves that path short of hold at the fast corner or of setup at the
+# slow one, the buffer takes another threshold flavor of the same size.
+# Flavors share one footprint, so the routing stays as it is. The slow
+# session records each flavor's setup slack, and the fast session picks the
+# flavor that leaves the most of the smaller margin, then writes the
+# database. The margins are small because the
 # sessions read sign-off's own parasitics and constraints.
 
 foreach name { ODB SPEF SDC LIBS CORNER_NAME TABLE } {
@@ -108,37 +109,46 @@ proc swap_short { block buffers flavors hold_margin setup_margin } {
   }
   close $table
 
-  # Swap each short buffer to the fastest flavor that holds both margins
+  # Give each buffer short of either margin the flavor that leaves the most
+  # of the smaller margin
   set swapped 0
   foreach entry $buffers {
     lassign $entry name port
-    set inst [$block findInst $name]
-    set master [[$inst getMaster] getName]
-    set hold [port_slack $port min]
-    if { $hold >= $hold_margin } {
-      continue
-    }
     if { ![dict exists $setup $name] } {
       error "hold_eco.tcl: the slow corner's table has no $name"
     }
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set flavor [regsub {^.*_ASAP7_75t_} $master ""]
+    set hold [port_slack $port min]
+    set slow [dict get $setup $name $flavor]
+    if { $hold >= $hold_margin && $slow >= $setup_margin } {
+      continue
+    }
     set chosen ""
+    set best -1e9
     foreach flavor $flavors {
       replace_cell $name [flavor_master $master $flavor]
       set flavor_hold [port_slack $port min]
       set flavor_setup [dict get $setup $name $flavor]
       puts [format "hold_eco: %s %s hold %.1f ps, setup %.1f ps" $name $flavor $flavor_hold $flavor_setup]
-      if { $flavor_hold >= $hold_margin && $flavor_setup >= $setup_margin } {
+      set spare [expr { min($flavor_hold - $hold_margin, $flavor_setup - $setup_margin) }]
+      if { $spare >= 0 && $spare > $best } {
         set chosen $flavor
-        break
+        set best $spare
+        set chosen_hold $flavor_hold
+        set chosen_setup $flavor_setup
       }
     }
     if { $chosen eq "" } {
       replace_cell $name $master
-      puts [format "hold_eco: %s (%s) hold %.1f ps, no flavor holds both margins" $name $port $hold]
+      puts [format "hold_eco: %s (%s) hold %.1f ps, setup %.1f ps, no flavor holds both margins" \
+        $name $port $hold $slow]
       continue
     }
-    puts [format "hold_eco: %s (%s) %s to %s, hold %.1f to %.1f ps, setup %.1f ps" $name $port \
-      $master [flavor_master $master $chosen] $hold $flavor_hold $flavor_setup]
+    replace_cell $name [flavor_master $master $chosen]
+    puts [format "hold_eco: %s (%s) %s to %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $name $port \
+      $master [flavor_master $master $chosen] $hold $chosen_hold $slow $chosen_setup]
     incr swapped
   }
   puts "hold_eco: $swapped buffers swapped"
