@@ -138,27 +138,113 @@ puts "eco.tcl: core reset [$reset_n getName], line request [$line_request_n getN
   line grant [$line_grant getName]"
 
 # Choose where each grant is masked, before the edits change the timing
-# A grant whose driver is a plain AND, OR, NAND or NOR is masked on the
-# driver's input with the most setup slack, so that its late inputs pass no
-# added gate. Any other driver gets the mask behind its output.
+# A grant is forced to its masked value on whichever input pin has the most
+# setup slack, searched back through plain gates, inverters and buffers while
+# each net on the way has that gate as its only load. Masking such a pin masks
+# the grant and every load of it, and keeps the mask off the grant's late
+# inputs. A grant whose driver is no plain gate gets the mask behind its output.
+set point_nets {}
+foreach list [list $eco_any_roots $eco_grant_roots $eco_bank_copies] {
+  foreach point $list {
+    dict set point_nets [lindex $point end-1] 1
+  }
+}
+dict set point_nets [lindex $eco_line_grant 0] 1
+
+proc only_load { net iterm } {
+  if { [llength [$net getBTerms]] > 0 } { return 0 }
+  foreach other [$net getITerms] {
+    if { $other ne $iterm && ![$other isOutputSignal] } { return 0 }
+  }
+  return 1
+}
+
+# Input pins of a net's driver that force the net to value, each with the
+# value that forces it
+proc forcing_inputs { net value } {
+  set driver [driver_of $net]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(AND|OR|NAND|NOR)[2-5]x} $master -> kind] } {
+    set output_value [expr { $kind in { AND NOR } ? 0 : 1 }]
+    if { $value != $output_value } { return {} }
+    set input_value [expr { $kind in { AND NAND } ? 0 : 1 }]
+  } elseif { [regexp {^(INV|BUF)x} $master -> kind] } {
+    set input_value [expr { $kind eq "INV" ? !$value : $value }]
+  } else {
+    return {}
+  }
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend found [list $iterm $input_value]
+    }
+  }
+  return $found
+}
+
+proc pin_slack { iterm } {
+  set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_max]
+  if { ![string is double -strict $slack] } { return "" }
+  return $slack
+}
+
+proc best_mask_pin { net value depth } {
+  set best {}
+  foreach entry [forcing_inputs $net $value] {
+    lassign $entry iterm input_value
+    set slack [pin_slack $iterm]
+    if { $slack ne "" && ($best eq {} || $slack > [lindex $best 2]) } {
+      set best [list $iterm $input_value $slack]
+    }
+    set source [$iterm getNet]
+    if { $depth > 1 && ![dict exists $::point_nets [$source getName]] && [only_load $source $iterm] } {
+      set deeper [best_mask_pin $source $input_value [expr { $depth - 1 }]]
+      if { $deeper ne {} && ($best eq {} || [lindex $deeper 2] > [lindex $best 2]) } {
+        set best $deeper
+      }
+    }
+  }
+  return $best
+}
+
 set grant_inputs {}
 foreach point $eco_grant_roots {
   lassign $point slice net_name polarity
-  set inst [[driver_of [find_net $net_name]] getInst]
-  if { ![regexp {^(AND|OR|NAND|NOR)[2-5]x} [[$inst getMaster] getName] -> kind] } { continue }
-  set best ""
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } { continue }
-    set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
-    if { ![string is double -strict $slack] } { continue }
-    if { $best eq "" || $slack > $best_slack } {
-      set best $iterm
-      set best_slack $slack
+  set best [best_mask_pin [find_net $net_name] [expr { !$polarity }] 4]
+  if { $best ne {} } {
+    dict set grant_inputs $net_name $best
+  }
+}
+
+# Choose the copy of each slice's bank bit that the compare takes
+# The copies come with the most loaded first and the slice's own output last.
+# The first copy with 15 ps of setup slack or more is taken, so that the
+# compare's load does not slow the grants, which some copies feed. If none
+# has, the slice's output is taken by a buffer at the slice's pin, where the
+# added load costs the least.
+set copy_margin 15.0
+set bank_taps {}
+foreach copy $eco_bank_copies {
+  lassign $copy s i net_name polarity
+  set slack [pin_slack [driver_of [find_net $net_name]]]
+  if { $slack eq "" } { set slack 1e9 }
+  dict lappend bank_taps "$s $i" [list $net_name $polarity $slack]
+}
+dict for { key copies } $bank_taps {
+  set taken ""
+  foreach copy $copies {
+    if { [lindex $copy 2] >= $copy_margin } {
+      set taken $copy
+      break
     }
   }
-  if { $best ne "" } {
-    dict set grant_inputs $net_name [list $kind $best]
+  if { $taken eq "" } {
+    set taken [lindex $copies end]
   }
+  dict set bank_taps $key $taken
+  puts "eco.tcl: slice [lindex $key 0] bank bit [lindex $key 1] taken from [lindex $taken 0],\
+    [format %.1f [lindex $taken 2]] ps of slack"
 }
 
 # Count the cycles that the line write waits
@@ -205,7 +291,8 @@ add_cell eco_withhold_decode_gate BUFx4_ASAP7_75t_SL {A eco_withhold_n Y eco_wit
 add_cell eco_withhold_compare_gate BUFx4_ASAP7_75t_SL {A eco_withhold_n Y eco_withhold_compare_n}
 set pinned {}
 for { set i 0 } { $i < 3 } { incr i } {
-  lappend pinned [add_cell eco_line_bank_${i}_gate INVx4_ASAP7_75t_SL [list A $line_bank_n($i) Y eco_line_bank_$i]]
+  set inst [add_cell eco_line_bank_${i}_gate INVx4_ASAP7_75t_SL [list A $line_bank_n($i) Y eco_line_bank_$i]]
+  lappend pinned [list $inst [driver_of $line_bank_n($i)]]
   add_cell eco_line_bank_n_${i}_gate INVx3_ASAP7_75t_SL [list A eco_line_bank_$i Y eco_line_bank_n_$i]
   add_cell eco_compare_bank_${i}_gate BUFx6f_ASAP7_75t_SL [list A eco_line_bank_$i Y eco_compare_bank_$i]
 }
@@ -220,12 +307,18 @@ for { set b 0 } { $b < 8 } { incr b } {
 }
 
 # Compare each slice's bank with the withheld one, low on a match
-# Each bank bit is taken where the base's copies of it fan out most, near the
-# allocators, so that the compares add no wire to the slice's own output.
-foreach copy $eco_bank_copies {
-  lassign $copy s i net_name polarity
+# A copy short of the margin gains one short pin and no wire
+dict for { key taken } $bank_taps {
+  lassign $key s i
+  lassign $taken net_name polarity slack
+  set bit [find_net $net_name]
+  if { $slack < $copy_margin } {
+    set tap [add_cell eco_bank_tap_${s}_${i}_gate HB1xp67_ASAP7_75t_SL [list A $bit Y eco_bank_tap_${s}_$i]]
+    lappend pinned [list $tap [driver_of $bit]]
+    set bit eco_bank_tap_${s}_$i
+  }
   add_cell eco_bank_differs_${s}_${i}_gate [expr { $polarity ? "XOR2x2" : "XNOR2x2" }]_ASAP7_75t_SL \
-    [list A [find_net $net_name] B eco_compare_bank_$i Y eco_bank_differs_${s}_$i]
+    [list A $bit B eco_compare_bank_$i Y eco_bank_differs_${s}_$i]
 }
 for { set s 0 } { $s < 8 } { incr s } {
   add_cell eco_selected_n_${s}_gate OR4x2_ASAP7_75t_SL [list A eco_withhold_compare_n B eco_bank_differs_${s}_0 \
@@ -247,23 +340,21 @@ proc mask_point { name net_name polarity mask_n size } {
   set net [find_net $net_name]
   set driver [driver_of $net]
   if { [dict exists $::grant_inputs $net_name] } {
-    lassign [dict get $::grant_inputs $net_name] kind input
-    set low [expr { $kind eq ($polarity ? "AND" : "NAND") }]
-    set high [expr { $kind eq ($polarity ? "NOR" : "OR") }]
-    if { $low || $high } {
-      set source [$input getNet]
-      set masked [odb::dbNet_create $::block ${name}_in]
-      touch $source
-      $input disconnect
-      $input connect $masked
-      if { $low } {
-        add_cell $name AND2x2_ASAP7_75t_SL [list A $source B $mask_n Y $masked]
-      } else {
-        add_cell $name OR2x2_ASAP7_75t_SL [list A $source B [mask_high $mask_n] Y $masked]
-      }
-      puts "eco.tcl: masked $net_name by $mask_n on [[$input getInst] getName]/[[$input getMTerm] getName]"
-      return
+    lassign [dict get $::grant_inputs $net_name] input value slack
+    set source [$input getNet]
+    set masked [odb::dbNet_create $::block ${name}_in]
+    touch $source
+    $input disconnect
+    $input connect $masked
+    if { $value } {
+      set inst [add_cell $name OR2x2_ASAP7_75t_SL [list A $source B [mask_high $mask_n] Y $masked]]
+    } else {
+      set inst [add_cell $name AND2x2_ASAP7_75t_SL [list A $source B $mask_n Y $masked]]
     }
+    lappend ::pinned [list $inst $input]
+    puts "eco.tcl: masked $net_name by $mask_n on [[$input getInst] getName]/[[$input getMTerm] getName],\
+      [format %.1f $slack] ps of slack"
+    return
   }
   set raw [odb::dbNet_create $::block ${name}_raw]
   $driver disconnect
@@ -324,14 +415,18 @@ proc place_near_pins { inst } {
   return 1
 }
 
-foreach inst $pinned {
-  lassign [pin_center [driver_of [[$inst findITerm A] getNet]]] x y
+# Put each pinned cell on the pin that it serves, and the others among their pins
+set pinned_insts {}
+foreach entry $pinned {
+  lassign $entry inst target
+  lassign [pin_center $target] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  lappend pinned_insts $inst
 }
 for { set pass 0 } { $pass < 4 } { incr pass } {
   foreach inst $added_insts {
-    if { [lsearch -exact $pinned $inst] < 0 } {
+    if { [lsearch -exact $pinned_insts $inst] < 0 } {
       place_near_pins $inst
     }
   }

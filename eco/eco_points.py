@@ -8,6 +8,7 @@ import sys
 
 SLICES = 8
 BANKS = 8
+COPIES = 4
 
 
 def fail(message):
@@ -248,20 +249,23 @@ def main():
     grant_roots = [roots(grant_values[s], f"bank_grant of slice {s}") for s in range(SLICES)]
     line_grant_roots = roots(line_grant, "the line grant")
 
-    # Take each slice's bank bits where the base's copies fan out most
-    # The compares then add a short load near the allocators, and no wire to
-    # the slice's own output net.
+    # Offer the base's copies of each slice's bank bits that fan out most, and
+    # last the slice's own output. The compares then add a short load near the
+    # allocators, and no wire to the slice's output, unless the layout script
+    # finds every copy short of setup slack.
     bank_copies = []
     for s in range(SLICES):
         for position in range(3):
             target = bank_values[s][position]
             copies = [(netlist.loads.get(net, 0), net, 1 if base(net) == target else 0)
-                      for net in netlist.gates if base(net) in (target, ~target & mask)]
-            copies.append((netlist.loads.get(bank[s][position], 0), bank[s][position], 1))
-            loads, net, polarity = max(copies, key=lambda copy: (copy[0], copy[2], copy[1]))
-            bank_copies.append((s, position, net, polarity))
-            print(f"eco_points.py: slice {s} bank bit {position} at {net}"
-                  f"{'' if polarity else ' (inverted)'}, {loads} loads")
+                      for net in netlist.gates if base(net) in (target, ~target & mask)
+                      and net != bank[s][position]]
+            copies.sort(key=lambda copy: (copy[0], copy[2], copy[1]), reverse=True)
+            copies = copies[:COPIES] + [(netlist.loads.get(bank[s][position], 0), bank[s][position], 1)]
+            for loads, net, polarity in copies:
+                bank_copies.append((s, position, net, polarity))
+            print(f"eco_points.py: slice {s} bank bit {position} at " + ", ".join(
+                f"{net}{'' if polarity else ' (inverted)'} ({loads} loads)" for loads, net, polarity in copies))
     for b in range(BANKS):
         print(f"eco_points.py: bank {b} any_request at " + ", ".join(
             f"{net}{'' if polarity else ' (inverted)'}" for net, polarity in any_roots[b]))
