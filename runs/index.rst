@@ -166,10 +166,10 @@ macro area of the level. Records of the runs are beside this table.
    * - T11
      - 721512c
      - top
-     - GDS, hold ECO
-     - +29.8 (flow), +7.5 (ECO timing)
+     - GDS, whole sign-off
+     - +29.8 (flow), +7.4 (sign-off)
      - 0
-     - +1.1 (ECO timing)
+     - +1.1 (sign-off)
      - 2
      - 0
      - 67,449 cells
@@ -185,3 +185,25 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 91 cells added
      - :doc:`eco`
+   * - T12
+     - 347f1c9
+     - top
+     - GDS, whole sign-off (stopped in DRC)
+     - -1.7 (flow), -7.7 (sign-off)
+     - -2.0 (flow)
+     - +0.5 (ECO timing)
+     - 2
+     - 0
+     - 67,003 cells
+     - :doc:`top_whole`
+   * - T13
+     - eef94a6
+     - top
+     - GDS, whole sign-off
+     - -1.7 (flow, before the port ECO), +3.4 (sign-off)
+     - -2.0 (flow)
+     - +0.2 (sign-off)
+     - 2
+     - 0
+     - 67,003 cells
+     - :doc:`top_whole`

@@ -15,17 +15,17 @@ lpm_slice,timed_endpoints,31829
 lpm_slice,wire_length_um,700023
 lpm_top,bench_lookups_per_cycle,3.772
 lpm_top,bench_two_line_latency_cycles,12
-lpm_top,cell_area_um2,4720.46
+lpm_top,cell_area_um2,4962.39
 lpm_top,core_area_um2,590700
 lpm_top,die_area_um2,590700
 lpm_top,excepted_endpoints,5240
 lpm_top,exceptions,19
-lpm_top,hold_slack_ns,0.001115
+lpm_top,hold_slack_ns,0.000229
 lpm_top,max_delays_ns,10.952
 lpm_top,multicycles,3
 lpm_top,period_ns,0.952
-lpm_top,power_mw,1000.44
-lpm_top,setup_slack_ns,0.007373
+lpm_top,power_mw,1000.45
+lpm_top,setup_slack_ns,0.003355
 lpm_top,synth_cells,17053
 lpm_top,timed_endpoints,22508
-lpm_top,wire_length_um,1.71383e+06
+lpm_top,wire_length_um,1.70671e+06

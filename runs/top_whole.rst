@@ -52,3 +52,43 @@ sign-off's parasitics at each corner. On T13 it changed 22 buffers:
 -7.6 ps to at least +5.7 ps, hold staying above +13 ps), and three became
 slower for hold (lookup2_req_addr[30], lookup5_req_addr[30] and
 lookup6_req_addr[30], the last at +0.5 ps).
+
+The whole run of T13 passed every check, DRC and the levels check included:
+
+::
+
+  PASS  slack        36 of 36 items passed, 447 s
+  PASS  lvs          7 of 7 items passed, 1508 s
+  PASS  ir           2 of 2 items passed, 2288 s
+  PASS  drc          3 of 3 items passed, 3937 s
+          note: the deck ran on 1206 of the die's 6030 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T11
+     - T13
+     - limit
+   * - setup, all modes and corners
+     - +7.4 ps
+     - +3.4 ps
+     - 0
+   * - hold, all modes and corners
+     - +1.1 ps
+     - +0.2 ps
+     - 0
+   * - static drop, an estimate on the typical-only SRAM model
+     - under the limit
+     - 0.96%
+     - 2%
+   * - DRC rules that stock blocks do not break
+     - M6.W.2, 3,887 markers
+     - none
+     - none
+
+The figures are recorded in runs/signoff.csv. The DRC deck checks a draw of
+1,206 of the die's 6,030 windows, so windows outside the draw were not
+checked by this run.
