@@ -17,7 +17,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # Port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Leave the driver out of timing views, or every arc of the view would carry its delay
+if {![info exists ::env(LPM_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Derates

@@ -31,3 +31,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze, 208.008 x 254.88 um for 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53020

@@ -79,3 +79,8 @@ min = 2.5
 [[goal]]
 figure = "bench_two_line_latency_cycles"
 max = 15
+
+# Outline at RTL freeze, 892.242 x 662.04 um, about 4:3 with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 590710
