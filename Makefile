@@ -12,7 +12,7 @@ SLICE_VIEWS := build/lpm_slice/views
 SLICE_LIB := $(SLICE_VIEWS)/lpm_slice_slow.lib
 
 .PHONY: test cases cases-check function coverage synth place layout views slice top early \
-  check-floorplan check-floorplan-fault check-flow equivalence picture checks handoff \
+  check-floorplan check-floorplan-fault check-flow equivalence picture cells checks handoff \
   signoff-level signoff clean
 
 # Continuous-integration suite
@@ -90,28 +90,63 @@ check-flow:
 # Last netlist of the level's flow against its RTL
 equivalence: equivalence-final
 
-# Layout picture of the final top for the README
+# Layout pictures of the final top and slice for the README, and the placed
+# cells of each level by kind
+PICTURE_ENV = PLATFORM_DIR=$${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 WIDTH=1200 QT_QPA_PLATFORM=offscreen
 picture:
-	PLATFORM_DIR=$${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 BLOCK_LEFS=$(SLICE_VIEWS)/lpm_slice.lef \
-	  DEF=build/lpm_top/lpm_top_final.def RESOLUTION=1.5 PNG=$(CURDIR)/runs/img/lpm_top.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+	$(PICTURE_ENV) BLOCK_LEFS=$(SLICE_VIEWS)/lpm_slice.lef DEF=build/lpm_top/lpm_top_final.def \
+	  TRUNK_NETS='clk clk_trunk_* clk_htree_* clk_tap_*_out' TITLE='lpm_top, run $(PICTURE_RUN)' \
+	  PNG=$(CURDIR)/runs/img/lpm_top.png openroad -gui -no_init -threads 2 -exit scripts/layout_picture.tcl
+	$(PICTURE_ENV) DEF=build/lpm_slice/lpm_slice_final.def TITLE='lpm_slice, run $(PICTURE_SLICE_RUN)' \
+	  PNG=$(CURDIR)/runs/img/lpm_slice.png openroad -gui -no_init -threads 2 -exit scripts/layout_picture.tcl
+PICTURE_RUN ?= T13
+PICTURE_SLICE_RUN ?= S4
+
+cells:
+	python3 scripts/cell_breakdown.py --out runs/cells.rst --faults build/pictures/cells
 
 # The project's own checks on the final layouts of both levels: scan flush,
 # clock insertion and skew across both levels, flat timing, the four-state
-# reset simulation, the SLVT share and the core utilization
+# reset simulation, the SLVT share and the core utilization. Every check runs
+# even after another has failed, and checks fails if any did.
 KIT_LEF = $${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 CELL_LEFS = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x128.lef
 SLICE_FINAL := build/lpm_slice/lpm_slice_final
 TOP_FINAL := build/lpm_top/lpm_top_final
+OWN_CHECKS := check-scan-slice check-scan-top check-clock-flat check-flat-timing check-reset \
+  check-slvt check-utilization
+
+# The top's flat clock and timing reports read sign-off's own extraction of
+# the final top, which the lookup-port ECO made, since the flow's extraction
+# reads the top's clock about 70 ps faster (runs/flat_timing.rst)
+TOP_RC_SPEF := build/signoff/lpm_top-eco-rc/parasitics/SS.spef
+
+.PHONY: $(OWN_CHECKS)
 checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+check-scan-slice:
 	$(MAKE) --no-print-directory -f tools/scan_flush.mk scan-flush LEVEL=lpm_slice ODB=$(SLICE_FINAL).odb
+
+check-scan-top:
 	$(MAKE) --no-print-directory -f tools/scan_flush.mk scan-flush LEVEL=lpm_top ODB=$(TOP_FINAL).odb \
 	  SLICE_ODB=$(SLICE_FINAL).odb
-	$(BACKEND) top-clock-report-flat top-flat-timing
+
+check-clock-flat:
+	$(BACKEND) top-clock-report-flat FLAT_TOP_SPEF=$(TOP_RC_SPEF)
+
+check-flat-timing:
+	$(BACKEND) top-flat-timing FLAT_TOP_SPEF=$(TOP_RC_SPEF)
+
+check-reset:
 	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-x NETLIST=build/lpm_top/synth/lpm_top.v
+
+check-slvt:
 	python3 scripts/slvt_share.py $(SLICE_FINAL).v --limit 32
 	python3 scripts/slvt_share.py build/lpm_top/6_final.v --limit 32
+
+check-utilization:
 	python3 scripts/utilization.py build/lpm_slice/lpm_slice_floorplan.def --target 62 --tolerance 2 \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef))
 
@@ -125,17 +160,54 @@ handoff:
 	  constraints/lpm_top_func.sdc constraints/lpm_top_shift.sdc $(HANDOFF)/lpm_top/
 	ls -l $(HANDOFF)/*
 
-# Whole sign-off run of one level, then of both with the project's own checks
+# Whole sign-off run of one level
 signoff-level:
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS)
 
-signoff: top
-	$(MAKE) signoff-level LEVEL=lpm_slice
-	$(MAKE) signoff-level LEVEL=lpm_top
-	$(MAKE) checks
-	$(MAKE) handoff
-	$(MAKE) eco-layout
-	$(MAKE) eco-signoff
+# Both revisions from the sources, with independent parts side by side: the
+# slice's sign-off beside the top's and the ECO's layout, then the top's and
+# the ECO's sign-offs beside the project's own checks of both revisions. The
+# thread counts add up to the machine's 15 cores.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_RECORD ?= --record
+SLICE_SIGNOFF_THREADS ?= 8
+TOP_SIGNOFF_THREADS ?= 6
+ECO_SIGNOFF_THREADS ?= 5
+SIGNOFF_LEVELS := lpm_slice lpm_top lpm_top_eco
+
+signoff:
+	$(MAKE) --no-print-directory slice
+	$(MAKE) --no-print-directory -j2 signoff-run-lpm_slice layout-top-eco
+	$(MAKE) --no-print-directory -k -j3 signoff-run-lpm_top signoff-run-lpm_top_eco checks-both
+	$(MAKE) --no-print-directory signoff-verdicts
+
+.PHONY: layout-top-eco checks-both signoff-verdicts $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+
+layout-top-eco:
+	$(MAKE) --no-print-directory layout LEVEL=lpm_top
+	$(MAKE) --no-print-directory eco-design eco-synth eco-layout
+
+checks-both:
+	@$(MAKE) --no-print-directory checks; base=$$?; $(MAKE) --no-print-directory eco-checks; eco=$$?; \
+	  echo "own checks: base revision exit $$base, ECO revision exit $$eco"; test $$base -eq 0 -a $$eco -eq 0
+
+# Each run's log keeps its verdict, which signoff-verdicts reads back
+SIGNOFF_CONFIG_lpm_slice := signoff/lpm_slice.toml -j $(SLICE_SIGNOFF_THREADS)
+SIGNOFF_CONFIG_lpm_top := signoff/lpm_top.toml -j $(TOP_SIGNOFF_THREADS)
+SIGNOFF_CONFIG_lpm_top_eco := signoff/lpm_top_eco.toml -D base=$(ECO_BASE) -j $(ECO_SIGNOFF_THREADS)
+
+$(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $* started at $$(date -u +%H:%M:%S)"
+	@signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	  echo "signoff: $* ended at $$(date -u +%H:%M:%S) with exit $$?"; tail -n 1 $(SIGNOFF_LOGS)/$*.log
+
+signoff-verdicts:
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null); \
+	  echo "$$level: $${verdict:-no verdict}"; \
+	  echo "$$verdict" | grep -q "^SIGNOFF PASS $$level:" || status=1; \
+	done; exit $$status
 
 clean:
 	rm -rf build/*

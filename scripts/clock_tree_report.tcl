@@ -121,12 +121,21 @@ foreach line [split $annotation "\n"] {
   if { ![regexp {^\s+(\S+)$} $line -> name] } {
     continue
   }
+  # An input port drives its net as a pin does
   set pin [get_pins -quiet $name]
   if { [llength $pin] == 0 } {
-    stop "the annotation report names $name, which is no pin"
+    set port [get_ports -quiet $name]
+    if { [llength $port] == 0 } {
+      stop "the annotation report names $name, which is no pin or port"
+    }
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if { [llength $net] == 0 || [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]] } {
+  if { [llength $net] == 0 } {
     continue
   }
   set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
