@@ -33,7 +33,7 @@ ECO_CELL_LIBS := $(foreach vt,LVT RVT SLVT,\
 ECO_LIBS := $(ECO_CELL_LIBS) $(ECO_SLICE_LIB) $(ECO_LIB_DIR)/fakeram_256x128.lib
 
 .PHONY: eco-files eco-synth eco-layout eco-gds eco-equivalence eco-scan-flush eco-signoff \
-  eco-points-fault eco-equivalence-fault
+  eco-points-fault eco-equivalence-fault eco-checks
 
 # File list of the patched RTL, with paths into the tree
 eco-files: eco-tree
@@ -123,3 +123,44 @@ eco-scan-flush:
 eco-signoff: eco-design eco-synth
 	@test -f $(ECO_GDS) || { echo "eco-signoff: run eco-layout first"; exit 1; }
 	signoff run signoff/lpm_top_eco.toml -D base=$(ECO_BASE) -j $(ECO_THREADS)
+
+# The project's own checks of the ECO layout, as on the base: scan flush,
+# clock report and flat timing across both levels on sign-off's parasitics,
+# the four-state reset check of the patched RTL and its netlist, the SLVT
+# share, and the count of cells that the script added and moved. Every check
+# runs even after another has failed.
+ECO_RC := build/signoff/lpm_top_eco-rc
+ECO_TIMING := $(ECO_CHECKS)/timing
+ECO_CHANGE_LIMIT := 300
+ECO_OWN_CHECKS := eco-check-count eco-scan-flush eco-check-timing eco-check-reset eco-check-slvt
+
+.PHONY: $(ECO_OWN_CHECKS)
+eco-checks:
+	@test -f $(ECO_FINAL).odb || { echo "eco-checks: run eco-layout first"; exit 1; }
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS)
+	@echo "eco-checks: PASS"
+
+eco-check-count:
+	@line=$$(grep -E '^eco.tcl: [0-9]+ cells added, [0-9]+ base cells moved' $(ECO_LAYOUT)/eco.log) \
+	  || { echo "eco-checks: no count of added and moved cells in $(ECO_LAYOUT)/eco.log"; exit 1; }; \
+	added=$$(echo "$$line" | awk '{ print $$2 }'); moved=$$(echo "$$line" | awk '{ print $$6 }'); \
+	echo "eco-checks: $$added cells added and $$moved base cells moved, at most $(ECO_CHANGE_LIMIT) allowed"; \
+	test $$((added + moved)) -le $(ECO_CHANGE_LIMIT)
+
+eco-check-timing:
+	@mkdir -p $(ECO_CHECKS)
+	signoff run signoff/lpm_top_eco.toml -D base=$(ECO_BASE) --only parasitics -j $(ECO_THREADS) \
+	  --out $(ECO_RC) > $(ECO_CHECKS)/parasitics.log 2>&1 || { tail -20 $(ECO_CHECKS)/parasitics.log; exit 1; }
+	@test -s $(ECO_RC)/parasitics/SS.spef || { echo "eco-checks: no parasitics in $(ECO_RC)"; exit 1; }
+	mkdir -p $(ECO_TIMING)
+	$(MAKE) --no-print-directory -k -f tools/top_backend.mk top-clock-report-flat top-flat-timing \
+	  THREADS=$(ECO_THREADS) TOP_BUILD=$(ECO_TIMING) SLICE_BUILD=$(ECO_BASE)/lpm_slice SLICE_VIEWS=$(ECO_SLICE_VIEWS) \
+	  FLAT_TOP_NETLIST=$(ECO_FINAL).v FLAT_TOP_SPEF=$(ECO_RC)/parasitics/SS.spef
+
+eco-check-reset: eco-files
+	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-x RESET_DIR=$(ECO_CHECKS)/reset \
+	  RESET_RTL="$$(grep -Ev '^[[:space:]]*(//|#|$$)' $(ECO_FILES) | tr '\n' ' ')" \
+	  NETLIST=$(ECO_SYNTH)/lpm_top.v SLICE_NETLIST=$(ECO_BASE)/lpm_slice/synth/lpm_slice.v
+
+eco-check-slvt:
+	python3 scripts/slvt_share.py $(ECO_FINAL).v --limit 32
