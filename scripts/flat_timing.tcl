@@ -36,9 +36,29 @@ if { [llength $slices] != 8 } {
   stop "expected 8 slices, found [llength $slices]"
 }
 
-# Constraints against the built tree
+# Parasitics of the top and of each slice copy, ahead of the constraints, so
+# that the mean clock arrival counts the wires
+read_spef $::env(TOP_SPEF)
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+}
+
+# Constraints against the built tree, with the port budgets counted from the
+# top's own registers as in the top's sign-off
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+set file [open $::env(SDC)]
+set constraints [read $file]
+close $file
+set helper [file join [file dirname [file normalize [info script]]] top_mean_arrival.tcl]
+set count [regsub -line {^source \S+/sdc\.tcl$} $constraints "&\nsource $helper" constraints]
+if { $count != 1 } {
+  stop "$::env(SDC) does not source the sign-off's SDC helpers exactly once"
+}
+set copy [file tempfile copy_path flat_timing.sdc]
+puts $copy $constraints
+close $copy
+read_sdc $copy_path
+file delete $copy_path
 set_propagated_clock [all_clocks]
 
 # The SRAMs inside the slices have only a typical view, so their arcs take 10%
@@ -49,11 +69,8 @@ if { [llength $srams] == 0 } {
 set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
-# Parasitics of the top and of each slice copy
+# The top's parasitics again, since the SDC's port loads came after them
 read_spef $::env(TOP_SPEF)
-foreach slice $slices {
-  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
-}
 
 # Every driven net must carry parasitics
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
