@@ -2,7 +2,7 @@
 
 # The level comes from the goal (lpm_top-place) unless LEVEL is given
 FLOW_STEPS := synth floorplan place check timing views views-placed views-routed cts grt route final \
-  clock-report stages clean
+  sta clock-report stages clean
 LEVEL ?= $(or $(firstword $(foreach goal,$(MAKECMDGOALS),$(if $(filter $(addprefix %-,$(FLOW_STEPS)),$(goal)),$(firstword $(subst -, ,$(goal)))))),lpm_slice)
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -244,6 +244,17 @@ $(STAMPS)/views.key: $(call stale,views,$(VIEW_KEY),$(LEVEL_BUILD)/views/$(LEVEL
 	cp $(ORFS_RESULTS)/6_final.v $(LEVEL_BUILD)/views/$(LEVEL).v
 	$(call STAMP,views,$(VIEW_KEY))
 
+# Time the final database on sign-off's parasitics of the final DEF
+include tools/final_timing.mk
+STA_RC := build/signoff/$(LEVEL)-rc
+STA_DIR := $(LEVEL_BUILD)/sta
+$(LEVEL)-sta:
+	@test -f $(LEVEL_BUILD)/$(LEVEL)_final.def || { echo "$(LEVEL)-sta: run $(LEVEL)-final first"; exit 1; }
+	signoff run signoff/$(LEVEL).toml --only parasitics -j $(THREADS) --out $(STA_RC) > $(LEVEL_BUILD)/sta_rc.log 2>&1 \
+	  || (tail -20 $(LEVEL_BUILD)/sta_rc.log; exit 1)
+	$(call FINAL_TIMING,$(LEVEL),$(LEVEL_BUILD)/$(LEVEL)_final.odb,$(STA_RC),$(STA_DIR),$(MACRO_LIBS))
+	$(STAGE_REPORT) --stage sta --reports $(STA_DIR) --database $(LEVEL_BUILD)/$(LEVEL)_final.odb
+
 # Insertion and skew at the slow and fast corners, a session each; CLOCK_STAGE picks the database
 CLOCK_STAGE ?= final
 $(LEVEL)-clock-report:
@@ -258,6 +269,7 @@ $(LEVEL)-clock-report:
 # Figures of every stage that has run
 $(LEVEL)-stages:
 	@for stage in place cts grt route final; do $(STAGE_REPORT) --stage $$stage --quiet-missing || exit 1; done
+	@$(STAGE_REPORT) --stage sta --reports $(STA_DIR) --database $(LEVEL_BUILD)/$(LEVEL)_final.odb --quiet-missing
 
 else
 

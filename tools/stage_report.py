@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Figures of one layout stage from the flow's logs and metrics."""
+"""Figures of one layout stage from the flow's logs and metrics, or of the final timing from its reports."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -17,6 +18,12 @@ STAGES = {
 }
 # Lines that the repair hooks print after their last repair
 HOOK_MARKER = "=== figures after repair"
+
+# Sessions of the final timing (scripts/final_timing.tcl), one report each
+STA_MODES = ("func", "shift")
+STA_CORNERS = ("slow", "typical", "fast")
+STA_DONE = "final_timing: done"
+STA_ROW = re.compile(r"^(setup|hold) wns (\S+) ps, tns (\S+) ps, (\d+) violating endpoints$", re.M)
 
 
 class ReportError(Exception):
@@ -53,15 +60,82 @@ def overflow(log_text):
     return int(rows[-1][2])
 
 
+def sha256(path):
+    if not os.path.isfile(path):
+        raise ReportError(f"missing database {path}")
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def session_figures(path, mode, corner, database_sha):
+    """Setup and hold of one final timing session: {kind: (wns, tns, count)}."""
+    if not os.path.isfile(path):
+        raise ReportError(f"missing report {path}")
+    with open(path) as handle:
+        text = handle.read()
+    if STA_DONE not in text:
+        raise ReportError(f"{path} did not finish")
+    match = re.search(r"^database (\S+) sha256 (\S+)$", text, re.M)
+    if not match:
+        raise ReportError(f"{path} does not name its database")
+    if database_sha and match.group(2) != database_sha:
+        raise ReportError(f"{path} timed another database than the one now at {match.group(1)}; "
+                          "run the final timing again")
+    at = text.rfind(f"=== summary {mode} {corner}")
+    if at < 0:
+        raise ReportError(f"{path} has no summary of {mode} {corner}")
+    rows = {kind: (float(wns), float(tns), int(count)) for kind, wns, tns, count in STA_ROW.findall(text[at:])}
+    for kind in ("setup", "hold"):
+        if kind not in rows:
+            raise ReportError(f"the summary in {path} lacks {kind}")
+    return rows
+
+
+def sta_report(args):
+    """Worst setup and hold over every mode and corner of the final timing."""
+    if not args.reports:
+        raise ReportError("the sta stage needs --reports")
+    if args.quiet_missing and not os.path.isdir(args.reports):
+        return 0
+    database_sha = sha256(args.database) if args.database else None
+    sessions = {}
+    for mode in STA_MODES:
+        for corner in STA_CORNERS:
+            path = os.path.join(args.reports, f"{mode}_{corner}.rpt")
+            sessions[(mode, corner)] = session_figures(path, mode, corner, database_sha)
+            setup, hold = sessions[(mode, corner)]["setup"], sessions[(mode, corner)]["hold"]
+            print(f"  {mode} {corner}: setup {setup[0]:.1f} ps (tns {setup[1]:.1f} ps, {setup[2]} failing), "
+                  f"hold {hold[0]:.1f} ps (tns {hold[1]:.1f} ps, {hold[2]} failing)")
+
+    setup_at = min(sessions, key=lambda key: sessions[key]["setup"][0])
+    tns_at = min(sessions, key=lambda key: sessions[key]["setup"][1])
+    hold_at = min(sessions, key=lambda key: sessions[key]["hold"][0])
+    wns = sessions[setup_at]["setup"][0]
+    tns = sessions[tns_at]["setup"][1]
+    hold = sessions[hold_at]["hold"][0]
+    print(f"stage_report: sta (worst setup in {' '.join(setup_at)}, hold in {' '.join(hold_at)}): "
+          f"wns {wns:.2f} ps, tns {tns:.2f} ps, hold {hold:.2f} ps")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--logs", required=True, help="the flow's log folder of the level")
-    parser.add_argument("--stage", required=True, choices=sorted(STAGES))
+    parser.add_argument("--logs", help="the flow's log folder of the level")
+    parser.add_argument("--stage", required=True, choices=sorted(STAGES) + ["sta"])
+    parser.add_argument("--reports", help="the final timing's report folder, for the sta stage")
+    parser.add_argument("--database", help="the database that the final timing must have read")
     parser.add_argument("--max-overflow", type=int, help="fail above this global-route overflow")
     parser.add_argument("--min-wns", type=float, help="fail below this setup WNS in ps")
     parser.add_argument("--quiet-missing", action="store_true", help="skip a stage that has not run")
     args = parser.parse_args()
 
+    if args.stage == "sta":
+        return sta_report(args)
+    if not args.logs:
+        raise ReportError(f"the {args.stage} stage needs --logs")
     log_name, metrics_name, prefix = STAGES[args.stage]
     log_path = os.path.join(args.logs, log_name)
     if args.quiet_missing and not os.path.isfile(log_path):

@@ -44,7 +44,7 @@ SAVE_STAGE = cp $(BACKEND_RESULTS)/$(1).odb $(TOP_BUILD)/lpm_top_$(2).odb && \
   $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP_BUILD)/$(2)_def.log 2>&1 \
   || (tail -20 $(TOP_BUILD)/$(2)_def.log; exit 1)
 
-.PHONY: top-cts top-route top-final top-hold-eco top-gds top-clock-report top-clock-report-flat top-flat-timing \
+.PHONY: top-cts top-route top-final top-hold-eco top-sta top-gds top-clock-report top-clock-report-flat top-flat-timing \
   top-clock-report-fault top-flat-timing-fault
 
 # Clock tree, with the port budgets read again behind it
@@ -90,6 +90,16 @@ top-hold-eco:
 	grep -h '^hold_eco:' $(TOP_BUILD)/hold_eco_slow.log $(TOP_BUILD)/hold_eco_fast.log
 	$(call SAVE_STAGE,6_final,final)
 	cp $(BACKEND_RESULTS)/6_final.v $(TOP_BUILD)/
+
+# Time the top after the port ECO, on the parasitics that the ECO read. The
+# ECO swaps flavors of one footprint only, so sign-off's extraction of the
+# final DEF before it still holds every wire.
+include tools/final_timing.mk
+top-sta:
+	@test -f $(TOP_BUILD)/lpm_top_final.odb || { echo "top-sta: run top-final first"; exit 1; }
+	@test -f $(HOLD_ECO_RC)/parasitics/SS.spef || { echo "top-sta: run top-hold-eco first"; exit 1; }
+	$(call FINAL_TIMING,lpm_top,$(TOP_BUILD)/lpm_top_final.odb,$(HOLD_ECO_RC),$(TOP_BUILD)/sta,$(SRAM_LIB) $(SLICE_VIEWS)/lpm_slice_%.lib)
+	python3 tools/stage_report.py --stage sta --reports $(TOP_BUILD)/sta --database $(TOP_BUILD)/lpm_top_final.odb
 
 # GDS with the slices' layout merged in
 top-gds:
