@@ -12,7 +12,7 @@ SLICE_VIEWS := build/lpm_slice/views
 SLICE_LIB := $(SLICE_VIEWS)/lpm_slice_slow.lib
 
 .PHONY: test cases cases-check function coverage synth place layout views slice top early \
-  check-floorplan check-floorplan-fault check-flow equivalence picture cells checks handoff \
+  check-floorplan check-floorplan-fault check-flow check-flow-fault equivalence picture cells checks handoff \
   signoff-level signoff clean
 
 # Continuous-integration suite
@@ -56,12 +56,12 @@ place: synth
 # Clock tree, routing, GDS and, for the slice, its hand-off views
 ifeq ($(LEVEL),lpm_top)
 layout: place
-	$(BACKEND) top-cts top-route top-final top-hold-eco top-gds
+	$(BACKEND) top-cts top-route top-final top-hold-eco top-gds top-sta
 else
 # The slice's global route leaves a few tracks of overflow, listed in
 # signoff/pending, which detailed routing clears.
 layout: place
-	$(FLOW) ROUTE_MAX_OVERFLOW=5 $(LEVEL)-final $(LEVEL)-views
+	$(FLOW) ROUTE_MAX_OVERFLOW=5 $(LEVEL)-final $(LEVEL)-views $(LEVEL)-sta
 endif
 
 # Both levels to GDS, the slice first
@@ -83,9 +83,12 @@ check-floorplan:
 check-floorplan-fault:
 	python3 scripts/check_floorplan.py --level lpm_slice --self-test
 
-# Routed results against the open items
+# Routed results against the open items, the final timing's included
 check-flow:
 	python3 scripts/check_flow.py --level $(LEVEL) --stage final
+
+check-flow-fault:
+	python3 scripts/check_flow.py --level $(LEVEL) --self-test
 
 # Last netlist of the level's flow against its RTL
 equivalence: equivalence-final
@@ -150,15 +153,8 @@ check-utilization:
 	python3 scripts/utilization.py build/lpm_slice/lpm_slice_floorplan.def --target 62 --tolerance 2 \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef))
 
-# Hand-off views of both levels
-HANDOFF := build/handoff
-handoff:
-	mkdir -p $(HANDOFF)/lpm_slice $(HANDOFF)/lpm_top
-	cp build/lpm_slice/lpm_slice.gds $(SLICE_VIEWS)/lpm_slice.lef $(SLICE_VIEWS)/lpm_slice_*.lib \
-	  $(SLICE_VIEWS)/lpm_slice.v $(SLICE_VIEWS)/lpm_slice_*.spef $(SLICE_VIEWS)/lpm_slice.sdc $(HANDOFF)/lpm_slice/
-	cp build/lpm_top/lpm_top.gds build/lpm_top/6_final.v build/lpm_top/6_final.spef \
-	  constraints/lpm_top_func.sdc constraints/lpm_top_shift.sdc $(HANDOFF)/lpm_top/
-	ls -l $(HANDOFF)/*
+# Hand-off sets of the slice and both revisions of the top
+include tools/handoff.mk
 
 # Whole sign-off run of one level
 signoff-level:

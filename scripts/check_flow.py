@@ -4,8 +4,10 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
+import tempfile
 
 # Flow logs of each level and stage
 LOGS = {
@@ -13,6 +15,12 @@ LOGS = {
     ("lpm_slice", "later"): "build/lpm_slice/orfs/logs/asap7/lpm_slice/base",
     ("lpm_top", "place"): "build/lpm_top/orfs/logs/asap7/lpm_top/base",
     ("lpm_top", "later"): "build/lpm_top/backend/logs/asap7/lpm_top/base",
+}
+
+# Final timing of each level: its report folder and the database it must have read
+TIMING = {
+    "lpm_slice": ("build/lpm_slice/sta", "build/lpm_slice/lpm_slice_final.odb"),
+    "lpm_top": ("build/lpm_top/sta", "build/lpm_top/lpm_top_final.odb"),
 }
 
 # Figure, the stage that gives it, its sign, and its unit
@@ -25,11 +33,14 @@ FIGURES = {
     "final": (
         ("overflow", "grt", "overflow", "tracks of global-route overflow"),
         ("drc", "route", "drc", "router DRC violations"),
-        ("setup", "final", "wns", "ps of setup slack"),
-        ("setup_total", "final", "tns", "ps of total negative setup slack"),
-        ("hold", "final", "hold", "ps of hold slack"),
+        ("setup", "sta", "wns", "ps of setup slack"),
+        ("setup_total", "sta", "tns", "ps of total negative setup slack"),
+        ("hold", "sta", "hold", "ps of hold slack"),
     ),
 }
+
+# Ways to break a copy of the final timing reports, each of which must fail the check
+FAULTS = ("setup_miss", "hold_miss", "missing_session", "unfinished", "other_database")
 
 
 class CheckError(Exception):
@@ -59,21 +70,111 @@ def read_pending(path):
     return rows
 
 
-def stage_figures(level, stage):
+def stage_figures(level, stage, reports=None):
     """Figures of one stage, as the stage report prints them."""
-    logs = LOGS[(level, "place" if stage == "place" else "later")]
-    if not os.path.isdir(logs):
-        raise CheckError(f"missing flow logs {logs}")
-    result = subprocess.run(
-        [sys.executable, "tools/stage_report.py", "--logs", logs, "--stage", stage],
-        capture_output=True, text=True)
+    if stage == "sta":
+        folder, database = TIMING[level]
+        folder = reports or folder
+        if not os.path.isdir(folder):
+            raise CheckError(f"missing final timing reports {folder}")
+        command = ["--stage", stage, "--reports", folder, "--database", database]
+    else:
+        logs = LOGS[(level, "place" if stage == "place" else "later")]
+        if not os.path.isdir(logs):
+            raise CheckError(f"missing flow logs {logs}")
+        command = ["--logs", logs, "--stage", stage]
+    result = subprocess.run([sys.executable, "tools/stage_report.py"] + command, capture_output=True, text=True)
     lines = [line for line in result.stdout.splitlines() if line.startswith("stage_report:")]
     if result.returncode != 0 or not lines:
-        raise CheckError(f"no figures for {level} {stage}: {result.stdout.strip()} {result.stderr.strip()}")
+        told = lines[-1] if lines else result.stderr.strip()
+        raise CheckError(f"no figures for {level} {stage}: {told}")
     figures = {}
     for name, value in re.findall(r"(\w+) (-?[\d.]+)", lines[-1].split(":", 2)[-1]):
         figures[name] = float(value)
     return figures
+
+
+def judge(level, rows, stages, pending):
+    """Count the figures that miss without an open item. A figure misses below
+    zero slack, or above zero counts."""
+    failures = 0
+    for name, stage, figure, unit in rows:
+        if figure not in stages[stage]:
+            say(f"FAIL: the {stage} stage gives no {figure}")
+            failures += 1
+            continue
+        value = stages[stage][figure]
+        missed = value < 0.0 if figure in ("wns", "tns", "hold") else value > 0.0
+        key = f"flow_{level}_{name}"
+        say(f"{level} {stage} {name}: {value:g} {unit}")
+        if missed and key not in pending:
+            say(f"FAIL: {key} is missed and signoff/pending does not list it")
+            failures += 1
+        elif missed:
+            say(f"open: {key}, listed as '{pending[key]}'")
+        elif key in pending:
+            say(f"note: {key} is met here, so its row can leave signoff/pending")
+    return failures
+
+
+def break_reports(source, target, fault):
+    """Copy the final timing reports and break the copy in one way."""
+    shutil.copytree(source, target)
+    slow = os.path.join(target, "func_slow.rpt")
+    fast = os.path.join(target, "func_fast.rpt")
+    if fault == "missing_session":
+        os.remove(fast)
+        return
+    path = fast if fault == "hold_miss" else slow
+    with open(path) as handle:
+        text = handle.read()
+    if fault == "setup_miss":
+        text, count = re.subn(r"^setup wns \S+ ps, tns \S+ ps, \d+ violating endpoints$",
+                              "setup wns -3.000 ps, tns -5.000 ps, 2 violating endpoints", text, flags=re.M)
+    elif fault == "hold_miss":
+        text, count = re.subn(r"^hold wns \S+ ps, tns \S+ ps, \d+ violating endpoints$",
+                              "hold wns -1.000 ps, tns -1.000 ps, 1 violating endpoints", text, flags=re.M)
+    elif fault == "unfinished":
+        text, count = text[:text.rfind("=== summary")], 1
+    else:
+        text, count = re.subn(r"^(database \S+ sha256 )(\S+)$", lambda match: match.group(1) + "0" * 64, text, flags=re.M)
+    if count != 1:
+        raise CheckError(f"cannot break {path} for {fault}: the report does not read as expected")
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def self_test(level):
+    """Break a copy of the level's final timing reports in each way in turn; every
+    break must fail the check, and the copy as it is must pass."""
+    rows = [row for row in FIGURES["final"] if row[1] == "sta"]
+    source, _ = TIMING[level]
+    if not os.path.isdir(source):
+        raise CheckError(f"missing final timing reports {source}; run the final timing first")
+    with tempfile.TemporaryDirectory() as scratch:
+        say(f"self-test on a copy of {source}, with no open items")
+        copy = os.path.join(scratch, "unbroken")
+        shutil.copytree(source, copy)
+        if judge(level, rows, {"sta": stage_figures(level, "sta", copy)}, {}):
+            say("FAIL: the unbroken reports already fail")
+            return 1
+        missed = []
+        for fault in FAULTS:
+            folder = os.path.join(scratch, fault)
+            break_reports(source, folder, fault)
+            try:
+                failures = judge(level, rows, {"sta": stage_figures(level, "sta", folder)}, {})
+            except CheckError as error:
+                say(f"{fault}: {error}")
+                failures = 1
+            say(f"{fault}: {'caught' if failures else 'MISSED'}")
+            if not failures:
+                missed.append(fault)
+    if missed:
+        say(f"FAIL: no check caught {', '.join(missed)}")
+        return 1
+    say(f"PASS: each of {len(FAULTS)} faults was caught")
+    return 0
 
 
 def main():
@@ -81,9 +182,13 @@ def main():
     parser.add_argument("--level", required=True, choices=("lpm_slice", "lpm_top"))
     parser.add_argument("--stage", default="final", choices=tuple(FIGURES))
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--self-test", action="store_true",
+                        help="break a copy of the final timing reports in each way in turn and require a failure")
     args = parser.parse_args()
 
     try:
+        if args.self_test:
+            return self_test(args.level)
         pending = read_pending(args.pending)
         stages = {}
         for _, stage, _, _ in FIGURES[args.stage]:
@@ -93,25 +198,7 @@ def main():
         say(f"FAIL: {error}")
         return 1
 
-    # A figure misses below zero slack, or above zero counts
-    failures = 0
-    for name, stage, figure, unit in FIGURES[args.stage]:
-        if figure not in stages[stage]:
-            say(f"FAIL: the {stage} stage gives no {figure}")
-            failures += 1
-            continue
-        value = stages[stage][figure]
-        missed = value < 0.0 if figure in ("wns", "tns", "hold") else value > 0.0
-        key = f"flow_{args.level}_{name}"
-        say(f"{args.level} {stage} {name}: {value:g} {unit}")
-        if missed and key not in pending:
-            say(f"FAIL: {key} is missed and signoff/pending does not list it")
-            failures += 1
-        elif missed:
-            say(f"open: {key}, listed as '{pending[key]}'")
-        elif key in pending:
-            say(f"note: {key} is met here, so its row can leave signoff/pending")
-
+    failures = judge(args.level, FIGURES[args.stage], stages, pending)
     say("PASS" if not failures else f"FAIL: {failures} item(s)")
     return 1 if failures else 0
 

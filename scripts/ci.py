@@ -26,7 +26,7 @@ def step(name, command, needs=(), threads=1, writes=()):
 # the same folder never run at once.
 PLAN = [
     step("cases", "make cases-check"),
-    step("slice_layout", "make slice", threads=4, writes=["build/lpm_slice"]),
+    step("slice_layout", "make slice", threads=4, writes=["build/lpm_slice", "build/signoff/lpm_slice-rc"]),
     step("top_layout", "make layout LEVEL=lpm_top", ["slice_layout"], threads=4,
          writes=["build/lpm_top", "build/signoff/lpm_top-eco-rc"]),
     step("eco_layout", "make eco-layout", ["top_layout"], threads=4, writes=["build/eco/layout"]),
@@ -43,12 +43,14 @@ PLAN = [
          writes=["build/signoff/lpm_slice-early"]),
     step("slice_floorplan", "make check-floorplan LEVEL=lpm_slice", ["slice_layout"]),
     step("slice_flow", "make check-flow LEVEL=lpm_slice", ["slice_layout"]),
+    step("slice_flow_fault", "make check-flow-fault LEVEL=lpm_slice", ["slice_layout"]),
     step("slice_equivalence", "make equivalence LEVEL=lpm_slice EQ_THREADS=3", ["slice_layout"], threads=3,
          writes=["build/checks/lpm_slice"]),
     step("top_early", "make early LEVEL=lpm_top SIGNOFF_THREADS=4", ["top_layout"], threads=4,
          writes=["build/signoff/lpm_top-early"]),
     step("top_floorplan", "make check-floorplan LEVEL=lpm_top", ["top_layout"]),
     step("top_flow", "make check-flow LEVEL=lpm_top", ["top_layout"]),
+    step("top_flow_fault", "make check-flow-fault LEVEL=lpm_top", ["top_layout"]),
     step("top_equivalence", "make equivalence LEVEL=lpm_top EQ_THREADS=3", ["top_layout"], threads=3,
          writes=["build/checks/lpm_top"]),
     step("eco_points_fault", "make eco-points-fault", ["eco_layout"],
