@@ -228,8 +228,9 @@ handoff-check: $(addprefix handoff-check-,$(HANDOFF_SETS))
 # Bad copies of the top set, each of which the read-back must fail for its
 # own reason. The copies link to the set's files, and each replaces one file.
 HANDOFF_FAULT := $(HANDOFF_DIR)/fault
-HANDOFF_FAULT_CASES := spef lib lef missing
+HANDOFF_FAULT_CASES := spef copy lib lef missing
 HANDOFF_FAULT_EXPECT_spef := loaded nets have no parasitics in lpm_top_slow.spef
+HANDOFF_FAULT_EXPECT_copy := lpm_top/lpm_top_slow.spef differs from its source in the MANIFEST
 HANDOFF_FAULT_EXPECT_lib := FAIL: read_liberty $(HANDOFF_FAULT)/lib/lpm_top/lpm_top_typical.lib
 HANDOFF_FAULT_EXPECT_lef := Liberty only {lookup0_req_valid}
 HANDOFF_FAULT_EXPECT_missing := lpm_top lacks lpm_top.v
@@ -246,6 +247,13 @@ handoff-check-fault:
 	rm $(HANDOFF_FAULT)/spef/lpm_top/lpm_top_slow.spef
 	awk '/^\*D_NET/ { count++ } count == 5 { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0; count++ }' \
 	  $(HANDOFF_DIR)/lpm_top/lpm_top_slow.spef > $(HANDOFF_FAULT)/spef/lpm_top/lpm_top_slow.spef
+	rm $(HANDOFF_FAULT)/spef/lpm_top/MANIFEST
+	sum=$$(sha256sum < $(HANDOFF_FAULT)/spef/lpm_top/lpm_top_slow.spef | cut -c1-64); \
+	  sed "/(copied to lpm_top_slow.spef)/ s/^[0-9a-f]\{64\}/$$sum/" $(HANDOFF_DIR)/lpm_top/MANIFEST \
+	  > $(HANDOFF_FAULT)/spef/lpm_top/MANIFEST
+	@echo "handoff-check-fault: copy, the same SPEF under the set's own MANIFEST"
+	rm $(HANDOFF_FAULT)/copy/lpm_top/lpm_top_slow.spef
+	cp $(HANDOFF_FAULT)/spef/lpm_top/lpm_top_slow.spef $(HANDOFF_FAULT)/copy/lpm_top/lpm_top_slow.spef
 	@echo "handoff-check-fault: lib, the typical Liberty cut off halfway"
 	rm $(HANDOFF_FAULT)/lib/lpm_top/lpm_top_typical.lib
 	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/lpm_top/lpm_top_typical.lib) / 2 )) $(HANDOFF_DIR)/lpm_top/lpm_top_typical.lib \
@@ -259,6 +267,7 @@ handoff-check-fault:
 	@for case in $(HANDOFF_FAULT_CASES); do \
 	  case $$case in \
 	    spef) expect="$(HANDOFF_FAULT_EXPECT_spef)" ;; \
+	    copy) expect="$(HANDOFF_FAULT_EXPECT_copy)" ;; \
 	    lib) expect="$(HANDOFF_FAULT_EXPECT_lib)" ;; \
 	    lef) expect="$(HANDOFF_FAULT_EXPECT_lef)" ;; \
 	    missing) expect="$(HANDOFF_FAULT_EXPECT_missing)" ;; \
