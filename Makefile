@@ -161,20 +161,22 @@ signoff-level:
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_THREADS)
 
 # Both revisions from the sources, with independent parts side by side: the
-# slice's sign-off beside the top's and the ECO's layout, then the top's and
-# the ECO's sign-offs beside the project's own checks of both revisions. The
-# thread counts add up to the machine's 15 cores.
+# slice's sign-off beside the top's and the ECO's layout, then the top's
+# sign-off beside the project's own checks of both revisions, then the ECO's
+# sign-off. The two top sign-offs run one after the other, since together
+# they outgrew the machine's 47 GB. The thread counts add up to 15 cores.
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_RECORD ?= --record
 SLICE_SIGNOFF_THREADS ?= 8
-TOP_SIGNOFF_THREADS ?= 6
-ECO_SIGNOFF_THREADS ?= 5
+TOP_SIGNOFF_THREADS ?= 11
+ECO_SIGNOFF_THREADS ?= 15
 SIGNOFF_LEVELS := lpm_slice lpm_top lpm_top_eco
 
 signoff:
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory -j2 signoff-run-lpm_slice layout-top-eco
-	$(MAKE) --no-print-directory -k -j3 signoff-run-lpm_top signoff-run-lpm_top_eco checks-both
+	$(MAKE) --no-print-directory -k -j2 signoff-run-lpm_top checks-both
+	$(MAKE) --no-print-directory signoff-run-lpm_top_eco
 	$(MAKE) --no-print-directory signoff-verdicts
 
 .PHONY: layout-top-eco checks-both signoff-verdicts $(addprefix signoff-run-,$(SIGNOFF_LEVELS))

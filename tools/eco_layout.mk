@@ -143,7 +143,7 @@ eco-checks:
 eco-check-count:
 	@line=$$(grep -E '^eco.tcl: [0-9]+ cells added, [0-9]+ base cells moved' $(ECO_LAYOUT)/eco.log) \
 	  || { echo "eco-checks: no count of added and moved cells in $(ECO_LAYOUT)/eco.log"; exit 1; }; \
-	added=$$(echo "$$line" | awk '{ print $$2 }'); moved=$$(echo "$$line" | awk '{ print $$6 }'); \
+	added=$$(echo "$$line" | awk '{ print $$2 }'); moved=$$(echo "$$line" | awk '{ print $$5 }'); \
 	echo "eco-checks: $$added cells added and $$moved base cells moved, at most $(ECO_CHANGE_LIMIT) allowed"; \
 	test $$((added + moved)) -le $(ECO_CHANGE_LIMIT)
 
