@@ -200,6 +200,19 @@ $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	@signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
 	  echo "signoff: $* ended at $$(date -u +%H:%M:%S) with exit $$?"; tail -n 1 $(SIGNOFF_LOGS)/$*.log
 
+# Another draw of the DRC windows on a final top, each with its own folder
+DRC_SEED ?= 2
+DRC_THREADS ?= 7
+DRC_CONFIG_lpm_top := signoff/lpm_top.toml
+DRC_CONFIG_lpm_top_eco := signoff/lpm_top_eco.toml -D base=$(ECO_BASE)
+
+drc-draw-lpm_top drc-draw-lpm_top_eco: drc-draw-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "drc draw: $* with seed $(DRC_SEED) started at $$(date -u +%H:%M:%S)"
+	@signoff run $(DRC_CONFIG_$*) --only drc --seed $(DRC_SEED) -j $(DRC_THREADS) \
+	  --out build/signoff/$*-drc-seed$(DRC_SEED) > $(SIGNOFF_LOGS)/$*-drc-seed$(DRC_SEED).log 2>&1; \
+	  echo "drc draw: $* ended at $$(date -u +%H:%M:%S) with exit $$?"; tail -n 3 $(SIGNOFF_LOGS)/$*-drc-seed$(DRC_SEED).log
+
 signoff-verdicts:
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
 	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null); \
