@@ -44,7 +44,7 @@ SAVE_STAGE = cp $(BACKEND_RESULTS)/$(1).odb $(TOP_BUILD)/lpm_top_$(2).odb && \
   $(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP_BUILD)/$(2)_def.log 2>&1 \
   || (tail -20 $(TOP_BUILD)/$(2)_def.log; exit 1)
 
-.PHONY: top-cts top-route top-final top-hold-eco top-sta top-gds top-clock-report top-clock-report-flat top-flat-timing \
+.PHONY: top-cts top-grt top-route top-final top-hold-eco top-sta top-gds top-clock-report top-clock-report-flat top-flat-timing \
   top-clock-report-fault top-flat-timing-fault
 
 # Clock tree, with the port budgets read again behind it
@@ -55,6 +55,14 @@ top-cts:
 	  3_place.odb 3_place.sdc) $(BACKEND_RESULTS)/
 	$(BACKEND) do-cts > $(TOP_BUILD)/cts.log 2>&1 || (tail -40 $(TOP_BUILD)/cts.log; exit 1)
 	$(call SAVE_STAGE,4_cts,cts)
+
+# Global route alone, with its repairs, for a change judged before detailed routing
+top-grt:
+	@test -f $(BACKEND_RESULTS)/4_cts.odb || { echo "top-grt: run top-cts first"; exit 1; }
+	$(BACKEND) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 || (tail -40 $(TOP_BUILD)/grt.log; exit 1)
+	cp $(BACKEND_RESULTS)/5_1_grt.odb $(TOP_BUILD)/lpm_top_grt.odb
+	grep -h 'GRT-9010\|GRT-9011' $(BACKEND_WORK)/logs/asap7/lpm_top/base/5_1_grt.log | tail -3
+	python3 tools/stage_report.py --logs $(BACKEND_WORK)/logs/asap7/lpm_top/base --stage grt
 
 # Global and detailed routing with filler cells
 top-route:
