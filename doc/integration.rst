@@ -1,0 +1,547 @@
+Bundoran-LPM integration notes
+==============================
+
+``lpm_top`` is a hard block of 892.242 x 662.04 um with its origin at the
+southwest corner. It holds eight placed copies of ``lpm_slice``, four in a
+north row for pipelines 0 to 3 and four in a south row for pipelines 4 to 7,
+with the crossbar spine between them. You place it where the eight ingress
+pipelines meet it on its north and south edges, the APB master and the
+resets on its west edge, and the chip's clock generator at its southwest
+corner.
+
+Each figure on this page names the run that made it. T13 is the base
+revision's top layout and its whole sign-off run, S4 the slice's, E13 the
+ECO revision's layout on T13, W1 the timing run of the south lookup ports
+(runs/port_window.rst), F2 the flat clock report of T13 on sign-off's
+extraction (runs/flat_timing.rst) and N1 the workload bench on the ECO
+revision. The records of these runs are in runs/.
+
+Placement
+---------
+
+Place the block unrotated (R0). Each interface has its pins on one edge, so
+a rotation or a mirror moves the clock off the southwest corner and turns
+the pipelines' ports away from their pipelines. The slices stand 6.21 um
+from the north and south edges and 12.042 um from the west edge, and the
+block's cells reach its edges, so keep your own cells outside the outline.
+The block's signals use M2 to M7 and its supply straps fill most of M8 and
+M9 over the whole outline, so route nothing of the chip across it.
+
+.. list-table:: Slices inside the block (T13)
+   :header-rows: 1
+
+   * - slice
+     - pipeline edge
+     - origin, um
+     - orientation
+   * - ``u_slice_0``, ``u_slice_1``
+     - north
+     - (12.042, 400.95), (232.092, 400.95)
+     - R0
+   * - ``u_slice_2``, ``u_slice_3``
+     - north
+     - (452.142, 400.95), (672.192, 400.95)
+     - MY
+   * - ``u_slice_4``, ``u_slice_5``
+     - south
+     - (12.042, 6.21), (232.092, 6.21)
+     - MX
+   * - ``u_slice_6``, ``u_slice_7``
+     - south
+     - (452.142, 6.21), (672.192, 6.21)
+     - R180
+
+Pins
+----
+
+The positions below are those of the final DEF of T13. The pin script
+(``flow/lpm_top/pins.tcl``) keeps each pipeline's pins inside 40 um centred
+over its slice, ``clk`` between 1 and 5 um above the southwest corner and
+every other west pin within the spine (y 261.09 to 400.95 um), so a rebuild
+can move a pin within its region. Take the final positions from the
+delivered layout, not from this table.
+
+.. list-table:: Signal pins (T13)
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - position, um
+     - pitch, um
+   * - ``lookup0_*``, ``lookup4_*``
+     - 67 each
+     - north, south
+     - M5
+     - x 109.644 to 122.316
+     - 0.192, a few at 0.096
+   * - ``lookup1_*``, ``lookup5_*``
+     - 67 each
+     - north, south
+     - M5
+     - x 329.868 to 342.348
+     - as above
+   * - ``lookup2_*``, ``lookup6_*``
+     - 67 each
+     - north, south
+     - M5
+     - x 549.900 to 562.572
+     - as above
+   * - ``lookup3_*``, ``lookup7_*``
+     - 67 each
+     - north, south
+     - M5
+     - x 769.932 to 782.604
+     - as above
+   * - ``clk``
+     - 1
+     - west
+     - M4
+     - y 4.908
+     -
+   * - ``apb_*``
+     - 82
+     - west
+     - M4
+     - y 311.244 to 392.844
+     - 0.096 and more
+   * - ``pclk``, ``rst_n``, ``presetn``, ``scan_en``
+     - 4
+     - west
+     - M4
+     - y 312.300, 332.172, 335.244, 392.460
+     -
+   * - ``scan_in``, ``scan_out``
+     - 19 each
+     - west
+     - M4
+     - y 261.132 to 400.908
+     - 0.096 and more
+
+Lookup pins are 0.024 um wide and 0.084 um deep, and west pins 0.084 um deep
+and 0.024 um wide. Each lookup input passes one port buffer of the top and
+goes straight into its slice, and each lookup output comes from a slice
+register through a port buffer. The supply pins are described under
+`Power`_.
+
+Clock
+-----
+
+``clk`` enters on M4 at the west edge, 4.908 um above the southwest corner.
+A trunk of SLVT buffers runs from there to the middle of the spine, where an
+H-tree reaches the eight slices' clock pins and the branches of the top's
+registers. ``pclk`` has its own small tree at the west end of the spine.
+
+The insertion and skew below come from the flat clock report of T13
+(``make checks``, both levels' netlists read flat) and include the 5%
+derate, early arrivals at 0.95 and late ones at 1.05. The report was made
+with the layout flow's extraction of the top. Sign-off's extraction reads the
+trunk and H-tree slower, and run F2 of runs/flat_timing.rst repeated the
+report on T13 with it.
+
+.. list-table:: ``clk`` to every register of both levels (T13, flat)
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - earliest register
+     - 477.7 ps
+     - 325.5 ps
+   * - latest register, against a limit of 650 ps
+     - 574.8 ps
+     - 399.2 ps
+   * - skew across both levels, against 120 ps
+     - 33.8 ps
+     - 31.5 ps
+   * - skew of the top's registers, against 45 ps
+     - 33.8 ps
+     - 22.8 ps
+   * - slice clock pins, earliest to latest
+     - 333.8 to 384.4 ps
+     - 231.5 to 268.9 ps
+   * - latest register with sign-off's extraction (F2)
+     - 648.2 ps
+     - 489.1 ps
+   * - skew across both levels with sign-off's extraction (F2)
+     - 32.8 ps
+     - 32.8 ps
+
+With sign-off's extraction the latest register is 1.8 ps inside the 650 ps
+limit at the slow corner. The mean clock arrival of the top's registers in
+T13's sign-off run is 596.5 ps at SS, 497.5 ps at TT and 444.8 ps at FF, and
+for ``pclk`` 74.6, 56.5 and 46.7 ps. The port budgets below count from that
+mean, so balance your pipelines' registers against it.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival of the top's registers
+on the port's clock. The constraints take the top register nearest that
+mean as the reference pin of every input and output delay. An input delay
+is the time from the reference register's clock edge to the moment the
+input settles at the pin. An output delay is the time that your logic takes
+from the pin, its setup included. Inputs are timed with a
+``BUFx4_ASAP7_75t_L`` driving them, outputs with 10 fF of load, with 30 ps of
+setup and 8 ps of hold uncertainty and the 5% derate.
+
+.. list-table:: Functional mode budgets and T13 sign-off slack
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+     - setup slack, SS
+     - hold slack, FF
+   * - lookup inputs, pipelines 0 to 3
+     - ``clk``
+     - 380, 0 ps
+     -
+     - +46.2 ps
+     - +1.7 ps
+   * - lookup outputs, pipelines 0 to 3
+     - ``clk``
+     -
+     - 380, 0 ps
+     - +166.4 ps
+     - +76.2 ps
+   * - lookup inputs, pipelines 4 to 7
+     - ``clk``
+     - 475, 0 ps
+     -
+     - +3.7 ps
+     - +0.2 ps
+   * - lookup outputs, pipelines 4 to 7
+     - ``clk``
+     -
+     - 475, 0 ps
+     - +88.6 ps
+     - +76.4 ps
+   * - APB inputs
+     - ``pclk``
+     - 5,000, 0 ps
+     -
+     - +3,885.2 ps
+     - +14.5 ps
+   * - APB outputs
+     - ``pclk``
+     -
+     - 5,000, 0 ps
+     - +4,732.0 ps
+     - +68.5 ps
+   * - ``scan_in``, ``scan_out``, held in this mode
+     - own chain's clock
+     - 100, 0 ps
+     - 100, 0 ps
+     - +160.9 ps
+     - +21.6 ps
+
+The lookup input slacks end at the direct-table SRAMs' pins, whose timing
+comes from the typical-only SRAM model, so they are estimates. In the shift
+mode both clocks run at 10 ns and every scan port has 5,000 ps outside. The resets have no budget of this kind and are described under
+`Resets`_.
+
+The minimum delay of 0 means that the block holds its own paths only up to
+the reference register's clock edge. An input must not change before that
+edge at the fast corner. If your launching register's clock arrives earlier
+than the block's reference, its clock-to-output delay and wire must cover
+the difference, because the lookup inputs keep only 0.2 ps (south) and
+1.7 ps (north) of hold slack. An output changes at the earliest 8 ps plus
+its hold slack after the reference edge at the fast corner, 84 ps for the
+lookup outputs. Your capturing register's hold time, and any lateness of its clock
+against the reference, must fit inside that.
+
+South lookup inputs
+-------------------
+
+The lookup inputs of pipelines 4 to 7 leave almost no margin. The whole of
+the 475 ps budget and the 0 ps minimum are used, and T13 signs them off with
++3.7 ps of setup (``lookup5_req_addr[25]``) and +0.2 ps of hold
+(``lookup6_req_addr[30]``). E13 gives +4.1 and +0.4 ps. The setup side ends
+at the SRAMs, so these margins and the windows below are estimates on the
+typical-only SRAM model. You must therefore meet both bounds exactly as
+stated at both corners. Any extra variation between your pipelines' clock
+and the block's, beyond the uncertainty and derate above, has to come out of
+your side of the budget, the 475 ps for setup and your launch delay for
+hold.
+
+Setup at the slow corner and hold at the fast one add up to the window of an
+input. The narrowest input of each south slice is ``addr[30]`` (for
+example ``lookup5_req_addr[30]``):
+
+.. list-table:: Window of the narrowest south input, ps
+   :header-rows: 1
+
+   * - slice
+     - setup, SS
+     - hold, FF
+     - window, T13 sign-off
+     - window, W1 flat
+   * - 4
+     - +15.0
+     - +2.9
+     - 17.9
+     - 18.3
+   * - 5
+     - +6.6
+     - +2.8
+     - 9.4
+     - 9.8
+   * - 6
+     - +11.0
+     - +0.2
+     - 11.2
+     - 11.6
+   * - 7
+     - +17.6
+     - +1.1
+     - 18.7
+     - 19.1
+
+Three things set the window (run W1). The top's port buffer stands on both
+the setup and the hold path. On ``addr[30]`` its slow delay exceeds its fast
+one by 9 to 10 ps for an SLVT buffer and 16 to 18 ps for an RVT one. The
+check takes the reference register's clock late and the capturing SRAM's or
+register's clock early at the slow corner, and the reverse at the fast one,
+which costs 118 ps on slice 5's ``addr[30]``. Inside the slice, hold buffers
+on the port-to-SRAM branch meet the SRAM's 50 ps hold at the fast corner
+and take 2.2 times as long at the slow one. ``addr[30]`` loses most, because
+its setup runs through that branch to the SRAMs' chip enable while its hold
+ends at the short branch into ``u_table.read_macro``. The north lookup
+inputs have 380 ps outside and keep 46 ps of setup, but their hold is
+nearly as tight as in the south.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and asynchronous. Each enters a
+two-flop synchronizer in both clock domains, and every register behind them
+resets synchronously. Hold each reset low for at least four periods of both
+clocks, which is 40 ns with ``pclk`` at 10 ns, and keep both clocks running
+while either reset is low. A shorter pulse can be seen by one domain and
+missed by the other. Drive each reset from a glitch-free source. The wire
+from each reset pin to its first synchronizer stages is bounded to one core
+period (952 ps), with no hold check, and T13 meets it with +887.5 ps
+(``rst_n``) and +874.7 ps (``presetn``) at SS.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+
+   * - reset
+     - lookups
+     - APB side and update engine
+     - after release
+   * - ``rst_n`` low
+     - Every ``lookupP_req_ready`` falls five ``clk`` edges after the first
+       edge that samples the reset. Lookups in flight are dropped without a
+       result, including one transferred at the edge at which
+       ``lookupP_req_ready`` falls. The tables in the SRAMs are kept.
+     - STATUS.CORE_RESET rises. A command in progress ends as aborted
+       (STATUS.ABORTED and DONE). A COMMAND write fails with
+       ``apb_pslverr``. A table write that had already switched the tables
+       stays switched.
+     - ``lookupP_req_ready`` stays low for five ``clk`` edges after the
+       release is first sampled.
+   * - ``presetn`` low
+     - Lookups continue.
+     - The APB registers return to their reset values and ``apb_pready``
+       stays low. A command that the core side had already taken still
+       completes, without DONE, and BUSY reads 1 until it ends. No new
+       command can appear from the reset.
+     - The third ``pclk`` edge after the release is first sampled is the
+       first that accepts a transfer.
+
+After an aborted table write, keep the lines of both chunks and repeat the
+write until it ends normally, as :doc:`interface` explains under "When
+requests meet".
+
+APB port
+--------
+
+The update engine's registers sit behind a 32-bit APB port on ``pclk``
+(100 MHz, asynchronous to ``clk``). The register map is in
+:doc:`interface`. Once out of reset the port takes exactly two ``pclk``
+cycles for every transfer and never inserts a wait state.
+
+The block accepts a transfer at the first ``pclk`` edge that samples
+``apb_psel`` high while ``apb_pready`` is low. ``apb_penable`` is not read.
+The address, direction and write data are therefore taken in the setup
+cycle, where APB requires them to be valid already. ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are registers that are high or valid in
+the access cycle only, and ``apb_prdata`` is 0 outside a read's access
+cycle. ``apb_irq`` is a level, a register that follows IRQ_STATUS.DONE
+and IRQ_ENABLE.DONE, and stays high until software clears DONE.
+
+Because the enable is not read, the block does not check the protocol. A
+master that holds ``apb_psel`` high after a transfer completes starts a new
+transfer at the next edge. During an APB reset ``apb_pready`` stays low, so
+a transfer that arrives then waits in its access cycle. It is accepted at
+the third ``pclk`` edge after the release is first sampled and completes at
+the next. Your APB fabric must allow that wait without a timeout.
+
+Power
+-----
+
+The block's supply pins are VDD and VSS straps on M9, 1.6 um wide, running
+the whole height of the die (T13). VDD straps stand at x = 5.125 + 6.25k um (142
+straps) and VSS straps at x = 2.0 + 6.25k um (143 straps). Below them, M8
+carries 1.6 um straps of each net every 5.4 um, M7 straps join the slices'
+M6 supply straps, and M5, M2 and M1 reach the cells. The hand-off LEF gives
+the M8 straps as supply pins too, and covers M1 to M7 with obstructions.
+
+The drop figures assume the bumps that ``scripts/bumps.py`` placed over the
+T13 layout (``signoff/lpm_top_power.toml``). VDD and VSS bumps each repeat
+every 50 um. Their rows alternate every 25 um, and each bump is a 16 um pad
+that feeds the M9 straps under it at points 2 um apart. Over the block that
+is 234 VDD bumps at x = 11.375 + 50i, y = 18.52 + 50j um and 234 VSS bumps
+at x = 8.25 + 50i, y = 43.52 + 50j um (i = 0 to 17, j = 0 to 12), with 6,318
+feed points on each net. The bumps are ideal sources at 0.7 V, so your
+package and bump resistance are not included. If your bump map differs,
+write the sources again and run the sign-off drop check before you rely on
+the figures.
+
+.. list-table:: Static IR drop against its shares of 3%
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - slice
+     - 1.0%
+     - 0.24%
+     - 0.26%
+     - S4
+   * - top, each slice as its own run's power
+     - 2.0%
+     - 0.92%
+     - 0.96% (6.71 mV, at ``u_slice_5``)
+     - T13
+   * - both levels, added
+     - 3.0%
+     - 1.16%
+     - 1.22%
+     -
+
+Every power and drop figure here is an estimate, because the SRAMs have
+only a typical model. Sign-off's power check, run on the workload at TT,
+gives 1,000.5 mW for the block (T13), of which each slice takes 123.4 mW
+(S4) and the top's own cells 13.4 mW. The twenty SRAMs of a slice take
+109.2 mW of its 123.4 mW, 5.46 mW each on average. That is the 2.5 mW that
+the slice's limits set for every macro plus 2.96 mW from the SRAM model at
+the workload's activity. The 160 SRAMs of the block thus take about
+873 mW. At 0.7 V the block draws about 1.43 A on each net in T13's workload,
+about 6.1 mA for each bump above.
+
+Physical checks
+---------------
+
+T13's whole sign-off run passed DRC and LVS. The DRC deck checks a random
+draw of windows, and the default draw covered 1,206 of the die's 6,030
+windows, so about four fifths of the block were not checked by it. It found
+no violation in the judged rules, and 542,144 markers in 15 rules that stock
+ASAP7 blocks also break, which sign-off does not judge. Your chip-level DRC
+will report those markers too. The slice's run (S4) checked 110 of its 546
+windows, with 44,540 markers in 11 such rules.
+
+DRC seed 2: to be filled
+
+Revisions
+---------
+
+Both revisions ship. They have the same outline, pins, slices, placement,
+clock tree, constraints and register map, and sign-off's frozen check on
+E13 confirms that the ports, pins, pin order, outline, placement and clock
+tree of the base are kept. The ECO revision adds 93 cells to the top and
+moves none (E13).
+
+The ECO revision changes one rule at the ports. In the base revision a line
+write takes its bank only in a cycle in which no pipeline requests it, so
+under a hot bank it can wait without bound. In the ECO revision a line
+write that has waited 16 cycles withholds its bank from the lookups for one
+cycle and takes it. A lookup that needs that bank in that cycle waits one
+cycle more, and lookups on the other seven banks are not affected. A line
+write is then done at most 19 ``clk`` edges after the core side takes it.
+:doc:`eco` gives the cycle rule.
+
+The cost in lookup slots is at most one bank cycle for each line write that
+finds no free cycle in its first 16. In the workload it is nothing:
+
+.. list-table:: Workload on both revisions
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO
+   * - sustained lookups per cycle, at least 2.5
+     - 3.772
+     - 3.772
+   * - two-line search latency, at most 15 cycles
+     - 12
+     - 12
+   * - run
+     - T13, whole sign-off run
+     - N1
+
+Run N1 is ``signoff run signoff/lpm_top_eco.toml --only bench -j 2`` on the
+ECO revision (``build/signoff/notes-eco-bench``). It is not a whole sign-off
+run. All 14 bench items passed. No line write in the workload waits 16
+cycles, which is why both revisions give the same figures. The ECO
+revision's ``hot_bank`` run, which hammers each bank in turn while writing
+its lines, has 17 withholds by its case generator's count and passed in N1.
+
+The ECO layout E13 passed sign-off's frozen, equivalence, slack and
+electrical checks, with +3.0 ps of setup and +0.4 ps of hold. Its DRC,
+LVS, drop and power were not among those checks. Its whole sign-off run has
+not been made, and it is not signed off. The ECO does not touch the port
+buffers, and its south lookup windows are 0.5 to 0.6 ps wider than those of
+T13.
+
+You select a revision by the files that you take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ECO
+   * - RTL
+     - ``rtl/``
+     - ``build/eco/tree/rtl/`` from ``make eco-tree``
+   * - layout
+     - ``build/lpm_top/`` from ``make top``
+     - ``build/eco/layout/`` from ``make eco-layout``, on the base layout
+   * - GDS
+     - ``lpm_top.gds``
+     - ``lpm_top_eco.gds``
+   * - netlist
+     - ``6_final.v``
+     - ``lpm_top_eco_final.v``
+   * - sign-off configuration
+     - ``signoff/lpm_top.toml``
+     - ``signoff/lpm_top_eco.toml``
+
+Both use the slice's files in ``build/lpm_slice/`` and the same
+constraints. ``make handoff`` writes a set for each revision, in
+``build/handoff/lpm_top/`` and ``build/handoff/lpm_top_eco/``, so you select a
+revision by the folder that you take. Each set holds the routed database,
+the GDS, a LEF abstract, Liberty views and SPEF at the slow, typical and fast
+corners from sign-off's extraction, the netlist, the SDC of both modes, the
+sign-off configuration and a MANIFEST with the SHA-256 of every source. The
+files have the same names in both sets, and ``make handoff-check`` reads
+each set back. The Liberty views rest on the typical-only SRAM model, so
+their timing is an estimate.
+
+The ID register reads 0x4C504D01 in both revisions, so software cannot tell
+them apart from the block, and the chip must record which one it carries.
+
+Not run
+-------
+
+The clock figures were not measured on E13, whose five added flops hang on
+existing clock leaves. Neither revision was timed at the chip level with
+your pipelines. None of the changes that could widen the south lookup
+window, listed in runs/port_window.rst, was tried.
