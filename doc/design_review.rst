@@ -4,18 +4,20 @@ Design review findings
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. Each
 finding below has its failing case, its severity, the fix now in the
-specification, and the test or run that covers it. Runs are those of
-:doc:`verification`, and their results are in runs/.
+specification, the test or run that covers it, and that test or run on the
+final netlists of both revisions in the clean rebuild R1 (runs/rebuild.rst).
+Runs are those of :doc:`verification`, and their results are in runs/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 36 30 20
+   :widths: 6 7 30 25 16 16
 
    * - id
      - severity
      - failing case
      - fix
      - covered by
+     - final netlists of both revisions
    * - DR1
      - high
      - The issue scheduler re-issued the context it was showing. One depth-2
@@ -28,6 +30,8 @@ specification, and the test or run that covers it. Runs are those of
      - Run ``depths`` (one result for each tag, checked by the testbench) and
        the model's assertion that no context is in a vector and in the
        register at once.
+     - Gate-level ``depths`` on the final netlists in R1 ``lpm_top`` and R1
+       ``lpm_top_eco``: pass.
    * - DR2
      - high
      - DRAINED could read 1 while old lookups ran. The APB copy kept the
@@ -41,6 +45,8 @@ specification, and the test or run that covers it. Runs are those of
      - Run ``drain``: a table write at peak load, a STATUS read in the next
        transfer and an immediate rewrite of an old line, with every hop
        checked.
+     - Gate-level ``drain`` on the final netlists in R1 ``lpm_top`` and R1
+       ``lpm_top_eco``: pass.
    * - DR3
      - medium
      - Throughput depended on where software put chunks. Roots aligned to 16
@@ -48,6 +54,8 @@ specification, and the test or run that covers it. Runs are those of
        cycle.
      - The bank is g[2:0] folded with the higher line bits.
      - Run ``workload``, whose chunk roots are aligned to 16 lines.
+     - Gate-level ``workload`` on the final netlists in R1 ``lpm_top`` and R1
+       ``lpm_top_eco``: pass, 3.772 lookups per cycle on both.
    * - DR4
      - high
      - An APB reset alone during a command taken by the core let the update
@@ -58,6 +66,8 @@ specification, and the test or run that covers it. Runs are those of
      - Run ``apb_reset``: an APB reset while a line write waits on a hot
        bank, then new staging and a command, checking the written line and
        each BUSY read.
+     - Gate-level ``apb_reset`` on the final netlists in R1 ``lpm_top`` and
+       R1 ``lpm_top_eco``: pass.
    * - DR5
      - high
      - Each reset was synchronized only in its own domain, yet reached the
@@ -67,6 +77,8 @@ specification, and the test or run that covers it. Runs are those of
        low until the APB logic is out of reset.
      - The sign-off crossing check, and runs ``apb_reset`` and
        ``core_reset`` with an access in the first cycle after each reset.
+     - The crossings check and gate-level ``apb_reset`` and ``core_reset`` on
+       the final netlists in R1 ``lpm_top`` and R1 ``lpm_top_eco``: pass.
    * - DR6
      - medium
      - The core reset asserted asynchronously into nine synchronous
@@ -76,6 +88,8 @@ specification, and the test or run that covers it. Runs are those of
        core register through pipelines of equal depth.
      - Run ``table_reset``: a core reset during a table write, then lookups
        of that /12 from all eight pipelines.
+     - Gate-level ``table_reset`` on the final netlists in R1 ``lpm_top`` and
+       R1 ``lpm_top_eco``: pass.
    * - DR7
      - high
      - The bank read missed its cycle. From slice 0's farthest range pair to
@@ -87,6 +101,8 @@ specification, and the test or run that covers it. Runs are those of
        two-line latency at 12. Both paths have budget lines.
      - Placed timing at the slow corner on slice 0's farthest pair and the
        spine, recorded in runs/.
+     - The slack checks of R1 ``lpm_slice``, ``lpm_top`` and ``lpm_top_eco``
+       and R1's flat timing of both revisions: pass.
    * - DR8
      - high
      - Clock insertion had no margin. A split of 280, 170 and 170 ps came to
@@ -96,6 +112,8 @@ specification, and the test or run that covers it. Runs are those of
        200 ps, and a trial clock tree on the slice before the top's tree.
      - The project's insertion-delay script on the flat clock network at
        the slow corner, from the first clock tree on.
+     - R1's flat clock report of both revisions on sign-off's parasitics:
+       648.2 and 648.4 ps at the slow corner, against 650.
    * - DR9
      - medium
      - Skew drifted between corners. Top registers took 340 ps of matching
@@ -105,6 +123,8 @@ specification, and the test or run that covers it. Runs are those of
        slice's own tree. Each level holds 45 ps at both corners.
      - The project's skew script at the slow and fast corners, across both
        levels.
+     - R1's flat clock report of both revisions at the slow and fast corners:
+       32.8 ps across both levels, top registers at most 32.3 ps.
    * - DR10
      - medium
      - The testbench would overrun its 40 s on netlists. Loading all 1,024
@@ -113,6 +133,9 @@ specification, and the test or run that covers it. Runs are those of
      - Small tables of shared chunks that cover every bank evenly. Only the
        workload run and the APB runs keep ``pclk`` at 10 ns.
      - Run times on RTL and on both netlists, kept in runs/.
+     - Gate-level runs of all ten tests on the synthesized and final netlists
+       in R1 ``lpm_top`` and R1 ``lpm_top_eco``, with their times in each
+       run's report.
    * - SR1
      - high
      - A table write reported as aborted may already have switched the table.
@@ -126,6 +149,8 @@ specification, and the test or run that covers it. Runs are those of
      - Run ``table_reset``: a core reset after W ends the command as aborted,
        lookups then return the new chunk's hops, and the repeated write ends
        normally.
+     - Gate-level ``table_reset`` on the final netlists in R1 ``lpm_top`` and
+       R1 ``lpm_top_eco``: pass.
 
 The review also found sound: the data formats and address arithmetic, line
 16,383 and the modulo-16,384 wrap, key 0xFFFFF, table word 1023, the ready

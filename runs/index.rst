@@ -207,3 +207,91 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 67,003 cells
      - :doc:`top_whole`
+   * - S4 (final timing)
+     - ee7a313
+     - slice
+     - final timing on sign-off's parasitics
+     - +6.2
+     - 0
+     - +15.4
+     -
+     -
+     - 44,908 cells
+     - :doc:`final_timing`
+   * - T13 (final timing)
+     - ee7a313
+     - top
+     - final timing on sign-off's parasitics, after the port ECO
+     - +3.4
+     - 0
+     - +0.5
+     -
+     -
+     - 67,003 cells
+     - :doc:`final_timing`
+   * - F2
+     - ff62915
+     - top, T13 and E13
+     - flat timing on sign-off's parasitics, reference from all registers
+     - +13.1
+     - 0
+     - -7.0
+     -
+     -
+     -
+     - :doc:`flat_timing`
+   * - F3
+     - 8233754
+     - top, T13
+     - flat timing on sign-off's parasitics, reference from the top's registers
+     - +4.2
+     - 0
+     - +0.3
+     -
+     -
+     -
+     - :doc:`flat_timing`
+   * - F4
+     - 8233754
+     - top, E13
+     - flat timing as F3
+     - +4.6
+     - 0
+     - +0.2
+     -
+     -
+     -
+     - :doc:`flat_timing`
+   * - W1
+     - ce06d5c
+     - top, T13
+     - south lookup port windows, by corner
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`port_window`
+   * - O8
+     - 59c6a63 and trial
+     - top
+     - global route, trial
+     - +6.6 (flow)
+     - 0
+     - +6.3 (flow)
+     - 0
+     -
+     - 67,398 cells
+     - :doc:`overflow`
+   * - O10
+     - 59c6a63 and trial
+     - slice
+     - global route, trial
+     - -27.9 (flow)
+     - -58.4
+     - +20.0 (flow)
+     - 3
+     -
+     - 45,675 cells
+     - :doc:`overflow`
