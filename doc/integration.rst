@@ -11,7 +11,8 @@ corner.
 
 Each figure on this page names the run that made it. T13 is the base
 revision's top layout and its whole sign-off run, S4 the slice's, E13 the
-ECO revision's layout on T13, W1 the timing run of the south lookup ports
+ECO revision's layout on T13, R1 the clean rebuild that signed off all three
+again (runs/rebuild.rst), W1 the timing run of the south lookup ports
 (runs/port_window.rst), F2 the flat clock report of T13 on sign-off's
 extraction (runs/flat_timing.rst) and N1 the workload bench on the ECO
 revision. The records of these runs are in runs/.
@@ -447,7 +448,10 @@ ASAP7 blocks also break, which sign-off does not judge. Your chip-level DRC
 will report those markers too. The slice's run (S4) checked 110 of its 546
 windows, with 44,540 markers in 11 such rules.
 
-DRC seed 2: to be filled
+A second draw of windows, with another seed, was started on both revisions
+after the clean rebuild R1 and had not finished when these notes were
+written (runs/rebuild.rst). Until it is recorded, only the default draw of
+1,206 windows is checked.
 
 Revisions
 ---------
@@ -493,12 +497,15 @@ cycles, which is why both revisions give the same figures. The ECO
 revision's ``hot_bank`` run, which hammers each bank in turn while writing
 its lines, has 17 withholds by its case generator's count and passed in N1.
 
-The ECO layout E13 passed sign-off's frozen, equivalence, slack and
-electrical checks, with +3.0 ps of setup and +0.4 ps of hold. Its DRC,
-LVS, drop and power were not among those checks. Its whole sign-off run has
-not been made, and it is not signed off. The ECO does not touch the port
+Both revisions are signed off. The clean rebuild R1 (runs/rebuild.rst)
+rebuilt S4, T13 and E13 exactly and gave SIGNOFF PASS at ``lpm_slice``,
+``lpm_top`` and ``lpm_top_eco``. The ECO revision signs off with +3.0 ps of
+setup and +0.4 ps of hold, a static drop of 0.96%, an estimate, and 93 cells added
+and none moved against a limit of 300. The ECO does not touch the port
 buffers, and its south lookup windows are 0.5 to 0.6 ps wider than those of
-T13.
+T13. On sign-off's extraction its clock reaches the latest register at
+648.4 ps (slow) and 489.3 ps (fast), with 32.8 ps of skew across both levels
+(R1's own checks).
 
 You select a revision by the files that you take:
 
@@ -541,7 +548,9 @@ them apart from the block, and the chip must record which one it carries.
 Not run
 -------
 
-The clock figures were not measured on E13, whose five added flops hang on
-existing clock leaves. Neither revision was timed at the chip level with
-your pipelines. None of the changes that could widen the south lookup
+Neither revision was timed at the chip level with your pipelines, and the
+abstract was not tried in a chip placement. The Liberty views leave out the
+exceptions given with ``-through`` or ``-to`` (the reset pins' maximum
+delays and false paths and the update bus's multicycle path), so those arcs
+are tighter in the views than in the block's own sign-off. None of the changes that could widen the south lookup
 window, listed in runs/port_window.rst, was tried.

@@ -295,3 +295,47 @@ macro area of the level. Records of the runs are beside this table.
      -
      - 45,675 cells
      - :doc:`overflow`
+   * - R1 (S4)
+     - f54d3bb
+     - slice
+     - clean rebuild, whole sign-off
+     - +6.3 (sign-off)
+     - 0
+     - +15.3 (sign-off)
+     - 4
+     - 0
+     - 43,192 cells
+     - :doc:`rebuild`
+   * - R1 (T13)
+     - f54d3bb
+     - top
+     - clean rebuild, whole sign-off
+     - +3.4 (sign-off)
+     - 0
+     - +0.2 (sign-off)
+     - 2
+     - 0
+     - 37,324 cells
+     - :doc:`rebuild`
+   * - R1 (E13)
+     - f54d3bb
+     - top, ECO
+     - clean rebuild, whole sign-off
+     - +3.0 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     -
+     - 0
+     - 93 cells added
+     - :doc:`rebuild`
+   * - H3
+     - f54d3bb
+     - both
+     - hand-off sets from R1, read back
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild`

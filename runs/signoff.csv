@@ -29,3 +29,20 @@ lpm_top,setup_slack_ns,0.003355
 lpm_top,synth_cells,17053
 lpm_top,timed_endpoints,22508
 lpm_top,wire_length_um,1.70671e+06
+lpm_top_eco,bench_lookups_per_cycle,3.772
+lpm_top_eco,bench_two_line_latency_cycles,12
+lpm_top_eco,cell_area_um2,4974.97
+lpm_top_eco,core_area_um2,590700
+lpm_top_eco,die_area_um2,590700
+lpm_top_eco,eco_cells_changed,93
+lpm_top_eco,excepted_endpoints,5240
+lpm_top_eco,exceptions,19
+lpm_top_eco,hold_slack_ns,0.000366
+lpm_top_eco,max_delays_ns,10.952
+lpm_top_eco,multicycles,3
+lpm_top_eco,period_ns,0.952
+lpm_top_eco,power_mw,1000.49
+lpm_top_eco,setup_slack_ns,0.003042
+lpm_top_eco,synth_cells,17171
+lpm_top_eco,timed_endpoints,22528
+lpm_top_eco,wire_length_um,1.7085e+06
