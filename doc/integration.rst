@@ -449,9 +449,8 @@ will report those markers too. The slice's run (S4) checked 110 of its 546
 windows, with 44,540 markers in 11 such rules.
 
 A second draw of windows, with another seed, was started on both revisions
-after the clean rebuild R1 and had not finished when these notes were
-written (runs/rebuild.rst). Until it is recorded, only the default draw of
-1,206 windows is checked.
+after the clean rebuild R1 and did not finish (runs/rebuild.rst), so only
+the default draw of 1,206 windows is checked.
 
 Revisions
 ---------

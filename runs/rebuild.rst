@@ -188,13 +188,20 @@ Each whole sign-off run checked the DRC deck on 1,206 of the top's 6,030
 windows (the default draw). A second draw with
 ``--seed 2`` was started for each revision (``make drc-draw-lpm_top`` and
 ``make drc-draw-lpm_top_eco``, on the earlier build of T13 and E13, whose
-layouts R1 repeats). Three earlier starts of these draws were stopped, one by
-the memory shortage that killed the second rebuild attempt and two by a
-watchdog that stops a draw when less than 7 GB of memory is free, to protect
-R1's sign-off runs. The draw of the base revision restarted at 01:41 and the
-ECO revision's at 02:26. Neither had finished when this record was written,
-so the second draw is not yet checked; the windows checked are those of the
-default draw alone.
+layouts R1 repeats), and none of the starts finished:
+
+- one was killed with the second rebuild attempt when memory ran out;
+- two were stopped by a watchdog that ends a draw when less than 7 GB of
+  memory is free, to protect R1's sign-off runs;
+- the two started after R1 stopped when the disk filled, at 358 windows for
+  the base revision (``OSError: [Errno 28] No space left on device``);
+- the last two, started at 02:45 at 7 threads each, ran about 10 windows a
+  minute each and would have ended after this session, so they were stopped
+  at 84 windows each.
+
+The second draw is therefore not checked, and the windows checked on the
+top are the 1,206 of the default draw alone. A draw needs about 8 GB of disk
+for its folder and an hour at 15 threads on a quiet machine.
 
 Hand-off
 --------
