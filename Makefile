@@ -197,8 +197,8 @@ SIGNOFF_CONFIG_lpm_top_eco := signoff/lpm_top_eco.toml -D base=$(ECO_BASE) -j $(
 $(addprefix signoff-run-,$(SIGNOFF_LEVELS)): signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: $* started at $$(date -u +%H:%M:%S)"
-	@signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
-	  echo "signoff: $* ended at $$(date -u +%H:%M:%S) with exit $$?"; tail -n 1 $(SIGNOFF_LOGS)/$*.log
+	@signoff run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/$*.log 2>&1; status=$$?; \
+	  echo "signoff: $* ended at $$(date -u +%H:%M:%S) with exit $$status"; tail -n 1 $(SIGNOFF_LOGS)/$*.log
 
 # Another draw of the DRC windows on a final top, each with its own folder
 DRC_SEED ?= 2
@@ -210,8 +210,9 @@ drc-draw-lpm_top drc-draw-lpm_top_eco: drc-draw-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "drc draw: $* with seed $(DRC_SEED) started at $$(date -u +%H:%M:%S)"
 	@signoff run $(DRC_CONFIG_$*) --only drc --seed $(DRC_SEED) -j $(DRC_THREADS) \
-	  --out build/signoff/$*-drc-seed$(DRC_SEED) > $(SIGNOFF_LOGS)/$*-drc-seed$(DRC_SEED).log 2>&1; \
-	  echo "drc draw: $* ended at $$(date -u +%H:%M:%S) with exit $$?"; tail -n 3 $(SIGNOFF_LOGS)/$*-drc-seed$(DRC_SEED).log
+	  --out build/signoff/$*-drc-seed$(DRC_SEED) > $(SIGNOFF_LOGS)/$*-drc-seed$(DRC_SEED).log 2>&1; status=$$?; \
+	  echo "drc draw: $* ended at $$(date -u +%H:%M:%S) with exit $$status"; \
+	  tail -n 3 $(SIGNOFF_LOGS)/$*-drc-seed$(DRC_SEED).log; exit $$status
 
 signoff-verdicts:
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
