@@ -304,9 +304,9 @@ Verdict and what was not checked
 
 The top's change, ``-max_rows 2`` on the M5-to-M8 connection in
 ``flow/lpm_top/pdn.tcl``, removes the overflow at global route. It is ready
-for a full re-layout of the top. Detailed routing, the final timing, the
-hold ECO, DRC and LVS of the new via definitions, and the static drop were
-not run. The drop needs care, because each of the 10,115 stacks keeps half
+for a full re-layout of the top. At global route, detailed routing, the
+final timing, the hold ECO, DRC and LVS of the new via definitions, and the
+static drop were not run; run T14 below took it through the final timing. The drop needs care, because each of the 10,115 stacks keeps half
 its V5, V6 and V7 cuts. T13's drop, an estimate on the typical-only SRAM
 model, was 0.96% against a 2% limit, and the slices draw their current
 through the M7 straps, not through these stacks.
@@ -329,3 +329,53 @@ for the slice and 0.006 for the top). For example::
   RESOLUTION=0.006 SUPPLY=1 LAYERS=M6 AREA="418.5 315.5 424.5 320" \
   MARKS="{421.23 317.49 421.80 318.06}" PNG=runs/img/overflow_top_pad.png \
   openroad -gui -no_init -exit scripts/hotspot_picture.tcl
+
+Trial O8 laid out, run T14
+--------------------------
+
+After release 1.0 the top's change was laid out in full. Run T14 ran in a
+work tree at commit 25568d5 with ``-max_rows 2`` in
+``flow/lpm_top/pdn.tcl``, in a build folder apart from the main one that
+started from copies of the main build's slice (S4) and top folders. The
+slice's stages were current and were not redone; the top ran from its
+floorplan by ``make top THREADS=4``, through the clock tree, routing, the
+lookup-port ECO and the final timing on sign-off's parasitics. Sign-off was
+not run on it.
+
+.. list-table:: T14 against T13, flow figures
+   :header-rows: 1
+
+   * - figure
+     - T13
+     - T14
+   * - cells after placement
+     - 64,903
+     - 64,852
+   * - WNS after placement
+     - +67.4 ps
+     - +55.5 ps
+   * - overflow, first route and after repairs
+     - 2 and 2 tracks
+     - none
+   * - router DRC violations
+     - 0
+     - 0
+   * - final timing, setup at SS
+     - +3.35 ps
+     - +2.10 ps
+   * - final timing, hold at FF
+     - +0.46 ps
+     - -4.01 ps, ``lookup6_req_addr[30]``
+
+The overflow is gone, as O8 showed at global route. The new routing,
+however, leaves the narrowest south lookup input outside its window: the
+port buffer ``input331`` (BUFx6f) gives, by flavor, hold -4.0, -3.1 and
+-1.4 ps at FF with setup +22.3, +18.8 and +12.2 ps at SS, so no flavor
+that the port ECO may choose holds both margins, and the ECO left it as it
+was. The path has 18 ps of window, but a flavor moves its fast delay by
+only a quarter of what it costs at the slow corner. T14 is therefore not
+adopted, and the top stays at T13 with its 2 tracks of overflow. The pad
+change is sound on its own; it waits for the lookup window to be widened
+inside the slice (runs/port_window.rst), after which the top can take it
+with a full re-layout and sign-off of both revisions. Trial T15, which added
+a delay inside the slice as well, is recorded in runs/port_window.rst.

@@ -249,7 +249,7 @@ register branch, and the long SRAM branch sets only the setup side.
 What could widen it
 -------------------
 
-None of the following was tried, in the layout or in STA. The figures are
+Only the second was tried, in trial T15 below, after release 1.0. The figures are
 estimates from the parts above and from the lookup-port ECO's own table of
 T13 (``build/lpm_top/hold_eco_fast.log``).
 
@@ -273,6 +273,76 @@ T13 (``build/lpm_top/hold_eco_fast.log``).
 
 Moving a whole slice's clock does not help, because the SLVT clock tree
 scales almost alike at both corners (run T9 in runs/top_close.rst).
+
+Trial T15: a delay on the read-macro branch
+-------------------------------------------
+
+T15 ran after release 1.0 in the same work tree and build folder as run T14
+(runs/overflow.rst), so the top also carried T14's supply via change. The
+slice's ``flow/lpm_slice/post_cts.tcl`` gained, ahead of its timing repair,
+one ``BUFx2_ASAP7_75t_R`` in front of the D pin of each of the two
+``u_table.read_macro`` registers (``insert_buffer -load_pins``), with a check
+that it found exactly two. ``make top THREADS=4`` then rebuilt the slice from
+its clock tree on and the top from synthesis on, through the lookup-port ECO
+and the final timing on sign-off's parasitics. Sign-off was not run.
+
+.. list-table:: T15 against release 1.0, flow figures
+   :header-rows: 1
+
+   * - figure
+     - S4 and T13
+     - T15
+   * - slice cells at global route
+     - 44,908
+     - 45,574
+   * - slice overflow at global route
+     - 4 tracks
+     - 2 tracks
+   * - slice final timing, setup and hold
+     - +6.2 and +15.4 ps
+     - +9.2 and +11.3 ps
+   * - top overflow at global route
+     - 2 tracks
+     - none
+   * - top final timing, setup at SS
+     - +3.35 ps
+     - -7.78 ps, ``lookup7_req_addr[22]``, 8 endpoints failing
+   * - top final timing, hold at FF
+     - +0.46 ps
+     - +1.27 ps, ``lookup4_req_addr[9]``
+   * - ``lookup7_req_addr[30]``, hold and setup with the chosen flavor
+     - +1.1 and +17.6 ps (T13 sign-off)
+     - +22.5 and 0.0 ps
+
+The delay did what was meant on the hold side: ``addr[30]`` and ``addr[31]``
+no longer bound hold, and on slice 7 the hold of ``addr[30]`` grew by
+21.4 ps. But the whole
+slice was placed and routed anew, and the top with it, and the setup side of
+the south inputs fell by more than that. The lookup-port ECO found no flavor
+that holds both margins on 13 inputs and swapped none. Two causes add up,
+in sign-off's own terms for ``lookup7_req_addr[22]``:
+
+* In the slice, the new layout's SRAM branch of ``addr[22]`` has 13.8 ps of
+  setup against the slice's own 560 ps budget, where S4 had 26.6 ps, a loss
+  of 12.8 ps from the re-placed hold buffers. These slice figures come from
+  an OpenSTA session on each slice's final netlist and slow-corner SPEF with
+  ``constraints/lpm_slice_func.sdc``, at the slow corner.
+* At the top, the same input lost another 16 ps beyond that: T13's sign-off
+  gives +21.0 ps of setup on it and T15's final timing -7.8 ps. Of this, the
+  reference register's late clock at the slow corner came 9.9 ps later
+  (645.0 ps against 635.1 ps), after the top's clock tree was built anew.
+  The slow slice views' clock tree tables are the same within 0.1 ps, so the
+  rest lies in the top's tree and wires; it was not split further.
+
+So the south window moves by 10 to 20 ps between layouts that each close the
+slice's own budget, which is wider than the window itself. The slice's
+560 ps budget for the lookup inputs does not bind the top's real arrival
+closely enough: on S4 and T13 the top read 5.6 ps less setup on
+``addr[22]`` than the slice did, and on T15 21.6 ps less. A budget that
+holds the top's spread, about 20 ps tighter, would make the slice's own
+flow close these paths for the top, at the cost of slice setup on the SRAM
+branches. That, with the delay on the read-macro branch, is the change to
+try next. T15 is not adopted.
 
 Checks of the script
 --------------------
