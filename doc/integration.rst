@@ -312,7 +312,9 @@ and take 2.2 times as long at the slow one. ``addr[30]`` loses most, because
 its setup runs through that branch to the SRAMs' chip enable while its hold
 ends at the short branch into ``u_table.read_macro``. The north lookup
 inputs have 380 ps outside and keep 46 ps of setup, but their hold is
-nearly as tight as in the south.
+nearly as tight as in the south. Laid out anew, the slice and top move these
+windows by 10 to 20 ps (trial T15, runs/port_window.rst), so any new layout
+of either level has its lookup windows checked again before sign-off.
 
 Resets
 ------
@@ -448,9 +450,12 @@ ASAP7 blocks also break, which sign-off does not judge. Your chip-level DRC
 will report those markers too. The slice's run (S4) checked 110 of its 546
 windows, with 44,540 markers in 11 such rules.
 
-A second draw of windows, with another seed, was started on both revisions
-after the clean rebuild R1 and did not finish (runs/rebuild.rst), so only
-the default draw of 1,206 windows is checked.
+A second draw of 1,206 windows with another seed (run D2, runs/rebuild.rst)
+found no violation in the judged rules on either revision. The two draws
+share some windows, and together they checked 2,043 of the 6,030 windows, 34% of the die, on each
+revision. The rest of
+the die has not been through the deck; run your chip-level DRC on all of
+it.
 
 Revisions
 ---------
@@ -551,5 +556,6 @@ Neither revision was timed at the chip level with your pipelines, and the
 abstract was not tried in a chip placement. The Liberty views leave out the
 exceptions given with ``-through`` or ``-to`` (the reset pins' maximum
 delays and false paths and the update bus's multicycle path), so those arcs
-are tighter in the views than in the block's own sign-off. None of the changes that could widen the south lookup
-window, listed in runs/port_window.rst, was tried.
+are tighter in the views than in the block's own sign-off. Of the changes that could widen the south lookup
+window, listed in runs/port_window.rst, only a delay on the slice's
+read-macro branch was tried (trial T15), and it was not adopted.

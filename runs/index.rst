@@ -339,3 +339,58 @@ macro area of the level. Records of the runs are beside this table.
      -
      -
      - :doc:`rebuild`
+   * - D2 (T13)
+     - layout of f54d3bb
+     - top
+     - DRC, second draw (``--seed 2``), 1,206 windows
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - :doc:`rebuild`
+   * - D2 (E13)
+     - layout of f54d3bb
+     - top, ECO
+     - DRC, second draw (``--seed 2``), 1,206 windows
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - :doc:`rebuild`
+   * - T14
+     - 25568d5 and trial
+     - top
+     - full layout of O8, final timing, trial
+     - +2.1 (flow)
+     - 0
+     - -4.0 (flow)
+     - 0
+     - 0
+     - 64,852 cells placed
+     - :doc:`overflow`
+   * - T15
+     - 25568d5 and trial
+     - both
+     - T14 with a delay on the slice's read-macro branch, trial
+     - -7.8 (flow)
+     - -17.2
+     - +1.3 (flow)
+     - 0 (slice 2)
+     - 0
+     - 45,574 slice cells
+     - :doc:`port_window`
+   * - T16
+     - 25568d5 and trial
+     - both
+     - T15 with a 585 ps slice budget on the lookup inputs, trial
+     - +11.7 (flow)
+     - 0
+     - -3.0 (flow)
+     - 0 (slice 4)
+     - 0
+     - 45,073 slice cells
+     - :doc:`port_window`

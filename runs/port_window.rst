@@ -249,7 +249,7 @@ register branch, and the long SRAM branch sets only the setup side.
 What could widen it
 -------------------
 
-Only the second was tried, in trial T15 below, after release 1.0. The figures are
+Only the second was tried, in trials T15 and T16 below, after release 1.0. The figures are
 estimates from the parts above and from the lookup-port ECO's own table of
 T13 (``build/lpm_top/hold_eco_fast.log``).
 
@@ -343,6 +343,56 @@ holds the top's spread, about 20 ps tighter, would make the slice's own
 flow close these paths for the top, at the cost of slice setup on the SRAM
 branches. That, with the delay on the read-macro branch, is the change to
 try next. T15 is not adopted.
+
+Trial T16: a tighter slice budget for the lookup inputs
+-------------------------------------------------------
+
+T16 is T15 with the slice's maximum input delay on ``lookup_req_valid``,
+``lookup_req_addr`` and ``lookup_req_tag`` raised from 560 to 585 ps in both
+slice modes (``constraints/lpm_slice_func.sdc`` and ``_shift.sdc``), 25 ps,
+a little over the largest gap between the slice's and the top's setup that
+T13 and T15 showed (21.6 ps). The slice then ran from synthesis on, in the same work tree.
+
+.. list-table:: T16 against T13 and T15, flow figures
+   :header-rows: 1
+
+   * - figure
+     - S4 and T13
+     - T15
+     - T16
+   * - slice overflow at global route
+     - 4 tracks
+     - 2 tracks
+     - 4 tracks
+   * - slice final timing, setup and hold
+     - +6.2 and +15.4 ps
+     - +9.2 and +11.3 ps
+     - +16.7 and -0.9 ps, ``u_table.u_sram_3.u_macro/ce_in``
+   * - top final timing, setup at SS
+     - +3.35 ps
+     - -7.78 ps
+     - +11.67 ps, ``lookup7_req_addr[30]``
+   * - top final timing, hold at FF
+     - +0.46 ps
+     - +1.27 ps
+     - -2.99 ps, ``lookup5_req_addr[30]``, 2 endpoints failing
+   * - ``lookup5_req_addr[30]`` window with an SLVT port buffer
+     - 9.4 ps (T13 sign-off, RVT buffer)
+     -
+     - 31.3 ps (setup +37.6, hold -6.3)
+
+The budget did what it was meant to do on the setup side: the slice's own
+flow closed the lookup paths for the top, whose worst setup rose to
++11.7 ps, and the south windows grew to about 31 ps. Their hold side is now
+set by the table SRAMs' chip-enable branch, whose hold the slice's repair
+left 0.9 ps short, and the top reads it 3.0 ps short on
+``lookup5_req_addr[30]`` even with the RVT buffer. A flavor moves that
+input by at most 3.3 ps of hold for 16.5 ps of setup, so the port ECO could
+not close it, although the window has room for both margins. Two ways
+follow, neither tried: a hold margin for the slice's chip-enable branch
+that holds at the top, or a port ECO that may also put a delay cell in
+front of a port buffer, with an incremental route of that net, where the
+window is wide enough. T16 is not adopted.
 
 Checks of the script
 --------------------

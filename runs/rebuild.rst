@@ -185,23 +185,80 @@ DRC draws
 ---------
 
 Each whole sign-off run checked the DRC deck on 1,206 of the top's 6,030
-windows (the default draw). A second draw with
-``--seed 2`` was started for each revision (``make drc-draw-lpm_top`` and
-``make drc-draw-lpm_top_eco``, on the earlier build of T13 and E13, whose
-layouts R1 repeats), and none of the starts finished:
+windows (the default draw). Run D2 is a second draw with ``--seed 2`` on each
+revision, ``make drc-draw-lpm_top DRC_THREADS=14`` and then ``make
+drc-draw-lpm_top_eco DRC_THREADS=14``, one after the other on an otherwise
+quiet machine, on the main build of T13 and E13, whose layouts R1 repeats.
+Each writes its own folder, ``build/signoff/lpm_top-drc-seed2`` and
+``build/signoff/lpm_top_eco-drc-seed2``, and its log in
+``build/signoff-logs/``.
+Earlier starts of the same draws, beside R1's runs, were stopped before
+they ended (memory, a watchdog guarding R1's sign-off runs, a full disk, and
+time) and are not counted. A draw needs about 8 GB of disk for its folder.
 
-- one was killed with the second rebuild attempt when memory ran out;
-- two were stopped by a watchdog that ends a draw when less than 7 GB of
-  memory is free, to protect R1's sign-off runs;
-- the two started after R1 stopped when the disk filled, at 358 windows for
-  the base revision (``OSError: [Errno 28] No space left on device``);
-- the last two, started at 02:45 at 7 threads each, ran about 10 windows a
-  minute each and would have ended after this session, so they were stopped
-  at 84 windows each.
+.. list-table:: DRC draws on the top, R1's layouts
+   :header-rows: 1
 
-The second draw is therefore not checked, and the windows checked on the
-top are the 1,206 of the default draw alone. A draw needs about 8 GB of disk
-for its folder and an hour at 15 threads on a quiet machine.
+   * - draw
+     - revision
+     - windows
+     - judged violations
+     - markers in unjudged stock rules
+     - time
+   * - default, in R1's whole run
+     - base
+     - 1,206
+     - 0
+     - 542,144 in 15 rules
+     - 79 min, beside the ECO layout and own checks
+   * - default, in R1's whole run
+     - ECO
+     - 1,206
+     - 0
+     - 542,382 in 15 rules
+     - 58 min, alone
+   * - D2, ``--seed 2``
+     - base
+     - 1,206
+     - 0
+     - 538,811 in 16 rules
+     - 51 min
+   * - D2, ``--seed 2``
+     - ECO
+     - 1,206
+     - 0
+     - 539,049 in 16 rules
+     - 48 min
+
+The draws' verdict lines::
+
+  PASS  drc          3 of 3 items passed, 3081 s
+  SIGNOFF PARTIAL lpm_top (not signed off): 1 passed; not run: lock, ...
+  PASS  drc          3 of 3 items passed, 2851 s
+  SIGNOFF PARTIAL lpm_top_eco (not signed off): 1 passed; not run: lock, ...
+
+The three items of each draw are the GDS against the database (no wire,
+via, pin or cell missing or different) and the deck's 258 rules. The
+sixteenth unjudged rule of the base draw, GATE.ACTIVE.S.4, has 4 markers,
+all inside ``AO211x2_ASAP7_75t_SL`` cells of slices 1, 4 and 7, the same
+stock cell that gives the slice's own draw its 2 markers of that rule; the
+ECO revision's draw has the same 4. PARTIAL is the verdict of any run with
+``--only``; the draws judge DRC alone, and every other check of R1's
+layouts stands in R1's whole runs.
+
+``scripts/drc_windows.py`` tells the windows of two draws apart by the
+bounding boxes of every layer in each window's clip, and fails on an empty
+folder or on a draw that holds the same window twice (both seen). Run with
+``$PYTHON_EXE`` on the default draw's folder of R1's whole run
+(``build/signoff/lpm_top/drc`` and ``lpm_top_eco/drc`` in R1's build folder)
+and D2's folder of each revision, it gives::
+
+  drc_windows: first draw 1206, second draw 1206, in both 369, together 2043 windows
+
+for the base and the same line for the ECO revision (logs
+``build/notes/drc_windows_base.log`` and ``drc_windows_eco.log``). So 2,043
+of the 6,030 windows, 34% of the die, have been through the deck on each
+revision, and the rest have not.
 
 Hand-off
 --------
