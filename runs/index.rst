@@ -394,3 +394,25 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 45,073 slice cells
      - :doc:`port_window`
+   * - O11
+     - 41ad8d8 and trial
+     - slice
+     - global route, SRAM pin edges on gcell boundaries, trial
+     - -9.2 (flow)
+     - -10.5
+     - +20.0 (flow)
+     - 0
+     -
+     - 46,623 cells
+     - :doc:`overflow`
+   * - T17
+     - 41ad8d8 and trial
+     - both
+     - O11's slice with T14's top, trial
+     - -41.5 (flow)
+     - -705.2
+     - +13.8 (flow)
+     - 0
+     - 0
+     - 68,800 top cells placed
+     - :doc:`overflow`

@@ -315,7 +315,8 @@ No slice change is proposed. The slice keeps 1 to 4 tracks of overflow on
 edges with free tracks, which detailed routing cleared in S3 and S4. The row
 for it stays in ``signoff/pending``. Placing each SRAM pin edge on a gcell
 boundary would give the column beside the pins all its M3 tracks, but it
-ties the floorplan to the router's gcell size and was not tried.
+ties the floorplan to the router's gcell size. It was tried after release
+1.0 as O11, below.
 
 The pictures come from ``scripts/hotspot_picture.tcl`` under ``openroad
 -gui`` with ``QT_QPA_PLATFORM=offscreen``, on the routed DEFs of S4 and T13,
@@ -379,3 +380,61 @@ change is sound on its own; it waits for the lookup window to be widened
 inside the slice (runs/port_window.rst), after which the top can take it
 with a full re-layout and sign-off of both revisions. Trial T15, which added
 a delay inside the slice as well, is recorded in runs/port_window.rst.
+
+Trial O11: SRAM pin edges on gcell boundaries, and run T17
+----------------------------------------------------------
+
+O11 tries the slice fix named above. The global router's gcells are 0.57 um
+wide from the die's origin, and in S4 every channel's pin edges fall inside
+a gcell (sram_4's east edge at 100.004 um lies 0.254 um into its gcell).
+O11 ran after release 1.0 in a work tree at commit 41ad8d8, with a build
+folder seeded from the main build's slice folder, by ``make -f tools/flow.mk
+LEVEL=lpm_slice THREADS=3 lpm_slice-grt`` from the floorplan on. Its
+``flow/lpm_slice/macros.tcl`` puts the pairs on a pitch of 72 gcells
+(41.04 um) with a channel of 13 gcells (7.41 um, ``LPM_MACRO_CHANNEL``, in
+place of 8 um) and 0.19 um between neighbouring pairs, shifts the first pair
+to 1.52 um so that all ten pin edges lie on gcell boundaries, and stops with
+an error if one does not. Run T17 then took that slice and T14's top change
+through ``make top THREADS=4``.
+
+.. list-table:: O11 and T17 against S4 and T13, flow figures
+   :header-rows: 1
+
+   * - figure
+     - S4 and T13
+     - O11 and T17
+   * - slice M3 tracks, raw
+     - 1,165,374
+     - 1,163,295
+   * - slice overflow at global route
+     - 4 tracks
+     - none, at the 23rd of 30 extra iterations, after 2 to 15 tracks in
+       each of the 22 before
+   * - slice tightest window
+     - (143.6, 70.7), 121%
+     - (103.7, 70.7), 120%, the south mouth of channel 3
+   * - slice cells at global route
+     - 44,908
+     - 46,623
+   * - slice final timing, setup and hold
+     - +6.2 and +15.4 ps
+     - -13.3 ps (TNS -57.2 ps) and +18.1 ps
+   * - top overflow at global route
+     - 2 tracks
+     - none
+   * - top final timing, setup at SS
+     - +3.35 ps
+     - -41.5 ps, ``lookup4_req_addr[30]``
+
+The alignment ended the slice's global route without overflow, but only
+just: the mouths stay the fullest windows at 120%, and the router needed
+nearly all its iterations. The narrower channels cost setup on the paths
+that run through them, the update write data into the bank SRAMs
+(``u_bank.u_sram_1.u_macro/wd_in[116]`` -13.3 ps) and the lookup into the
+table SRAMs' chip enables (-8.6 ps), and at the top the south lookup inputs
+then missed setup by up to 41.5 ps. O11 is not adopted. Aligning the pin
+edges with channels of 14 gcells (7.98 um) would need 208.24 um of core
+width (the first pin edge on a boundary puts the first pair at 0.38 um, and
+five pairs on a 41.61 um pitch span 207.86 um), 0.23 um more than the
+locked outline's 208.008 um, so the slice's overflow row stays.
+
