@@ -438,3 +438,6 @@ width (the first pin edge on a boundary puts the first pair at 0.38 um, and
 five pairs on a 41.61 um pitch span 207.86 um), 0.23 um more than the
 locked outline's 208.008 um, so the slice's overflow row stays.
 
+O11's and T17's changes, on commit 41ad8d8, are ``runs/trials/t17.diff``,
+written by ``git diff`` in the trial's work tree; T14's one line is part of
+``runs/trials/t16.diff`` (runs/port_window.rst).

@@ -394,6 +394,10 @@ that holds at the top, or a port ECO that may also put a delay cell in
 front of a port buffer, with an incremental route of that net, where the
 window is wide enough. T16 is not adopted.
 
+The changes of T14, T15 and T16 together, on commit 25568d5, are
+``runs/trials/t16.diff``, written by ``git diff`` in the trial's work tree;
+``git apply runs/trials/t16.diff`` on that commit repeats the trial.
+
 Checks of the script
 --------------------
 
