@@ -396,7 +396,8 @@ window is wide enough. T16 is not adopted.
 
 The changes of T14, T15 and T16 together, on commit 25568d5, are
 ``runs/trials/t16.diff``, written by ``git diff`` in the trial's work tree;
-``git apply runs/trials/t16.diff`` on that commit repeats the trial.
+``git apply runs/trials/t16.diff`` on that commit applies them; a run of
+the trial from a clean build folder was not made.
 
 Checks of the script
 --------------------
