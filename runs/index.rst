@@ -416,3 +416,14 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 68,800 top cells placed
      - :doc:`overflow`
+   * - T18
+     - 25568d5 and trial
+     - both
+     - T16 with a 575 ps slice budget, trial
+     - -0.7 (flow)
+     - -0.7
+     - +6.9 (flow)
+     - 0 (slice 0)
+     - 0
+     - 46,452 slice cells
+     - :doc:`port_window`

@@ -249,7 +249,7 @@ register branch, and the long SRAM branch sets only the setup side.
 What could widen it
 -------------------
 
-Only the second was tried, in trials T15 and T16 below, after release 1.0. The figures are
+Only the second was tried, in trials T15, T16 and T18 below, after release 1.0. The figures are
 estimates from the parts above and from the lookup-port ECO's own table of
 T13 (``build/lpm_top/hold_eco_fast.log``).
 
@@ -398,6 +398,58 @@ The changes of T14, T15 and T16 together, on commit 25568d5, are
 ``runs/trials/t16.diff``, written by ``git diff`` in the trial's work tree;
 ``git apply runs/trials/t16.diff`` on that commit applies them; a run of
 the trial from a clean build folder was not made.
+
+Trial T18: a slice budget of 575 ps
+-----------------------------------
+
+T16's top had 11.7 ps of setup to spare and its slice 0.9 ps too little
+hold, so T18 gives back 10 ps of the budget: T16 with 575 ps in place of
+585 ps, in the same work tree and build folder, rebuilt by ``make top
+THREADS=4``. Its changes on commit 25568d5 are ``runs/trials/t18.diff``.
+
+.. list-table:: T18 against T13 and T16, flow figures
+   :header-rows: 1
+
+   * - figure
+     - S4 and T13
+     - T16
+     - T18
+   * - slice overflow at global route
+     - 4 tracks
+     - 4 tracks
+     - none
+   * - slice final timing, setup
+     - +6.2 ps
+     - +16.7 ps
+     - -2.41 ps, ``u_issue.bank_req_row[9]``, 3 endpoints failing
+   * - slice final timing, hold
+     - +15.4 ps
+     - -0.9 ps
+     - +2.1 ps
+   * - top overflow at global route
+     - 2 tracks
+     - none
+     - none
+   * - top final timing, setup at SS
+     - +3.35 ps
+     - +11.67 ps
+     - -0.72 ps, ``lookup7_req_valid``, 1 endpoint failing
+   * - top final timing, hold at FF
+     - +0.46 ps
+     - -2.99 ps
+     - +6.89 ps, ``lookup5_req_addr[31]``
+
+T18 comes closest. The top's hold on the lookup inputs is at +6.9 ps,
+against +0.46 ps in T13's final timing, and what misses is setup by 0.7 ps
+on one input at the top and by 2.4 ps in the slice on the path from the
+returned line (``line_data[67]``) to the request row register, which the
+budget does not constrain but the new layout slowed. The port ECO found no flavor for
+``lookup4_req_valid`` and ``lookup7_req_valid``, whose ports have 14 to
+16 ps of hold. These last misses are the kind that a scripted timing ECO on
+each routed database mends, and that ECO, with a whole sign-off of both
+levels and both revisions and both DRC draws, is what adopting T18 would
+take. The slice's overflow of none here is one sample: T16, which differs
+only in the budget, had 4 tracks.
 
 Checks of the script
 --------------------
