@@ -446,9 +446,13 @@ returned line (``line_data[67]``) to the request row register, which the
 budget does not constrain but the new layout slowed. The port ECO found no flavor for
 ``lookup4_req_valid`` and ``lookup7_req_valid``, whose ports have 14 to
 16 ps of hold. These last misses are the kind that a scripted timing ECO on
-each routed database mends, and that ECO, with a whole sign-off of both
-levels and both revisions and both DRC draws, is what adopting T18 would
-take. The slice's overflow of none here is one sample: T16, which differs
+each routed database mends. A flavor swap will not do: a probe in the place-and-route tool on
+T18's routed slice and sign-off's SS parasitics, which swaps the R and L
+cells of each failing path to SLVT, found none to swap, because every cell
+from ``line_data[67]`` to the register is SLVT already, as is the top's
+port buffer of ``lookup7_req_valid``. The ECO must resize, with an
+incremental route, and that ECO, with a whole sign-off of both levels and
+both revisions and both DRC draws, is what adopting T18 would take. The slice's overflow of none here is one sample: T16, which differs
 only in the budget, had 4 tracks.
 
 Checks of the script
