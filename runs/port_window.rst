@@ -450,9 +450,15 @@ each routed database mends. A flavor swap will not do: a probe in the place-and-
 T18's routed slice and sign-off's SS parasitics, which swaps the R and L
 cells of each failing path to SLVT, found none to swap, because every cell
 from ``line_data[67]`` to the register is SLVT already, as is the top's
-port buffer of ``lookup7_req_valid``. The ECO must resize, with an
-incremental route, and that ECO, with a whole sign-off of both levels and
-both revisions and both DRC draws, is what adopting T18 would take. The slice's overflow of none here is one sample: T16, which differs
+port buffer of ``lookup7_req_valid``. Resizing did not do either: a second
+probe ran the tool's setup repair with sizing alone on the same routed slice
+and parasitics, legalized the 4 resized cells with the rest locked,
+rerouted their 13 nets (no router violations) and refilled; sign-off's
+extraction of that layout then gave -2.58 ps, worse than before. The slice's
+miss therefore needs its placement or logic changed, not an ECO on the
+routed database, and adopting T18 would take that, a whole sign-off of both
+levels and both revisions, and both DRC draws. The probes' scripts were not
+kept. The slice's overflow of none here is one sample: T16, which differs
 only in the budget, had 4 tracks.
 
 Checks of the script
