@@ -457,8 +457,9 @@ rerouted their 13 nets (no router violations) and refilled; sign-off's
 extraction of that layout then gave -2.58 ps, worse than before. The slice's
 miss therefore needs its placement or logic changed, not an ECO on the
 routed database, and adopting T18 would take that, a whole sign-off of both
-levels and both revisions, and both DRC draws. The probes' scripts were not
-kept. The slice's overflow of none here is one sample: T16, which differs
+levels and both revisions, and both DRC draws. The probes are
+``tools/trials/slice_vt_probe.tcl`` and ``slice_resize_probe.tcl``, run by
+hand from the trial's work tree; neither is part of the flow. The slice's overflow of none here is one sample: T16, which differs
 only in the budget, had 4 tracks.
 
 Checks of the script
