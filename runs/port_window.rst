@@ -316,9 +316,8 @@ and the final timing on sign-off's parasitics. Sign-off was not run.
 
 The delay did what was meant on the hold side: ``addr[30]`` and ``addr[31]``
 no longer bound hold, and on slice 7 the hold of ``addr[30]`` grew by
-21.4 ps. But the whole
-slice was placed and routed anew, and the top with it, and the setup side of
-the south inputs fell by more than that. The lookup-port ECO found no flavor
+21.4 ps. But the whole slice was placed and routed anew, and the top with
+it, and the setup side of the south inputs fell by more than that. The lookup-port ECO found no flavor
 that holds both margins on 13 inputs and swapped none. Two causes add up,
 in sign-off's own terms for ``lookup7_req_addr[22]``:
 
@@ -351,7 +350,8 @@ T16 is T15 with the slice's maximum input delay on ``lookup_req_valid``,
 ``lookup_req_addr`` and ``lookup_req_tag`` raised from 560 to 585 ps in both
 slice modes (``constraints/lpm_slice_func.sdc`` and ``_shift.sdc``), 25 ps,
 a little over the largest gap between the slice's and the top's setup that
-T13 and T15 showed (21.6 ps). The slice then ran from synthesis on, in the same work tree.
+T13 and T15 showed (21.6 ps). The slice then ran from synthesis on, in the
+same work tree.
 
 .. list-table:: T16 against T13 and T15, flow figures
    :header-rows: 1
@@ -443,24 +443,26 @@ T18 comes closest. The top's hold on the lookup inputs is at +6.9 ps,
 against +0.46 ps in T13's final timing, and what misses is setup by 0.7 ps
 on one input at the top and by 2.4 ps in the slice on the path from the
 returned line (``line_data[67]``) to the request row register, which the
-budget does not constrain but the new layout slowed. The port ECO found no flavor for
-``lookup4_req_valid`` and ``lookup7_req_valid``, whose ports have 14 to
-16 ps of hold. These last misses are the kind that a scripted timing ECO on
-each routed database mends. A flavor swap will not do: a probe in the place-and-route tool on
-T18's routed slice and sign-off's SS parasitics, which swaps the R and L
-cells of each failing path to SLVT, found none to swap, because every cell
-from ``line_data[67]`` to the register is SLVT already, as is the top's
-port buffer of ``lookup7_req_valid``. Resizing did not do either: a second
-probe ran the tool's setup repair with sizing alone on the same routed slice
-and parasitics, legalized the 4 resized cells with the rest locked,
-rerouted their 13 nets (no router violations) and refilled; sign-off's
-extraction of that layout then gave -2.58 ps, worse than before. The slice's
-miss therefore needs its placement or logic changed, not an ECO on the
-routed database, and adopting T18 would take that, a whole sign-off of both
-levels and both revisions, and both DRC draws. The probes are
-``tools/trials/slice_vt_probe.tcl`` and ``slice_resize_probe.tcl``, run by
-hand from the trial's work tree; neither is part of the flow. The slice's overflow of none here is one sample: T16, which differs
-only in the budget, had 4 tracks.
+budget does not constrain but the new layout slowed. The port ECO found no
+flavor for ``lookup4_req_valid`` and ``lookup7_req_valid``, whose ports
+have 14 to 16 ps of hold.
+
+Misses this small are often mended by a scripted timing ECO on the routed
+database, but not here. A probe in the place-and-route tool on T18's routed
+slice and sign-off's SS parasitics, which swaps the R and L cells of each
+failing path to SLVT, found none to swap: every cell from ``line_data[67]``
+to the register is SLVT already, and so is the top's port buffer of
+``lookup7_req_valid``, whose SLVT flavor gives the -0.7 ps. A second probe
+ran the tool's setup repair with sizing alone on the same routed slice and
+parasitics, legalized the 4 resized cells with the rest locked, rerouted
+their 13 nets (no router violations) and refilled; sign-off's extraction of
+that layout then gave -2.58 ps, worse than before. The slice's miss
+therefore needs its placement or logic changed, and adopting T18 would take
+that, a whole sign-off of both levels and both revisions, and both DRC
+draws. The probes are ``tools/trials/slice_vt_probe.tcl`` and
+``slice_resize_probe.tcl``, run by hand from the trial's work tree; neither
+is part of the flow. The slice's overflow of none here is one sample: T16,
+which differs only in the budget, had 4 tracks.
 
 Checks of the script
 --------------------
