@@ -242,11 +242,11 @@ top's without the pipeline number.
      - south edge
    * - ``range_rdata``
      - out
-     - 256
+     - 236
      - south edge
    * - ``line_data``
      - in
-     - 256
+     - 236
      - south edge
    * - ``update_wdata``
      - in
@@ -483,6 +483,12 @@ the response crossbar register of slice s captures ``range_rdata`` of that
 bank and drives ``line_data`` of slice s. A response crossbar register that
 has no line to capture keeps its value.
 
+A returned line leaves out field 0's lower bound, which no compare reads.
+The bank's pair mux drops line bits 31:12, so the read data register,
+``range_rdata``, the response crossbar and ``line_data`` carry 236 bits: line
+bits 255:32 in bits 235:12 and line bits 11:0 in bits 11:0. The SRAM words,
+line writes and the update bus keep all 256 bits.
+
 Update engine
 ~~~~~~~~~~~~~
 
@@ -572,7 +578,9 @@ The APB side completes every transfer in two cycles and never inserts wait
 states once it is out of reset. At the ``pclk`` edge that samples
 ``apb_psel`` high with ``apb_pready`` low and the APB logic out of reset (the
 accept edge), it registers the read data and the error, applies a write that
-has no error, and raises ``apb_pready`` for the access cycle. At the next edge
+has no error, and raises ``apb_pready`` for the access cycle. A write to a
+staging register (DATA0 to DATA7, LINE_ADDR, TABLE_WORD) lands one edge later,
+at the end of the access cycle (see Clock gating). At the next edge
 the transfer completes and ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``
 return to 0. Reads see the state before the accept edge. The address decode is
 exact on all twelve bits. The register map and the errors are in
@@ -613,6 +621,107 @@ scan flop has an asynchronous one. Scan chains are per clock domain and
 stitched by location after global placement. Reset and crossing synchronizers
 stay out of the chains, and no chain ends on a synchronizer's first stage.
 The RTL declares the scan ports at both levels and ties ``scan_out`` low.
+
+Clock gating
+------------
+
+Register groups of eight flops or more that load together are clock gated.
+Every gate is an instance of ``lpm_clock_gate``, which holds one
+``ICGx2_ASAP7_75t_SL``, the kit's latch-based integrated clock gate, in SLVT
+like the clock tree's buffers. Its test enable is ``scan_en``, so in
+``shift`` every gate is open and the chains shift through gated flops as
+through the others. Synthesis may not infer a gate, so every gate in a
+netlist comes from the wrapper.
+
+A gate's enable is the group's load term, or that term or the domain's
+synchronous reset where the group has a reset. It is a register output or one
+level of logic from registers. No enable depends on ``bank_grant`` or on
+another input that arrives late in the cycle, so the request register in the
+issue scheduler and every group that a grant loads stay ungated. For the same
+reason the context fields open on every fill, because the table's chunk flag
+comes out of an SRAM late in the cycle: a fill that the table answers writes
+the root, depth and row too, which no compare then reads.
+
+.. list-table:: Gated groups; duty is the share of edges with the gate open in
+   the workload run (run G1)
+   :header-rows: 1
+
+   * - group
+     - flops
+     - gates
+     - enable
+     - duty
+   * - context key, tag, root and depth
+     - 46
+     - 60 a slice
+     - fill of the context from the input register
+     - 0.50%
+   * - context row
+     - 11
+     - 60 a slice
+     - fill of the context, or its held child row
+     - 1.00%
+   * - result queue entry
+     - 18
+     - 60 a slice
+     - either held push to the entry
+     - 0%
+   * - bank read data register
+     - 236
+     - 1 a slice
+     - ``read_valid``
+     - 60.3%
+   * - response crossbar register of a slice
+     - 236
+     - 8
+     - a valid select of that slice, or reset
+     - 60.3%
+   * - update engine's copy of the staging registers
+     - 282
+     - 1
+     - the take of a command, or reset
+     - 0.14%
+   * - update bus register
+     - 256
+     - 1
+     - the edge after a take, or reset
+     - 0.14%
+   * - APB staging registers (DATA0 to DATA7, LINE_ADDR, TABLE_WORD)
+     - 32, 14, 10
+     - 10
+     - the write's strobe registered at the accept edge, or reset
+     - 1.16%
+
+The result queue only fills when results of one slice collide, which the
+workload run never does; its gates open in ``depths`` and ``mixed``.
+
+An APB staging write is registered at the accept edge as one strobe per
+register, and the register takes ``apb_pwdata`` at the next edge, which ends
+the access phase. The master holds the data until that edge, and no other
+transfer can read the register in between.
+
+Left ungated, with the reason:
+
+- Valid bits, pointers, counters, the reset pipelines, the synchronizers and
+  the ECO's wait counter, which are small or load on most edges.
+- The request register and the allocators' bank registers, which a grant
+  loads (PR1 in the design review notes).
+- The lookup input register, whose load term is the port's
+  ``lookup_req_valid``, and the compare register and the result register,
+  which load on every edge.
+- The context depth counter (2 bits) and the APB read data register.
+
+Gating removes the hold multiplexer of each gated flop. The clock trees keep
+their structure: each gate takes the place of a leaf buffer at the head of
+its group's sub-tree, and the stage above the gates is sized for their clock
+pins, about four times a buffer's. The trunk and H-tree at the top are
+unchanged, and the top's tree is built from its placement after timing
+repair, as the slice's is.
+
+The SLVT share is counted over cells. Gating and the dropped bits remove
+mostly LVT and RVT cells, so the share rises unless SLVT cells with slack are
+moved back to LVT. The share is checked on the synthesized, placed and final
+netlists of both levels against 32%.
 
 Floorplan
 ---------
