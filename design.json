@@ -3,6 +3,7 @@
   "files": [
     "rtl/lpm_pkg.sv",
     "rtl/lpm_sram_256x128.sv",
+    "rtl/lpm_clock_gate.sv",
     "rtl/lpm_priority.sv",
     "rtl/lpm_round_robin.sv",
     "rtl/lpm_ingress.sv",

@@ -19,7 +19,7 @@ module lpm_compare
   input  logic                    read_last,
 
   // Returned line
-  input  logic [LINE_WIDTH-1:0]   line_data,
+  input  logic [RETURN_WIDTH-1:0] line_data,
 
   // Child line
   output logic                    child_valid,
@@ -106,7 +106,7 @@ module lpm_compare
   always_comb begin
     for (int j = 0; j < FIELDS; j++) begin
       logic [WIDE_BITS-1:0] value_wide;
-      value[j] = line_data[FIELD_BITS*j +: VALUE_BITS];
+      value[j] = line_data[(j == 0 ? 0 : FIELD_BITS*j - DROPPED_BITS) +: VALUE_BITS];
       value_wide = WIDE_BITS'(value[j]);
 
       for (int g = 0; g < GROUPS; g++) begin
@@ -152,7 +152,7 @@ module lpm_compare
       logic [KEY_BITS-1:0] bound;
       logic [CHUNKS-1:0]   chunk_less;
       logic [CHUNKS-1:0]   chunk_equal;
-      bound = line_data[FIELD_BITS*j+VALUE_BITS +: KEY_BITS];
+      bound = line_data[FIELD_BITS*j - DROPPED_BITS + VALUE_BITS +: KEY_BITS];
       for (int k = 0; k < CHUNKS; k++) begin
         chunk_less[k] = bound[4*k +: 4] < key[4*k +: 4];
         chunk_equal[k] = bound[4*k +: 4] == key[4*k +: 4];

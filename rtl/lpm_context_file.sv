@@ -5,6 +5,7 @@ module lpm_context_file
 (
   input  logic                                  clk,
   input  logic                                  reset_n,
+  input  logic                                  scan_en,
 
   // Contexts free for the next transfer
   output logic [CONTEXTS-1:0]                   free_contexts,
@@ -63,6 +64,9 @@ module lpm_context_file
   logic                                 child_held;
   logic [CONTEXT_BITS-1:0]              held_context;
   logic [ROW_BITS-1:0]                  held_row;
+  logic [CONTEXTS-1:0]                  held_here;
+  logic [CONTEXTS-1:0]                  fill_clk;
+  logic [CONTEXTS-1:0]                  row_clk;
 
   // Context freed at this edge, and the one in the input register
   always_comb begin
@@ -99,17 +103,30 @@ module lpm_context_file
     end
   end
 
-  // Fields written at the entry decode and the compare
+  // Fields written at the entry decode
+  // The chunk flag comes from the table SRAM late in the cycle, so the gate
+  // opens on every fill. Root and last level of a fill that the table answers
+  // are written too, and no compare reads them.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_fill
+    lpm_clock_gate u_fill_gate (
+      .clk       (clk),
+      .enable    (pending[c]),
+      .scan_en   (scan_en),
+      .gated_clk (fill_clk[c])
+    );
+
+    always_ff @(posedge fill_clk[c]) begin
+      key[c] <= fill_key;
+      tag[c] <= fill_tag;
+      root[c] <= fill_root;
+      last_level[c] <= fill_last_level;
+    end
+  end
+
+  // Level, written at the entry decode and the compare
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (fill_valid && fill_context == CONTEXT_BITS'(c)) begin
-        key[c] <= fill_key;
-        tag[c] <= fill_tag;
-      end
-
       if (fill_valid && fill_chunk && fill_context == CONTEXT_BITS'(c)) begin
-        root[c] <= fill_root;
-        last_level[c] <= fill_last_level;
         level[c] <= '0;
       end else if (child_valid && child_context == CONTEXT_BITS'(c)) begin
         level[c] <= child_level;
@@ -134,24 +151,31 @@ module lpm_context_file
   end
 
   // Current rows
-  always_ff @(posedge clk) begin
+  // A fill's context is free, so it never holds a child row at the same edge.
+  // The fill writes the row even when the table answers, as above.
+  always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (fill_valid && fill_chunk && fill_context == CONTEXT_BITS'(c)) begin
-        stored_row[c] <= fill_row;
-      end else if (child_held && held_context == CONTEXT_BITS'(c)) begin
-        stored_row[c] <= held_row;
-      end
+      held_here[c] = child_held && held_context == CONTEXT_BITS'(c);
+    end
+  end
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_row
+    lpm_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (pending[c] || held_here[c]),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk[c])
+    );
+
+    always_ff @(posedge row_clk[c]) begin
+      stored_row[c] <= pending[c] ? fill_row : held_row;
     end
   end
 
   // Bypass the held child row
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (child_held && held_context == CONTEXT_BITS'(c)) begin
-        current_row[c] = held_row;
-      end else begin
-        current_row[c] = stored_row[c];
-      end
+      current_row[c] = held_here[c] ? held_row : stored_row[c];
     end
   end
 

@@ -25,9 +25,18 @@ package lpm_pkg;
   localparam int FIELD_BITS = 32;
   localparam int VALUE_BITS = 12;
 
+  // Returned line, without field 0's lower bound (line bits 31:12)
+  localparam int DROPPED_BITS = FIELD_BITS - VALUE_BITS;
+  localparam int RETURN_WIDTH = LINE_WIDTH - DROPPED_BITS;
+
   // Bank of a global line
   function automatic logic [2:0] line_bank(input logic [LINE_BITS-1:0] line);
     line_bank = line[2:0] ^ line[5:3] ^ line[8:6] ^ line[11:9] ^ {1'b0, line[13:12]};
+  endfunction
+
+  // Returned bits of a line
+  function automatic logic [RETURN_WIDTH-1:0] line_return(input logic [LINE_WIDTH-1:0] line);
+    line_return = {line[LINE_WIDTH-1:FIELD_BITS], line[VALUE_BITS-1:0]};
   endfunction
 
 endpackage

@@ -5,6 +5,7 @@ module lpm_range_bank
 (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  scan_en,
 
   // Bank register of the top
   input  logic                  range_en,
@@ -13,7 +14,7 @@ module lpm_range_bank
   input  logic [LINE_WIDTH-1:0] update_wdata,
 
   // Read data register
-  output logic [LINE_WIDTH-1:0] range_rdata
+  output logic [RETURN_WIDTH-1:0] range_rdata
 );
 
   logic [7:0]                  pair_enable;
@@ -21,6 +22,7 @@ module lpm_range_bank
   logic                        read_valid;
   logic [2:0]                  read_pair;
   logic [7:0][LINE_WIDTH-1:0]  pair_data;
+  logic                        read_clk;
 
   // Pair enable decode
   always_comb begin
@@ -194,10 +196,15 @@ module lpm_range_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      range_rdata <= pair_data[read_pair];
-    end
+  lpm_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    range_rdata <= line_return(pair_data[read_pair]);
   end
 
 endmodule

@@ -5,16 +5,18 @@ module lpm_response_crossbar
 (
   input  logic                              clk,
   input  logic                              reset_n,
+  input  logic                              scan_en,
   input  logic [BANKS-1:0]                  read_valid,
   input  logic [BANKS-1:0][2:0]             read_winner,
-  input  logic [BANKS-1:0][LINE_WIDTH-1:0]  range_rdata,
-  output logic [SLICES-1:0][LINE_WIDTH-1:0] line_data
+  input  logic [BANKS-1:0][RETURN_WIDTH-1:0] range_rdata,
+  output logic [SLICES-1:0][RETURN_WIDTH-1:0] line_data
 );
 
   logic [BANKS-1:0]             return_valid;
   logic [BANKS-1:0][2:0]        return_winner;
   logic [SLICES-1:0][BANKS-1:0] select;
-  logic [SLICES-1:0][LINE_WIDTH-1:0] selected;
+  logic [SLICES-1:0][RETURN_WIDTH-1:0] selected;
+  logic [SLICES-1:0]            line_clk;
 
   // Follow each bank read to G+1
   always_ff @(posedge clk) begin
@@ -45,17 +47,24 @@ module lpm_response_crossbar
     for (int s = 0; s < SLICES; s++) begin
       selected[s] = '0;
       for (int b = 0; b < BANKS; b++) begin
-        selected[s] = selected[s] | ({LINE_WIDTH{select[s][b]}} & range_rdata[b]);
+        selected[s] = selected[s] | ({RETURN_WIDTH{select[s][b]}} & range_rdata[b]);
       end
     end
   end
 
   // Capture the line at G+3
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
+  for (genvar s = 0; s < SLICES; s++) begin : g_line
+    lpm_clock_gate u_line_gate (
+      .clk       (clk),
+      .enable    (!reset_n || |select[s]),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk[s])
+    );
+
+    always_ff @(posedge line_clk[s]) begin
       if (!reset_n) begin
         line_data[s] <= '0;
-      end else if (|select[s]) begin
+      end else begin
         line_data[s] <= selected[s];
       end
     end

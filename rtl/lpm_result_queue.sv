@@ -5,6 +5,7 @@ module lpm_result_queue
 (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    scan_en,
 
   // Line result of the compare
   input  logic                    line_valid,
@@ -52,6 +53,8 @@ module lpm_result_queue
   logic [1:0][CONTEXT_BITS-1:0]          held_entry;
   logic [1:0][CONTEXT_BITS-1:0]          held_context;
   logic [1:0][HOP_BITS-1:0]              held_hop;
+  logic [CONTEXTS-1:0][1:0]              held_here;
+  logic [CONTEXTS-1:0]                   entry_clk;
 
   // Next entry, wrapping at the queue size
   function automatic logic [CONTEXT_BITS-1:0] following(input logic [CONTEXT_BITS-1:0] pointer);
@@ -87,13 +90,30 @@ module lpm_result_queue
   end
 
   // Queue entries, line result ahead of table result
-  always_ff @(posedge clk) begin
+  // The two held pushes always go to different entries.
+  always_comb begin
     for (int e = 0; e < CONTEXTS; e++) begin
       for (int h = 0; h < 2; h++) begin
-        if (held[h] && held_entry[h] == CONTEXT_BITS'(e)) begin
-          entry_context[e] <= held_context[h];
-          entry_hop[e] <= held_hop[h];
-        end
+        held_here[e][h] = held[h] && held_entry[h] == CONTEXT_BITS'(e);
+      end
+    end
+  end
+
+  for (genvar e = 0; e < CONTEXTS; e++) begin : g_entry
+    lpm_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (|held_here[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      if (held_here[e][1]) begin
+        entry_context[e] <= held_context[1];
+        entry_hop[e] <= held_hop[1];
+      end else begin
+        entry_context[e] <= held_context[0];
+        entry_hop[e] <= held_hop[0];
       end
     end
   end

@@ -25,10 +25,10 @@ module lpm_slice
   input  logic                       range_en,
   input  logic                       range_we,
   input  logic [ROW_BITS-1:0]        range_row,
-  output logic [LINE_WIDTH-1:0]      range_rdata,
+  output logic [RETURN_WIDTH-1:0]    range_rdata,
 
   // Returned line
-  input  logic [LINE_WIDTH-1:0]      line_data,
+  input  logic [RETURN_WIDTH-1:0]    line_data,
 
   // Updates
   input  logic [LINE_WIDTH-1:0]      update_wdata,
@@ -36,9 +36,9 @@ module lpm_slice
   input  logic [WORD_INDEX_BITS-1:0] table_word,
   output logic                       drain_busy,
 
-  // Scan ports, read once the chains are stitched after placement
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan ports, scan_in read once the chains are stitched after placement
   input  logic                       scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0]     scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SCAN_CHAINS-1:0]     scan_out
@@ -128,6 +128,7 @@ module lpm_slice
   lpm_context_file u_contexts (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .free_contexts   (free_contexts),
     .fill_valid      (input_valid),
     .fill_chunk      (table_chunk_valid),
@@ -205,6 +206,7 @@ module lpm_slice
   lpm_result_queue u_results (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .line_valid       (line_result_valid),
     .line_context     (line_result_context),
     .line_hop         (line_result_hop),
@@ -226,6 +228,7 @@ module lpm_slice
   lpm_range_bank u_bank (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .range_en     (range_en),
     .range_we     (range_we),
     .range_row    (range_row),

@@ -114,10 +114,10 @@ module lpm_top
   logic [BANKS-1:0]                  range_en;
   logic [BANKS-1:0]                  range_we;
   logic [BANKS-1:0][ROW_BITS-1:0]    range_row;
-  logic [BANKS-1:0][LINE_WIDTH-1:0]  range_rdata;
+  logic [BANKS-1:0][RETURN_WIDTH-1:0] range_rdata;
   logic [BANKS-1:0][2:0]             read_winner;
   logic [BANKS-1:0]                  read_valid;
-  logic [SLICES-1:0][LINE_WIDTH-1:0] line_data;
+  logic [SLICES-1:0][RETURN_WIDTH-1:0] line_data;
   logic [LINE_WIDTH-1:0]             update_wdata;
   logic                              table_we;
   logic [WORD_INDEX_BITS-1:0]        table_word;
@@ -557,6 +557,7 @@ module lpm_top
   lpm_response_crossbar u_crossbar (
     .clk         (clk),
     .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
     .read_valid  (read_valid),
     .read_winner (read_winner),
     .range_rdata (range_rdata),
@@ -567,6 +568,7 @@ module lpm_top
   lpm_update_apb u_update_apb (
     .pclk            (pclk),
     .reset_n         (apb_reset_n),
+    .scan_en         (scan_en),
     .core_reset_seen (core_reset_seen),
     .hold_level      (hold_level),
     .apb_psel        (apb_psel),
@@ -588,6 +590,7 @@ module lpm_top
   lpm_update_core u_update_core (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .scan_en           (scan_en),
     .apb_reset_seen    (apb_reset_seen),
     .command_request   (command_request),
     .command_op        (command_op),

@@ -5,6 +5,7 @@ module lpm_update_apb
 (
   input  logic                       pclk,
   input  logic                       reset_n,
+  input  logic                       scan_en,
   input  logic                       core_reset_seen,
   input  logic                       hold_level,
   input  logic                       apb_psel,
@@ -49,6 +50,12 @@ module lpm_update_apb
   logic        command_write;
   logic [31:0] read_value;
   logic        bad_op;
+  logic        line_load;
+  logic        word_load;
+  logic [7:0]  data_load;
+  logic        line_clk;
+  logic        word_clk;
+  logic [7:0]  data_clk;
 
   // Synchronize the core hold level
   lpm_sync u_hold_sync (
@@ -137,22 +144,68 @@ module lpm_update_apb
   end
 
   // Stage the line, word and data
+  // Register the staging writes at the accept edge
+  // The gates' enables must come from registers, so a staging register takes
+  // apb_pwdata at the next edge, which ends the access phase. The master holds
+  // the data until then, and no read can come between the two edges.
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
-      staged_line <= '0;
-      staged_word <= '0;
-      staged_data <= '0;
-    end else if (write) begin
-      if (apb_paddr == LINE_ADDRESS) begin
-        staged_line <= apb_pwdata[LINE_BITS-1:0];
-      end
-      if (apb_paddr == TABLE_WORD_ADDRESS) begin
-        staged_word <= apb_pwdata[WORD_INDEX_BITS-1:0];
-      end
+      line_load <= 1'b0;
+      word_load <= 1'b0;
+      data_load <= '0;
+    end else begin
+      line_load <= write && apb_paddr == LINE_ADDRESS;
+      word_load <= write && apb_paddr == TABLE_WORD_ADDRESS;
       for (int k = 0; k < LINE_WIDTH / 32; k++) begin
-        if (data_select && data_index == 3'(k)) begin
-          staged_data[32*k +: 32] <= apb_pwdata;
-        end
+        data_load[k] <= write && data_select && data_index == 3'(k);
+      end
+    end
+  end
+
+  // Staging registers
+  lpm_clock_gate u_line_gate (
+    .clk       (pclk),
+    .enable    (!reset_n || line_load),
+    .scan_en   (scan_en),
+    .gated_clk (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (!reset_n) begin
+      staged_line <= '0;
+    end else begin
+      staged_line <= apb_pwdata[LINE_BITS-1:0];
+    end
+  end
+
+  lpm_clock_gate u_word_gate (
+    .clk       (pclk),
+    .enable    (!reset_n || word_load),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (!reset_n) begin
+      staged_word <= '0;
+    end else begin
+      staged_word <= apb_pwdata[WORD_INDEX_BITS-1:0];
+    end
+  end
+
+  for (genvar k = 0; k < LINE_WIDTH / 32; k++) begin : g_data
+    lpm_clock_gate u_data_gate (
+      .clk       (pclk),
+      .enable    (!reset_n || data_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk[k])
+    );
+
+    always_ff @(posedge data_clk[k]) begin
+      if (!reset_n) begin
+        staged_data[32*k +: 32] <= '0;
+      end else begin
+        staged_data[32*k +: 32] <= apb_pwdata;
       end
     end
   end

@@ -5,6 +5,7 @@ module lpm_update_core
 (
   input  logic                       clk,
   input  logic                       reset_n,
+  input  logic                       scan_en,
   input  logic                       apb_reset_seen,
   input  logic                       command_request,
   input  logic [1:0]                 command_op,
@@ -41,6 +42,8 @@ module lpm_update_core
   logic                       drain_wait;
   logic                       drain;
   logic                       drain_done;
+  logic                       copy_clk;
+  logic                       update_clk;
 
   // Synchronize the command request
   // The synchronized APB reset clears both stages, so no command appears
@@ -68,13 +71,20 @@ module lpm_update_core
   // Copy the staged registers
   // The APB side holds them stable while its request is pending, so the
   // synchronized request qualifies this crossing.
-  always_ff @(posedge clk) begin
+  lpm_clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (!reset_n || take),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (!reset_n) begin
       copy_op <= '0;
       copy_line <= '0;
       copy_word <= '0;
       copy_data <= '0;
-    end else if (take) begin
+    end else begin
       copy_op <= command_op;
       copy_line <= staged_line;
       copy_word <= staged_word;
@@ -83,7 +93,15 @@ module lpm_update_core
   end
 
   // Drive the update data along the spine
-  always_ff @(posedge clk) begin
+  // The copy only changes at a take, so the bus loads one edge after it.
+  lpm_clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (!reset_n || started),
+    .scan_en   (scan_en),
+    .gated_clk (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     if (!reset_n) begin
       update_wdata <= '0;
     end else begin

@@ -86,12 +86,6 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 3.000]
 
-# Field 0's lower bound arrives with every line but is never compared
-[[allow]]
-what = "unread_input"
-names = ["line_data[12]", "line_data[13]", "line_data[14]", "line_data[15]", "line_data[16]", "line_data[17]", "line_data[18]", "line_data[19]", "line_data[20]", "line_data[21]", "line_data[22]", "line_data[23]", "line_data[24]", "line_data[25]", "line_data[26]", "line_data[27]", "line_data[28]", "line_data[29]", "line_data[30]", "line_data[31]"]
-reason = "the slot counts fields 1 to 7 only, so bits 31:12 of a returned line, field 0's lower bound, are never read"
-
 # Scan flops and chains come after the floorplan
 [[inserted]]
 hold = { scan_en = 0 }
