@@ -12,6 +12,9 @@ RUN ?= workload
 PERIOD_NS ?= 0.952
 SIM_RTL = $(shell grep -Ev '^[[:space:]]*(//|#|$$)' $(SIM_FILES))
 
+# Two-state model of the clock gate cell, which the kit models in RVT only
+SIM_CELLS ?= tb/models/clock_gate_cell.sv
+
 # Kit RAM model with plain writes
 # The shipped model ORs each write into the old word, which breaks every line rewrite.
 KIT_RAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
@@ -25,11 +28,11 @@ $(SIM_RAM): $(KIT_RAM)
 # Two-state build
 SIM_PROGRAM := $(SIM_BUILD)/verilator/bench
 
-$(SIM_PROGRAM): $(SIM_FILES) $(SIM_RTL) $(SIM_BENCH) $(SIM_RAM)
+$(SIM_PROGRAM): $(SIM_FILES) $(SIM_RTL) $(SIM_BENCH) $(SIM_RAM) $(SIM_CELLS)
 	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module lpm_top_tb --Mdir $(@D) -o bench \
-	  $(SIM_RAM) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/verilator.log 2>&1 \
+	  $(SIM_RAM) $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/verilator.log 2>&1 \
 	  || { grep -m 5 '%Error' $(SIM_BUILD)/verilator.log; exit 1; }
 
 .PHONY: bench bench-all bench-four-state
@@ -64,5 +67,25 @@ bench-all: $(SIM_PROGRAM)
 bench-four-state: $(SIM_RAM)
 	@mkdir -p $(SIM_BUILD)/poppy
 	@$(call sim_run,$(SIM_BUILD)/poppy/$(RUN).log,$(RUN),$(POPPY) sim --threads $(SIM_THREADS) \
-	  --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top lpm_top_tb $(SIM_RAM) $(SIM_RTL) $(SIM_BENCH) \
+	  --build-threads $(SIM_THREADS) --timescale 1ns/1ps --top lpm_top_tb $(SIM_RAM) $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) \
 	  +test=$(RUN) +period_ns=$(PERIOD_NS))
+
+# Enable duty of every clock gate group in one run
+DUTY_BENCH := tb/gate_duty_tb.sv
+DUTY_PROGRAM := $(SIM_BUILD)/duty/bench
+
+$(DUTY_PROGRAM): $(SIM_FILES) $(SIM_RTL) $(SIM_BENCH) $(DUTY_BENCH) $(SIM_RAM) $(SIM_CELLS)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module gate_duty_tb --Mdir $(@D) -o bench \
+	  $(SIM_RAM) $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) $(DUTY_BENCH) > $(SIM_BUILD)/duty.log 2>&1 \
+	  || { grep -m 5 '%Error' $(SIM_BUILD)/duty.log; exit 1; }
+
+.PHONY: gate-duty
+gate-duty: $(DUTY_PROGRAM)
+	$(DUTY_PROGRAM) +verilator+seed+1 +test=$(RUN) +period_ns=$(PERIOD_NS) > $(SIM_BUILD)/duty/$(RUN).log 2>&1
+	@grep -q '^BENCH PASS' $(SIM_BUILD)/duty/$(RUN).log && ! grep -q -e 'BENCH FAIL' -e '%Error' $(SIM_BUILD)/duty/$(RUN).log \
+	  || { echo "gate duty: the $(RUN) run failed, log in $(SIM_BUILD)/duty/$(RUN).log"; exit 1; }
+	@grep '^duty' $(SIM_BUILD)/duty/$(RUN).log | grep -q 'APB staging' \
+	  || { echo "gate duty: no duty table in $(SIM_BUILD)/duty/$(RUN).log"; exit 1; }
+	@grep '^duty' $(SIM_BUILD)/duty/$(RUN).log
