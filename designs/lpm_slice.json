@@ -57,7 +57,8 @@
       "+test=core_reset",
       "+test=table_reset",
       "+test=apb_errors",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=gated_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -191,3 +191,27 @@ first sampled. The SRAM contents, and so the tables, stay as they were. An APB
 reset alone returns the registers above to their reset values and leaves
 lookups running. The first ``pclk`` edge at which a new transfer can be
 accepted is the third after the release of ``presetn`` is first sampled.
+
+The staging registers (LINE_ADDR, TABLE_WORD and DATA0 to DATA7) are clock
+gated. A write to one of them lands at the end of its access cycle, so a read
+in the next transfer returns the new value. The gates open during an APB
+reset, and each register returns to its reset value like the others.
+
+.. list-table:: Reads of the gated registers in the first access after one reset
+   :header-rows: 1
+
+   * - register
+     - after an APB reset alone
+     - after a core reset alone
+   * - LINE_ADDR
+     - 0
+     - the last value written
+   * - TABLE_WORD
+     - 0
+     - the last value written
+   * - DATA0 to DATA7
+     - 0
+     - the last value written
+
+A staging write that is accepted at the last edge before an APB reset is
+cleared by the reset. The other registers software can read are not gated.

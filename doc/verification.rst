@@ -138,6 +138,16 @@ Runs
        the comparator's 3-bit groups in every combination that its lookahead
        decides, and every line that a wrong group carry would read is loaded
        with a hop of its own
+   * - ``gated_reset``
+     - the clock-gated staging registers (DATA0 to DATA7, LINE_ADDR and
+       TABLE_WORD) across resets of one domain in mid-traffic. Each register
+       is written with a nonzero value and read in the next transfer, and
+       after an APB reset alone every register must read 0. Each register is
+       the first access after one of these resets, and the run also resets
+       the APB side on the edge at which a staging write lands and one edge
+       after it. After a core reset alone the registers keep their values,
+       both in the first access while STATUS.CORE_RESET is high and in the
+       first after it clears
 
 Other checks
 ------------
@@ -148,6 +158,15 @@ reads ID and STATUS, applies a core reset alone, and fails when any output is
 unknown at a sample after the reset has taken effect (core outputs from edge
 e+5, APB outputs from e+3). Given ``NETLIST``, it runs the synthesized
 netlists of both levels with the kit's cell models.
+
+The same target runs a second four-state bench (``tb/reset_gate_x_tb.sv``,
+``reset-gate-rtl``), which samples the enable of every clock gate cell at each
+falling edge of its clock after both resets from power-up, a core reset alone
+and an APB reset alone. Each phase is checked from the margins above, counted
+from the reset's last low sample, to its end. The bench fails unless it has
+checked exactly the design's 1,468 gates (181 in each slice, 20 at the top)
+and, on a netlist, as many as the netlist text holds. ``reset-gate-netlist``
+runs the top's RTL around the slice netlists when you give no ``NETLIST``.
 
 A scan flush (``tb/scan_flush_tb.sv``, ``make -f tools/scan_flush.mk
 scan-flush``) shifts a pattern through every chain of a level's stitched

@@ -24,6 +24,10 @@ CLOCK_PERIOD = 952
 RUNS = ["workload", "latency", "depths", "hot_bank", "drain", "apb_reset", "core_reset",
         "table_reset", "apb_errors", "mixed"]
 
+# Later runs go here, because the ECO revision's patch holds the list above as
+# context and applies without fuzz
+RUNS += ["gated_reset"]
+
 STATUS_BUSY = 1
 STATUS_ABORTED = 2
 STATUS_CORE_RESET = 4
@@ -2138,6 +2142,160 @@ def run_mixed(contexts):
     return scenario
 
 
+# Gated staging registers across resets
+
+STAGING = [ADDR_DATA + 4 * index for index in range(8)] + [ADDR_LINE_ADDR, ADDR_TABLE_WORD]
+
+
+def staging_values(rng, previous):
+    """Distinct nonzero values for the staging registers, each unlike its previous one"""
+    values = {}
+    for address in STAGING:
+        mask = REGISTER_MASKS.get(address, 0xFFFFFFFF)
+        value = 0
+        while not value or value == previous.get(address) or value in values.values():
+            value = rng.randrange(1, mask + 1)
+        values[address] = value
+    return values
+
+
+def rotated(addresses, first):
+    return addresses[first:] + addresses[:first]
+
+
+def lookups_in_flight(scenario):
+    return sum(len(master.outstanding) for master in scenario.masters)
+
+
+def write_into_reset(scenario, address, data, lead):
+    """Writes a register with presetn falling lead pclk lines before the setup
+    line, so that reset state begins at edge accept + 3 - lead: lead 2 puts it
+    on the edge at which the write lands, lead 1 one edge later"""
+    fall = scenario.apb_line
+    scenario.presetn = 0
+    scenario.presetn_until = fall + 5
+    yield from idle(lead)
+    _prdata, _pslverr, accept = yield from write(scenario, address, data)
+    if accept != fall + lead:
+        fail(f"{scenario.name}: write {address:#05x} accepted at pclk line {accept}, "
+             f"{accept - fall} lines after presetn fell instead of {lead}")
+    apb_reset_values(scenario)
+
+
+def check_first_reads(scenario, addresses):
+    """Fails unless the transfer accepted first after each APB reset is a read of
+    a staging register without error, and every staging register is read so
+    after some APB reset alone; returns the number of those resets"""
+    lines = scenario.bench.apb_lines
+    firsts = []
+    for line in range(1, len(lines)):
+        if lines[line][0][5] and not lines[line - 1][0][5]:
+            pins, _outputs = lines[line + 3]
+            _inputs, outputs = lines[line + 4]
+            _psel, _penable, pwrite, paddr, _pwdata, _presetn = pins
+            if pwrite or paddr not in addresses or outputs[2]:
+                fail(f"{scenario.name}: the first transfer after the APB reset released at pclk "
+                     f"line {line} is not a read of a staging register")
+            firsts.append(paddr)
+
+    # Leave out the power-up release, which ends both resets
+    firsts = firsts[1:]
+    missing = sorted(set(addresses) - set(firsts))
+    if missing:
+        fail(f"{scenario.name}: staging register {missing[0]:#05x} is never the first access "
+             f"after an APB reset alone")
+    return len(firsts)
+
+
+def run_gated_reset(contexts):
+    scenario = Scenario("gated_reset", contexts, 2856, 1714, seed=16)
+    rng = scenario.rng
+    lines, entries = mixed_tables(scenario, 5)
+    prefixes = list(range(0x900, 0x905))
+    words = {}
+    spread_entries(words, prefixes[0], entries)
+    in_flight = []
+
+    def write_all(sc, values):
+        for address in STAGING:
+            yield from write(sc, address, values[address])
+
+    def read_all(sc, values, first):
+        for address in rotated(STAGING, first):
+            yield from read(sc, address, expect=values.get(address, 0))
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from read_all(sc, {}, 0)
+        yield from load(sc, lines, words)
+        sc.marks["loaded"] = True
+        yield from wait_mark_apb(sc, "saturated")
+
+        # Write and read back each register, then reset the APB side alone
+        # Each round starts the reads at the next register, so that every
+        # register is once the first access after a reset.
+        previous = {}
+        for first in range(len(STAGING)):
+            values = staging_values(rng, previous)
+            for address in STAGING:
+                yield from write(sc, address, values[address])
+                yield from read(sc, address, expect=values[address])
+            in_flight.append(lookups_in_flight(sc))
+            yield from apb_reset(sc, 5)
+            yield from read_all(sc, {}, first)
+            previous = values
+
+        # Write a register as presetn falls, with the reset on its landing edge and one edge later
+        for lead, first in ((2, 3), (1, 8)):
+            values = staging_values(rng, previous)
+            yield from write_all(sc, values)
+            address = STAGING[first]
+            data = staging_values(rng, values)[address]
+            in_flight.append(lookups_in_flight(sc))
+            yield from write_into_reset(sc, address, data, lead)
+            yield from read_all(sc, {}, first)
+            previous = values
+
+        # Reset the core alone, which leaves the staging registers as they were
+        # The reads start in the first cycle in which the APB side sees the core
+        # reset and again in the first after it clears.
+        for first in (0, 9):
+            values = staging_values(rng, previous)
+            yield from write_all(sc, values)
+            sc.core_reset_plan = (sc.core_line + 1, 100)
+            yield from wait_until(lambda: sc.top.apb.core_reset_seen())
+            yield from read_all(sc, values, first)
+            yield from read(sc, ADDR_STATUS, expect=STATUS_CORE_RESET)
+            address = STAGING[first]
+            values[address] = staging_values(rng, values)[address]
+            yield from write(sc, address, values[address])
+            yield from wait_until(lambda: not sc.top.apb.core_reset_seen())
+            yield from read_all(sc, values, first)
+            yield from read(sc, ADDR_STATUS, expect=0)
+            previous = values
+        yield from idle(10)
+        sc.marks["done"] = True
+
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        set_traffic(sc, lambda: uniform_source(sc, prefixes, rate=0.5))
+        yield from idle_core(100)
+        sc.marks["saturated"] = True
+        yield from wait_mark(sc, "done")
+        set_traffic(sc, None)
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    scenario.run(core, apb)
+    if min(in_flight) == 0:
+        fail("gated_reset: an APB reset starts with no lookup in flight")
+    scenario.figures = {"APB resets": check_first_reads(scenario, STAGING),
+                        "fewest lookups in flight at an APB reset": min(in_flight)}
+    return scenario
+
+
 RUNNERS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2149,6 +2307,7 @@ RUNNERS = {
     "table_reset": run_table_reset,
     "apb_errors": run_apb_errors,
     "mixed": run_mixed,
+    "gated_reset": run_gated_reset,
 }
 
 
