@@ -5,38 +5,46 @@ POPPY ?= poppy
 RESET_THREADS ?= 3
 RESET_DIR ?= build/verif/reset
 RESET_BENCH := tb/reset_x_tb.sv
+GATE_BENCH := tb/reset_gate_x_tb.sv
 RESET_RTL = $(shell grep -Ev '^[[:space:]]*(//|#|$$)' rtl/lpm_top.f)
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_RAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+RTL_CELLS := tb/models/clock_gate_cell.sv
 CELL_DIR := $(RESET_DIR)/cells
 
 # Netlists, run only when NETLIST names the top's
 NETLIST ?=
 SLICE_NETLIST ?= build/lpm_slice/synth/lpm_slice.v
 
-.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fault
+.PHONY: reset-x reset-x-rtl reset-x-netlist reset-x-fault reset-gate-rtl reset-gate-netlist reset-gate-fault
 .DEFAULT_GOAL := reset-x
 
-reset-x: reset-x-rtl $(if $(NETLIST),reset-x-netlist)
+reset-x: reset-x-rtl reset-gate-rtl $(if $(NETLIST),reset-x-netlist reset-gate-netlist)
 
 # Simulate from X, pass on the bench's verdict and the simulator's exit
-RESET_SIM = $(POPPY) sim --threads $(RESET_THREADS) --build-threads $(RESET_THREADS) --timescale 1ns/1ps \
-  --top reset_x_tb
+# The arguments are the log, the run's name, the files, the bench and the
+# bench's verdict line without PASS or FAIL.
+RESET_SIM = $(POPPY) sim --threads $(RESET_THREADS) --build-threads $(RESET_THREADS) --timescale 1ns/1ps
 
 define reset_run
 @mkdir -p $(dir $(1))
 @start=$$(date +%s%N); \
-$(RESET_SIM) $(3) > $(1) 2>&1; code=$$?; \
+$(RESET_SIM) --top $(4) $(3) > $(1) 2>&1; code=$$?; \
 milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-grep -E '^(reset:|ERROR)' $(1) | head -n 16; \
-printf 'reset check %s: simulator exit %d in %d.%d s\n' $(2) $$code $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100)); \
-if [ $$code -eq 0 ] && grep -q '^RESET X CHECK PASS' $(1) && ! grep -q -e '^RESET X CHECK FAIL' -e '^ERROR' $(1); then \
+grep -E '^(reset( gate)?:|ERROR)' $(1) | head -n 16; \
+printf 'reset check %s: simulator exit %d in %d.%d s\n' "$(2)" $$code $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100)); \
+if [ $$code -eq 0 ] && grep -q '^$(5) PASS' $(1) && ! grep -q -e '^$(5) FAIL' -e '^ERROR' $(1); then \
   echo "reset check $(2): PASS"; else echo "reset check $(2): FAIL, log in $(1)"; false; fi
 endef
 
 reset-x-rtl:
 	@test -s $(KIT_RAM) || { echo "reset check: missing $(KIT_RAM)"; exit 1; }
-	$(call reset_run,$(RESET_DIR)/rtl.log,rtl,$(KIT_RAM) $(RESET_RTL) $(RESET_BENCH))
+	$(call reset_run,$(RESET_DIR)/rtl.log,rtl,$(KIT_RAM) $(RTL_CELLS) $(RESET_RTL) $(RESET_BENCH),reset_x_tb,RESET X CHECK)
+
+# Check the enable of every clock gate after each reset
+reset-gate-rtl:
+	@test -s $(KIT_RAM) || { echo "reset check: missing $(KIT_RAM)"; exit 1; }
+	$(call reset_run,$(RESET_DIR)/gate_rtl.log,gates rtl,$(KIT_RAM) $(RTL_CELLS) $(RESET_RTL) $(GATE_BENCH),reset_gate_x_tb,RESET GATE CHECK)
 
 # Cell models of every threshold flavour
 # The kit models only RVT cells, so the LVT and SLVT ones are renamed copies. The
@@ -58,18 +66,62 @@ reset-x-netlist: $(CELL_MODELS)
 	@for file in $(NETLIST) $(SLICE_NETLIST) $(KIT_RAM); do \
 	  test -s $$file || { echo "reset check: missing $$file"; exit 1; }; done
 	$(call reset_run,$(RESET_DIR)/netlist.log,netlist,-nospecify $(CELL_MODELS) $(KIT_RAM) $(SLICE_NETLIST) $(NETLIST) \
-	  $(RESET_BENCH))
+	  $(RESET_BENCH),reset_x_tb,RESET X CHECK)
 
-# Drop the reset of the request ready register in a copy of the RTL, which must fail
+# Count the netlists' gates from their text for the bench to compare
+# Without NETLIST the top runs as RTL around the slice netlists, and its gates
+# are those of the RTL.
+GATE_TOP = $(if $(NETLIST),$(filter %/lpm_pkg.sv,$(RESET_RTL)) $(NETLIST),$(filter-out %/lpm_slice.sv,$(RESET_RTL)))
+GATE_COUNTS := $(RESET_DIR)/netlist_gates.f
+
+reset-gate-netlist: $(CELL_MODELS)
+	@for file in $(NETLIST) $(SLICE_NETLIST) $(KIT_RAM); do \
+	  test -s $$file || { echo "reset check: missing $$file"; exit 1; }; done
+	@mkdir -p $(RESET_DIR)
+	@slice=$$(python3 scripts/clock_gate_count.py --module lpm_slice --list $(RESET_DIR)/slice_gates.txt \
+	  $(SLICE_NETLIST)) || exit 1; \
+	printf '+netlist_slice_gates=%s\n' $$slice > $(GATE_COUNTS); \
+	echo "reset check: $$slice gates in $(SLICE_NETLIST)"
+	$(if $(NETLIST),@top=$$(python3 scripts/clock_gate_count.py --module lpm_top --list $(RESET_DIR)/top_gates.txt \
+	  $(NETLIST)) || exit 1; \
+	printf '+netlist_top_gates=%s\n' $$top >> $(GATE_COUNTS); \
+	echo "reset check: $$top gates in $(NETLIST)")
+	$(call reset_run,$(RESET_DIR)/gate_netlist.log,gates netlist,-nospecify $(CELL_MODELS) $(KIT_RAM) $(SLICE_NETLIST) \
+	  $(GATE_TOP) $(GATE_BENCH) -f $(GATE_COUNTS),reset_gate_x_tb,RESET GATE CHECK)
+
+# Drop the reset of the update engine's busy flag in a copy of the RTL, which must fail
+# The ready register lost its own reset term at the RTL freeze, so that copy
+# no longer changed anything.
 FAULT_DIR := $(RESET_DIR)/fault
 
 reset-x-fault:
 	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/rtl
 	cp $(RESET_RTL) $(FAULT_DIR)/rtl/
-	sed -i "s/lookup_req_ready <= 1'b0;/lookup_req_ready <= lookup_req_ready;/" $(FAULT_DIR)/rtl/lpm_ingress.sv
-	@! cmp -s rtl/lpm_ingress.sv $(FAULT_DIR)/rtl/lpm_ingress.sv || { echo "reset check: no reset to remove"; exit 1; }
+	sed -i "/if (!reset_n) begin/{n;s/^\( *\)busy <= 1'b0;/\1busy <= busy;/}" $(FAULT_DIR)/rtl/lpm_update_core.sv
+	@! cmp -s rtl/lpm_update_core.sv $(FAULT_DIR)/rtl/lpm_update_core.sv || { echo "reset check: no reset to remove"; exit 1; }
 	@if $(MAKE) --no-print-directory -f tools/reset_check.mk reset-x-rtl RESET_DIR=$(FAULT_DIR) \
 	  RESET_RTL="$(addprefix $(FAULT_DIR)/,$(RESET_RTL))"; then \
-	  echo "reset check: the copy without the ready reset passed"; exit 1; fi
-	@grep -q '^ERROR.*lookup0_req_ready is x' $(FAULT_DIR)/rtl.log || { echo "reset check: the copy failed for another reason"; exit 1; }
-	@echo "reset check: the copy without the ready reset fails as it must"
+	  echo "reset check: the copy without the busy reset passed"; exit 1; fi
+	@grep -q '^ERROR.*apb_prdata is 0000000X' $(FAULT_DIR)/rtl.log || { echo "reset check: the copy failed for another reason"; exit 1; }
+	@echo "reset check: the copy without the busy reset fails as it must"
+
+# Open the update engine's copy gate on the busy flag, and drop that flag's
+# reset, in a copy of the RTL, which must fail on that gate alone
+GATE_FAULT_DIR := $(RESET_DIR)/gate_fault
+GATE_FAULT_FILE := $(GATE_FAULT_DIR)/rtl/lpm_update_core.sv
+
+reset-gate-fault:
+	@rm -rf $(GATE_FAULT_DIR) && mkdir -p $(GATE_FAULT_DIR)/rtl
+	cp $(RESET_RTL) $(GATE_FAULT_DIR)/rtl/
+	sed -i -e 's/(!reset_n || take),/(!reset_n || busy),/' \
+	  -e "/if (!reset_n) begin/{n;s/^\( *\)busy <= 1'b0;/\1busy <= busy;/}" $(GATE_FAULT_FILE)
+	@grep -q '(!reset_n || busy),' $(GATE_FAULT_FILE) && grep -q 'busy <= busy;' $(GATE_FAULT_FILE) \
+	  || { echo "reset check: the copy gate or the busy reset was not found"; exit 1; }
+	@if $(MAKE) --no-print-directory -f tools/reset_check.mk reset-gate-rtl RESET_DIR=$(GATE_FAULT_DIR) \
+	  RESET_RTL="$(addprefix $(GATE_FAULT_DIR)/,$(RESET_RTL))"; then \
+	  echo "reset check: the copy with the busy flag in the copy gate passed"; exit 1; fi
+	@grep -q '^ERROR.*dut\.u_update_core\.u_copy_gate\.u_gate enable is x' $(GATE_FAULT_DIR)/gate_rtl.log \
+	  || { echo "reset check: the copy failed for another reason"; exit 1; }
+	@if grep '^ERROR.* enable is' $(GATE_FAULT_DIR)/gate_rtl.log | grep -qv 'dut\.u_update_core\.u_copy_gate\.u_gate enable'; then \
+	  echo "reset check: the copy failed on other gates too"; exit 1; fi
+	@echo "reset check: the copy with the busy flag in the copy gate fails as it must"

@@ -49,10 +49,11 @@ SAVE_STAGE = cp $(BACKEND_RESULTS)/$(1).odb $(TOP_BUILD)/lpm_top_$(2).odb && \
 
 # Clock tree, with the port budgets read again behind it
 top-cts:
-	@test -f $(PLACED_RESULTS)/3_place.odb || { echo "top-cts: no placed top in $(PLACED_RESULTS)"; exit 1; }
+	@test -f $(PLACED_RESULTS)/3_6_place_repair_timing.odb || { echo "top-cts: no repaired placement in $(PLACED_RESULTS)"; exit 1; }
 	rm -rf $(BACKEND_WORK) && mkdir -p $(BACKEND_RESULTS)
 	cp -p $(addprefix $(PLACED_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc \
-	  3_place.odb 3_place.sdc) $(BACKEND_RESULTS)/
+	  3_place.sdc) $(BACKEND_RESULTS)/
+	cp -p $(PLACED_RESULTS)/3_6_place_repair_timing.odb $(BACKEND_RESULTS)/3_place.odb
 	$(BACKEND) do-cts > $(TOP_BUILD)/cts.log 2>&1 || (tail -40 $(TOP_BUILD)/cts.log; exit 1)
 	$(call SAVE_STAGE,4_cts,cts)
 
