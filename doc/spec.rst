@@ -627,8 +627,13 @@ Clock gating
 
 Register groups of eight flops or more that load together are clock gated.
 Every gate is an instance of ``lpm_clock_gate``, which holds one
-``ICGx2_ASAP7_75t_SL``, the kit's latch-based integrated clock gate, in SLVT
-like the clock tree's buffers. Its test enable is ``scan_en``, so in
+``ICGx8DC_ASAP7_75t_SL``, the kit's latch-based integrated clock gate at its
+largest drive, in SLVT like the clock tree's buffers. A 46-flop group puts
+about 22 fF of clock pins on its gate, which is more than the smaller gates
+drive within the clock slew limit, so the tree builder adds a buffer level
+below them. With the largest drive the slice's tree reached its registers in
+188 to 209 ps, against 192 to 216 ps with ``ICGx2`` and 197 to 235 ps with
+``ICGx4``, ``ICGx5`` and ``ICGx6p67DC`` (runs/clock_gating.rst, trial G2). Its test enable is ``scan_en``, so in
 ``shift`` every gate is open and the chains shift through gated flops as
 through the others. Synthesis may not infer a gate, so every gate in a
 netlist comes from the wrapper.

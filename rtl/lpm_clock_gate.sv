@@ -7,7 +7,7 @@ module lpm_clock_gate (
   output logic gated_clk
 );
 
-  ICGx2_ASAP7_75t_SL u_gate (
+  ICGx8DC_ASAP7_75t_SL u_gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (scan_en),

@@ -49,7 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="Verilog netlist of one level")
     parser.add_argument("--module", required=True, help="module whose own gates are counted")
-    parser.add_argument("--cell", default="ICGx2_ASAP7_75t_SL", help="clock gate cell")
+    parser.add_argument("--cell", default="ICGx8DC_ASAP7_75t_SL", help="clock gate cell")
     parser.add_argument("--list", help="file to take the gates' instance names")
     args = parser.parse_args()
 

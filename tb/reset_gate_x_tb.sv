@@ -173,7 +173,7 @@ module reset_gate_x_tb;
   lpm_top dut (.*);
 
   // Probe every clock gate cell, of the RTL wrappers and of the netlists alike
-  bind ICGx2_ASAP7_75t_SL reset_gate_probe u_reset_probe (.CLK(CLK), .ENA(ENA));
+  bind ICGx8DC_ASAP7_75t_SL reset_gate_probe u_reset_probe (.CLK(CLK), .ENA(ENA));
 
   // Run both clocks so that no edge of one meets an edge of the other
   initial forever #(CLK_PERIOD_NS / 2) clk = ~clk;

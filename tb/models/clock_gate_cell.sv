@@ -1,6 +1,6 @@
 // Clock gate cell for two-state RTL runs
 
-module ICGx2_ASAP7_75t_SL (
+module ICGx8DC_ASAP7_75t_SL (
   input  logic CLK,
   input  logic ENA,
   input  logic SE,
