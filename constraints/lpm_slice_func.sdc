@@ -69,6 +69,14 @@ set_input_delay {*}$outside -min 20 [get_ports {line_data[*]}]
 # Update bus from the spine, fanned out to every SRAM's write data
 set_input_delay {*}$outside -max 520 [get_ports {update_wdata[*]}]
 set_input_delay {*}$outside -min 20 [get_ports {update_wdata[*]}]
+# The top's update bus register loads two edges before any SRAM write with it,
+# as in the top's constraints, and the assertion update_wdata_settled in the
+# update engine fails any testbench run in which it changes at the edge before
+# a write. The bus only reaches the SRAMs' write data, so it has two cycles
+# here too. Hold stays at the launch edge.
+set update_srams [get_pins {u_bank.u_sram_*.u_macro/wd_in[*] u_table.u_sram_*.u_macro/wd_in[*]}]
+set_multicycle_path -setup 2 -from [get_ports {update_wdata[*]}] -to $update_srams
+set_multicycle_path -hold 1 -from [get_ports {update_wdata[*]}] -to $update_srams
 
 # Table write and reset from spine registers, registered at the port
 set_input_delay {*}$outside -max 650 [get_ports {table_we table_word[*] rst_n}]

@@ -121,7 +121,7 @@ the sources, the patches and ``tools/sim.mk``, so a second call does nothing.
      - generates the ECO revision's cases into ``build/eco/tree/tests/cases``
        and checks them with ``--check``
    * - ``eco-bench``
-     - runs all ten testbench runs on the patched RTL against those cases,
+     - runs all eleven testbench runs on the patched RTL against those cases,
        through the targets of ``tools/sim.mk`` started in the tree
    * - ``eco-design``
      - writes ``build/eco/tree/design.json`` and
@@ -144,13 +144,13 @@ every run. Without ``+cases`` the folder is ``tests/cases``, as before.
 
 The patched model applies the withhold by default. ``gen_cases.py
 --base-revision`` turns it off and gives the base revision's expected
-traces. It reproduces the committed cases of nine runs exactly, and
+traces. It reproduces the committed cases of ten runs exactly, and
 ``hot_bank`` with the added write storm.
 
 Cases of the ECO revision
 -------------------------
 
-Six runs are identical in both revisions, because no line write in them waits
+Seven runs are identical in both revisions, because no line write in them waits
 16 cycles. Four change:
 
 * ``hot_bank``: the first line write, made while all pipelines hammer bank
@@ -182,7 +182,7 @@ Evidence
    * - ``make eco-bench``
      - ECO
      - ECO
-     - all ten runs pass
+     - all eleven runs pass
    * - sign-off function checks of the top (lock, design, bench)
      - ECO
      - ECO
@@ -195,12 +195,12 @@ Evidence
      - ECO
      - base
      - ``hot_bank``, ``drain``, ``apb_reset`` and ``apb_errors`` fail, the
-       other six pass
+       other seven pass
    * - ``make eco-cross``
      - base
      - ECO
      - ``hot_bank``, ``drain``, ``apb_reset`` and ``apb_errors`` fail, the
-       other six pass
+       other seven pass
 
 The runs see the change in both directions. On the patched RTL the base
 revision's ``hot_bank`` fails at core line 836 with

@@ -436,6 +436,8 @@ foreach inst $added_insts {
 }
 
 # Trace a clock net back to its port
+# A net behind a clock gate has no root here, so the new flops, which load on
+# every edge, only join leaves of the free tree.
 proc clock_root { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -444,6 +446,7 @@ proc clock_root { net } {
       if { [$iterm isOutputSignal] } { set driver $iterm }
     }
     if { $driver eq "" } { return "" }
+    if { [string match "ICG*" [[[$driver getInst] getMaster] getName]] } { return "" }
     set input ""
     foreach iterm [[$driver getInst] getITerms] {
       if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } { set input [$iterm getNet] }

@@ -189,7 +189,7 @@ diff -ruN -x __pycache__ base/rtl/lpm_top.sv tree/rtl/lpm_top.sv
      .ahead             (bank_ahead[7]),
      .line_grant        (line_grants[7]),
      .range_en          (range_en[7]),
-@@ -602,6 +624,7 @@
+@@ -605,6 +627,7 @@
      .update_wdata      (update_wdata),
      .table_we          (table_we),
      .table_word        (table_word),
@@ -200,7 +200,7 @@ diff -ruN -x __pycache__ base/rtl/lpm_top.sv tree/rtl/lpm_top.sv
 diff -ruN -x __pycache__ base/rtl/lpm_update_core.sv tree/rtl/lpm_update_core.sv
 --- base/rtl/lpm_update_core.sv
 +++ tree/rtl/lpm_update_core.sv
-@@ -19,6 +19,7 @@
+@@ -20,6 +20,7 @@
    output logic [LINE_WIDTH-1:0]      update_wdata,
    output logic                       table_we,
    output logic [WORD_INDEX_BITS-1:0] table_word,
@@ -208,16 +208,16 @@ diff -ruN -x __pycache__ base/rtl/lpm_update_core.sv tree/rtl/lpm_update_core.sv
    output logic                       hold_level
  );
  
-@@ -41,6 +42,8 @@
+@@ -42,6 +43,8 @@
    logic                       drain_wait;
    logic                       drain;
    logic                       drain_done;
 +  logic                       line_waiting;
 +  logic [3:0]                 wait_count;
+   logic                       copy_clk;
+   logic                       update_clk;
  
-   // Synchronize the command request
-   // The synchronized APB reset clears both stages, so no command appears
-@@ -122,6 +125,30 @@
+@@ -140,6 +143,30 @@
      end
    end
  

@@ -58,6 +58,10 @@ export HOLD_SLACK_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_LEVEL)/repair.tcl
 export PRE_RESIZE_TCL = $(FLOW_LEVEL)/repair.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/repair.tcl
+# SLVT cells with slack go back to LVT after the placement's repair and after
+# global routing's, to hold the share under 32% (doc/spec.rst, Clock gating)
+export LPM_FLOW_COMMON = $(FLOW_COMMON)
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/post_place_repair.tcl
 export SKIP_REPORT_METRICS = 0
 
 # Clock tree
@@ -72,6 +76,7 @@ export POST_CTS_TCL = $(FLOW_LEVEL)/post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL)/post_global_route.tcl
 
 # Floorplan check
 export CHECK_UTILIZATION = 62 2

@@ -227,3 +227,18 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# Give the tree builder the nets behind the clock gates too, since it builds
+# no tree on a gated net that -clk_nets leaves out
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if { ![string match "ICG*" [[$inst getMaster] getName]] } { continue }
+  set net [[$inst findITerm GCLK] getNet]
+  if { $net ne "NULL" } {
+    lappend gated_nets [$net getName]
+  }
+}
+if { ![regsub {\-clk_nets \{([^\}]*)\}} $::env(CTS_ARGS) "-clk_nets {\\1 $gated_nets}" ::env(CTS_ARGS)] } {
+  utl::error FLW 9404 "CTS_ARGS gives no -clk_nets list."
+}
+puts "Clock gates: [llength $gated_nets] gated nets join the tree builder's list"
