@@ -159,3 +159,143 @@ CONTEXTS 16 and 96, the ECO's size and its one gate on the allocation loop,
 the slice's area and pin counts, the top's outline and channels, the spine's
 track count, routing over the macros, the lookup port paths, the IR split and
 the SLVT share.
+
+Release 1.1
+-----------
+
+The release 1.1 plan (clock gating and the 236-bit returned line, see
+:doc:`spec`, Clock gating) was reviewed twice against the requirements: once
+with release 1.0's sign-off figures (PR1 to PR4), and once more on the plan
+and specification alone (RR1 to RR11). Each finding has its failing case,
+its fix and the test or run that covers it. Results on the 1.1 layouts are in
+runs/clock_gating.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 25 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - PR1
+     - high
+     - Gating the request register put ``bank_grant`` on a gate's enable. A
+       grant at the end of the 650 to 790 ps allocation loop then meets the
+       gate's enable setup (29 to 50 ps at SS) one cell ahead of the flops,
+       in place of a 20 to 25 ps select and flop setup, and costs the loop 30
+       to 45 ps.
+     - No enable depends on ``bank_grant`` or another late input. The
+       request register and every group that a grant loads or clears stay
+       ungated.
+     - Setup of the allocation loop in the 1.1 slice and top against 1.0's,
+       in runs/clock_gating.rst.
+   * - PR2
+     - high
+     - The SLVT share rose over 32%. The slice had 14,236 SLVT cells of
+       44,908 (31.7%), and the hold multiplexers that gating removes are
+       mostly LVT and RVT.
+     - SLVT cells with slack go back to LVT after the placement's repair and
+       after global routing's.
+     - The SLVT share of the synthesized, placed and final netlists of both
+       levels.
+   * - PR3
+     - medium
+     - With each enable only the load term, a synchronous reset never
+       reaches a gated register. A staging register written with
+       0x12345678, then ``presetn`` alone, then a read in the first access
+       after it, returns 0x12345678. Equivalence cannot see it.
+     - Each enable is the load term or its domain's synchronous reset.
+     - Run ``gated_reset`` (fails on an RTL copy without the reset terms),
+       the locked reset runs, and the four-state gate enable check.
+   * - PR4
+     - low
+     - The dropped bits remove 20 read data flops in each slice and 160
+       crossbar flops at the top, so a chain length from 1.0 is wrong in the
+       scan flush, the floorplan and scan check and the ECO's splice.
+     - Chain lengths are read from the 1.1 stitched layout.
+     - The scan flush of every chain of both 1.1 revisions.
+   * - RR1
+     - high
+     - An ``ICGx2`` driving a 46-flop group sees about 22 fF of clock pins,
+       61 to 65 ps at SS and over the 60 ps clock slew limit at TT; the
+       wide groups (236 to 282 flops) exceed the cell's 92 fF limit.
+     - The wrapper holds ``ICGx8DC``, and the tree builder buffers below a
+       gate where its load needs it. Trial G2 compared five gate sizes on one
+       placement.
+     - Sign-off's electrical and clocks checks on the 1.1 layouts.
+   * - RR2
+     - high
+     - Insertion stood at 648.2 ps against 650 ps, and a gate that adds a
+       level to every gated branch breaks it.
+     - The gate takes a level's place, at the largest drive; insertion is
+       measured flat at SS and FF against 1.0 and kept listed if gating
+       cannot meet it.
+     - The flat clock report on sign-off's parasitics.
+   * - RR3
+     - high
+     - An ECO flop hung on a gated leaf ticks only when that gate opens. On
+       the update engine's copy leaf the wait counter never reaches 16, and
+       a starved line write waits without bound.
+     - The ECO script only takes leaves with no clock gate on their way to
+       ``clk``.
+     - The ECO's layout log, its equivalence proof and its ``hot_bank`` run
+       on the final netlist.
+   * - RR4
+     - medium
+     - A child row and a queue push are written one edge after they arrive;
+       without a bypass the next request reads the old row and the head an
+       old hop.
+     - Both bypasses have been in the RTL since 1.0, and gating keeps them.
+     - Runs ``depths``, ``mixed``, ``hot_bank`` and ``workload``.
+   * - RR5
+     - medium
+     - The SLVT budget left out the gates themselves and the tree's SLVT
+       buffers.
+     - The recovery counts every standard cell, gates and tree included, and
+       aims at 29% at placement and 31% after global routing.
+     - As PR2.
+   * - RR6
+     - medium
+     - The locked cases leave no room for a run that reads the gated
+       registers after each reset.
+     - New runs come from the case generator; the ten locked runs stay.
+     - Run ``gated_reset``.
+   * - RR7
+     - medium
+     - A staging write now lands one ``pclk`` edge later, so its data stand
+       one period less before a command can be accepted.
+     - The crossing is bounded to one core period in the constraints, and
+       the data stand at least 10 ns before the command's accept edge and two
+       core edges more before the copy.
+     - Sign-off's crossing and timing checks; every line and table write in
+       the runs stages its last register in the transfer before its command.
+   * - RR8
+     - medium
+     - ``apb_pwdata`` is taken at the edge that ends the access phase, after
+       which the master may change it, so hold into the staging registers
+       matters.
+     - The APB inputs keep a minimum input delay of 0, so hold is checked and
+       repaired at that edge; the testbench drives the APB inputs half a
+       period away from the rising edge.
+     - Hold at FF in sign-off's timing; every APB run on RTL and netlists.
+   * - RR9
+     - medium
+     - An ECO laid into a 1.0 top would differ in thousands of cells.
+     - The ECO's patches apply to the 1.1 sources, and its layout starts from
+       the routed 1.1 top.
+     - The ECO's cell count and frozen check.
+   * - RR10
+     - low
+     - The SRAM model's power dominates the block, so a saving in registers
+       and the tree can vanish in the total.
+     - Power is compared by kind (SRAMs, registers, clock tree, other) for
+       the block, a slice and the top's own cells; SRAM figures are estimates.
+     - The before-and-after record in runs/.
+   * - RR11
+     - low
+     - Three groups of eight flops or more were in neither list, and the
+       text on the gate's place in the tree disagreed.
+     - The specification lists every group left ungated with its reason.
+     - This document and :doc:`spec`.

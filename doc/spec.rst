@@ -708,18 +708,22 @@ transfer can read the register in between.
 Left ungated, with the reason:
 
 - Valid bits, pointers, counters, the reset pipelines, the synchronizers and
-  the ECO's wait counter, which are small or load on most edges.
-- The request register and the allocators' bank registers, which a grant
-  loads (PR1 in the design review notes).
+  the ECO's wait counter, which are small.
+- Registers that load on every edge: the compare register and the contexts
+  in flight, the held child row and the held result pushes, the result
+  register, the table's write address, the update engine's table word pipe
+  and the APB read data register.
+- The request register, the allocators' bank registers and the update
+  engine's line request with its bank and row, which a grant loads or clears
+  (PR1 in :doc:`design_review`).
 - The lookup input register, whose load term is the port's
-  ``lookup_req_valid``, and the compare register and the result register,
-  which load on every edge.
-- The context depth counter (2 bits) and the APB read data register.
+  ``lookup_req_valid``.
+- The context level (2 bits).
 
 Gating removes the hold multiplexer of each gated flop. The clock trees keep
-their structure: each gate takes the place of a leaf buffer at the head of
-its group's sub-tree, and the stage above the gates is sized for their clock
-pins, about four times a buffer's. The trunk and H-tree at the top are
+their structure: each gate stands at the head of its group's sub-tree, in
+place of a buffer level, and the stage above the gates is sized for their
+clock pins (5.9 fF each). The trunk and H-tree at the top are
 unchanged, and the top's tree is built from its placement after timing
 repair, as the slice's is.
 
