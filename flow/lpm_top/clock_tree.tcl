@@ -228,8 +228,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give the tree builder the nets behind the clock gates too, since it builds
-# no tree on a gated net that -clk_nets leaves out
+# Build the trees behind the clock gates first. The tree builder counts the
+# time behind a gate when it balances the tap trees, but only for a tree that
+# stands already: built in one call, the gates sat at the registers' latency
+# and their registers came 60 to 110 ps later (run T20).
 set gated_nets {}
 foreach inst [$block getInsts] {
   if { ![string match "ICG*" [[$inst getMaster] getName]] } { continue }
@@ -238,7 +240,10 @@ foreach inst [$block getInsts] {
     lappend gated_nets [$net getName]
   }
 }
-if { ![regsub {\-clk_nets \{([^\}]*)\}} $::env(CTS_ARGS) "-clk_nets {\\1 $gated_nets}" ::env(CTS_ARGS)] } {
+set gated_args $::env(CTS_ARGS)
+if { ![regsub {\-clk_nets \{[^\}]*\}} $gated_args "-clk_nets {$gated_nets}" gated_args] } {
   utl::error FLW 9404 "CTS_ARGS gives no -clk_nets list."
 }
-puts "Clock gates: [llength $gated_nets] gated nets join the tree builder's list"
+puts "Clock gates: trees on [llength $gated_nets] gated nets ahead of the tap trees"
+set_dont_use $::env(DONT_USE_CELLS)
+clock_tree_synthesis {*}$gated_args
