@@ -6,15 +6,17 @@ EQ_BUDGET_S ?= 3600
 EQCHECK ?= $(shell command -v eqcheck)
 EQ_TOOLS := tools/eqcheck
 
-# Compare the slices at their pins in the top
+# Compare the slices at their pins in the top. The RTL's clock gates are kit
+# cells, which the reference reads from their library.
+GATE_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 ifeq ($(LEVEL),lpm_top)
 MACRO_LIBS ?= build/lpm_slice/views/lpm_slice_slow.lib
 EQ_CLOCKS ?= clk pclk
-REF_BOXES = --blackbox lpm_slice
+REF_BOXES = --lib $(GATE_LIB) --blackbox lpm_slice
 EQ_LIBS = $(SLOW_CELL_LIBS)
 else
 EQ_CLOCKS ?= clk
-REF_BOXES = $(addprefix --lib ,$(MACRO_LIBS))
+REF_BOXES = --lib $(GATE_LIB) $(addprefix --lib ,$(MACRO_LIBS))
 EQ_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 endif
 
