@@ -9,6 +9,7 @@ from pathlib import Path
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 CELL_OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 
 
@@ -222,7 +223,8 @@ class Tracer:
         return stops
 
     def clock_port(self, module, net):
-        """Input port that drives a clock net through buffers and inverters"""
+        """Input port that drives a clock net through buffers, inverters and clock
+        gates, which the scan enable holds open in shift mode"""
         key = (module.name, net)
         if key in self.clock_cache:
             return self.clock_cache[key]
@@ -239,6 +241,9 @@ class Tracer:
                 current = driver[1]
                 continue
             entry = driver[1]
+            if CLOCK_GATE.match(entry[0]):
+                current = entry[2].get("CLK")
+                continue
             if not (BUFFER.match(entry[0]) or INVERTER.match(entry[0])):
                 current = None
                 break
