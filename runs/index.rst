@@ -427,3 +427,58 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 46,452 slice cells
      - :doc:`port_window`
+   * - S5
+     - ed2d9f9
+     - slice
+     - release 1.1 RTL, final timing on sign-off's parasitics
+     - -2.78
+     - -2.78
+     - +14.1
+     - 5
+     - 0
+     - 37,894 cells, SLVT 36.8%
+     - :doc:`clock_gating`
+   * - S6
+     - ed2d9f9 and trial
+     - slice
+     - S5 with SLVT recovery, same
+     - -6.69
+     - -12.31
+     - +13.7
+     - 10
+     - 0
+     - 38,142 cells, SLVT 31.0%
+     - :doc:`clock_gating`
+   * - S7
+     - 258625a
+     - slice
+     - ICGx8DC, SLVT recovery, two cycles for the update bus, same
+     - +16.73
+     - 0
+     - +15.81
+     - 1
+     - 0
+     - 36,039 cells, SLVT 29.7%
+     - :doc:`clock_gating`
+   * - T20
+     - 258625a
+     - top
+     - S7's views, one tree call, same
+     - -127.6
+     - -8,544
+     - +12.0
+     -
+     - 0
+     - 60,632 cells placed
+     - :doc:`clock_gating`
+   * - T21
+     - 8ba11da
+     - top
+     - gated trees built first, same
+     - -3.25
+     - -3.25
+     - +11.06
+     - 1
+     - 0
+     - 34,283 cells without taps, SLVT 7.8%
+     - :doc:`clock_gating`
