@@ -69,7 +69,8 @@
       "+test=table_reset",
       "+test=apb_errors",
       "+test=mixed",
-      "+test=gated_reset"
+      "+test=gated_reset",
+      "+test=dense_keys"
     ]
   },
   "spec": "doc/spec.rst",

@@ -121,7 +121,7 @@ the sources, the patches and ``tools/sim.mk``, so a second call does nothing.
      - generates the ECO revision's cases into ``build/eco/tree/tests/cases``
        and checks them with ``--check``
    * - ``eco-bench``
-     - runs all eleven testbench runs on the patched RTL against those cases,
+     - runs all twelve testbench runs on the patched RTL against those cases,
        through the targets of ``tools/sim.mk`` started in the tree
    * - ``eco-design``
      - writes ``build/eco/tree/design.json`` and
@@ -144,7 +144,7 @@ every run. Without ``+cases`` the folder is ``tests/cases``, as before.
 
 The patched model applies the withhold by default. ``gen_cases.py
 --base-revision`` turns it off and gives the base revision's expected
-traces. It reproduces the committed cases of ten runs exactly, and
+traces. It reproduces the committed cases of eleven runs exactly, and
 ``hot_bank`` with the added write storm.
 
 Cases of the ECO revision
@@ -182,7 +182,7 @@ Evidence
    * - ``make eco-bench``
      - ECO
      - ECO
-     - all eleven runs pass
+     - all twelve runs pass
    * - sign-off function checks of the top (lock, design, bench)
      - ECO
      - ECO

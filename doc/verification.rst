@@ -145,9 +145,21 @@ Runs
        after an APB reset alone every register must read 0. Each register is
        the first access after one of these resets, and the run also resets
        the APB side on the edge at which a staging write lands and one edge
-       after it. After a core reset alone the registers keep their values,
+       after it. In five more APB resets alone the first access is a write
+       held across the reset's end, to IRQ_ENABLE, LINE_ADDR, TABLE_WORD,
+       DATA0 or DATA7, of a value with bit 0 set, and every other staging
+       register must still read 0, which shows that no staging strobe leaves
+       reset set. After a core reset alone the registers keep their values,
        both in the first access while STATUS.CORE_RESET is high and in the
        first after it clears
+   * - ``dense_keys``
+     - all eight pipelines on depth-1 chunks of one bank, so that each slice
+       is granted one line in eight cycles and fills every context. The
+       bounds of each leaf line rise by one, and every key looked up lies at
+       one bound and below the next, so a single wrong key bit selects
+       another field and another hop. The generator fails unless every
+       context of every slice has, for each of the 20 key bits, a compare
+       whose hop that bit inverted in the stored key would change
 
 Other checks
 ------------

@@ -26,7 +26,7 @@ RUNS = ["workload", "latency", "depths", "hot_bank", "drain", "apb_reset", "core
 
 # Later runs go here, because the ECO revision's patch holds the list above as
 # context and applies without fuzz
-RUNS += ["gated_reset"]
+RUNS += ["gated_reset", "dense_keys"]
 
 STATUS_BUSY = 1
 STATUS_ABORTED = 2
@@ -2145,6 +2145,7 @@ def run_mixed(contexts):
 # Gated staging registers across resets
 
 STAGING = [ADDR_DATA + 4 * index for index in range(8)] + [ADDR_LINE_ADDR, ADDR_TABLE_WORD]
+FIRST_WRITES = [ADDR_IRQ_ENABLE, ADDR_LINE_ADDR, ADDR_TABLE_WORD, ADDR_DATA, ADDR_DATA + 28]
 
 
 def staging_values(rng, previous):
@@ -2182,29 +2183,69 @@ def write_into_reset(scenario, address, data, lead):
     apb_reset_values(scenario)
 
 
-def check_first_reads(scenario, addresses):
-    """Fails unless the transfer accepted first after each APB reset is a read of
-    a staging register without error, and every staging register is read so
-    after some APB reset alone; returns the number of those resets"""
+def accepted_transfers(scenario):
+    """APB transfers by accept line, as (pwrite, paddr, pwdata, pslverr)"""
     lines = scenario.bench.apb_lines
-    firsts = []
-    for line in range(1, len(lines)):
-        if lines[line][0][5] and not lines[line - 1][0][5]:
-            pins, _outputs = lines[line + 3]
-            _inputs, outputs = lines[line + 4]
-            _psel, _penable, pwrite, paddr, _pwdata, _presetn = pins
-            if pwrite or paddr not in addresses or outputs[2]:
-                fail(f"{scenario.name}: the first transfer after the APB reset released at pclk "
-                     f"line {line} is not a read of a staging register")
-            firsts.append(paddr)
+    found = {}
+    for line in range(len(lines) - 1):
+        pins, _outputs = lines[line]
+        _inputs, outputs = lines[line + 1]
+        if pins[0] and outputs is not None and outputs[1]:
+            _psel, _penable, pwrite, paddr, pwdata, _presetn = pins
+            found[line] = (pwrite, paddr, pwdata, outputs[2])
+    return found
+
+
+def check_first_accesses(scenario, addresses):
+    """Fails unless the transfer accepted first after each APB reset alone is a
+    read of a staging register or a write without error, every staging register
+    is read so after some reset, and every staging register is read, before any
+    write to it, after some reset whose first write drove a nonzero value in its
+    bits; returns the numbers of resets with a read and with a write first"""
+    lines = scenario.bench.apb_lines
+    levels = [pins[5] for pins, _outputs in lines]
+    releases = [line for line in range(1, len(lines)) if levels[line] and not levels[line - 1]]
+    falls = [line for line in range(1, len(lines)) if not levels[line] and levels[line - 1]]
+    transfers = accepted_transfers(scenario)
+    reads = []
+    shown = set()
+    writes = 0
 
     # Leave out the power-up release, which ends both resets
-    firsts = firsts[1:]
-    missing = sorted(set(addresses) - set(firsts))
+    for release in releases[1:]:
+        accept = release + 3
+        pwrite, paddr, pwdata, pslverr = transfers[accept]
+        if not pwrite:
+            if paddr not in addresses or pslverr:
+                fail(f"{scenario.name}: the first read after the APB reset released at pclk line "
+                     f"{release} is not a read of a staging register")
+            reads.append(paddr)
+            continue
+        if pslverr:
+            fail(f"{scenario.name}: the first write after the APB reset released at pclk line "
+                 f"{release} fails")
+        writes += 1
+
+        # Follow each staging register to its first access before the next reset
+        end = next((fall for fall in falls if fall > release), len(lines))
+        touched = {paddr}
+        for line in sorted(transfers):
+            if accept < line < end:
+                later_write, address, _data, _error = transfers[line]
+                if address in addresses and address not in touched:
+                    touched.add(address)
+                    if not later_write and pwdata & REGISTER_MASKS.get(address, 0xFFFFFFFF):
+                        shown.add(address)
+
+    missing = sorted(set(addresses) - set(reads))
     if missing:
         fail(f"{scenario.name}: staging register {missing[0]:#05x} is never the first access "
              f"after an APB reset alone")
-    return len(firsts)
+    missing = sorted(set(addresses) - shown)
+    if missing:
+        fail(f"{scenario.name}: staging register {missing[0]:#05x} is never read first after "
+             f"an APB reset alone whose first write could load it")
+    return len(reads), writes
 
 
 def run_gated_reset(contexts):
@@ -2256,6 +2297,21 @@ def run_gated_reset(contexts):
             yield from read_all(sc, {}, first)
             previous = values
 
+        # Write first after an APB reset alone, then read every register
+        # The write is held across the reset's end, so a staging strobe that left
+        # reset set would load its register with the write's data at the accept
+        # edge. Bit 0 is set so that the data is nonzero in every register's bits.
+        for first, target in enumerate(FIRST_WRITES):
+            values = staging_values(rng, previous)
+            yield from write_all(sc, values)
+            in_flight.append(lookups_in_flight(sc))
+            yield from apb_reset(sc, 5)
+            yield from write(sc, target, rng.randrange(1 << 31) << 1 | 1)
+            yield from read_all(sc, {target: sc.shadow[target]}, first)
+            if target not in STAGING:
+                yield from read(sc, target, expect=sc.shadow[target])
+            previous = values
+
         # Reset the core alone, which leaves the staging registers as they were
         # The reads start in the first cycle in which the APB side sees the core
         # reset and again in the first after it clears.
@@ -2291,8 +2347,115 @@ def run_gated_reset(contexts):
     scenario.run(core, apb)
     if min(in_flight) == 0:
         fail("gated_reset: an APB reset starts with no lookup in flight")
-    scenario.figures = {"APB resets": check_first_reads(scenario, STAGING),
+    reads, writes = check_first_accesses(scenario, STAGING)
+    scenario.figures = {"APB resets with a read first": reads,
+                        "APB resets with a write first": writes,
                         "fewest lookups in flight at an APB reset": min(in_flight)}
+    return scenario
+
+
+# Stored keys of every context
+
+class KeyWatch:
+    """Notes, for each slice and context, the key bits whose inversion in the
+    stored key would change the hop of a last-line compare"""
+
+    def __init__(self, scenario):
+        self.all_bits = KEY_MASK
+        self.bits = [[0] * scenario.contexts for _ in range(lpm.SLICES)]
+        for slice_ in scenario.top.core.slices:
+            slice_.edge = self.wrap(slice_, slice_.edge)
+
+    def wrap(self, slice_, edge_method):
+        def edge(edge, offer, grant, line_data, *arguments):
+            context = slice_.compares.get(edge) if slice_.known else None
+            if (context is not None and line_data is not None
+                    and slice_.level[context] == slice_.depth[context] - 1):
+                key = slice_.key[context]
+                hop = lpm.line_value(line_data, lpm.line_slot(line_data, key))
+                for bit in range(KEY_MASK.bit_length()):
+                    flipped = key ^ 1 << bit
+                    if lpm.line_value(line_data, lpm.line_slot(line_data, flipped)) != hop:
+                        self.bits[slice_.index][context] |= 1 << bit
+            edge_method(edge, offer, grant, line_data, *arguments)
+        return edge
+
+    def slice_done(self, index):
+        return all(bits == self.all_bits for bits in self.bits[index])
+
+    def check(self, name):
+        for index in range(lpm.SLICES):
+            for context, bits in enumerate(self.bits[index]):
+                missing = self.all_bits & ~bits
+                if missing:
+                    bit = lpm.lowest_bit(missing)
+                    fail(f"{name}: slice {index} context {context} has no compare whose hop an "
+                         f"inverted key bit {bit} would change, with {missing.bit_count()} such bits")
+        return sum(bits == self.all_bits for contexts in self.bits for bits in contexts)
+
+
+def dense_lines(rng, allocator, bank, count):
+    """Leaf lines of one bank whose bounds rise by one from a random base, with
+    eight different hops, and the keys base + 1 to base + 6 of each line. Every
+    such key has a bound at itself and one at the next key, so any other key
+    selects another field."""
+    lines = {}
+    keys = {}
+    for _ in range(count):
+        line = allocator.anywhere(bank)
+        base = rng.randrange(KEY_MASK - 7)
+        bounds = [rng.randrange(1 << 20)] + [base + field for field in range(1, 8)]
+        lines[line] = make_line(list(zip(bounds, rng.sample(range(1, 4096), 8))))
+        keys[line] = [base + field for field in range(1, 7)]
+    return lines, keys
+
+
+def dense_source(rng, probes, watch, pipeline, limit=4000):
+    """Random dense keys until every context of the slice has had each key bit checked"""
+    state = {"start": None, "done": False}
+
+    def source(line):
+        if state["done"]:
+            return None
+        if state["start"] is None:
+            state["start"] = line
+        if watch.slice_done(pipeline) or line - state["start"] > limit:
+            state["done"] = True
+            return None
+        return rng.choice(probes)
+    source.pending = lambda: not state["done"]
+    return source
+
+
+def run_dense_keys(contexts):
+    scenario = Scenario("dense_keys", contexts, 2856, 1714, seed=17)
+    rng = scenario.rng
+    hot = 3
+    lines, keys = dense_lines(rng, scenario.allocator, hot, 8)
+    prefixes = [0xB00 + index for index in range(len(lines))]
+    words = {}
+    spread_entries(words, prefixes[0], [chunk_entry(line, 1) for line in sorted(lines)])
+    probes = [prefix << 20 | key for prefix, line in zip(prefixes, sorted(lines)) for key in keys[line]]
+
+    def apb(sc):
+        yield from apb_reset_start(sc)
+        yield from load(sc, lines, words)
+        sc.marks["loaded"] = True
+
+    # Every pipeline on one bank, so that each slice is granted one line in
+    # eight cycles and fills every context
+    def core(sc):
+        yield from reset_start(sc)
+        yield from wait_mark(sc, "loaded")
+        yield from idle_core(10)
+        for pipeline, master in enumerate(sc.masters):
+            master.source = dense_source(rng, probes, watch, pipeline)
+        yield from wait_idle(sc)
+        yield from idle_core(10)
+
+    watch = KeyWatch(scenario)
+    scenario.run(core, apb)
+    scenario.figures = {"contexts with every key bit checked": watch.check(scenario.name)}
     return scenario
 
 
@@ -2308,6 +2471,7 @@ RUNNERS = {
     "apb_errors": run_apb_errors,
     "mixed": run_mixed,
     "gated_reset": run_gated_reset,
+    "dense_keys": run_dense_keys,
 }
 
 
