@@ -144,26 +144,42 @@ def break_reports(source, target, fault):
         handle.write(text)
 
 
-def self_test(level):
+# Open items that a fault's miss would hide
+FAULT_KEYS = {"setup_miss": ("setup", "setup_total"), "hold_miss": ("hold",)}
+
+
+def self_test(level, pending):
     """Break a copy of the level's final timing reports in each way in turn; every
-    break must fail the check, and the copy as it is must pass."""
+    break must fail the check, and the copy as it is must pass. The copy is judged
+    with the open items of its final timing, and a miss that such an item
+    already lists cannot be told from the copy's own, so that fault is left out
+    and said so."""
     rows = [row for row in FIGURES["final"] if row[1] == "sta"]
     source, _ = TIMING[level]
     if not os.path.isdir(source):
         raise CheckError(f"missing final timing reports {source}; run the final timing first")
+    open_items = {key: text for key, text in pending.items()
+                  if any(key == f"flow_{level}_{name}" for name, *_ in rows)}
     with tempfile.TemporaryDirectory() as scratch:
-        say(f"self-test on a copy of {source}, with no open items")
+        say(f"self-test on a copy of {source}, with {len(open_items)} open items")
         copy = os.path.join(scratch, "unbroken")
         shutil.copytree(source, copy)
-        if judge(level, rows, {"sta": stage_figures(level, "sta", copy)}, {}):
+        if judge(level, rows, {"sta": stage_figures(level, "sta", copy)}, open_items):
             say("FAIL: the unbroken reports already fail")
             return 1
         missed = []
+        left_out = []
         for fault in FAULTS:
+            hidden = [f"flow_{level}_{name}" for name in FAULT_KEYS.get(fault, ())
+                      if f"flow_{level}_{name}" in open_items]
+            if hidden:
+                say(f"{fault}: left out, since {', '.join(hidden)} is open")
+                left_out.append(fault)
+                continue
             folder = os.path.join(scratch, fault)
             break_reports(source, folder, fault)
             try:
-                failures = judge(level, rows, {"sta": stage_figures(level, "sta", folder)}, {})
+                failures = judge(level, rows, {"sta": stage_figures(level, "sta", folder)}, open_items)
             except CheckError as error:
                 say(f"{fault}: {error}")
                 failures = 1
@@ -173,7 +189,8 @@ def self_test(level):
     if missed:
         say(f"FAIL: no check caught {', '.join(missed)}")
         return 1
-    say(f"PASS: each of {len(FAULTS)} faults was caught")
+    say(f"PASS: each of {len(FAULTS) - len(left_out)} faults was caught"
+        + (f", {len(left_out)} left out ({', '.join(left_out)})" if left_out else ""))
     return 0
 
 
@@ -187,9 +204,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        if args.self_test:
-            return self_test(args.level)
         pending = read_pending(args.pending)
+        if args.self_test:
+            return self_test(args.level, pending)
         stages = {}
         for _, stage, _, _ in FIGURES[args.stage]:
             if stage not in stages:
