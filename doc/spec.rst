@@ -686,11 +686,6 @@ the root, depth and row too, which no compare then reads.
      - 1
      - the take of a command, or reset
      - 0.14%
-   * - update bus register
-     - 256
-     - 1
-     - the edge after a take, or reset
-     - 0.14%
    * - APB staging registers (DATA0 to DATA7, LINE_ADDR, TABLE_WORD)
      - 32, 14, 10
      - 10
@@ -712,7 +707,10 @@ Left ungated, with the reason:
 - Registers that load on every edge: the compare register and the contexts
   in flight, the held child row and the held result pushes, the result
   register, the table's write address, the update engine's table word pipe
-  and the APB read data register.
+  and update bus register, and the APB read data register. The update bus
+  register loads its copy on every edge, because its assertion
+  ``update_wdata_settled``, under which the bus has two cycles to every SRAM,
+  holds from any start state only while the bus follows the copy.
 - The request register, the allocators' bank registers and the update
   engine's line request with its bank and row, which a grant loads or clears
   (PR1 in :doc:`design_review`).

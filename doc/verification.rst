@@ -176,7 +176,7 @@ The same target runs a second four-state bench (``tb/reset_gate_x_tb.sv``,
 falling edge of its clock after both resets from power-up, a core reset alone
 and an APB reset alone. Each phase is checked from the margins above, counted
 from the reset's last low sample, to its end. The bench fails unless it has
-checked exactly the design's 1,468 gates (181 in each slice, 20 at the top)
+checked exactly the design's 1,467 gates (181 in each slice, 19 at the top)
 and, on a netlist, as many as the netlist text holds. ``reset-gate-netlist``
 runs the top's RTL around the slice netlists when you give no ``NETLIST``.
 

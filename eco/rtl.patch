@@ -215,8 +215,8 @@ diff -ruN -x __pycache__ base/rtl/lpm_update_core.sv tree/rtl/lpm_update_core.sv
 +  logic                       line_waiting;
 +  logic [3:0]                 wait_count;
    logic                       copy_clk;
-   logic                       update_clk;
  
+   // Synchronize the command request
 @@ -140,6 +143,30 @@
      end
    end

@@ -43,7 +43,6 @@ module lpm_update_core
   logic                       drain;
   logic                       drain_done;
   logic                       copy_clk;
-  logic                       update_clk;
 
   // Synchronize the command request
   // The synchronized APB reset clears both stages, so no command appears
@@ -93,15 +92,7 @@ module lpm_update_core
   end
 
   // Drive the update data along the spine
-  // The copy only changes at a take, so the bus loads one edge after it.
-  lpm_clock_gate u_update_gate (
-    .clk       (clk),
-    .enable    (!reset_n || started),
-    .scan_en   (scan_en),
-    .gated_clk (update_clk)
-  );
-
-  always_ff @(posedge update_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       update_wdata <= '0;
     end else begin

@@ -14,7 +14,6 @@ module gate_duty_tb;
   longint read_count;
   longint line_count;
   longint copy_count;
-  longint update_count;
   longint staging_count;
 
   // Count the open gates at each edge out of reset
@@ -44,7 +43,6 @@ module gate_duty_tb;
     if (bench.dut.core_reset_n) begin
       cycles += 1;
       copy_count += longint'(bench.dut.u_update_core.take);
-      update_count += longint'(bench.dut.u_update_core.started);
     end
   end
 
@@ -70,7 +68,6 @@ module gate_duty_tb;
     report("bank read data", read_count, SLICES, cycles);
     report("crossbar line registers", line_count, SLICES, cycles);
     report("update copy", copy_count, 1, cycles);
-    report("update bus", update_count, 1, cycles);
     report("APB staging", staging_count, 10, pclk_cycles);
   end
 

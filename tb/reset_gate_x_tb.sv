@@ -16,7 +16,7 @@ package reset_gate_pkg;
   // the update copy and bus, and the eight data, line and word staging
   // registers.
   localparam int DESIGN_SLICE_GATES = 3 * CONTEXTS + 1;
-  localparam int DESIGN_TOP_GATES = SLICES + 2 + LINE_WIDTH / 32 + 2;
+  localparam int DESIGN_TOP_GATES = SLICES + 1 + LINE_WIDTH / 32 + 2;
 
   string phase_name [PHASES] = '{"both resets", "core reset alone", "APB reset alone"};
 
