@@ -30,12 +30,14 @@ proc cell_slack { inst } {
 }
 
 # Take SLVT logic with setup slack back to LVT until the share meets a target
-# Clock cells, gates and registers keep their threshold. Each round swaps the
+# Clock cells, gates, registers and the cells named in keep hold their threshold. Each round swaps the
 # cells with the most slack, then puts back those on paths that fell under
 # half the margin, since a path of many swapped cells can lose more than one
 # cell's slack.
-proc recover_slvt { target margin } {
+proc recover_slvt { target margin { keep {} } } {
   set block [ord::get_db_block]
+  set kept [dict create]
+  foreach name $keep { dict set kept $name 1 }
   for { set round 0 } { $round < 12 } { incr round } {
     lassign [slvt_count] fast total
     set share [expr { double($fast) / $total }]
@@ -48,6 +50,7 @@ proc recover_slvt { target margin } {
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
       if { [$master isBlock] || [$master isSequential] || [$inst isDoNotTouch] } { continue }
+      if { [dict exists $kept [$inst getName]] } { continue }
       set name [$master getName]
       if { ![string match "*_ASAP7_75t_SL" $name] || [string match "ICG*" $name] } { continue }
       set clock 0

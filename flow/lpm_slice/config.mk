@@ -61,6 +61,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/repair.tcl
 # SLVT cells with slack go back to LVT after the placement's repair and after
 # global routing's, to hold the share under 32% (doc/spec.rst, Clock gating)
 export LPM_FLOW_COMMON = $(FLOW_COMMON)
+export LPM_FLOW_LEVEL = $(FLOW_LEVEL)
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_LEVEL)/post_place_repair.tcl
 export SKIP_REPORT_METRICS = 0
 

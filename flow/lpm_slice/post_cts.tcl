@@ -37,29 +37,8 @@ report_clock_skew
 # hold buffers give, while the same buffers count at the slow corner against
 # the port's 475 ps. An SLVT chain is about 1.7 times slower at the slow corner
 # than at the fast one, against 2.4 times for RVT, so it fits that window.
-set block [ord::get_db_block]
-set swapped 0
-foreach inst [$block getInsts] {
-  if { ![string match "u_table.u_sram_*.u_macro" [$inst getName]] } { continue }
-  foreach iterm [$inst getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if { ![string match "addr_in*" $pin_name] && $pin_name ne "ce_in" && $pin_name ne "we_in" } { continue }
-    set pin [get_pins "[$inst getName]/$pin_name"]
-    foreach cell [get_fanin -to $pin -flat -only_cells] {
-      set odb_inst [$block findInst [get_full_name $cell]]
-      if { $odb_inst eq "NULL" } { continue }
-      set master [$odb_inst getMaster]
-      if { [$master isSequential] || [$master isBlock] } { continue }
-      set name [$master getName]
-      if { ![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast_name] } { continue }
-      set fast [[ord::get_db] findMaster $fast_name]
-      if { $fast eq "NULL" } { continue }
-      $odb_inst swapMaster $fast
-      incr swapped
-    }
-  }
-}
-puts "post_cts.tcl: $swapped cells on the table SRAM input cones taken to SLVT"
+source $::env(LPM_FLOW_LEVEL)/table_cones.tcl
+table_cones_to_slvt
 
 # Repair hold again with SLVT buffers only, so the new buffers keep that ratio
 set slow_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L */HB*}]
