@@ -1,4 +1,4 @@
-# Lookup port hold ECO
+# Lookup port and hold buffer ECO
 
 # A lookup input reaches the slice through one port buffer. Where the routed
 # top leaves that path short of hold at the fast corner or of setup at the
@@ -65,8 +65,16 @@ if { [llength $buffers] == 0 } {
   error "hold_eco.tcl: no lookup port buffers found"
 }
 
-# Return the worst slack in ps through one port
-proc port_slack { port side } {
+# Return the worst slack in ps through one port, or through a cell's output
+# where the port is given as @
+proc port_slack { port side { cell "" } } {
+  if { $port eq "@" } {
+    set paths [find_timing_paths -through [get_pins $cell/Y] -path_delay $side]
+    if { [llength $paths] == 0 } {
+      error "hold_eco.tcl: no $side path through $cell"
+    }
+    return [expr { [get_property [lindex $paths 0] slack] }]
+  }
   set paths [find_timing_paths -from [get_ports $port] -path_delay $side]
   if { [llength $paths] == 0 } {
     error "hold_eco.tcl: no $side path from $port"
@@ -80,6 +88,28 @@ proc flavor_master { master flavor } {
   return $name
 }
 
+# Hold buffers of other flavors than SLVT on the paths short of setup
+# Hold repair pads with RVT buffers, which a path that fails setup at the slow
+# corner pays for 2.4 times over. Such a buffer joins the candidates, and the
+# fast session keeps its new flavor only where hold holds its margin.
+proc setup_hold_buffers { block setup_margin } {
+  set found {}
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max $setup_margin]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] } { continue }
+      set name [get_full_name [get_property $pin instance]]
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" || ![string match hold* $name] } { continue }
+      if { ![regexp {^BUF.*_ASAP7_75t_(R|L)$} [[$inst getMaster] getName]] } { continue }
+      if { [lsearch -exact $found $name] < 0 } { lappend found $name }
+    }
+  }
+  return $found
+}
+
 # Record setup at the slow corner for every flavor of every buffer
 proc record_setup { block buffers flavors } {
   set table [open $::env(TABLE) w]
@@ -89,7 +119,7 @@ proc record_setup { block buffers flavors } {
     set master [[$inst getMaster] getName]
     foreach flavor $flavors {
       replace_cell $name [flavor_master $master $flavor]
-      puts $table [join [list $name $port $flavor [format %.2f [port_slack $port max]]] "\t"]
+      puts $table [join [list $name $port $flavor [format %.2f [port_slack $port max $name]]] "\t"]
     }
     replace_cell $name $master
   }
@@ -120,7 +150,7 @@ proc swap_short { block buffers flavors hold_margin setup_margin } {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     set flavor [regsub {^.*_ASAP7_75t_} $master ""]
-    set hold [port_slack $port min]
+    set hold [port_slack $port min $name]
     set slow [dict get $setup $name $flavor]
     if { $hold >= $hold_margin && $slow >= $setup_margin } {
       continue
@@ -129,7 +159,7 @@ proc swap_short { block buffers flavors hold_margin setup_margin } {
     set best -1e9
     foreach flavor $flavors {
       replace_cell $name [flavor_master $master $flavor]
-      set flavor_hold [port_slack $port min]
+      set flavor_hold [port_slack $port min $name]
       set flavor_setup [dict get $setup $name $flavor]
       puts [format "hold_eco: %s %s hold %.1f ps, setup %.1f ps" $name $flavor $flavor_hold $flavor_setup]
       set spare [expr { min($flavor_hold - $hold_margin, $flavor_setup - $setup_margin) }]
@@ -169,6 +199,27 @@ proc swap_short { block buffers flavors hold_margin setup_margin } {
     }
   }
   write_verilog -remove_cells $physical [file rootname $::env(ODB)].v
+}
+
+# The slow session finds the hold buffers on paths short of setup, and the
+# fast session takes the same list
+set cell_list $::env(TABLE).cells
+if { $corner eq "slow" } {
+  set cells [setup_hold_buffers $block $setup_margin]
+  set list_file [open $cell_list w]
+  puts $list_file [join $cells "\n"]
+  close $list_file
+} else {
+  if { ![file exists $cell_list] } {
+    error "hold_eco.tcl: no list of hold buffers from the slow session in $cell_list"
+  }
+  set list_file [open $cell_list]
+  set cells [lsearch -all -inline -not -exact [split [read $list_file] "\n"] ""]
+  close $list_file
+}
+puts [format "hold_eco: %d hold buffers on paths short of setup at the %s corner" [llength $cells] $corner]
+foreach name $cells {
+  lappend buffers [list $name @]
 }
 
 if { $corner eq "slow" } {
