@@ -257,10 +257,194 @@ The ECO revision laid into T21 by ``make eco-layout`` added 90 cells and
 moved none (1.0: 93 and 0), with its five flops on leaves of the tap tree of
 ``clk_tap_1``, free of any gate.
 
+Sign-off of S7
+--------------
+
+A whole ``signoff run signoff/lpm_slice.toml -j 4`` on S7 (RTL of
+ba1c37b with the tests of 5e1a891) passed 27 checks,
+among them slack (setup +17.4 ps, hold +16.0 ps), clocks, electrical, sdc,
+exceptions (the update bus's new multicycle included), power (117.2 mW),
+ir, drc and mutants, and failed two::
+
+  FAIL  gatesim      0 of 24 items passed, 995 s
+        fail synth/test=dense_keys: fails from seed2: %Error: lpm_update_core.sv:120: Assertion failed in lpm_top_tb.dut.u_update_core.update_wdata_settled: update_wdata changes at the edge before an SRAM write
+  FAIL  record       9 of 16 items passed, 0 s
+
+Every run failed from the random start seed2, 2 ns in. The update bus
+register was gated to open one edge after a take, so from a random start it
+differed from the copy until the reset acted, and the assertion, which the
+update bus's two-cycle path rests on, fired before the reset had reached the
+update engine. From 49e28e9 the bus register loads its copy on every edge
+again, as in 1.0, and the top has 19 gates. ``record`` only compares with
+the figures of 1.0 in runs/signoff.csv, which a run with ``--record``
+rewrites.
+
+South lookup window, runs W3 and S8 with T22
+--------------------------------------------
+
+``scripts/port_window.tcl`` on T21, as in run W1::
+
+  port_window: 2770 top registers, mean arrival 594.1 ps, reference u_update_core.update_wdata[104]$_SDFF_PP0_/CLK (early 553.3, late 634.8 ps)
+  port_window: u_slice_7 table SRAM clocks at 568.1 to 573.6 ps, -26.0 to -20.5 ps from the mean
+  port_window: 2770 top registers, mean arrival 443.9 ps, reference u_update_core.copy_data[126]$_SDFF_PP0_/CLK (early 414.9, late 472.9 ps)
+  port_window: u_slice_7 table SRAM clocks at 430.1 to 434.3 ps, -13.8 to -9.6 ps from the mean
+
+The top's mean is that of 1.0 (595.8 and 444.2 ps), but the slices' table
+SRAMs are now clocked 10 to 26 ps ahead of it, where 1.0 had them 10 to 12 ps
+behind. Trial S8 put one SLVT buffer on each table SRAM's clock leaf. Its own
+timing passed (+15.05 ps setup, +4.75 ps hold), but the slice's repair added
+hold buffers on the lookup inputs for the later SRAM clocks, and its top T22
+missed by 17.4 ps on ``lookup7_req_addr[27]``. It was not kept.
+
+The flat path of T21's miss shows where its time goes instead: two RVT hold
+buffers (``BUFx4_ASAP7_75t_R``, 44.8 ps, and ``BUFx2_ASAP7_75t_R``, 42.6 ps)
+in front of the table SRAM's ``ce_in``, which global routing's hold repair
+had put into a cone that the tree stage keeps in SLVT. From fb02745 the slice
+takes those cones to SLVT again after global routing.
+
+Slice S9 and S10, top T23 and T24
+---------------------------------
+
+S9 is the slice of fb02745: the global route's hold repair had put RVT
+buffers into the table SRAM cones again, and 28 of them went back to SLVT.
+Setup +12.66 ps and hold +11.11 ps in the flow's final timing on sign-off's
+parasitics, SLVT 29.8%. S10, the same flow at the default four threads, gave
+the same figures.
+
+The top on S9 (T23, ten threads) and on S10 (T24, four threads) came out the
+same. The south lookup inputs now pass (worst hold +0.94 ps on
+``u_slice_6/lookup_req_addr[30]``), but three other endpoints miss::
+
+  u_alloc_1.range_row[5]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R) 1488.93 1496.68   -7.75 (VIOLATED)
+  u_crossbar.line_data[151]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R) 1477.98 1480.72   -2.74 (VIOLATED)
+  u_alloc_5.range_row[5]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R) 1508.80 1511.11   -2.31 (VIOLATED)
+  u_crossbar.line_data[1535]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_R)  478.35  468.38   -9.97 (VIOLATED)
+
+The first is the allocation loop (PR1): slice 3's ``bank_req_bank`` through
+the allocator to the bank register, whose last 84 ps are two RVT hold
+buffers (``BUFx4_ASAP7_75t_R``) at the register's input. The grant drives no
+gate enable. In 1.0 the loop's worst endpoint was ``u_alloc_5.range_row[2]``
+at +3.35 ps (R1), so on this layout it stands 11.1 ps worse, all of it in the
+padding. In the slice the loop's share, request register to
+``bank_req_row``, is the slice's worst path at +12.66 ps (S10). The hold miss
+is a scan hop in the crossbar's line registers between a flop clocked through
+the H-tree's west branch (slice 7's gate on tap 5) and one through its east
+branch (slice 6's gate on tap 6), with no cell between them.
+
+Top T25: the flavor ECO on hold buffers
+---------------------------------------
+
+The two RVT hold buffers on the allocation loop sit behind paths with 80 ps
+and more of hold through them. From c3a89de the top's port ECO also takes
+every hold buffer other than SLVT on a path short of setup at the slow
+corner, and keeps a new flavor only where both margins hold, as for the
+lookup port buffers. T25 is T24 with that ECO::
+
+  hold_eco: hold23378 (@) BUFx4_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, hold 149.0 to 140.0 ps, setup -11.8 to 23.5 ps
+  hold_eco: hold23301 (@) BUFx4_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, hold 87.3 to 83.7 ps, setup -7.8 to 8.4 ps
+  hold_eco: hold24139 (@) BUFx4_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, hold 83.7 to 79.8 ps, setup -7.8 to 8.1 ps
+  hold_eco: hold23196 (@) BUFx4_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, hold 98.5 to 94.9 ps, setup -2.3 to 13.9 ps
+  hold_eco: hold23386 (@) BUFx4_ASAP7_75t_R to BUFx4_ASAP7_75t_SL, hold 94.9 to 91.0 ps, setup -2.3 to 13.4 ps
+
+Setup of the top went from -7.75 to +3.35 ps. Its worst endpoint is the
+allocation loop again (``u_alloc_5.range_row[10]``), at the figure that
+1.0's loop had (+3.35 ps at ``u_alloc_5.range_row[2]``, R1), so PR1's
+comparison comes out even. The south lookup inputs keep +12.17 ps of setup
+(``u_slice_4/lookup_req_addr[29]``) and +0.94 ps of hold
+(``u_slice_6/lookup_req_addr[30]``), against +3.4 and +0.2 ps in 1.0. The scan hop's hold miss (-9.97 ps) remains: no cell
+lies on it, so only a buffer added on the routed top or a better placed
+chain can mend it. It stands in ``signoff/pending``.
+
+Before and after
+----------------
+
+Power is sign-off's power check on the workload run at TT (1.0: R1's
+``lpm_slice`` and ``lpm_top`` runs; 1.1: the whole sign-off of S7 and
+``--only power`` on T24, whose top cells are those of T25 but for six
+flavors). The top's run counts each slice at the power of the slice's own
+run, so the block's figure for 1.1 is the top's own cells plus eight times
+S7's slice, an estimate. Every SRAM figure rests on the typical-only SRAM
+model and is an estimate; ``scripts/power_split.py`` splits each run's
+instance table by kind.
+
+.. list-table:: Power in the workload run, mW
+   :header-rows: 1
+
+   * - part
+     - 1.0 (R1)
+     - 1.1
+   * - block
+     - 1,000.5
+     - 949.1 (T24 and 8 x S7)
+   * - one slice
+     - 123.4
+     - 117.2 (S7)
+   * - slice SRAMs
+     - 109.2
+     - 109.2
+   * - slice registers
+     - 8.16
+     - 2.88
+   * - slice clock tree
+     - 4.08
+     - 3.12
+   * - slice other logic
+     - 1.96
+     - 2.06
+   * - top's own cells
+     - 13.43
+     - 11.16 (T24)
+   * - top registers
+     - 4.15
+     - 2.73
+   * - top clock tree
+     - 3.02
+     - 2.69
+   * - top other logic
+     - 6.25
+     - 5.73
+
+.. list-table:: Cells and timing
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (S4, T13, R1)
+     - 1.1 (S10, T25)
+   * - slice cells synthesized / placed
+     - 32,846 / 44,908
+     - 25,642 / 37,755
+   * - slice placed: logic, repeaters, hold, clock, taps
+     - 33,317 / 7,385 / 2,181 / 309 / 1,716
+     - 25,780 / 5,975 / 3,933 / 351 / 1,716
+   * - top cells synthesized / placed
+     - 17,053 / 67,003
+     - 15,572 / 64,279
+   * - top placed: logic, repeaters, hold, clock, taps
+     - 17,055 / 18,659 / 1,383 / 227 / 29,679
+     - 15,596 / 17,468 / 1,222 / 314 / 29,679
+   * - slice standard-cell area
+     - 5,864.9 um2 (R1)
+     - 5,307.3 um2 (S7)
+   * - slice setup / hold, ps
+     - +6.3 / +15.3 (sign-off)
+     - +12.66 / +11.11 (flow's final timing, S10)
+   * - top setup / hold, ps
+     - +3.4 / +0.2 (sign-off)
+     - +3.35 / -9.97 (flow's final timing, T25)
+   * - SLVT share, slice / top
+     - 31.7% / 13.7%
+     - 29.8% / 13.5%
+   * - lookups per cycle, two-line latency
+     - 3.772, 12 cycles
+     - 3.772, 12 cycles
+
+The slice's starting utilization stays 62% of the locked outline, since the
+outline does not change. The slice now carries 1,752 more hold buffers: its
+tree with the gates spreads 32 ps against 24 ps in 1.0 (CTS-0901 of S7).
+
 Not run on these layouts
 ------------------------
 
-The whole sign-off of either level or revision, the power check and with it
-the before-and-after power figures, the DRC draws, the hand-off sets and a
-clean rebuild. Every figure above is from the flow and the project's own
+The whole sign-off of the top and of the ECO revision, the DRC draws, the
+hand-off sets and a clean rebuild. Every figure above is from the flow and the project's own
 checks; those that rest on the SRAMs' timing are estimates.

@@ -482,3 +482,47 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 34,283 cells without taps, SLVT 7.8%
      - :doc:`clock_gating`
+   * - S8, T22
+     - fb02745's parent and trial
+     - both
+     - a buffer on each table SRAM's clock, trial
+     - -17.41 (top)
+     -
+     - +4.75 (slice)
+     -
+     - 0
+     -
+     - :doc:`clock_gating`
+   * - S10
+     - fb02745
+     - slice
+     - table SRAM cones back to SLVT after global routing, final timing on sign-off's parasitics
+     - +12.66
+     - 0
+     - +11.11
+     - 1
+     - 0
+     - 37,755 cells placed, SLVT 29.8%
+     - :doc:`clock_gating`
+   * - T24
+     - 49e28e9 and fb02745
+     - top
+     - on S10, same
+     - -7.75
+     - -12.80
+     - -9.97
+     - 1
+     - 0
+     - 64,279 cells placed, SLVT 13.5%
+     - :doc:`clock_gating`
+   * - T25
+     - c3a89de
+     - top
+     - T24 with the hold buffer flavor ECO, same
+     - +3.35
+     - 0
+     - -9.97
+     - 0
+     - 0
+     - 64,279 cells placed
+     - :doc:`clock_gating`
