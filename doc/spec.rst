@@ -896,7 +896,7 @@ RTL freeze
 ----------
 
 The RTL of release 1.0 is frozen at commit 3c2f7d6, and that of release 1.1
-at commit ba1c37b. From there on an RTL change needs a reason from a report,
+at commit 49e28e9. From there on an RTL change needs a reason from a report,
 a review or a failing test, named in its commit. At
 the freeze the outlines that 62% starting utilization of the slice gives are:
 
