@@ -1,0 +1,129 @@
+# Hold buffers on the routed top
+
+# An endpoint that the routed top leaves short of hold at the fast corner,
+# with no cell on its path that the flavor ECO could slow down (a scan hop
+# from one flop straight to the next), gets delay buffers in front of its
+# pin. The new cells are placed beside the pin with every other cell held,
+# and only the nets they touch are routed again.
+
+foreach name { ODB SPEF SDC LIBS PLATFORM_DIR } {
+  if { ![info exists ::env($name)] || $::env($name) eq "" } {
+    error "hop_eco.tcl: $name is not set"
+  }
+}
+set hold_margin 3.0
+set buffer_cell BUFx2_ASAP7_75t_R
+set buffer_limit 4
+
+# Load the routed top at the fast corner
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Find the register pins short of hold
+set short {}
+foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+  -sort_by_slack -slack_max $hold_margin] {
+  set pin [get_property $end endpoint]
+  if { [get_property $pin is_port] } {
+    puts "hop_eco: [get_full_name $pin] is a port, left to the flavor ECO"
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+    puts "hop_eco: [get_full_name $pin] lies in a slice, left alone"
+    continue
+  }
+  lappend short [list [get_full_name $pin] [get_property $end slack]]
+}
+puts "hop_eco: [llength $short] register pins short of $hold_margin ps of hold"
+if { [llength $short] == 0 } {
+  return
+}
+
+# Keep the fillers' masters, then free their rows
+set filler_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" } {
+    dict set filler_masters [$master getName] 1
+  }
+}
+set filler_masters [dict keys $filler_masters]
+remove_fillers
+global_route -start_incremental
+
+# Add buffers in front of each pin until its hold meets the margin
+set dbu [$block getDbUnitsPerMicron]
+set touched {}
+set added 0
+foreach entry $short {
+  lassign $entry pin_name slack
+  set first [get_nets -of_objects [get_pins $pin_name]]
+  lappend touched [get_full_name $first]
+  for { set count 0 } { $count < $buffer_limit } { incr count } {
+    set pin [get_pins $pin_name]
+    lassign [[$block findITerm $pin_name] getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name hold_hop -net_name hold_hop]
+    incr added
+    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+      if { [$iterm getNet] ne "NULL" } { lappend touched [[$iterm getNet] getName] }
+    }
+    set slack [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
+    puts [format "hop_eco: %s, %d buffers, hold %.1f ps" $pin_name [expr { $count + 1 }] $slack]
+    if { $slack >= $hold_margin } { break }
+  }
+}
+
+# Place the new cells with every other cell held
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" && ![string match hold_hop* [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# Route the touched nets again, then fill
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "hop_eco: $added buffers added, [llength [lsort -unique $touched]] nets routed again"
+global_route -end_incremental
+detailed_route -verbose 1
+filler_placement $filler_masters
+global_connect
+check_placement
+
+# Save the database, the DEF without routing obstructions and the netlist
+# without physical cells, as the flavor ECO does
+write_db $::env(ODB)
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def [file rootname $::env(ODB)].def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [llength [lsearch -all -inline -not -regexp [lmap mterm [$master getMTerms] { $mterm getSigType }] {POWER|GROUND}]] == 0 } {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical [file rootname $::env(ODB)].v
