@@ -97,12 +97,21 @@ top-hold-eco:
 	$(call HOLD_ECO,slow,$(SLOW_CELL_LIBS),SS)
 	$(call HOLD_ECO,fast,$(FAST_CELL_LIBS),FF)
 	grep -h '^hold_eco:' $(TOP_BUILD)/hold_eco_slow.log $(TOP_BUILD)/hold_eco_fast.log
+	ODB=$(BACKEND_RESULTS)/6_final.odb SPEF=$(HOLD_ECO_RC)/parasitics/FF.spef SDC=constraints/lpm_top_func.sdc \
+	  LIBS="$(FAST_CELL_LIBS) $(SRAM_LIB) $(SLICE_VIEWS)/lpm_slice_fast.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/lpm_top/hop_eco.tcl > $(TOP_BUILD)/hop_eco.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/hop_eco.log; exit 1)
+	grep -h '^hop_eco:' $(TOP_BUILD)/hop_eco.log
 	$(call SAVE_STAGE,6_final,final)
 	cp $(BACKEND_RESULTS)/6_final.v $(TOP_BUILD)/
+	@# Extract again where the hold buffers changed wires, for the final timing
+	if grep -q '^hop_eco: [1-9][0-9]* buffers added' $(TOP_BUILD)/hop_eco.log; then \
+	  signoff run signoff/lpm_top.toml --only parasitics -j $(THREADS) --out $(HOLD_ECO_RC) > $(TOP_BUILD)/hold_eco_rc.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/hold_eco_rc.log; exit 1); fi
 
-# Time the top after the port ECO, on the parasitics that the ECO read. The
-# ECO swaps flavors of one footprint only, so sign-off's extraction of the
-# final DEF before it still holds every wire.
+# Time the top after the ECOs, on sign-off's extraction of the final DEF:
+# the one that the flavor ECO read, since flavors share one footprint, or a
+# new one where hold buffers went in.
 include tools/final_timing.mk
 top-sta:
 	@test -f $(TOP_BUILD)/lpm_top_final.odb || { echo "top-sta: run top-final first"; exit 1; }
