@@ -355,6 +355,41 @@ comparison comes out even. The south lookup inputs keep +12.17 ps of setup
 lies on it, so only a buffer added on the routed top or a better placed
 chain can mend it. It stands in ``signoff/pending``.
 
+Top T26: hold buffers on the routed top
+---------------------------------------
+
+From afe2e5b and 811f7de the top's ECO stage ends with ``flow/lpm_top/hop_eco.tcl``: a
+register pin that sign-off's parasitics leave short of 3 ps of hold at FF
+gets ``BUFx2_ASAP7_75t_R`` buffers beside it, every other cell held, and only
+the touched nets are routed again, after which sign-off's extraction runs
+again for the final timing. On T26 (T25's steps with it)::
+
+  hop_eco: u_crossbar.line_data[1535]$_SDFF_PP0_/SI, 1 buffers, hold 2.4 ps
+  hop_eco: u_crossbar.line_data[1535]$_SDFF_PP0_/SI, 2 buffers, hold 13.6 ps
+  hop_eco: 2 buffers added, 5 nets routed again
+
+The router finished with no violation in 21 s. The flow's final timing on
+the new extraction: setup +3.35 ps (the allocation loop), hold +0.94 ps
+(``u_slice_6/lookup_req_addr[30]``), no endpoint short in either mode. Flat
+timing across both levels on sign-off's parasitics passed in both modes
+(setup +13.4 ps at SS, hold +0.2 ps at FF).
+
+The flat clock report on S10 and T26 gives 658.4 ps of insertion at SS
+(limit 650), 501.5 ps at FF, skew 49.5 ps across both levels, 33.7 ps at the
+top's registers and 26.0 ps at the slices' clock pins::
+
+  group            pins  earliest    latest    skew
+  top              2770     547.6     658.4    33.7
+  u_slice_0        6429     529.6     637.2    31.0
+  u_slice_2        6429     547.9     657.4    31.0
+  u_slice_6        6429     545.9     655.2    31.0
+
+The slices and registers below the H-tree's east branch (slices 2, 3, 6 and
+7) come 10 to 20 ps after those below the west branch. The H-tree's buffers
+stand as in 1.0, symmetric about the root, and the flow's estimate shows no
+such difference, so its tap balancing cannot see it. S7 with T21 measured
+647.4 ps. The miss stands in ``signoff/pending`` as ``clock_insertion``.
+
 Before and after
 ----------------
 
@@ -409,7 +444,7 @@ instance table by kind.
 
    * - figure
      - 1.0 (S4, T13, R1)
-     - 1.1 (S10, T25)
+     - 1.1 (S10, T25 and T26)
    * - slice cells synthesized / placed
      - 32,846 / 44,908
      - 25,642 / 37,755
@@ -430,7 +465,10 @@ instance table by kind.
      - +12.66 / +11.11 (flow's final timing, S10)
    * - top setup / hold, ps
      - +3.4 / +0.2 (sign-off)
-     - +3.35 / -9.97 (flow's final timing, T25)
+     - +3.35 / +0.94 (flow's final timing, T26)
+   * - clock insertion SS / FF, skew across both levels, ps
+     - 648.2 / 489.1, 32.8
+     - 658.4 / 501.5, 49.5 (S10 and T26)
    * - SLVT share, slice / top
      - 31.7% / 13.7%
      - 29.8% / 13.5%

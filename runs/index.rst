@@ -526,3 +526,14 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 64,279 cells placed
      - :doc:`clock_gating`
+   * - T26
+     - 811f7de
+     - top
+     - T25 with hold buffers on the routed top, same
+     - +3.35
+     - 0
+     - +0.94
+     - 0
+     - 0
+     - 64,281 cells placed
+     - :doc:`clock_gating`
