@@ -386,8 +386,8 @@ top's registers and 26.0 ps at the slices' clock pins::
 
 The slices and registers below the H-tree's east branch (slices 2, 3, 6 and
 7) come 10 to 20 ps after those below the west branch. The H-tree's buffers
-stand as in 1.0, symmetric about the root, and the flow's estimate shows no
-such difference, so its tap balancing cannot see it. S7 with T21 measured
+stand as in 1.0, symmetric about the root; whether the east taps' loads or
+the wires of the east branch make the difference was not looked into. S7 with T21 measured
 647.4 ps. The miss stands in ``signoff/pending`` as ``clock_insertion``.
 
 Before and after
