@@ -386,8 +386,14 @@ top's registers and 26.0 ps at the slices' clock pins::
 
 The slices and registers below the H-tree's east branch (slices 2, 3, 6 and
 7) come 10 to 20 ps after those below the west branch. The H-tree's buffers
-stand as in 1.0, symmetric about the root; whether the east taps' loads or
-the wires of the east branch make the difference was not looked into. S7 with T21 measured
+stand as in 1.0, symmetric about the root, and the flow's own balance of the
+taps read them within 3 ps of each other::
+
+  Tap balance, round 0: 0:343 1:344 2:345 3:342 4:343 5:345 6:343 7:342 ps, 0 taps padded
+
+so the difference arises between the flow's estimate and sign-off's
+extraction of the routed tree. Whether the east branch's wires or its taps'
+loads make it was not looked into. S7 with T21 measured
 647.4 ps. The miss stands in ``signoff/pending`` as ``clock_insertion``.
 
 Before and after
