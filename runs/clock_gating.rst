@@ -392,8 +392,20 @@ taps read them within 3 ps of each other::
   Tap balance, round 0: 0:343 1:344 2:345 3:342 4:343 5:345 6:343 7:342 ps, 0 taps padded
 
 so the difference arises between the flow's estimate and sign-off's
-extraction of the routed tree. Whether the east branch's wires or its taps'
-loads make it was not looked into. S7 with T21 measured
+extraction of the routed tree. Timed on T26 at SS with sign-off's
+extraction, it starts on the H-tree root's own net, whose east half arrives
+later and slower than its west half, and the east side keeps that lead down
+to the taps::
+
+  clk_htree_west/A       arrival 325.2 slew 146.0
+  clk_htree_east/A       arrival 338.1 slew 180.2
+  clk_htree_column_1/A   arrival 385.0 slew 56.4
+  clk_htree_column_2/A   arrival 399.9 slew 58.2
+  clk_tap_5/Y            arrival 452.2 slew 19.8
+  clk_tap_6/Y            arrival 465.9 slew 15.5
+
+Why the root net's east half extracts slower than its west half, with the
+buffers placed symmetrically, was not looked into. S7 with T21 measured
 647.4 ps. The miss stands in ``signoff/pending`` as ``clock_insertion``.
 
 Before and after
