@@ -408,6 +408,19 @@ Why the root net's east half extracts slower than its west half, with the
 buffers placed symmetrically, was not looked into. S7 with T21 measured
 647.4 ps. The miss stands in ``signoff/pending`` as ``clock_insertion``.
 
+Sign-off of S10
+---------------
+
+``signoff run signoff/lpm_slice.toml -j 3`` on S10 (flow of 811f7de, RTL of
+49e28e9), not a clean rebuild::
+
+  figures: ... power_mw=117.24 period_ns=0.952 setup_slack_ns=0.021044 hold_slack_ns=0.010929 timed_endpoints=32071 exceptions=5 excepted_endpoints=5120 multicycles=3
+  SIGNOFF FAIL lpm_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The gate-level runs passed from every start. ``record`` compares the figures
+with 1.0's in runs/signoff.csv and names ``multicycles`` as a new figure; a
+run with ``--record`` rewrites them, as the clean rebuild does.
+
 Before and after
 ----------------
 
