@@ -514,6 +514,11 @@ tree with the gates spreads 32 ps against 24 ps in 1.0 (CTS-0901 of S7).
 Not run on these layouts
 ------------------------
 
-The whole sign-off of the top and of the ECO revision, the DRC draws, the
-hand-off sets and a clean rebuild. Every figure above is from the flow and the project's own
+A whole sign-off of T26 (``-j 4``, not a clean rebuild) had passed lock,
+size, structure, design, equiv, crossings, placement, parasitics,
+electrical, slack, corners, rtl, coverage, bench, power, gatesim, clocks,
+constrained, exceptions, sdc, grid, macros, lvs, ir, routing and mutants
+when these records were written, and was still in drc. Not run: the
+sign-off of the ECO revision on 1.1, the DRC draws, the hand-off sets and a
+clean rebuild. Every figure above is from the flow and the project's own
 checks; those that rest on the SRAMs' timing are estimates.
