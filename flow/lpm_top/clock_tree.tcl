@@ -132,7 +132,12 @@ set root [add_buffer clk_htree_root $htree_cell $root_x $middle_y $net]
 lappend htree_nets $root
 set column_nets [dict create]
 foreach {side side_x} [list west $west_x east $east_x] {
-  set branch [add_buffer clk_htree_$side $htree_cell $side_x $middle_y $root]
+  # A repeater halfway along each half of the root's span. Unbuffered, the
+  # root drove 440 um of trunk wire, twice a trunk stage, and the branches'
+  # inputs slewed 146 and 180 ps at SS on sign-off's extraction (run T26).
+  set half [add_buffer clk_htree_${side}_half $htree_cell [expr { ($root_x + $side_x) / 2.0 }] $middle_y $root]
+  lappend htree_nets $half
+  set branch [add_buffer clk_htree_$side $htree_cell $side_x $middle_y $half]
   lappend htree_nets $branch
   foreach column_x $columns {
     if { ($side eq "west") == ($column_x < $root_x) } {

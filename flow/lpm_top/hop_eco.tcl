@@ -44,7 +44,8 @@ foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_pa
 }
 puts "hop_eco: [llength $short] register pins short of $hold_margin ps of hold"
 if { [llength $short] == 0 } {
-  return
+  # Nothing to mend: the database stays as the flavor ECO saved it
+  exit 0
 }
 
 # Keep the fillers' masters, then free their rows
