@@ -421,6 +421,88 @@ The gate-level runs passed from every start. ``record`` compares the figures
 with 1.0's in runs/signoff.csv and names ``multicycles`` as a new figure; a
 run with ``--record`` rewrites them, as the clean rebuild does.
 
+Top T27: a repeater on each half of the H-tree root's span
+-----------------------------------------------------------
+
+Sign-off's extraction of T26 (``build/signoff/lpm_top/parasitics/SS.spef``)
+gives the root's net ``clk_htree_root_out`` about 2,600 ohm on each half.
+The west half is routed in five M6 pieces joined on M7, each its own node;
+the east half is one straight M6 piece of 218 um, a single resistor of 2,596
+ohm with 0.0135 pF of coupling capacitance written at its far node. The
+east branch's input thus sees all of its wire's load behind all of its
+resistance, and arrives 12.9 ps after the west's. The root also drove
+440 um of trunk wire on its own, twice a trunk stage (193 um), and both
+branch inputs slewed far more than any other trunk or H-tree input (146 and
+180 ps against 54 to 99 ps).
+
+From bf6fa47 the H-tree puts a ``BUFx24_ASAP7_75t_SL`` halfway along each
+half (``clk_htree_west_half``, ``clk_htree_east_half``), with the trunk's
+wide rule and layers. T27 is T26's flow with that change, from the same
+placement, slice S10 unchanged. The hold-hop ECO found no register pin
+short of 3 ps and stopped on a bare ``return`` at the top level of its
+script, which the same commit replaces by a clean exit. Flat clock report
+on S10 and T27 (``make check-clock-flat``)::
+
+  group            pins  earliest    latest    skew
+  top              2770     548.5     662.2    36.2
+  u_slice_2        6429     537.9     646.9    31.0
+  u_slice_3        6429     531.8     639.8    31.0
+  pins                8     397.0     462.8    12.8
+
+  clk_htree_west         342.7   302.0  slew  46.9
+  clk_htree_east         342.3   301.8  slew  42.3
+  clk_htree_column_0     389.4   343.3  slew  49.1
+  clk_htree_column_2     389.7   343.5  slew  52.3
+
+  insertion 662.2 ps (limit 650), skew across both levels 50.6 ps (limit 120)
+  insertion 497.5 ps at FF, skew 46.7 ps
+
+The halves now arrive within 0.4 ps and the four columns within 2.1 ps; the
+slices' clock pins spread 12.8 ps (26.0 in T26) and their latest register
+comes at 646.9 ps (657.4). The added stage costs the west side 14.5 ps up
+to its branch, so the columns arrive at 389.5 ps on average, against 384
+(west) and 400 (east) in T26.
+
+The latest register of the whole clock is now one of the top's own,
+``u_alloc_4.after_pointer[3]`` at 662.2 ps. Its capture clock at SS::
+
+  clk_tap_5/Y                        455.8
+  clkbuf_0_clk_tap_5_out/Y           478.9   BUFx12f
+  clkbuf_1_0__f_clk_tap_5_out/Y      519.6   BUFx8
+  clkbuf_2_0__f_clk_tap_5_out/Y      547.4   BUFx8, fanout 1
+  clkbuf_leaf_3_clk_tap_5_out/Y      569.5   BUFx12f
+  clkbuf_3_1_0_clk_tap_5_out/Y       602.4   BUFx8, fanout 1
+  clkbuf_4_0__f_clk_tap_5_out/Y      628.9   BUFx6f
+  clkbuf_leaf_7_clk_tap_5_out/Y      659.2   BUFx6f
+  u_alloc_4.after_pointer[3]/CLK     662.9
+
+Seven stages, two of them single-fanout delay stages, hold the tap's
+ungated registers back to the latency of the gated groups on the same tap:
+the tree builder hangs each gate on the tap net and gives the 236 registers
+behind a crossbar gate a tree of depth 3 with 114 to 117 ps of latency
+(CTS-0901), to which the gate's own delay adds. The tap trees of
+``clk_tap_1``, ``clk_tap_2`` and ``clk_tap_5`` reach their gates 129 to
+145 ps before their last register (CTS-0927). What remains over 650 ps is
+thus set by the depth of the top's gated trees, not by the H-tree. Ways to
+lower it, untried: the gates of the crossbar groups on their own buffers
+from the column nets, ahead of the taps, or each crossbar group split
+over two gates.
+
+Other figures of T27: the flow's final timing on sign-off's parasitics
++17.9 ps setup and +10.29 ps hold (T26 +3.35 and +0.94); flat timing
+across both levels passes in both modes at both corners (setup +18.3 ps at
+SS, hold +10.2 ps at FF); 62,842 cells placed (T26 64,281), SLVT 10.5%
+(13.5%); global routing ends with 1 track of overflow on 1 gcell edge,
+as in T21 to T26, and detailed routing with none. The ECO revision laid
+into T27 (E27) added 95 cells and moved none.
+
+Insertion attempts of 1.1, each with its cause and figure: the gate size
+(G2, ``ICGx8DC``), the gated trees built first and the tree from the
+repaired placement (T21, 647.4 ps; T26, 658.4 ps with the H-tree's east
+half later), and the halves' repeaters (T27, 662.2 ps, the top's gated
+trees). The item stays in ``signoff/pending`` with T27's figure and
+this cause.
+
 Before and after
 ----------------
 

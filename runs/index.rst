@@ -537,3 +537,14 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 64,281 cells placed
      - :doc:`clock_gating`
+   * - T27
+     - bf6fa47
+     - top
+     - T26 with a repeater on each half of the H-tree root's span, on S10
+     - +17.90
+     - 0
+     - +10.29
+     - 1
+     - 0
+     - 62,842 cells placed, SLVT 10.5%, insertion 662.2 ps flat
+     - :doc:`clock_gating`
