@@ -464,6 +464,60 @@ draws. The probes are ``tools/trials/slice_vt_probe.tcl`` and
 is part of the flow. The slice's overflow of none here is one sample: T16,
 which differs only in the budget, had 4 tracks.
 
+Run W4 on release 1.1 (S10 and T27)
+-----------------------------------
+
+W4 is W1 again on slice S10 and top T27 (commit bf6fa47): the same script
+and inputs, one ``sta -threads 2`` session a corner, tables in
+``build/notes/w4.slow.tsv`` and ``w4.fast.tsv``. The reference is the top
+register nearest the mean of the top's 2,770 registers, 605.5 ps at SS and
+450.1 ps at FF (W1: 595.8 and 444.2); the south slices' table SRAMs are
+clocked 11 to 22 ps ahead of it at SS and 3 to 11 ps ahead at FF.
+
+.. list-table:: Narrowest south input of each slice, W4, ps
+   :header-rows: 1
+
+   * - slice
+     - input
+     - setup
+     - hold
+     - window
+     - window, W1
+   * - 4
+     - ``addr[29]``
+     - +21.0
+     - +21.2
+     - 42.2
+     - 18.3
+   * - 5
+     - ``addr[29]``
+     - +22.5
+     - +20.2
+     - 42.6
+     - 9.8
+   * - 6
+     - ``addr[29]``
+     - +21.8
+     - +20.5
+     - 42.3
+     - 11.6
+   * - 7
+     - ``addr[29]``
+     - +18.3
+     - +23.9
+     - 42.3
+     - 19.1
+
+Over all 172 south inputs the worst setup is +18.3 ps
+(``lookup7_req_addr[29]``) and the worst hold +10.3 ps
+(``lookup5_req_addr[28]``), the hold figure of T27's own final timing. The
+window is now about 42 ps in every south slice. The slices' own budget is
+that of 1.0; what moved is the 1.1 layout on both sides of the port: fewer
+cells in the slice's lookup cones, with the table SRAM input cones in SLVT
+from fb02745, and a top whose H-tree reaches the four south taps within
+3.5 ps (T27). Trial O8 (the top's supply via change, runs/overflow.rst) had
+waited for a wider window; it has not been laid out on 1.1.
+
 Checks of the script
 --------------------
 
