@@ -512,10 +512,11 @@ Over all 172 south inputs the worst setup is +18.3 ps
 (``lookup7_req_addr[29]``) and the worst hold +10.3 ps
 (``lookup5_req_addr[28]``), the hold figure of T27's own final timing. The
 window is now about 42 ps in every south slice. The slices' own budget is
-that of 1.0; what moved is the 1.1 layout on both sides of the port: fewer
-cells in the slice's lookup cones, with the table SRAM input cones in SLVT
-from fb02745, and a top whose H-tree reaches the four south taps within
-3.5 ps (T27). Trial O8 (the top's supply via change, runs/overflow.rst) had
+that of 1.0, so what moved is the 1.1 layout on both sides of the port
+(the table SRAM input cones in SLVT again after global routing from
+fb02745, and T27's H-tree, which reaches the four south taps within 3.2 ps
+at SS); the tables give each path's parts, which were not compared with
+W1's part by part. Trial O8 (the top's supply via change, runs/overflow.rst) had
 waited for a wider window; it has not been laid out on 1.1.
 
 Checks of the script
