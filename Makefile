@@ -163,8 +163,10 @@ signoff-level:
 # Both revisions from the sources, with independent parts side by side: the
 # slice's sign-off beside the top's and the ECO's layout, then the top's
 # sign-off beside the project's own checks of both revisions, then the ECO's
-# sign-off. The two top sign-offs run one after the other, since together
-# they outgrew the machine's 47 GB. The thread counts add up to 15 cores.
+# sign-off, which runs even where an own check failed; the verdicts at the
+# end fail on a failed own check as on a failed sign-off. The two top
+# sign-offs run one after the other, since together they outgrew the
+# machine's 47 GB. The thread counts add up to 15 cores.
 SIGNOFF_LOGS := build/signoff-logs
 SIGNOFF_RECORD ?= --record
 SLICE_SIGNOFF_THREADS ?= 8
@@ -175,7 +177,8 @@ SIGNOFF_LEVELS := lpm_slice lpm_top lpm_top_eco
 signoff:
 	$(MAKE) --no-print-directory slice
 	$(MAKE) --no-print-directory -j2 signoff-run-lpm_slice layout-top-eco
-	$(MAKE) --no-print-directory -k -j2 signoff-run-lpm_top checks-both
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory -k -j2 signoff-run-lpm_top checks-both; echo $$? > $(SIGNOFF_LOGS)/own-checks.status
 	$(MAKE) --no-print-directory signoff-run-lpm_top_eco
 	$(MAKE) --no-print-directory signoff-verdicts
 
@@ -219,7 +222,10 @@ signoff-verdicts:
 	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null); \
 	  echo "$$level: $${verdict:-no verdict}"; \
 	  echo "$$verdict" | grep -q "^SIGNOFF PASS $$level:" || status=1; \
-	done; exit $$status
+	done; \
+	checks=$$(cat $(SIGNOFF_LOGS)/own-checks.status 2>/dev/null); \
+	echo "own checks of both revisions: exit $${checks:-unknown}"; \
+	test "$$checks" = 0 || status=1; exit $$status
 
 clean:
 	rm -rf build/*
