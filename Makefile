@@ -102,8 +102,8 @@ picture:
 	  PNG=$(CURDIR)/runs/img/lpm_top.png openroad -gui -no_init -threads 2 -exit scripts/layout_picture.tcl
 	$(PICTURE_ENV) DEF=build/lpm_slice/lpm_slice_final.def TITLE='lpm_slice, run $(PICTURE_SLICE_RUN)' \
 	  PNG=$(CURDIR)/runs/img/lpm_slice.png openroad -gui -no_init -threads 2 -exit scripts/layout_picture.tcl
-PICTURE_RUN ?= T13
-PICTURE_SLICE_RUN ?= S4
+PICTURE_RUN ?= T27
+PICTURE_SLICE_RUN ?= S10
 
 cells:
 	python3 scripts/cell_breakdown.py --out runs/cells.rst --faults build/pictures/cells
