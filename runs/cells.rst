@@ -1,8 +1,8 @@
-Placed cells of layouts S4, T13 and E13
-=======================================
+Placed cells of layouts S10, T27 and E27
+========================================
 
-This record counts the cells of the slice's layout S4, the top's layout T13
-and the ECO revision's layout E13, as synthesized and as placed. It was
+This record counts the cells of the slice's layout S10, the top's layout T27
+and the ECO revision's layout E27, as synthesized and as placed. It was
 written by::
 
     python3 scripts/cell_breakdown.py --out runs/cells.rst --faults build/pictures/cells
@@ -31,41 +31,41 @@ Levels
      - taps
      - fill and decap
    * - lpm_slice
-     - S4
-     - 32,846
-     - 44,908
-     - 33,317
-     - 7,385
-     - 2,181
-     - 309
+     - S10
+     - 25,642
+     - 37,755
+     - 25,780
+     - 5,975
+     - 3,933
+     - 351
      - 1,716
-     - 61,368
+     - 59,051
    * - lpm_top
-     - T13
-     - 17,053
-     - 67,003
-     - 17,055
-     - 18,659
-     - 1,383
-     - 227
+     - T27
+     - 15,572
+     - 62,842
+     - 15,596
+     - 16,258
+     - 993
+     - 316
      - 29,679
-     - 518,379
+     - 516,353
    * - lpm_top, ECO
-     - E13
-     - 17,171
-     - 67,096
-     - 17,148
-     - 18,659
-     - 1,383
-     - 227
+     - E27
+     - 15,731
+     - 62,937
+     - 15,691
+     - 16,258
+     - 993
+     - 316
      - 29,679
-     - 518,367
+     - 516,322
 
 Placed is the sum of logic, repeaters, hold buffers, clock buffers and taps.
 Fill and decap cells are not counted in it. Taps are the tap cells and the
 endcaps at the ends of the rows, which at the top also line the halo of every
 slice. Logic holds the synthesized cells under their own names, the cells that
-timing repair remapped, tie cells and, in E13, the gates and registers of the
+timing repair remapped, tie cells and, in E27, the gates and registers of the
 ECO. Clock holds the tree builder's buffers and, at the top, the trunk, H-tree
 and tap buffers that the flow places by script.
 
@@ -77,14 +77,14 @@ Rules
 
    * - rule
      - class
-     - S4
-     - T13
-     - E13
+     - S10
+     - T27
+     - E27
    * - synthesized
      - logic
-     - 30,985
-     - 17,024
-     - 17,024
+     - 23,961
+     - 15,499
+     - 15,499
    * - ECO netlist
      - logic
      - 0
@@ -92,9 +92,9 @@ Rules
      - 5
    * - fill and decap
      - fill
-     - 61,368
-     - 518,379
-     - 518,367
+     - 59,051
+     - 516,353
+     - 516,322
    * - tap
      - taps
      - 1,152
@@ -107,44 +107,44 @@ Rules
      - 20,264
    * - hold buffer
      - hold
-     - 2,181
-     - 1,383
-     - 1,383
+     - 3,933
+     - 993
+     - 993
    * - clock tree buffer
      - clock
-     - 309
-     - 208
-     - 208
+     - 351
+     - 295
+     - 295
    * - clock trunk
      - clock
      - 0
-     - 19
-     - 19
+     - 21
+     - 21
    * - repair buffer
      - repeaters
-     - 6,638
-     - 18,012
-     - 18,012
+     - 5,197
+     - 15,610
+     - 15,610
    * - port buffer
      - repeaters
-     - 745
-     - 644
-     - 644
+     - 777
+     - 645
+     - 645
    * - scan-out buffer
      - repeaters
-     - 2
+     - 1
      - 3
      - 3
    * - remapped by repair
      - logic
-     - 2,331
-     - 31
-     - 31
+     - 1,818
+     - 97
+     - 97
    * - ECO gate
      - logic
      - 0
      - 0
-     - 88
+     - 90
    * - tie cell
      - logic
      - 1
@@ -156,10 +156,10 @@ Rules
      - 8 lpm_slice
      - 8 lpm_slice
 
-E13 holds 93 cells that the ECO added, 88 gates named eco_* and 5 registers
+E27 holds 95 cells that the ECO added, 90 gates named eco_* and 5 registers
 named as in the ECO's synthesized netlist. Of the top's synthesized cells,
-17,024 of 17,053 are placed under their own names in T13, and of the slice's
-30,985 of 32,846 in S4. Repair removed or remapped the others.
+15,499 of 15,572 are placed under their own names in T27, and of the slice's
+23,961 of 25,642 in S10. Repair removed or remapped the others.
 
 Chip
 ----
@@ -169,46 +169,46 @@ Chip
 
    * - figure
      - estimate
-     - base (S4, T13)
-     - ECO (S4, E13)
+     - base (S10, T27)
+     - ECO (S10, E27)
    * - slice, placed
      - 33,000
-     - 44,908
-     - 44,908
+     - 37,755
+     - 37,755
    * - slice, placed without taps
      - 33,000
-     - 43,192
-     - 43,192
+     - 36,039
+     - 36,039
    * - top, placed
      - 36,000
-     - 67,003
-     - 67,096
+     - 62,842
+     - 62,937
    * - top, placed without taps
      - 36,000
-     - 37,324
-     - 37,417
+     - 33,163
+     - 33,258
    * - 8 slices and the top, placed
      - 300,000
-     - 426,267
-     - 426,360
+     - 364,882
+     - 364,977
    * - 8 slices and the top, placed without taps
      - 300,000
-     - 382,860
-     - 382,953
+     - 321,475
+     - 321,570
    * - 8 slices and the top, synthesized
      -
-     - 279,821
-     - 279,939
+     - 220,708
+     - 220,867
    * - 8 slices and the top, fill and decap
      -
-     - 1,009,323
-     - 1,009,311
+     - 988,761
+     - 988,730
 
-The base chip places 426,267 cells, +42.1% against the estimate of 300,000,
-and 382,860 without taps (+27.6%). The estimate of 33,000 cells a slice is a
-synthesized size, and S4's netlist holds 32,846 (-0.5%). Placed, the slice
-holds 43,192 cells without taps (+30.9%), since repair added 9,566 repeaters
-and hold buffers. The top's 37,324 placed cells without taps are +3.7% against
+The base chip places 364,882 cells, +21.6% against the estimate of 300,000,
+and 321,475 without taps (+7.2%). The estimate of 33,000 cells a slice is a
+synthesized size, and S10's netlist holds 25,642 (-22.3%). Placed, the slice
+holds 36,039 cells without taps (+9.2%), since repair added 9,908 repeaters
+and hold buffers. The top's 33,163 placed cells without taps are -7.9% against
 its estimate of 36,000, and its 29,679 taps and endcaps come on top of that.
 
 Fault targets
@@ -223,12 +223,12 @@ reads them, and stops if any of them passes. Each failed as it must:
 
 * a repair buffer renamed mystery* (``build/pictures/cells/renamed.def``)::
 
-    build/pictures/cells/renamed.def: 1 of 106296 instances fit no rule: mystery10001 (BUFx3_ASAP7_75t_R)
+    build/pictures/cells/renamed.def: 1 of 96826 instances fit no rule: mystery1000 (INVx4_ASAP7_75t_R)
 
 * a DEF that does not exist (``build/pictures/cells/missing.def``)::
 
     cannot read build/pictures/cells/missing.def: No such file or directory
 
 Not checked: the final databases themselves, which are read through their
-DEFs. The eight slices are one hardened block, so the chip's figures take S4's
-counts eight times.
+DEFs. The eight slices are one hardened block, so the chip's figures take
+S10's counts eight times.

@@ -293,11 +293,12 @@ def report(levels, faults, command):
     def above(value, estimate):
         return f"{100.0 * (value - estimate) / estimate:+.1f}%"
 
-    out = ["Placed cells of layouts S4, T13 and E13",
-           "=======================================", ""]
+    slice_run, top_run, eco_run = slice_level["run"], top_level["run"], eco_level["run"]
+    title = f"Placed cells of layouts {slice_run}, {top_run} and {eco_run}"
+    out = [title, "=" * len(title), ""]
     out.append(paragraph(
-        "This record counts the cells of the slice's layout S4, the top's layout T13 "
-        "and the ECO revision's layout E13, as synthesized and as placed. It was "
+        f"This record counts the cells of the slice's layout {slice_run}, the top's layout {top_run} "
+        f"and the ECO revision's layout {eco_run}, as synthesized and as placed. It was "
         "written by::"))
     out.append(f"    {command}\n")
     out.append(paragraph(
@@ -322,7 +323,7 @@ def report(levels, faults, command):
         "Fill and decap cells are not counted in it. Taps are the tap cells and the "
         "endcaps at the ends of the rows, which at the top also line the halo of every "
         "slice. Logic holds the synthesized cells under their own names, the cells "
-        "that timing repair remapped, tie cells and, in E13, the gates and registers "
+        f"that timing repair remapped, tie cells and, in {eco_run}, the gates and registers "
         "of the ECO. Clock holds the tree builder's buffers and, at the top, the "
         "trunk, H-tree and tap buffers that the flow places by script."))
 
@@ -344,13 +345,13 @@ def report(levels, faults, command):
     eco_gates = eco_level["rules"]["ECO gate"]
     eco_registers = eco_level["rules"]["ECO netlist"]
     out.append(paragraph(
-        f"E13 holds {number(eco_gates + eco_registers)} cells that the ECO added, "
+        f"{eco_run} holds {number(eco_gates + eco_registers)} cells that the ECO added, "
         f"{number(eco_gates)} gates named eco_* and {number(eco_registers)} registers "
         "named as in the ECO's synthesized netlist. Of the top's synthesized cells, "
         f"{number(top_level['rules']['synthesized'])} of {number(top_level['synthesized'])} "
-        "are placed under their own names in T13, and of the slice's "
+        f"are placed under their own names in {top_run}, and of the slice's "
         f"{number(slice_level['rules']['synthesized'])} of {number(slice_level['synthesized'])} "
-        "in S4. Repair removed or remapped the others."))
+        f"in {slice_run}. Repair removed or remapped the others."))
 
     out += ["Chip", "----", ""]
     placed = lambda level: level["placed"]
@@ -371,14 +372,14 @@ def report(levels, faults, command):
          number(chip(eco_level, synthesized))],
         ["8 slices and the top, fill and decap", "", number(chip(top_level, fill)), number(chip(eco_level, fill))],
     ]
-    out.append(table(["figure", "estimate", "base (S4, T13)", "ECO (S4, E13)"], rows))
+    out.append(table(["figure", "estimate", f"base ({slice_run}, {top_run})", f"ECO ({slice_run}, {eco_run})"], rows))
     slice_repair = sum(slice_level["classes"][kind] for kind in ("repeaters", "hold"))
     out.append(paragraph(
         f"The base chip places {number(chip(top_level, placed))} cells, "
         f"{above(chip(top_level, placed), CHIP_ESTIMATE)} against the estimate of "
         f"{number(CHIP_ESTIMATE)}, and {number(chip(top_level, without_taps))} without "
         f"taps ({above(chip(top_level, without_taps), CHIP_ESTIMATE)}). The estimate of "
-        f"{number(SLICE_ESTIMATE)} cells a slice is a synthesized size, and S4's "
+        f"{number(SLICE_ESTIMATE)} cells a slice is a synthesized size, and {slice_run}'s "
         f"netlist holds {number(slice_level['synthesized'])} "
         f"({above(slice_level['synthesized'], SLICE_ESTIMATE)}). Placed, the slice "
         f"holds {number(without_taps(slice_level))} cells without taps "
@@ -399,7 +400,7 @@ def report(levels, faults, command):
     out.append(paragraph(
         "Not checked: the final databases themselves, which are read through their "
         "DEFs. The eight slices are one hardened block, so the chip's figures take "
-        "S4's counts eight times."))
+        f"{slice_run}'s counts eight times."))
     return "\n".join(out)
 
 
@@ -414,15 +415,18 @@ def main():
     parser.add_argument("--out", required=True, help="reStructuredText record to write")
     parser.add_argument("--faults", required=True, help="scratch folder for the fault targets' DEFs")
     parser.add_argument("--command", help="command line to name in the record")
+    parser.add_argument("--slice-run", default="S10", help="name of the slice's layout run")
+    parser.add_argument("--top-run", default="T27", help="name of the top's layout run")
+    parser.add_argument("--eco-run", default="E27", help="name of the ECO revision's layout run")
     args = parser.parse_args()
 
     try:
         levels = [
-            level_figures("lpm_slice", "S4", args.slice_netlist, args.slice_def,
+            level_figures("lpm_slice", args.slice_run, args.slice_netlist, args.slice_def,
                           [("synthesized", args.slice_netlist)]),
-            level_figures("lpm_top", "T13", args.top_netlist, args.top_def,
+            level_figures("lpm_top", args.top_run, args.top_netlist, args.top_def,
                           [("synthesized", args.top_netlist)]),
-            level_figures("lpm_top, ECO", "E13", args.eco_netlist, args.eco_def,
+            level_figures("lpm_top, ECO", args.eco_run, args.eco_netlist, args.eco_def,
                           [("synthesized", args.top_netlist), ("ECO netlist", args.eco_netlist)]),
         ]
         for level, design in zip(levels, ("lpm_slice", "lpm_top", "lpm_top")):
