@@ -45,15 +45,16 @@ HANDOFF_RC_lpm_top_eco := build/signoff/lpm_top_eco-rc/parasitics
 HANDOFF_RC_CORNER = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # What the read-back expects of each set. Inputs without setup and hold in
-# the views: scan_en, held by case analysis in the functional mode, and the
-# inputs that sign-off allows as unread.
+# the views: scan_en, held by case analysis in the functional mode. Since
+# release 1.1 the slice reads every bit of its 236-bit line_data, so no
+# unread input is left.
 HANDOFF_CELL_lpm_slice := lpm_slice
 HANDOFF_CELL_lpm_top := lpm_top
 HANDOFF_CELL_lpm_top_eco := lpm_top
 HANDOFF_CLOCKS_lpm_slice := clk
 HANDOFF_CLOCKS_lpm_top := clk pclk
 HANDOFF_CLOCKS_lpm_top_eco := clk pclk
-HANDOFF_UNCHECKED_lpm_slice := scan_en $(foreach bit,12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31,line_data[$(bit)])
+HANDOFF_UNCHECKED_lpm_slice := scan_en
 HANDOFF_UNCHECKED_lpm_top := scan_en apb_penable
 HANDOFF_UNCHECKED_lpm_top_eco := scan_en apb_penable
 HANDOFF_MODES_lpm_slice := lpm_slice.sdc
