@@ -185,8 +185,9 @@ if { $SPEF ne "" } {
     } else {
       stop "report_parasitic_annotation names $name, which is no pin or port"
     }
+    # A pin that no net reaches (an open output) gives the name NULL
     set loads {}
-    if { [llength $net] } {
+    if { [llength $net] && $net ne "NULL" } {
       set loads [concat [get_pins -quiet -of_objects $net -filter "direction==input"] \
         [get_ports -quiet -of_objects $net -filter "direction==output"]]
     }
