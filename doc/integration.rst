@@ -9,13 +9,17 @@ pipelines meet it on its north and south edges, the APB master and the
 resets on its west edge, and the chip's clock generator at its southwest
 corner.
 
-Each figure on this page names the run that made it. T13 is the base
-revision's top layout and its whole sign-off run, S4 the slice's, E13 the
-ECO revision's layout on T13, R1 the clean rebuild that signed off all three
-again (runs/rebuild.rst), W1 the timing run of the south lookup ports
-(runs/port_window.rst), F2 the flat clock report of T13 on sign-off's
-extraction (runs/flat_timing.rst) and N1 the workload bench on the ECO
-revision. The records of these runs are in runs/.
+Each figure on this page names the run that made it. This page describes
+release 1.1. R2 is its clean rebuild (runs/rebuild11.rst), whose layouts
+are S10 (slice), T27 (top) and E27 (the ECO revision on T27) again, with a
+whole sign-off run of each level and revision; W4 is the timing run of the
+south lookup ports on that layout (runs/port_window.rst). Figures of
+release 1.0 come from its layouts S4, T13 and E13, its clean rebuild R1
+(runs/rebuild.rst), W1, F2 (the flat clock report of T13 on sign-off's
+extraction, runs/flat_timing.rst) and N1 (the workload bench on the ECO
+revision). The records of these runs are in runs/. The outline, pins,
+slice placement, supply grid, constraints and register map of 1.1 are those
+of 1.0.
 
 Placement
 ---------
@@ -23,12 +27,12 @@ Placement
 Place the block unrotated (R0). Each interface has its pins on one edge, so
 a rotation or a mirror moves the clock off the southwest corner and turns
 the pipelines' ports away from their pipelines. The slices stand 6.21 um
-from the north and south edges and 12.042 um from the west edge, and the
+from the north and south edges and 12.048 um from the west edge, and the
 block's cells reach its edges, so keep your own cells outside the outline.
 The block's signals use M2 to M7 and its supply straps fill most of M8 and
 M9 over the whole outline, so route nothing of the chip across it.
 
-.. list-table:: Slices inside the block (T13)
+.. list-table:: Slices inside the block (T13 and T27)
    :header-rows: 1
 
    * - slice
@@ -37,32 +41,37 @@ M9 over the whole outline, so route nothing of the chip across it.
      - orientation
    * - ``u_slice_0``, ``u_slice_1``
      - north
-     - (12.042, 400.95), (232.092, 400.95)
+     - (12.048, 400.95), (232.128, 400.95)
      - R0
    * - ``u_slice_2``, ``u_slice_3``
      - north
-     - (452.142, 400.95), (672.192, 400.95)
+     - (452.160, 400.95), (672.192, 400.95)
      - MY
    * - ``u_slice_4``, ``u_slice_5``
      - south
-     - (12.042, 6.21), (232.092, 6.21)
+     - (12.048, 6.21), (232.128, 6.21)
      - MX
    * - ``u_slice_6``, ``u_slice_7``
      - south
-     - (452.142, 6.21), (672.192, 6.21)
+     - (452.160, 6.21), (672.192, 6.21)
      - R180
 
 Pins
 ----
 
-The positions below are those of the final DEF of T13. The pin script
+The positions below are those of release 1.1's hand-off abstract (run H4
+on R2, layout T27). The pin script
 (``flow/lpm_top/pins.tcl``) keeps each pipeline's pins inside 40 um centred
 over its slice, ``clk`` between 1 and 5 um above the southwest corner and
 every other west pin within the spine (y 261.09 to 400.95 um), so a rebuild
-can move a pin within its region. Take the final positions from the
-delivered layout, not from this table.
+can move a pin within its region. Against 1.0 (T13), 87 west pins moved
+within the spine's part of the west edge (81 of the 82 APB pins, ``pclk``,
+``rst_n``, ``presetn`` and three ``scan_out`` pins, by up to 19 um); the
+lookup pins, ``clk``, ``scan_en`` and the ``scan_in`` pins stand where they
+stood. Take the final positions from the delivered layout, not from this
+table.
 
-.. list-table:: Signal pins (T13)
+.. list-table:: Signal pins (T27)
    :header-rows: 1
 
    * - pins
@@ -105,13 +114,13 @@ delivered layout, not from this table.
      - 82
      - west
      - M4
-     - y 311.244 to 392.844
+     - y 311.148 to 392.844
      - 0.096 and more
    * - ``pclk``, ``rst_n``, ``presetn``, ``scan_en``
      - 4
      - west
      - M4
-     - y 312.300, 332.172, 335.244, 392.460
+     - y 322.764, 319.212, 318.732, 392.460
      -
    * - ``scan_in``, ``scan_out``
      - 19 each
@@ -134,46 +143,66 @@ A trunk of SLVT buffers runs from there to the middle of the spine, where an
 H-tree reaches the eight slices' clock pins and the branches of the top's
 registers. ``pclk`` has its own small tree at the west end of the spine.
 
-The insertion and skew below come from the flat clock report of T13
-(``make checks``, both levels' netlists read flat) and include the 5%
-derate, early arrivals at 0.95 and late ones at 1.05. The report was made
-with the layout flow's extraction of the top. Sign-off's extraction reads the
-trunk and H-tree slower, and run F2 of runs/flat_timing.rst repeated the
-report on T13 with it.
+The insertion and skew below are those of release 1.1, from the flat clock
+report of the clean rebuild R2 (``make checks`` and ``make eco-checks``,
+both levels' netlists read flat, the top on sign-off's extraction and each
+slice on its own SPEF), with the 5% derate, early arrivals at 0.95 and
+late ones at 1.05. R2 repeats layouts S10, T27 and E27 exactly. Release
+1.0's figures (R1, on the same extraction) stand beside them.
 
-.. list-table:: ``clk`` to every register of both levels (T13, flat)
+.. list-table:: ``clk`` to every register of both levels (flat, sign-off's extraction)
    :header-rows: 1
 
    * - figure
-     - slow corner
-     - fast corner
-   * - earliest register
-     - 477.7 ps
-     - 325.5 ps
+     - 1.1 base, SS
+     - 1.1 base, FF
+     - 1.1 ECO, SS
+     - 1.1 ECO, FF
+     - 1.0 base, SS / FF (R1)
    * - latest register, against a limit of 650 ps
-     - 574.8 ps
-     - 399.2 ps
+     - 662.2 ps
+     - 497.5 ps
+     - 665.9 ps
+     - 497.4 ps
+     - 648.2 / 489.1 ps
    * - skew across both levels, against 120 ps
-     - 33.8 ps
-     - 31.5 ps
+     - 50.6 ps
+     - 46.7 ps
+     - 54.2 ps
+     - 46.5 ps
+     - 32.8 / 32.8 ps
    * - skew of the top's registers, against 45 ps
-     - 33.8 ps
-     - 22.8 ps
-   * - slice clock pins, earliest to latest
-     - 333.8 to 384.4 ps
-     - 231.5 to 268.9 ps
-   * - latest register with sign-off's extraction (F2)
-     - 648.2 ps
-     - 489.1 ps
-   * - skew across both levels with sign-off's extraction (F2)
-     - 32.8 ps
-     - 32.8 ps
+     - 36.2 ps
+     - 28.9 ps
+     - 40.0 ps
+     - 28.7 ps
+     - 32.3 / 19.9 ps
+   * - skew of the slices' clock pins, against 45 ps
+     - 12.8 ps
+     - 11.4 ps
+     - 12.8 ps
+     - 11.4 ps
+     -
+   * - slices' latest register
+     - 646.9 ps
+     -
+     -
+     -
+     -
 
-With sign-off's extraction the latest register is 1.8 ps inside the 650 ps
-limit at the slow corner. The mean clock arrival of the top's registers in
-T13's sign-off run is 596.5 ps at SS, 497.5 ps at TT and 444.8 ps at FF, and
-for ``pclk`` 74.6, 56.5 and 46.7 ps. The port budgets below count from that
-mean, so balance your pipelines' registers against it.
+Release 1.1 misses the 650 ps insertion limit at the slow corner by 12.2 ps
+(base) and 15.9 ps (ECO), and the miss is listed as open. The slices'
+registers come within the limit; the latest registers are the top's own,
+which the tree builder holds back to the latency of the top's clock-gated
+groups (runs/clock_gating.rst, Top T27). Skew at every level and across
+both levels is within its limit at both corners. The FF figures include
+the same derate.
+
+The mean clock arrival of the top's registers in R2's sign-off run of the
+base revision is 606.1 ps at SS, 504.5 ps at TT and 450.7 ps at FF (1.0:
+596.5, 497.5 and 444.8 ps), and for ``pclk`` 93.8, 71.1 and 59.0 ps (1.0:
+74.6, 56.5 and 46.7 ps). The port budgets below count from that mean, so
+balance your pipelines' registers against it.
 
 Port budgets
 ------------
@@ -187,7 +216,7 @@ from the pin, its setup included. Inputs are timed with a
 ``BUFx4_ASAP7_75t_L`` driving them, outputs with 10 fF of load, with 30 ps of
 setup and 8 ps of hold uncertainty and the 5% derate.
 
-.. list-table:: Functional mode budgets and T13 sign-off slack
+.. list-table:: Functional mode budgets and sign-off slack of R2's base revision (1.0's R1 in brackets)
    :header-rows: 1
 
    * - ports
@@ -200,45 +229,47 @@ setup and 8 ps of hold uncertainty and the 5% derate.
      - ``clk``
      - 380, 0 ps
      -
-     - +46.2 ps
-     - +1.7 ps
+     - +100.9 ps (+46.2)
+     - +13.0 ps (+1.7)
    * - lookup outputs, pipelines 0 to 3
      - ``clk``
      -
      - 380, 0 ps
-     - +166.4 ps
-     - +76.2 ps
+     - +199.5 ps (+166.4)
+     - +98.4 ps (+76.2)
    * - lookup inputs, pipelines 4 to 7
      - ``clk``
      - 475, 0 ps
      -
-     - +3.7 ps
-     - +0.2 ps
+     - +17.9 ps (+3.7)
+     - +10.3 ps (+0.2)
    * - lookup outputs, pipelines 4 to 7
      - ``clk``
      -
      - 475, 0 ps
-     - +88.6 ps
-     - +76.4 ps
+     - +108.6 ps (+88.6)
+     - +98.3 ps (+76.4)
    * - APB inputs
      - ``pclk``
      - 5,000, 0 ps
      -
-     - +3,885.2 ps
-     - +14.5 ps
+     - +3,882.5 ps (+3,885.2)
+     - +14.5 ps (+14.5)
    * - APB outputs
      - ``pclk``
      -
      - 5,000, 0 ps
-     - +4,732.0 ps
-     - +68.5 ps
+     - +4,723.6 ps (+4,732.0)
+     - +66.5 ps (+68.5)
    * - ``scan_in``, ``scan_out``, held in this mode
      - own chain's clock
      - 100, 0 ps
      - 100, 0 ps
-     - +160.9 ps
-     - +21.6 ps
+     - +148.6 ps (+160.9)
+     - +13.8 ps (+21.6)
 
+The figures are the worst slack of each group in the per-endpoint tables of
+R2's ``lpm_top`` run (``timing/func/SS/sta.tsv`` and ``FF/sta.tsv``).
 The lookup input slacks end at the direct-table SRAMs' pins, whose timing
 comes from the typical-only SRAM model, so they are estimates. In the shift
 mode both clocks run at 10 ns and every scan port has 5,000 ps outside. The resets have no budget of this kind and are described under
@@ -248,73 +279,75 @@ The minimum delay of 0 means that the block holds its own paths only up to
 the reference register's clock edge. An input must not change before that
 edge at the fast corner. If your launching register's clock arrives earlier
 than the block's reference, its clock-to-output delay and wire must cover
-the difference, because the lookup inputs keep only 0.2 ps (south) and
-1.7 ps (north) of hold slack. An output changes at the earliest 8 ps plus
-its hold slack after the reference edge at the fast corner, 84 ps for the
-lookup outputs. Your capturing register's hold time, and any lateness of its clock
+the difference, because the lookup inputs keep only 10.3 ps (south) and
+13.0 ps (north) of hold slack in release 1.1. An output changes at the
+earliest 8 ps plus its hold slack after the reference edge at the fast
+corner, about 106 ps for the lookup outputs. Your capturing register's hold time, and any lateness of its clock
 against the reference, must fit inside that.
 
 South lookup inputs
 -------------------
 
-The lookup inputs of pipelines 4 to 7 leave almost no margin. The whole of
-the 475 ps budget and the 0 ps minimum are used, and T13 signs them off with
-+3.7 ps of setup (``lookup5_req_addr[25]``) and +0.2 ps of hold
-(``lookup6_req_addr[30]``). E13 gives +4.1 and +0.4 ps. The setup side ends
-at the SRAMs, so these margins and the windows below are estimates on the
-typical-only SRAM model. You must therefore meet both bounds exactly as
-stated at both corners. Any extra variation between your pipelines' clock
-and the block's, beyond the uncertainty and derate above, has to come out of
-your side of the budget, the 475 ps for setup and your launch delay for
-hold.
+The lookup inputs of pipelines 4 to 7 use the whole of the 475 ps budget
+and the 0 ps minimum. Release 1.1 signs them off with +17.9 ps of setup
+(``lookup7_req_addr[29]``) and +10.3 ps of hold (``lookup5_req_addr[28]``)
+in R2 (1.0: +3.7 and +0.2 ps). The setup side ends at the SRAMs, so these
+margins and the windows below are estimates on the typical-only SRAM model.
+Meet both bounds as stated at both corners. Any extra variation between
+your pipelines' clock and the block's, beyond the uncertainty and derate
+above, has to come out of your side of the budget, the 475 ps for setup and
+your launch delay for hold.
 
-Setup at the slow corner and hold at the fast one add up to the window of an
-input. The narrowest input of each south slice is ``addr[30]`` (for
-example ``lookup5_req_addr[30]``):
+Setup at the slow corner and hold at the fast one add up to the window of
+an input. The narrowest input of each south slice is now ``addr[29]``:
 
 .. list-table:: Window of the narrowest south input, ps
    :header-rows: 1
 
    * - slice
-     - setup, SS
-     - hold, FF
-     - window, T13 sign-off
-     - window, W1 flat
+     - setup, SS (R2)
+     - hold, FF (R2)
+     - window, R2 sign-off
+     - window, W4 flat
+     - window, 1.0 (T13 sign-off)
    * - 4
-     - +15.0
-     - +2.9
+     - +20.5
+     - +21.2
+     - 41.7
+     - 42.2
      - 17.9
-     - 18.3
    * - 5
-     - +6.6
-     - +2.8
+     - +21.9
+     - +20.3
+     - 42.2
+     - 42.6
      - 9.4
-     - 9.8
    * - 6
-     - +11.0
-     - +0.2
+     - +21.4
+     - +20.4
+     - 41.8
+     - 42.3
      - 11.2
-     - 11.6
    * - 7
-     - +17.6
-     - +1.1
+     - +17.9
+     - +23.9
+     - 41.8
+     - 42.3
      - 18.7
-     - 19.1
 
+The sign-off windows come from the per-endpoint tables of R2's ``lpm_top``
+run; W4 is the flat timing run of runs/port_window.rst on the same layout.
 Three things set the window (run W1). The top's port buffer stands on both
-the setup and the hold path. On ``addr[30]`` its slow delay exceeds its fast
-one by 9 to 10 ps for an SLVT buffer and 16 to 18 ps for an RVT one. The
-check takes the reference register's clock late and the capturing SRAM's or
-register's clock early at the slow corner, and the reverse at the fast one,
-which costs 118 ps on slice 5's ``addr[30]``. Inside the slice, hold buffers
-on the port-to-SRAM branch meet the SRAM's 50 ps hold at the fast corner
-and take 2.2 times as long at the slow one. ``addr[30]`` loses most, because
-its setup runs through that branch to the SRAMs' chip enable while its hold
-ends at the short branch into ``u_table.read_macro``. The north lookup
-inputs have 380 ps outside and keep 46 ps of setup, but their hold is
-nearly as tight as in the south. Laid out anew, the slice and top move these
-windows by 10 to 20 ps (trial T15, runs/port_window.rst), so any new layout
-of either level has its lookup windows checked again before sign-off.
+the setup and the hold path, and its slow delay exceeds its fast one. The
+check takes the reference register's clock late and the capturing SRAM's
+or register's clock early at the slow corner, and the reverse at the fast
+one. Inside the slice, hold buffers on the port-to-SRAM branch meet the
+SRAM's 50 ps hold at the fast corner and take about twice as long at the
+slow one. The north lookup inputs have 380 ps outside and keep 100.9 ps of
+setup, and 13.0 ps of hold. Laid out anew, the slice and top have moved
+these windows by 10 to 30 ps (trial T15 and run W4, runs/port_window.rst),
+so any new layout of either level has its lookup windows checked again
+before sign-off.
 
 Resets
 ------
@@ -326,8 +359,8 @@ clocks, which is 40 ns with ``pclk`` at 10 ns, and keep both clocks running
 while either reset is low. A shorter pulse can be seen by one domain and
 missed by the other. Drive each reset from a glitch-free source. The wire
 from each reset pin to its first synchronizer stages is bounded to one core
-period (952 ps), with no hold check, and T13 meets it with +887.5 ps
-(``rst_n``) and +874.7 ps (``presetn``) at SS.
+period (952 ps), with no hold check, and R2 meets it with +882.7 ps
+(``rst_n``) and +886.0 ps (``presetn``) at SS (1.0: +887.5 and +874.7 ps).
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -395,7 +428,7 @@ M6 supply straps, and M5, M2 and M1 reach the cells. The hand-off LEF gives
 the M8 straps as supply pins too, and covers M1 to M7 with obstructions.
 
 The drop figures assume the bumps that ``scripts/bumps.py`` placed over the
-T13 layout (``signoff/lpm_top_power.toml``). VDD and VSS bumps each repeat
+T13 layout, which R2's runs read too (``signoff/lpm_top_power.toml``). VDD and VSS bumps each repeat
 every 50 um. Their rows alternate every 25 um, and each bump is a 16 um pad
 that feeds the M9 straps under it at points 2 um apart. Over the block that
 is 234 VDD bumps at x = 11.375 + 50i, y = 18.52 + 50j um and 234 VSS bumps
@@ -405,7 +438,7 @@ package and bump resistance are not included. If your bump map differs,
 write the sources again and run the sign-off drop check before you rely on
 the figures.
 
-.. list-table:: Static IR drop against its shares of 3%
+.. list-table:: Static IR drop against its shares of 3%, release 1.1 (1.0 in brackets)
    :header-rows: 1
 
    * - level
@@ -415,56 +448,56 @@ the figures.
      - run
    * - slice
      - 1.0%
-     - 0.24%
-     - 0.26%
-     - S4
+     - 0.40% (0.24%)
+     - 0.40% (0.26%)
+     - R2 ``lpm_slice`` (1.0: S4)
    * - top, each slice as its own run's power
      - 2.0%
-     - 0.92%
-     - 0.96% (6.71 mV, at ``u_slice_5``)
-     - T13
+     - 0.88% (0.92%)
+     - 0.91%, 6.38 mV at ``u_slice_5`` (0.96%)
+     - R2 ``lpm_top`` (1.0: T13)
    * - both levels, added
      - 3.0%
-     - 1.16%
-     - 1.22%
+     - 1.28% (1.16%)
+     - 1.31% (1.22%)
      -
 
 Every power and drop figure here is an estimate, because the SRAMs have
 only a typical model. Sign-off's power check, run on the workload at TT,
-gives 1,000.5 mW for the block (T13), of which each slice takes 123.4 mW
-(S4) and the top's own cells 13.4 mW. The twenty SRAMs of a slice take
-109.2 mW of its 123.4 mW, 5.46 mW each on average. That is the 2.5 mW that
-the slice's limits set for every macro plus 2.96 mW from the SRAM model at
-the workload's activity. The 160 SRAMs of the block thus take about
-873 mW. At 0.7 V the block draws about 1.43 A on each net in T13's workload,
-about 6.1 mA for each bump above.
+gives 949.0 mW for the block in release 1.1 (R2 ``lpm_top``; 1.0:
+1,000.5 mW in T13), of which each slice takes 117.2 mW (R2 ``lpm_slice``;
+1.0: 123.4 mW) and the top's own cells 11.1 mW (1.0: 13.4 mW). The twenty
+SRAMs of a slice take 109.2 mW of its 117.2 mW, 5.46 mW each on average,
+as in 1.0. That is the 2.5 mW that the slice's limits set for every macro
+plus 2.96 mW from the SRAM model at the workload's activity. The 160 SRAMs
+of the block thus take about 873 mW. At 0.7 V the block draws about 1.36 A
+on each net in the workload, about 5.8 mA for each bump above. The bump
+map is the one written over T13; the 1.1 top has the same outline and
+supply straps.
 
 Physical checks
 ---------------
 
-T13's whole sign-off run passed DRC and LVS. The DRC deck checks a random
-draw of windows, and the default draw covered 1,206 of the die's 6,030
-windows, so about four fifths of the block were not checked by it. It found
-no violation in the judged rules, and 542,144 markers in 15 rules that stock
-ASAP7 blocks also break, which sign-off does not judge. Your chip-level DRC
-will report those markers too. The slice's run (S4) checked 110 of its 546
-windows, with 44,540 markers in 11 such rules.
-
-A second draw of 1,206 windows with another seed (run D2, runs/rebuild.rst)
-found no violation in the judged rules on either revision. The two draws
-share some windows, and together they checked 2,043 of the 6,030 windows, 34% of the die, on each
-revision. The rest of
-the die has not been through the deck; run your chip-level DRC on all of
-it.
+R2's whole sign-off runs passed DRC and LVS on both revisions of 1.1. The
+DRC deck checks a random draw of windows: the default draw covered 1,206 of
+the die's 6,030 windows, so about four fifths of the block were not checked
+by it. It found no violation in the judged rules, and 540,648 markers (ECO
+revision: 543,901) in 16 rules that stock ASAP7 blocks also break, which
+sign-off does not judge. Your chip-level DRC will report those markers too.
+The slice's run checked 110 of its 546 windows, with 46,106 such markers.
+A second draw of each revision of 1.1 (D3, runs/rebuild11.rst) was running
+at this writing. Release 1.0's two draws together covered 34% of the die.
+The rest of the die has not been through the deck; run your chip-level DRC
+on all of it.
 
 Revisions
 ---------
 
 Both revisions ship. They have the same outline, pins, slices, placement,
 clock tree, constraints and register map, and sign-off's frozen check on
-E13 confirms that the ports, pins, pin order, outline, placement and clock
-tree of the base are kept. The ECO revision adds 93 cells to the top and
-moves none (E13).
+the ECO revision (R2) confirms that the ports, pins, pin order, outline,
+placement and clock tree of the base are kept. The ECO revision adds 95
+cells to the top and moves none (E27; 93 in 1.0's E13).
 
 The ECO revision changes one rule at the ports. In the base revision a line
 write takes its bank only in a cycle in which no pipeline requests it, so
@@ -491,25 +524,22 @@ finds no free cycle in its first 16. In the workload it is nothing:
      - 12
      - 12
    * - run
-     - T13, whole sign-off run
-     - N1
+     - R2 ``lpm_top``
+     - R2 ``lpm_top_eco``
 
-Run N1 is ``signoff run signoff/lpm_top_eco.toml --only bench -j 2`` on the
-ECO revision (``build/signoff/notes-eco-bench``). It is not a whole sign-off
-run. All 14 bench items passed. No line write in the workload waits 16
-cycles, which is why both revisions give the same figures. The ECO
-revision's ``hot_bank`` run, which hammers each bank in turn while writing
-its lines, has 17 withholds by its case generator's count and passed in N1.
+No line write in the workload waits 16 cycles, which is why both revisions
+give the same figures. The ECO revision's ``hot_bank`` run, which hammers
+each bank in turn while writing its lines, passed in R2's ``lpm_top_eco``
+run, as it did in 1.0's run N1.
 
-Both revisions are signed off. The clean rebuild R1 (runs/rebuild.rst)
-rebuilt S4, T13 and E13 exactly and gave SIGNOFF PASS at ``lpm_slice``,
-``lpm_top`` and ``lpm_top_eco``. The ECO revision signs off with +3.0 ps of
-setup and +0.4 ps of hold, a static drop of 0.96%, an estimate, and 93 cells added
-and none moved against a limit of 300. The ECO does not touch the port
-buffers, and its south lookup windows are 0.5 to 0.6 ps wider than those of
-T13. On sign-off's extraction its clock reaches the latest register at
-648.4 ps (slow) and 489.3 ps (fast), with 32.8 ps of skew across both levels
-(R1's own checks).
+Both revisions of release 1.1 are signed off. The clean rebuild R2
+(runs/rebuild11.rst) rebuilt S10, T27 and E27 exactly and gave SIGNOFF PASS
+at ``lpm_slice``, ``lpm_top`` and ``lpm_top_eco``. The ECO revision signs
+off with +8.1 ps of setup and +10.2 ps of hold, a static drop of 0.91%, an
+estimate, and 95 cells added and none moved against a limit of 300. On
+sign-off's extraction its clock reaches the latest register at 665.9 ps
+(slow, over the 650 ps limit, as the base's 662.2 ps) and 497.4 ps (fast),
+with 54.2 ps of skew across both levels (R2's own checks).
 
 You select a revision by the files that you take:
 

@@ -1,10 +1,11 @@
-Release 1.1: clock gating and the 236-bit line, runs G1, G2, S5 to S7 and T19 to T21
-======================================================================================
+Release 1.1: clock gating and the 236-bit line, runs G1, G2, S5 to S10 and T19 to T27
+=====================================================================================
 
 Release 1.1 gates the wide register groups and drops field 0's lower bound
 after the pair mux (:doc:`../doc/spec`, Clock gating). These runs take the
 1.1 RTL through both levels of the flow, in the order that decided the flow's
-settings. None of them is a clean rebuild, and none ran the whole sign-off.
+settings. None of them is a clean rebuild; the slice S10 ran a whole sign-off,
+and the clean rebuild R2 (runs/rebuild11.rst) repeats S10, T27 and E27.
 
 Enable duty, run G1
 -------------------
@@ -506,58 +507,58 @@ this cause.
 Before and after
 ----------------
 
-Power is sign-off's power check on the workload run at TT (1.0: R1's
-``lpm_slice`` and ``lpm_top`` runs; 1.1: the whole sign-off of S7 and
-``--only power`` on T24, whose top cells are those of T25 but for six
-flavors). The top's run counts each slice at the power of the slice's own
-run, so the block's figure for 1.1 is the top's own cells plus eight times
-S7's slice, an estimate. Every SRAM figure rests on the typical-only SRAM
-model and is an estimate; ``scripts/power_split.py`` splits each run's
-instance table by kind.
+Both columns come from the clean rebuilds: R1 for 1.0 (runs/rebuild.rst)
+and R2 for 1.1 (runs/rebuild11.rst), which repeats S10, T27 and E27. Power
+is sign-off's power check on the workload run at TT. The top's run counts
+each slice at the power of the slice's own run, and the top's own cells are
+the top's figure less eight slices. Every SRAM figure rests on the
+typical-only SRAM model and is an estimate; ``scripts/power_split.py`` splits
+each run's ``power/instances.tsv`` by kind, and the SRAM row is the rest of
+the slice's figure.
 
 .. list-table:: Power in the workload run, mW
    :header-rows: 1
 
    * - part
      - 1.0 (R1)
-     - 1.1
+     - 1.1 (R2)
    * - block
      - 1,000.5
-     - 949.1 (T24 and 8 x S7)
+     - 949.0
    * - one slice
      - 123.4
-     - 117.2 (S7)
+     - 117.2
    * - slice SRAMs
      - 109.2
      - 109.2
    * - slice registers
      - 8.16
      - 2.88
-   * - slice clock tree
+   * - slice clock tree (gates included)
      - 4.08
-     - 3.12
+     - 3.11
    * - slice other logic
      - 1.96
      - 2.06
    * - top's own cells
      - 13.43
-     - 11.16 (T24)
+     - 11.10
    * - top registers
      - 4.15
-     - 2.73
-   * - top clock tree
+     - 2.72
+   * - top clock tree (gates included)
      - 3.02
-     - 2.69
+     - 2.72
    * - top other logic
      - 6.25
-     - 5.73
+     - 5.67
 
-.. list-table:: Cells and timing
+.. list-table:: Cells, area and timing
    :header-rows: 1
 
    * - figure
-     - 1.0 (S4, T13, R1)
-     - 1.1 (S10, T25 and T26)
+     - 1.0 (R1: S4, T13, E13)
+     - 1.1 (R2: S10, T27, E27)
    * - slice cells synthesized / placed
      - 32,846 / 44,908
      - 25,642 / 37,755
@@ -566,41 +567,59 @@ instance table by kind.
      - 25,780 / 5,975 / 3,933 / 351 / 1,716
    * - top cells synthesized / placed
      - 17,053 / 67,003
-     - 15,572 / 64,279
+     - 15,572 / 62,842
    * - top placed: logic, repeaters, hold, clock, taps
      - 17,055 / 18,659 / 1,383 / 227 / 29,679
-     - 15,596 / 17,468 / 1,222 / 314 / 29,679
-   * - slice standard-cell area
-     - 5,864.9 um2 (R1)
-     - 5,307.3 um2 (S7)
-   * - slice setup / hold, ps
-     - +6.3 / +15.3 (sign-off)
-     - +12.66 / +11.11 (flow's final timing, S10)
-   * - top setup / hold, ps
-     - +3.4 / +0.2 (sign-off)
-     - +3.35 / +0.94 (flow's final timing, T26)
-   * - clock insertion SS / FF, skew across both levels, ps
-     - 648.2 / 489.1, 32.8
-     - 658.4 / 501.5, 49.5 (S10 and T26)
-   * - SLVT share, slice / top
+     - 15,596 / 16,258 / 993 / 316 / 29,679
+   * - standard-cell area, slice / top
+     - 5,864.9 / 4,962.4 um2
+     - 5,307.3 / 4,178.8 um2
+   * - utilization in sign-off's placement check, slice / top
+     - 64.7% / 72.8%
+     - 63.6% / 72.7%
+   * - slice setup / hold, ps (sign-off)
+     - +6.3 / +15.3
+     - +21.0 / +10.9
+   * - top setup / hold, ps (sign-off)
+     - +3.4 / +0.2
+     - +17.9 / +10.3
+   * - ECO revision setup / hold, ps (sign-off)
+     - +3.0 / +0.4
+     - +8.1 / +10.2
+   * - allocation loop, worst setup at the top, ps (PR1)
+     - +3.35 (``u_alloc_5.range_row[2]``)
+     - +19.9 (``u_alloc_1.range_row[10]`` from slice 3)
+   * - clock insertion SS / FF, flat, ps (limit 650)
+     - 648.2 / 489.1
+     - 662.2 / 497.5 (ECO 665.9 / 497.4)
+   * - skew across both levels SS / FF, ps (limit 120)
+     - 32.8 / 32.8
+     - 50.6 / 46.7
+   * - SLVT share, slice / top (limit 32%)
      - 31.7% / 13.7%
-     - 29.8% / 13.5%
+     - 29.8% / 10.5%
    * - lookups per cycle, two-line latency
      - 3.772, 12 cycles
      - 3.772, 12 cycles
 
-The slice's starting utilization stays 62% of the locked outline, since the
-outline does not change. The slice now carries 1,752 more hold buffers: its
-tree with the gates spreads 32 ps against 24 ps in 1.0 (CTS-0901 of S7).
+In the slice, the allocation loop's two parts in R2's sign-off are the
+request register to ``bank_req_row`` (+37.7 ps) and ``bank_grant`` to the
+issue registers (+52.9 ps); R1's per-endpoint tables, which would give
+1.0's, were not kept, so the slice's side of PR1 is compared only through
+the top's figure above.
 
-Not run on these layouts
-------------------------
+The slice's starting utilization stays 62% of the locked outline, since the
+outline does not change. The slice carries 1,752 more hold buffers than in
+1.0: its tree with the gates spreads 32 ps against 24 ps (CTS-0901 of S7),
+and its clock skew in sign-off is 42.4 ps against 29.7 ps.
+
+Whole sign-off of T26
+---------------------
 
 A whole sign-off of T26 (``-j 4``, not a clean rebuild) had passed lock,
 size, structure, design, equiv, crossings, placement, parasitics,
 electrical, slack, corners, rtl, coverage, bench, power, gatesim, clocks,
-constrained, exceptions, sdc, grid, macros, lvs, ir, routing and mutants
-when these records were written, and was still in drc. Not run: the
-sign-off of the ECO revision on 1.1, the DRC draws, the hand-off sets and a
-clean rebuild. Every figure above is from the flow and the project's own
-checks; those that rest on the SRAMs' timing are estimates.
+constrained, exceptions, sdc, grid, macros, lvs, ir, routing and mutants,
+and was still in drc when the session that ran it ended; it never gave a
+verdict. T27 replaced T26, and the clean rebuild R2 (runs/rebuild11.rst)
+signed S10, T27 and E27 off whole.

@@ -548,3 +548,80 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 62,842 cells placed, SLVT 10.5%, insertion 662.2 ps flat
      - :doc:`clock_gating`
+   * - W4
+     - bf6fa47
+     - both
+     - south lookup window, flat timing on S10 and T27
+     - +18.3 (flat)
+     -
+     - +10.3 (flat)
+     -
+     -
+     - about 42 ps in every south slice
+     - :doc:`port_window`
+   * - R2 (S10)
+     - bf6fa47
+     - slice
+     - clean rebuild, whole sign-off
+     - +21.0 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 1
+     - 0
+     - 36,039 cells
+     - :doc:`rebuild11`
+   * - R2 (T27)
+     - bf6fa47
+     - top
+     - clean rebuild, whole sign-off
+     - +17.9 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 1
+     - 0
+     - 33,163 cells
+     - :doc:`rebuild11`
+   * - R2 (E27)
+     - bf6fa47
+     - top, ECO
+     - clean rebuild, whole sign-off
+     - +8.1 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     -
+     - 0
+     - 95 cells added
+     - :doc:`rebuild11`
+   * - H4
+     - bf6fa47
+     - both
+     - hand-off sets from R2, read back
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`rebuild11`
+   * - D3 (T27)
+     - bf6fa47
+     - top
+     - DRC, second draw (``--seed 2``), 1,206 windows
+     -
+     -
+     -
+     -
+     - running
+     -
+     - :doc:`rebuild11`
+   * - D3 (E27)
+     - bf6fa47
+     - top, ECO
+     - DRC, second draw (``--seed 2``), 1,206 windows
+     -
+     -
+     -
+     -
+     - running
+     -
+     - :doc:`rebuild11`
