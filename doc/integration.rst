@@ -485,8 +485,10 @@ by it. It found no violation in the judged rules, and 540,648 markers (ECO
 revision: 543,901) in 16 rules that stock ASAP7 blocks also break, which
 sign-off does not judge. Your chip-level DRC will report those markers too.
 The slice's run checked 110 of its 546 windows, with 46,106 such markers.
-A second draw of each revision of 1.1 (D3, runs/rebuild11.rst) was running
-at this writing. Release 1.0's two draws together covered 34% of the die.
+A second draw of 1,206 windows with another seed (run D3,
+runs/rebuild11.rst) found no violation in the judged rules on either
+revision of 1.1. The two draws share some windows, and together they
+checked 2,051 (base) and 2,056 (ECO) of the 6,030 windows, 34% of the die.
 The rest of the die has not been through the deck; run your chip-level DRC
 on all of it.
 

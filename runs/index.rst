@@ -611,8 +611,8 @@ macro area of the level. Records of the runs are beside this table.
      -
      -
      -
-     - running
-     -
+     - 0
+     - 2,051 windows with the default draw
      - :doc:`rebuild11`
    * - D3 (E27)
      - bf6fa47
@@ -622,6 +622,6 @@ macro area of the level. Records of the runs are beside this table.
      -
      -
      -
-     - running
-     -
+     - 0
+     - 2,056 windows with the default draw
      - :doc:`rebuild11`

@@ -195,8 +195,61 @@ DRC draws
 
 Run D3 is a second draw with ``--seed 2`` on each revision, ``make
 drc-draw-lpm_top DRC_THREADS=14`` and then ``make drc-draw-lpm_top_eco
-DRC_THREADS=14`` in R2's checkout, after R2 and beside only the hand-off.
-The draws were running when this record was written.
+DRC_THREADS=14`` in R2's checkout, after R2, beside the hand-off and a CI
+run. Each writes its own folder, ``build/signoff/lpm_top-drc-seed2`` and
+``lpm_top_eco-drc-seed2``, and its log in ``build/signoff-logs/``.
+
+.. list-table:: DRC draws on the top, R2's layouts
+   :header-rows: 1
+
+   * - draw
+     - revision
+     - windows
+     - judged violations
+     - markers in unjudged stock rules
+     - time
+   * - default, in R2's whole run
+     - base
+     - 1,206
+     - 0
+     - 540,648 in 16 rules
+     - 61 min, in the whole run
+   * - default, in R2's whole run
+     - ECO
+     - 1,206
+     - 0
+     - 543,901 in 16 rules
+     - in the whole run
+   * - D3, ``--seed 2``
+     - base
+     - 1,206
+     - 0
+     - 540,017 in 15 rules
+     - 54 min
+   * - D3, ``--seed 2``
+     - ECO
+     - 1,206
+     - 0
+     - 541,461 in 15 rules
+     - 48 min
+
+The draws' verdict lines::
+
+  PASS  drc          3 of 3 items passed, 3249 s
+  SIGNOFF PARTIAL lpm_top (not signed off): 1 passed; not run: lock, ...
+  PASS  drc          3 of 3 items passed, 2869 s
+  SIGNOFF PARTIAL lpm_top_eco (not signed off): 1 passed; not run: lock, ...
+
+PARTIAL is the verdict of any run with ``--only``; the draws judge DRC
+alone. ``scripts/drc_windows.py``, run with ``$PYTHON_EXE`` on the default
+draw's folder of each whole run and D3's folder, gives::
+
+  drc_windows: first draw 1206, second draw 1206, in both 361, together 2051 windows
+  drc_windows: first draw 1206, second draw 1206, in both 356, together 2056 windows
+
+for the base and the ECO revision. So 2,051 and 2,056 of the 6,030 windows,
+34% of the die, have been through the deck on each revision of 1.1, and the
+rest have not.
 
 Hand-off
 --------
