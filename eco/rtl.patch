@@ -215,9 +215,9 @@ diff -ruN -x __pycache__ base/rtl/lpm_update_core.sv tree/rtl/lpm_update_core.sv
 +  logic                       line_waiting;
 +  logic [3:0]                 wait_count;
    logic                       copy_clk;
- 
-   // Synchronize the command request
-@@ -140,6 +143,30 @@
+   logic                       copy_enable;
+   logic [COPY_DATA_CLONES-1:0] copy_data_clk;
+@@ -156,6 +159,30 @@
      end
    end
  

@@ -29,6 +29,16 @@ package lpm_pkg;
   localparam int DROPPED_BITS = FIELD_BITS - VALUE_BITS;
   localparam int RETURN_WIDTH = LINE_WIDTH - DROPPED_BITS;
 
+  // Clock gate clones (doc/spec.rst, Clock structure). A wide gated register
+  // group is split over clones of its gate, which share the group's enable and
+  // each clock a contiguous run of at most GATE_CLONE_BITS registers, so that
+  // no gate drives its registers through more than one level of clock buffers.
+  localparam int GATE_CLONE_BITS = 30;
+  // Bank read data register of a slice and each slice's crossbar line register
+  localparam int RETURN_CLONES = (RETURN_WIDTH + GATE_CLONE_BITS - 1) / GATE_CLONE_BITS;
+  // Update engine's copy of the line data; its command fields have one more gate
+  localparam int COPY_DATA_CLONES = (LINE_WIDTH + GATE_CLONE_BITS - 1) / GATE_CLONE_BITS;
+
   // Bank of a global line
   function automatic logic [2:0] line_bank(input logic [LINE_BITS-1:0] line);
     line_bank = line[2:0] ^ line[5:3] ^ line[8:6] ^ line[11:9] ^ {1'b0, line[13:12]};

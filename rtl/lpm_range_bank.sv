@@ -22,7 +22,8 @@ module lpm_range_bank
   logic                        read_valid;
   logic [2:0]                  read_pair;
   logic [7:0][LINE_WIDTH-1:0]  pair_data;
-  logic                        read_clk;
+  logic [RETURN_CLONES-1:0]    read_clk;
+  logic [RETURN_WIDTH-1:0]     returned;
 
   // Pair enable decode
   always_comb begin
@@ -196,15 +197,24 @@ module lpm_range_bank
     end
   end
 
-  lpm_clock_gate u_read_gate (
-    .clk       (clk),
-    .enable    (read_valid),
-    .scan_en   (scan_en),
-    .gated_clk (read_clk)
-  );
+  // Read data register behind RETURN_CLONES clones of its gate, which share
+  // one enable and each clock one run of bits
+  assign returned = line_return(pair_data[read_pair]);
 
-  always_ff @(posedge read_clk) begin
-    range_rdata <= line_return(pair_data[read_pair]);
+  for (genvar c = 0; c < RETURN_CLONES; c++) begin : g_read
+    localparam int LOW = c * RETURN_WIDTH / RETURN_CLONES;
+    localparam int BITS = (c + 1) * RETURN_WIDTH / RETURN_CLONES - LOW;
+
+    lpm_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (read_valid),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk[c])
+    );
+
+    always_ff @(posedge read_clk[c]) begin
+      range_rdata[LOW +: BITS] <= returned[LOW +: BITS];
+    end
   end
 
 endmodule

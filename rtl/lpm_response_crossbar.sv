@@ -16,7 +16,6 @@ module lpm_response_crossbar
   logic [BANKS-1:0][2:0]        return_winner;
   logic [SLICES-1:0][BANKS-1:0] select;
   logic [SLICES-1:0][RETURN_WIDTH-1:0] selected;
-  logic [SLICES-1:0]            line_clk;
 
   // Follow each bank read to G+1
   always_ff @(posedge clk) begin
@@ -52,20 +51,31 @@ module lpm_response_crossbar
     end
   end
 
-  // Capture the line at G+3
+  // Capture the line at G+3, each slice's line behind RETURN_CLONES clones of
+  // its gate, which share one enable and each clock one run of bits
   for (genvar s = 0; s < SLICES; s++) begin : g_line
-    lpm_clock_gate u_line_gate (
-      .clk       (clk),
-      .enable    (!reset_n || |select[s]),
-      .scan_en   (scan_en),
-      .gated_clk (line_clk[s])
-    );
+    logic line_enable;
+    logic [RETURN_CLONES-1:0] line_clk;
 
-    always_ff @(posedge line_clk[s]) begin
-      if (!reset_n) begin
-        line_data[s] <= '0;
-      end else begin
-        line_data[s] <= selected[s];
+    assign line_enable = !reset_n || |select[s];
+
+    for (genvar c = 0; c < RETURN_CLONES; c++) begin : g_clone
+      localparam int LOW = c * RETURN_WIDTH / RETURN_CLONES;
+      localparam int BITS = (c + 1) * RETURN_WIDTH / RETURN_CLONES - LOW;
+
+      lpm_clock_gate u_line_gate (
+        .clk       (clk),
+        .enable    (line_enable),
+        .scan_en   (scan_en),
+        .gated_clk (line_clk[c])
+      );
+
+      always_ff @(posedge line_clk[c]) begin
+        if (!reset_n) begin
+          line_data[s][LOW +: BITS] <= '0;
+        end else begin
+          line_data[s][LOW +: BITS] <= selected[s][LOW +: BITS];
+        end
       end
     end
   end

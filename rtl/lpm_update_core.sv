@@ -43,6 +43,8 @@ module lpm_update_core
   logic                       drain;
   logic                       drain_done;
   logic                       copy_clk;
+  logic                       copy_enable;
+  logic [COPY_DATA_CLONES-1:0] copy_data_clk;
 
   // Synchronize the command request
   // The synchronized APB reset clears both stages, so no command appears
@@ -70,9 +72,14 @@ module lpm_update_core
   // Copy the staged registers
   // The APB side holds them stable while its request is pending, so the
   // synchronized request qualifies this crossing.
+  // The command fields behind one gate and the line data behind
+  // COPY_DATA_CLONES clones of it, all with one enable, each clone clocking
+  // one run of bits
+  assign copy_enable = !reset_n || take;
+
   lpm_clock_gate u_copy_gate (
     .clk       (clk),
-    .enable    (!reset_n || take),
+    .enable    (copy_enable),
     .scan_en   (scan_en),
     .gated_clk (copy_clk)
   );
@@ -82,12 +89,30 @@ module lpm_update_core
       copy_op <= '0;
       copy_line <= '0;
       copy_word <= '0;
-      copy_data <= '0;
     end else begin
       copy_op <= command_op;
       copy_line <= staged_line;
       copy_word <= staged_word;
-      copy_data <= staged_data;
+    end
+  end
+
+  for (genvar c = 0; c < COPY_DATA_CLONES; c++) begin : g_copy
+    localparam int LOW = c * LINE_WIDTH / COPY_DATA_CLONES;
+    localparam int BITS = (c + 1) * LINE_WIDTH / COPY_DATA_CLONES - LOW;
+
+    lpm_clock_gate u_copy_gate (
+      .clk       (clk),
+      .enable    (copy_enable),
+      .scan_en   (scan_en),
+      .gated_clk (copy_data_clk[c])
+    );
+
+    always_ff @(posedge copy_data_clk[c]) begin
+      if (!reset_n) begin
+        copy_data[LOW +: BITS] <= '0;
+      end else begin
+        copy_data[LOW +: BITS] <= staged_data[LOW +: BITS];
+      end
     end
   end
 
