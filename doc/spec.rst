@@ -673,17 +673,17 @@ the root, depth and row too, which no compare then reads.
      - 0%
    * - bank read data register
      - 236
-     - 1 a slice
+     - 8 a slice, one for each 29 or 30 bits
      - ``read_valid``
      - 60.3%
    * - response crossbar register of a slice
      - 236
-     - 8
+     - 8 a slice, 64 in all, one for each 29 or 30 bits
      - a valid select of that slice, or reset
      - 60.3%
    * - update engine's copy of the staging registers
      - 282
-     - 1
+     - 10: the 26 command bits, and one for each 28 or 29 data bits
      - the take of a command, or reset
      - 0.14%
    * - APB staging registers (DATA0 to DATA7, LINE_ADDR, TABLE_WORD)
@@ -718,12 +718,33 @@ Left ungated, with the reason:
   ``lookup_req_valid``.
 - The context level (2 bits).
 
-Gating removes the hold multiplexer of each gated flop. The clock trees keep
-their structure: each gate stands at the head of its group's sub-tree, in
-place of a buffer level, and the stage above the gates is sized for their
-clock pins (5.9 fF each). The trunk and H-tree at the top are
-unchanged, and the top's tree is built from its placement after timing
-repair, as the slice's is.
+Gating removes the hold multiplexer of each gated flop. Below a gate there is
+at most one level of clock buffers, at both levels, so a gate's clock pin
+sits at the depth of an ungated leaf buffer and its registers arrive with the
+ungated ones. The stage above the gates is sized for their clock pins
+(5.9 fF each).
+
+A group of more than ``GATE_CLONE_BITS`` (30) flops is split over clones of
+its gate. Each clone is an instance of ``lpm_clock_gate`` with the group's
+enable and ``scan_en``, and clocks one contiguous run of 28 to 30 bits, which
+the tree builder reaches with one buffer. The clones are written in the RTL
+(``RETURN_CLONES`` and ``COPY_DATA_CLONES`` in ``lpm_pkg``), not made in the
+netlist from the placement, because then the simulations, the four-state
+reset check and the equivalence of every netlist with its RTL see each clone
+by name, and the flow needs no netlist edit. A run of bits is also a run of
+places: the read data register of a slice and each slice's crossbar register
+drive their bits to pins in bit order, and the placer puts each clone among
+the registers of its run, because its output net ties it to them. The read
+data clones stand along the slice's south logic band under the
+``range_rdata`` pins, the crossbar clones in the fence at the middle of the
+spine, and the copy clones with the update engine's core side. The enable of
+the clones of one group is one net from one register or one level of logic,
+as for a single gate.
+
+1.1 had one gate for each of these groups. The tree builder gave each a
+depth-3 tree below the gate (114 to 117 ps at the top, runs/clock_gating.rst,
+Top T27), and then held the top's ungated registers back to that latency,
+which set the insertion at 662.2 ps.
 
 The SLVT share is counted over cells. Gating and the dropped bits remove
 mostly LVT and RVT cells, so the share rises unless SLVT cells with slack are
@@ -786,28 +807,56 @@ Clocking
 
 ``clk`` enters at the southwest corner, next to the chip's clock generator. A
 trunk of large buffers on double-width M7 and M6 wires runs to the middle of
-the spine. An H-tree there reaches the eight slices' clock pins at equal
-length, about 400 um. The top's own registers hang from the H-tree's ends
-through branches with the same mix of wire and cells as a slice's own tree, so
-that skew holds at the slow and the fast corner. ``pclk`` has an ordinary tree
-over the west end of the spine.
+the spine. An H-tree there, with a repeater halfway along each half of its
+root span, reaches four column buffers at equal length. Each column net
+drives the clock pins of the two slices of its column directly, outside any
+tap net, and one tap buffer beside each slice clock pin. A tap drives only the
+top's registers and gates around it, through a tree that the tree builder
+makes from the placement. Each tap is then padded with buffers until the mean
+arrival at its registers is within 15 ps of the mean arrival at its slice's
+registers, which the slice's timing view gives below its pin. The top's trees
+thus match the slices' own trees, not the gated groups. ``pclk`` has an
+ordinary tree over the west end of the spine.
 
-.. list-table:: Clock budget at the slow corner, with derate
+In 1.1 each slice pin hung on its tap's net, behind the tap buffer, and came
+up to 73 ps after its column's input (T27). On the column net it loses the
+tap's stage and cannot be held back by the tree builder.
+
+.. list-table:: Clock budget at the slow corner, with derate, on sign-off's
+   extraction
    :header-rows: 1
 
    * - part
      - budget
-   * - trunk, southwest corner to the middle of the spine
-     - 240 ps
-   * - H-tree to the slice clock pins
-     - 150 ps
-   * - slice tree to its flops and SRAMs
-     - 200 ps
+     - 1.1 (T27)
+   * - trunk and H-tree to the columns' inputs
+     - 390 ps
+     - 389.4 to 389.7 ps
+   * - column input to every slice clock pin and tap output
+     - at most 60 ps
+     - up to 73 ps
+   * - below a slice clock pin or a tap, at either level
+     - at most 185 ps
+     - 184.1 ps in the slices, up to 206.4 ps at the top
+   * - insertion to every flop, budget
+     - 635 ps
+     - 662.2 ps
+   * - left for the ECO revision's leaves and the extraction swing
+     - 15 ps
+     -
    * - insertion to every flop, limit
      - 650 ps
+     -
    * - skew across both levels, limit
      - 120 ps, 45 ps at each level
+     - 50.6 ps
 
+The 15 ps reserve covers the ECO revision's added leaves (3.7 ps in 1.1) and
+the difference between the flow's extraction and sign-off's, which put two
+taps 13.7 ps apart that the flow read within 3 ps (T26). Each top tree is
+therefore judged on sign-off's extraction before the rest of the top is
+routed, and the flow's and sign-off's insertion of the same layout are
+compared in runs/.
 Budgets
 -------
 
@@ -850,7 +899,7 @@ registers.
      - 0, 520 ps
    * - ``bank_req_*``
      -
-     - 0, 770 ps
+     - 0, 790 ps
    * - ``bank_grant``
      - 20, 700 ps
      -
@@ -880,6 +929,13 @@ timing of the first routed top missed by 1 ps of setup and 8 ps of hold on
 these paths with a budget of 20 to 520 ps. The allocation loop's budgets at both ends of the slice add up to more than
 the period on purpose: each end is held to a short internal share, and the
 top's flat timing of the loop decides.
+
+The top's allocators are ungated and capture on a tap tree. In 1.1 that tree
+was held back to the gated groups' latency, and the allocators captured 16 to
+22 ps later than 1.2's tree lets them, which gave the loop +19.9 ps at the
+top. 1.2 takes those picoseconds from the slice's side of the loop, the
+request register to ``bank_req_*``, which had +37.7 ps against its output
+budget in 1.1: the budget is 790 ps, 20 ps tighter than 1.1's 770 ps.
 
 The static IR drop of 3% is shared as 1.0% inside the slice and 2.0% in the
 top's grid. The top is fed from VDD and VSS bumps that each repeat every 50 um
