@@ -83,6 +83,16 @@ check-floorplan:
 check-floorplan-fault:
 	python3 scripts/check_floorplan.py --level lpm_slice --self-test
 
+# Pin table of the top, which flow/lpm_top/pins.tcl places and the hand-off
+# read-back compares: every signal pin where release 1.0's abstract put it
+# (layout T13 at commit f54d3bb). It is made once, from that abstract, and
+# committed; it is not made again from a later layout.
+.PHONY: pin-table
+pin-table:
+	@test -s "$(PIN_ABSTRACT)" || { echo "pin-table: give 1.0's abstract, make pin-table PIN_ABSTRACT=.../lpm_top.lef"; exit 1; }
+	@echo "pin-table: made once from release 1.0's abstract (layout T13 at commit f54d3bb): $(PIN_ABSTRACT)"
+	python3 scripts/pin_table.py $(PIN_ABSTRACT) --out flow/lpm_top/pin_table.csv
+
 # Routed results against the open items, the final timing's included
 check-flow:
 	python3 scripts/check_flow.py --level $(LEVEL) --stage final
@@ -143,7 +153,7 @@ check-flat-timing:
 	$(BACKEND) top-flat-timing FLAT_TOP_SPEF=$(TOP_RC_SPEF)
 
 check-reset:
-	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-x NETLIST=build/lpm_top/synth/lpm_top.v
+	$(MAKE) --no-print-directory -f tools/reset_check.mk reset-x reset-gate-extra-fault NETLIST=build/lpm_top/synth/lpm_top.v
 
 check-slvt:
 	python3 scripts/slvt_share.py $(SLICE_FINAL).v --limit 32

@@ -37,6 +37,7 @@ puts "handoff_check: $set_name lef: $cell_name is a block of [expr { double($wid
 set sides [dict create]
 set supplies [dict create]
 set pins {}
+set pin_shapes [dict create]
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
   set shapes {}
@@ -53,6 +54,7 @@ foreach mterm [$master getMTerms] {
     continue
   }
   lappend pins $name
+  dict set pin_shapes $name $shapes
   set side ""
   foreach shape $shapes {
     lassign $shape layer x1 y1 x2 y2
@@ -124,4 +126,64 @@ if { [llength $only_lef] || [llength $only_lib] } {
   stop "pins differ from [file tail $::env(VIEW_LIB)]: LEF only {[lrange $only_lef 0 9]}, Liberty only {[lrange $only_lib 0 9]}"
 }
 puts "handoff_check: $set_name lef: [llength $pins] signal pins, the same as the Liberty's"
+
+# Signal pins where the pin table puts them, for a top set: each pin is the
+# one shape of its row, on the same layer and rectangle. The table holds
+# release 1.0's pins (flow/lpm_top/pin_table.csv, from scripts/pin_table.py).
+proc um { value } {
+  set text [format %.4f [expr { double($value) / $::units }]]
+  return [string trimright [string trimright $text 0] .]
+}
+proc shape_text { shape } {
+  return "[lindex $shape 0] [join [lmap value [lrange $shape 1 end] { um $value }]]"
+}
+if { [info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne "" } {
+  set table_path $::env(PIN_TABLE)
+  if { ![file readable $table_path] || [file size $table_path] == 0 } {
+    stop "missing or empty pin table $table_path"
+  }
+  set rows [dict create]
+  set channel [open $table_path]
+  set number 0
+  while { [gets $channel line] >= 0 } {
+    incr number
+    if { [string match "#*" $line] || [string trim $line] eq "" || [string match "name,*" $line] } {
+      continue
+    }
+    set fields [split $line ,]
+    if { [llength $fields] != 6 } {
+      stop "[file tail $table_path] line $number is no pin row: $line"
+    }
+    lassign $fields name layer x1 y1 x2 y2
+    dict set rows $name [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] { expr { round($value * $units) } }]]
+  }
+  close $channel
+  if { [dict size $rows] == 0 } {
+    stop "[file tail $table_path] has no pin row"
+  }
+  set wrong 0
+  dict for {name row} $rows {
+    if { ![dict exists $pin_shapes $name] } {
+      puts "FAIL: pin $name of [file tail $table_path] is missing from [file tail $::env(LEF)]"
+      incr wrong
+      continue
+    }
+    set shapes [dict get $pin_shapes $name]
+    if { $shapes ne [list $row] } {
+      puts "FAIL: pin $name stands at {[join [lmap shape $shapes { shape_text $shape }] {, }]} um,\
+        [file tail $table_path] puts it at [shape_text $row] um"
+      incr wrong
+    }
+  }
+  foreach name $pins {
+    if { ![dict exists $rows $name] } {
+      puts "FAIL: pin $name has no row in [file tail $table_path]"
+      incr wrong
+    }
+  }
+  if { $wrong } {
+    stop "$wrong signal pins differ from [file tail $table_path]"
+  }
+  puts "handoff_check: $set_name lef: all [dict size $rows] signal pins where [file tail $table_path] puts them"
+}
 puts "handoff_check: $set_name lef: passed"
