@@ -176,9 +176,16 @@ The same target runs a second four-state bench (``tb/reset_gate_x_tb.sv``,
 falling edge of its clock after both resets from power-up, a core reset alone
 and an APB reset alone. Each phase is checked from the margins above, counted
 from the reset's last low sample, to its end. The bench fails unless it has
-checked exactly the design's 1,467 gates (181 in each slice, 19 at the top)
-and, on a netlist, as many as the netlist text holds. ``reset-gate-netlist``
-runs the top's RTL around the slice netlists when you give no ``NETLIST``.
+checked exactly the design's gates, which it computes from the parameters of
+``lpm_pkg`` (in a slice ``3 * CONTEXTS + RETURN_CLONES``, at the top
+``SLICES * RETURN_CLONES + 1 + COPY_DATA_CLONES + 2 + LINE_WIDTH / 32``, 32
+being the APB data width: 188 and 84, 1,588 in all at 1.2), and, on a
+netlist, as many as the netlist text holds. ``reset-gate-netlist`` runs the
+top's RTL around the slice netlists when you give no ``NETLIST``.
+``reset-gate-fault`` opens the update engine's copy gates on an unreset flag
+and must fail on every copy gate and no other, and
+``reset-gate-extra-fault`` adds one gate to a copy of the slice netlist and
+must fail on the count alone.
 
 A scan flush (``tb/scan_flush_tb.sv``, ``make -f tools/scan_flush.mk
 scan-flush``) shifts a pattern through every chain of a level's stitched

@@ -10,14 +10,6 @@ package reset_gate_pkg;
   localparam int MAX_REPORTS = 10;
   localparam int PHASES = 3;
 
-  // Gates of the design by level
-  // A slice gates the fields and the row of each context, each result queue
-  // entry and the bank read data. The top gates each slice's crossbar line,
-  // the update copy and bus, and the eight data, line and word staging
-  // registers.
-  localparam int DESIGN_SLICE_GATES = 3 * CONTEXTS + 1;
-  localparam int DESIGN_TOP_GATES = SLICES + 1 + LINE_WIDTH / 32 + 2;
-
   string phase_name [PHASES] = '{"both resets", "core reset alone", "APB reset alone"};
 
   int phase = -1;
@@ -37,6 +29,7 @@ package reset_gate_pkg;
   int phase_unknown_gates [PHASES];
   int errors = 0;
   int reports = 0;
+  bit unknown_gates [string];
 
   // Find the slice that holds a gate, or -1 at the top
   function automatic int slice_of(string gate);
@@ -87,6 +80,7 @@ package reset_gate_pkg;
     if ($isunknown(enable)) begin
       errors++;
       phase_errors[phase]++;
+      unknown_gates[gate] = 1'b1;
       if (reported_phase != phase) begin
         reported_phase = phase;
         phase_unknown_gates[phase]++;
@@ -125,7 +119,7 @@ endmodule
 
 module reset_gate_x_tb;
 
-  import lpm_pkg::SLICES;
+  import lpm_pkg::*;
   import reset_gate_pkg::*;
 
   localparam real CLK_PERIOD_NS = 0.952;
@@ -171,6 +165,25 @@ module reset_gate_x_tb;
   `LOOKUP_PORTS(7)
 
   lpm_top dut (.*);
+
+  // Gates of the design by level, from the parameters of lpm_pkg, written
+  // only here
+  // A slice gates the fields and the row of each context and each result
+  // queue entry (lpm_context_file, lpm_result_queue), and its bank read data
+  // through RETURN_CLONES clones (lpm_range_bank). The top gates each slice's
+  // crossbar line through RETURN_CLONES clones (lpm_response_crossbar), the
+  // update copy's command fields through one gate and its line data through
+  // COPY_DATA_CLONES clones (lpm_update_core), and the APB staging registers
+  // of the line, the word and each APB word of the line data
+  // (lpm_update_apb), the width of an APB word being that of the write data.
+  localparam int APB_WORD_BITS = $bits(apb_pwdata);
+  localparam int SLICE_CONTEXT_GATES = 3 * CONTEXTS;
+  localparam int SLICE_READ_GATES = RETURN_CLONES;
+  localparam int DESIGN_SLICE_GATES = SLICE_CONTEXT_GATES + SLICE_READ_GATES;
+  localparam int TOP_LINE_GATES = SLICES * RETURN_CLONES;
+  localparam int TOP_COPY_GATES = 1 + COPY_DATA_CLONES;
+  localparam int TOP_STAGING_GATES = 2 + LINE_WIDTH / APB_WORD_BITS;
+  localparam int DESIGN_TOP_GATES = TOP_LINE_GATES + TOP_COPY_GATES + TOP_STAGING_GATES;
 
   // Probe every clock gate cell, of the RTL wrappers and of the netlists alike
   bind ICGx8DC_ASAP7_75t_SL reset_gate_probe u_reset_probe (.CLK(CLK), .ENA(ENA));
@@ -223,8 +236,9 @@ module reset_gate_x_tb;
     end
     $display("reset gate: %0d gates checked, %0d at the top and %s in slices 0 to %0d", gates, top_gates,
              per_slice, SLICES - 1);
-    $display("reset gate: the design holds %0d, %0d at the top and %0d in each slice",
-             SLICES * DESIGN_SLICE_GATES + DESIGN_TOP_GATES, DESIGN_TOP_GATES, DESIGN_SLICE_GATES);
+    $display("reset gate: the design holds %0d, %0d at the top (%0d line, %0d copy, %0d staging) and %0d in each slice (%0d context, %0d read)",
+             SLICES * DESIGN_SLICE_GATES + DESIGN_TOP_GATES, DESIGN_TOP_GATES, TOP_LINE_GATES, TOP_COPY_GATES,
+             TOP_STAGING_GATES, DESIGN_SLICE_GATES, SLICE_CONTEXT_GATES, SLICE_READ_GATES);
     if (top_gates != DESIGN_TOP_GATES) counts_match = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       if (slice_gates[s] != DESIGN_SLICE_GATES) counts_match = 1'b0;
@@ -247,6 +261,23 @@ module reset_gate_x_tb;
         $display("ERROR: %0d of %0d gates were sampled in %s", phase_gates[p], gates, phase_name[p]);
       end
     end
+  endtask
+
+  // List every gate whose enable was unknown in any phase, one a line, in
+  // the file that +unknown_gates names
+  task automatic write_unknown_gates();
+    string path;
+    int file;
+    if (!$value$plusargs("unknown_gates=%s", path)) return;
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      errors++;
+      $display("ERROR: cannot write %s", path);
+      return;
+    end
+    foreach (unknown_gates[gate]) $fdisplay(file, "%s", gate);
+    $fclose(file);
+    $display("reset gate: %0d gates with an unknown enable listed in %s", unknown_gates.num(), path);
   endtask
 
   initial begin
@@ -283,6 +314,7 @@ module reset_gate_x_tb;
     end_phase();
 
     check_counts();
+    write_unknown_gates();
     if (errors == 0) begin
       $display("RESET GATE CHECK PASS");
     end else begin
