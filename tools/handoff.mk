@@ -66,6 +66,12 @@ HANDOFF_OBS_lpm_top_eco := M1 M2 M3 M4 M5 M6 M7
 HANDOFF_SUPPLY_lpm_slice := M1 M2 M6
 HANDOFF_SUPPLY_lpm_top := M8 M9
 HANDOFF_SUPPLY_lpm_top_eco := M8 M9
+# Signal pins of both top revisions stand where release 1.0's abstract put
+# them, as the pin table lists; the slice's pins may move
+HANDOFF_PIN_TABLE ?= flow/lpm_top/pin_table.csv
+HANDOFF_PINS_lpm_slice :=
+HANDOFF_PINS_lpm_top := $(HANDOFF_PIN_TABLE)
+HANDOFF_PINS_lpm_top_eco := $(HANDOFF_PIN_TABLE)
 
 # Files of a set, by its design name
 HANDOFF_FILES = $(2).lef $(2).v $(HANDOFF_MODES_$(1)) MANIFEST \
@@ -190,7 +196,7 @@ define HANDOFF_CHECK
 	@$(call HANDOFF_SESSION,$(HANDOFF_WORK)/check/$(1)_lef.log,\
 	  SET_NAME=$(1) CELL=$(HANDOFF_CELL_$(1)) TECH_LEF=$(HANDOFF_TECH_LEF) LEF=$(HANDOFF_DIR)/$(1)/$(HANDOFF_CELL_$(1)).lef \
 	  VIEW_LIB=$(HANDOFF_DIR)/$(1)/$(HANDOFF_CELL_$(1))_slow.lib OBS_LAYERS="$(HANDOFF_OBS_$(1))" \
-	  SUPPLY_LAYERS="$(HANDOFF_SUPPLY_$(1))" openroad -no_init -exit -threads $(HANDOFF_THREADS) scripts/handoff_check_lef.tcl)
+	  SUPPLY_LAYERS="$(HANDOFF_SUPPLY_$(1))" PIN_TABLE=$(HANDOFF_PINS_$(1)) openroad -no_init -exit -threads $(HANDOFF_THREADS) scripts/handoff_check_lef.tcl)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in \
 	    slow) libs="$(call HANDOFF_CELL_LIBS,slow)" ;; \
@@ -229,12 +235,25 @@ handoff-check: $(addprefix handoff-check-,$(HANDOFF_SETS))
 # Bad copies of the top set, each of which the read-back must fail for its
 # own reason. The copies link to the set's files, and each replaces one file.
 HANDOFF_FAULT := $(HANDOFF_DIR)/fault
-HANDOFF_FAULT_CASES := spef copy lib lef missing
+HANDOFF_FAULT_CASES := spef copy lib lef pin missing
 HANDOFF_FAULT_EXPECT_spef := loaded nets have no parasitics in lpm_top_slow.spef
 HANDOFF_FAULT_EXPECT_copy := lpm_top/lpm_top_slow.spef differs from its source in the MANIFEST
 HANDOFF_FAULT_EXPECT_lib := FAIL: read_liberty $(HANDOFF_FAULT)/lib/lpm_top/lpm_top_typical.lib
 HANDOFF_FAULT_EXPECT_lef := Liberty only {lookup0_req_valid}
+HANDOFF_FAULT_PIN := apb_paddr[0]
+HANDOFF_FAULT_EXPECT_pin := FAIL: pin $(HANDOFF_FAULT_PIN) stands at
 HANDOFF_FAULT_EXPECT_missing := lpm_top lacks lpm_top.v
+
+# A copy of an abstract with the west pin HANDOFF_FAULT_PIN moved up by one
+# M4 track, 0.048 um
+define HANDOFF_MOVE_PIN
+	awk -v pin='$(HANDOFF_FAULT_PIN)' -v step=0.048 'BEGIN { CONVFMT = "%.4f" } \
+	  $$0 == "  PIN " pin { inside = 1 } \
+	  inside && $$1 == "RECT" { $$0 = "        RECT  " $$2 " " ($$3 + step) " " $$4 " " ($$5 + step) " ;"; moved++ } \
+	  inside && $$0 == "  END " pin { inside = 0 } { print } \
+	  END { if (moved != 1) { print "handoff-check-fault: pin " pin " has " moved + 0 " rectangles to move" > "/dev/stderr"; exit 1 } }' \
+	  $(1) > $(2)
+endef
 
 handoff-check-fault:
 	@test -s $(HANDOFF_DIR)/lpm_top/MANIFEST || { echo "handoff-check-fault: run make handoff first"; exit 1; }
@@ -263,6 +282,9 @@ handoff-check-fault:
 	rm $(HANDOFF_FAULT)/lef/lpm_top/lpm_top.lef
 	awk '/^  PIN lookup0_req_valid$$/ { skip = 1 } !skip { print } skip && /^  END lookup0_req_valid$$/ { skip = 0 }' \
 	  $(HANDOFF_DIR)/lpm_top/lpm_top.lef > $(HANDOFF_FAULT)/lef/lpm_top/lpm_top.lef
+	@echo "handoff-check-fault: pin, the abstract with pin $(HANDOFF_FAULT_PIN) one track along the west edge"
+	rm $(HANDOFF_FAULT)/pin/lpm_top/lpm_top.lef
+	$(call HANDOFF_MOVE_PIN,$(HANDOFF_DIR)/lpm_top/lpm_top.lef,$(HANDOFF_FAULT)/pin/lpm_top/lpm_top.lef)
 	@echo "handoff-check-fault: missing, the set without its netlist"
 	rm $(HANDOFF_FAULT)/missing/lpm_top/lpm_top.v
 	@for case in $(HANDOFF_FAULT_CASES); do \
@@ -271,6 +293,7 @@ handoff-check-fault:
 	    copy) expect="$(HANDOFF_FAULT_EXPECT_copy)" ;; \
 	    lib) expect="$(HANDOFF_FAULT_EXPECT_lib)" ;; \
 	    lef) expect="$(HANDOFF_FAULT_EXPECT_lef)" ;; \
+	    pin) expect="$(HANDOFF_FAULT_EXPECT_pin)" ;; \
 	    missing) expect="$(HANDOFF_FAULT_EXPECT_missing)" ;; \
 	  esac; \
 	  log=$(HANDOFF_FAULT)/$$case.log; \
