@@ -299,3 +299,112 @@ runs/clock_gating.rst.
        text on the gate's place in the tree disagreed.
      - The specification lists every group left ungated with its reason.
      - This document and :doc:`spec`.
+
+Release 1.2
+-----------
+
+The release 1.2 plan (the clock structure of :doc:`spec`, Clock gating and
+Clocking, and the pin contract of :doc:`integration`) was reviewed twice
+against the requirements: once with release 1.1's figures (R12-1 to R12-5),
+and once more, after the specification took the plan, on the requirements
+and the plan alone (R12-6 to R12-11). Results on the 1.2 layouts are in
+runs/release12.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 25 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R12-1
+     - high
+     - The insertion budget did not add up: it gave the stage above the taps
+       60 ps and named no change there, while in T27 the slice clock pins
+       came up to 462.8 ps, 73 ps after the columns, and the slices' latest
+       register at 646.9 ps.
+     - Each slice clock pin hangs on its column's net, outside every tap net.
+       Budget 390 + 60 + 185 = 635 ps.
+     - The flat clock report on sign-off's extraction of both revisions,
+       split at the columns, the slice pins and taps, and below.
+   * - R12-2
+     - medium
+     - Every clone broke the four-state gate check, which expected exactly
+       181 gates a slice and 19 at the top.
+     - The check takes every count from the package parameters.
+     - ``make check-reset`` on both revisions, and its fault target with a
+       slice netlist that holds one gate more than the parameters give.
+   * - R12-3
+     - high
+     - The allocation loop and the ECO lose the late capture clock that gave
+       them margin: the top's allocators capture 16 to 22 ps earlier once
+       their tap is no longer held back.
+     - The slice's request output budget is 790 ps (770 in 1.1), and the
+       ECO revision is timed flat on 1.2's clock.
+     - Worst setup on the loop at both levels and in the ECO revision,
+       against R2's.
+   * - R12-4
+     - medium
+     - The flow's clock extraction reads the top's clock much faster than
+       sign-off's, so a 10 ps reserve is smaller than what the flow cannot
+       see.
+     - Reserve 15 ps. The tap trees are estimated on M5's RC, and the
+       flow's and sign-off's insertion of the same layout are compared.
+     - The side-by-side figures in runs/release12.rst.
+   * - R12-5
+     - low
+     - Trial O11 narrows the macro channels, a floorplan change, and cost
+       19.5 ps in the slice and 44.9 ps at the top.
+     - Only trial O8 is laid out again.
+     - The overflow items restated from the 1.2 layouts.
+   * - R12-6
+     - high
+     - Tightening the request budget by 20 ps changes no path if the slice
+       still has slack against it; the loop then keeps 1.1's slice side and
+       loses the capture shift at the top.
+     - The request registers and their path to ``bank_req_*`` are taken to
+       SLVT in the slice, and the loop is judged by flat timing of both
+       revisions, not by the budget.
+     - Flat setup of the loop at SS on both revisions, against R2's.
+   * - R12-7
+     - medium
+     - Moving the top's registers against the slices shifts every interface
+       between the levels, not only the allocation ports. The south lookup
+       inputs, whose window was 42 ps in 1.1, are the tightest.
+     - Each tap is padded to its slice's mean register arrival from the
+       slice's own view, and the lookup windows are measured again.
+     - Flat setup at SS and hold at FF in both modes on every interface,
+       and the south lookup windows, on both revisions.
+   * - R12-8
+     - medium
+     - Padding only by whole 30 ps buffers leaves taps up to 30 ps apart,
+       which with a slice tree's spread breaks the 45 ps top skew limit.
+     - Pads of two sizes and an 8 ps tolerance.
+     - Top register skew at SS and FF in the flat clock report.
+   * - R12-9
+     - medium
+     - The reserve of 15 ps is less than the ECO's leaves (3.7 ps) and the
+       extraction swing (13.7 ps) added together.
+     - The ECO revision's insertion is measured, not assumed, and both
+       revisions are judged against 650 ps.
+     - The flat clock report of the ECO revision.
+   * - R12-10
+     - medium
+     - Hanging the slice pins on the columns moves every slice register
+       earlier against the top's mean, which the lookup port delays count
+       from.
+     - The taps are padded to the slices' mean, so the top's mean follows
+       the slices.
+     - The south lookup windows and flat lookup timing at both corners.
+   * - R12-11
+     - low
+     - The stated rule (every group over 30 flops split) did not match the
+       gate counts, and nothing checked the levels below a gate after the
+       tree was built.
+     - The specification states which groups are split and gives the counts
+       as formulas. The flat clock report fails a gate with more than one
+       buffer level below it.
+     - The flat clock report of both revisions, and its fault case with a
+       buffer level added below one gate.

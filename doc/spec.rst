@@ -724,10 +724,14 @@ sits at the depth of an ungated leaf buffer and its registers arrive with the
 ungated ones. The stage above the gates is sized for their clock pins
 (5.9 fF each).
 
-A group of more than ``GATE_CLONE_BITS`` (30) flops is split over clones of
-its gate. Each clone is an instance of ``lpm_clock_gate`` with the group's
-enable and ``scan_en``, and clocks one contiguous run of 28 to 30 bits, which
-the tree builder reaches with one buffer. The clones are written in the RTL
+The three groups of 236 flops or more (the bank read data register, each
+slice's crossbar register and the update engine's copy) are split over clones
+of their gates, one clone for each run of at most ``GATE_CLONE_BITS`` (30)
+flops. Every other group keeps one gate, since the tree builder reaches 46
+flops or fewer from one gate with one buffer. A slice thus has
+3 x ``CONTEXTS`` + ``RETURN_CLONES`` gates (188) and the top
+``SLICES`` x ``RETURN_CLONES`` + 1 + ``COPY_DATA_CLONES`` + 10 (84). Each clone is an instance of ``lpm_clock_gate`` with the group's
+enable and ``scan_en``, and clocks one contiguous run of 28 to 30 bits. The clones are written in the RTL
 (``RETURN_CLONES`` and ``COPY_DATA_CLONES`` in ``lpm_pkg``), not made in the
 netlist from the placement, because then the simulations, the four-state
 reset check and the equivalence of every netlist with its RTL see each clone
@@ -740,6 +744,16 @@ data clones stand along the slice's south logic band under the
 spine, and the copy clones with the update engine's core side. The enable of
 the clones of one group is one net from one register or one level of logic,
 as for a single gate.
+
+A run of bits is not always a run of places at the top. The crossbar
+registers of the outer slices stand along their lines between the spine's
+middle and the slice, and in the first 1.2 layout (T28) a clone reached
+registers spread over up to 470 um, 50 to 85 ps below its clock pin. Before
+the tree is built, the flow therefore splits every gate whose registers
+spread over more than 50 um into copies by location, each with the gate's
+clock, enable and test enable, among an equal share of the registers. These
+copies are made in the netlist because only the placement shows the spread.
+The equivalence of the final netlist with the RTL covers them.
 
 1.1 had one gate for each of these groups. The tree builder gave each a
 depth-3 tree below the gate (114 to 117 ps at the top, runs/clock_gating.rst,

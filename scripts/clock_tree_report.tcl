@@ -149,53 +149,9 @@ if { [llength $missing] } {
   stop "[llength $missing] loaded nets have no parasitics"
 }
 puts "Every loaded net carries parasitics"
-# Internal latency of a slice view, early and late, for a rising edge at its
-# clock pin with the given slew, from the rise tables of its clock-pin arcs
-proc view_latency { path slew } {
-  set file [open $path]
-  set text [string map {" " "" "\t" "" "\\\n" ""} [read $file]]
-  close $file
-  set found {}
-  foreach side { min max } {
-    set at [string first "timing_type:${side}_clock_tree_path;" $text]
-    if { $at < 0 } {
-      stop "$path has no ${side}_clock_tree_path arc"
-    }
-    if { ![regexp -start $at {cell_rise\(([A-Za-z0-9_]+)\)\{\s*values\("([^"]*)"\)} $text -> template values] } {
-      stop "$path: no rise table in its ${side}_clock_tree_path arc"
-    }
-    set values [split $values ,]
-    if { $template eq "scalar" } {
-      lappend found [lindex $values 0]
-      continue
-    }
-    set at [string first "lu_table_template($template)" $text]
-    if { $at < 0 || ![regexp -start $at {index_1\("([^"]*)"\)} $text -> index] } {
-      stop "$path: no index for the table template $template"
-    }
-    set index [split $index ,]
-    if { [llength $index] != [llength $values] } {
-      stop "$path: the ${side}_clock_tree_path table does not match its template"
-    }
-    # Interpolate at the slew, holding the end values beyond the table
-    set latency [lindex $values end]
-    if { $slew <= [lindex $index 0] } {
-      set latency [lindex $values 0]
-    } else {
-      for { set i 1 } { $i < [llength $index] } { incr i } {
-        set low [lindex $index [expr { $i - 1 }]]
-        set high [lindex $index $i]
-        if { $slew <= $high } {
-          set share [expr { ($slew - $low) / double($high - $low) }]
-          set latency [expr { [lindex $values [expr { $i - 1 }]] * (1 - $share) + [lindex $values $i] * $share }]
-          break
-        }
-      }
-    }
-    lappend found $latency
-  }
-  return $found
-}
+# Internal latency of a slice view, shared with the top's tap balance; a view
+# that cannot be read stops the report
+source [file join [file dirname [file normalize [info script]]] .. flow common view_latency.tcl]
 
 # Rising-edge arrival at every register clock pin of the clock, early and late
 set groups [dict create]
@@ -256,7 +212,10 @@ if { !$flat } {
     lassign $entry name early late
     regexp {^(u_slice_[0-7])/} $name -> slice
     set slew [get_property [get_pins $name] slew_max]
-    lassign [view_latency $::env(SLICE_LIB) $slew] inside_early inside_late
+    if { [catch { view_latency $::env(SLICE_LIB) $slew } latencies] } {
+      stop $latencies
+    }
+    lassign $latencies inside_early inside_late
     if { $inside_late <= 0.0 } {
       fail "the slice view $::env(SLICE_LIB) has no clock tree (latency $inside_late ps)"
     }
@@ -308,6 +267,45 @@ if { [llength $stages] } {
     puts [format "%-20s %7.1f %7.1f  slew %5.1f" $cell [get_property $pin arrival_max_rise] \
       [get_property $pin arrival_min_rise] [get_property $pin slew_max]]
   }
+}
+
+# Levels of clock buffers below each clock gate, at most one at either level
+set gate_level_limit 1
+proc levels_below { pin depth } {
+  set most $depth
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if { [regexp {^(BUF|INV|HB|CKINV)} [get_property $cell ref_name]] } {
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set most [expr { max($most, [levels_below $output [expr { $depth + 1 }]]) }]
+      }
+    }
+  }
+  return $most
+}
+set gate_levels [dict create]
+foreach gate [get_cells -quiet -hierarchical * -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $gate]
+  set level [expr { [regexp {^(u_slice_[0-7])/} $name -> slice] ? "slice" : "top" }]
+  set output [get_pins -quiet -of_objects $gate -filter "direction == output"]
+  if { [llength $output] != 1 } {
+    stop "clock gate $name has [llength $output] outputs"
+  }
+  set depth [levels_below $output 0]
+  dict lappend gate_levels $level $depth
+  if { $depth > $gate_level_limit } {
+    fail "clock gate $name has $depth levels of clock buffers below it (limit $gate_level_limit)"
+  }
+}
+if { ![dict exists $gate_levels top] } {
+  fail "no clock gate found at the top"
+}
+if { $flat && ![dict exists $gate_levels slice] } {
+  fail "no clock gate found in the slices"
+}
+dict for {level depths} $gate_levels {
+  set histogram [lmap count {0 1 2 3 4 5} { llength [lsearch -all -exact $depths $count] }]
+  puts [format "clock gates, %s: %d, with 0 to 5 buffer levels below: %s" $level [llength $depths] [join $histogram " / "]]
 }
 
 # Limits

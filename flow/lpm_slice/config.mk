@@ -67,10 +67,14 @@ export SKIP_REPORT_METRICS = 0
 
 # Clock tree
 # Skew is bounded, or the tree builder spends it on setup. With the bound it
-# also balances the SRAM clock pins against the registers.
+# also balances the SRAM clock pins against the registers. Clusters of up to
+# 40 sinks within 40 um take the tree to six levels; with the builder's own
+# clusters it had seven and reached the registers 22 to 30 ps later (202 to
+# 238 ps, trial of 1.2's slice).
 export LPM_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FLOW_LEVEL)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -sink_clustering_size 40 \
+  -sink_clustering_max_diameter 40 \
   -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_LEVEL)/post_cts.tcl

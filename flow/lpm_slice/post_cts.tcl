@@ -14,11 +14,21 @@ foreach inst [$block getInsts] {
   puts "post_cts.tcl: [$inst getName] clocked from [$net getName] with $registers registers"
 }
 
+# Keep one buffer level below each clock gate
+source $::env(LPM_FLOW_COMMON)/gate_levels.tcl
+flatten_gate_trees
+
 # Read the constraints again, so the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(LPM_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Take the allocation request path to SLVT. In sign-off's extraction its
+# registers, whose leaves the tree builder may put 30 ps after the mean, left
+# the 790 ps budget 7 ps short in LVT.
+source $::env(LPM_FLOW_LEVEL)/request_path.tcl
+request_path_to_slvt
 
 # Repair setup and hold, then legalize the new cells
 repair_timing_helper

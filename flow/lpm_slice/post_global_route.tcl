@@ -11,4 +11,6 @@ set cone_cells [table_cones_to_slvt]
 source $::env(LPM_FLOW_COMMON)/vt_recover.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -global_routing
-recover_slvt 0.31 20 $cone_cells
+source $::env(LPM_FLOW_LEVEL)/request_path.tcl
+set request_cells [request_path_to_slvt]
+recover_slvt 0.31 20 [concat $cone_cells $request_cells]

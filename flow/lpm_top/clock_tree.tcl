@@ -60,6 +60,12 @@ proc add_buffer { name cell x y input } {
   return $output
 }
 
+# Estimate clock wires on M5, where the tap trees are routed, as the slice
+# does. The platform's clock value is about 2.7 times as resistive. Sign-off's
+# extraction gives the wide trunk wires about M6's resistance per um, near
+# M5's (runs/flat_timing.rst).
+set_wire_rc -clock -layer M5
+
 # Find the slice clock pins, by slice number
 set pins [dict create]
 foreach inst [$block getInsts] {
@@ -149,16 +155,20 @@ foreach {side side_x} [list west $west_x east $east_x] {
   }
 }
 
-# A slice view without a clock tree loads its pin with every register of the
-# slice. Drive such a pin from a buffer of its own on the H-tree, outside the
-# tap net, so that the tree builder does not balance the top's registers
-# against that load. A view with a tree goes on the tap net.
+# Each slice clock pin hangs on its column's net, outside every tap net, so
+# that the tree builder cannot hold it back to the latency of the top's
+# registers below the tap. Behind a tap of its own, a slice pin came up to
+# 73 ps after its column's input (run T27); the budget allows 60 ps
+# (doc/spec.rst, Clock structure). The slice's view must carry its clock
+# tree, since a view without one loads its pin with every register.
 set pin_load [get_property [lindex [get_lib_pins */lpm_slice/clk] 0] capacitance]
-set ::lpm_slice_treed [expr { $pin_load < $slice_pin_limit }]
-puts [format "Slice clock pin load %.1f fF: %s" $pin_load \
-  [expr { $::lpm_slice_treed ? "on the tap nets" : "no tree in the view, own buffers" }]]
+if { $pin_load >= $slice_pin_limit } {
+  utl::error FLW 9405 [format "The slice view's clock pin loads %.1f fF: a view without its clock tree cannot hang on a column." $pin_load]
+}
+puts [format "Slice clock pin load %.1f fF: a tree in the view" $pin_load]
 
-# Put one tap at each slice clock pin, just outside the slice halo
+# Put one tap beside each slice clock pin, just outside the slice halo, for
+# the top's registers around it
 set tap_nets [dict create]
 set tap_points [dict create]
 set row_height [expr { [[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu) }]
@@ -171,14 +181,7 @@ dict for {number point} $pins {
     set tap_y [expr { $y + $slice_halo + $row_height }]
   }
   set tap [add_buffer clk_tap_$number $tap_cell $x $tap_y $column_net]
-  set slice_pin [[$block findInst u_slice_$number] findITerm clk]
-  if { $::lpm_slice_treed } {
-    $slice_pin connect $tap
-  } else {
-    set pin_x [expr { $x + 3.0 }]
-    set pin_net [add_buffer clk_pin_$number $htree_cell $pin_x $tap_y $column_net]
-    $slice_pin connect $pin_net
-  }
+  [[$block findInst u_slice_$number] findITerm clk] connect $column_net
   dict set tap_nets $number $tap
   dict set tap_points $number [list $x $tap_y]
 }
@@ -222,6 +225,79 @@ foreach net [concat $trunk_nets $htree_nets] {
 }
 set_net_routing -layers M6-M7 [get_nets {clk_trunk_* clk_htree_*}]
 
+# Split a gate whose registers spread wider than a local tree reaches over
+# copies of it by location, each with the gate's clock, enable and test
+# enable, among its own share of the registers. The crossbar registers of the
+# outer slices stand along their lines over 150 to 470 um, and one gate with
+# one buffer level below it reached them 50 to 85 ps after its clock pin
+# (run T28).
+set gate_span 50.0
+proc split_gate { gate span } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    }
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set pieces [expr { int(ceil(max($width, $height) / $span)) }]
+  if { $pieces < 2 } {
+    return 0
+  }
+  set pieces [expr { min($pieces, [llength $sinks] / 4) }]
+
+  # Cut the registers into runs of equal count along the longer side
+  set axis [expr { $width >= $height ? 1 : 2 }]
+  set sinks [lsort -real -index $axis $sinks]
+  set count [llength $sinks]
+  for { set piece 0 } { $piece < $pieces } { incr piece } {
+    set run [lrange $sinks [expr { $piece * $count / $pieces }] [expr { ($piece + 1) * $count / $pieces - 1 }]]
+    set run_xs [lmap sink $run { lindex $sink 1 }]
+    set run_ys [lmap sink $run { lindex $sink 2 }]
+    set center_x [expr { ([tcl::mathfunc::min {*}$run_xs] + [tcl::mathfunc::max {*}$run_xs]) / 2.0 }]
+    set center_y [expr { ([tcl::mathfunc::min {*}$run_ys] + [tcl::mathfunc::max {*}$run_ys]) / 2.0 }]
+    if { $piece == 0 } {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_at_$piece"]
+      foreach pin { CLK ENA SE } {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$net getName]_at_$piece"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $run {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    $copy setLocation [expr { round($center_x * $dbu) }] [expr { round($center_y * $dbu) }]
+    $copy setPlacementStatus PLACED
+    join_fence $copy $center_x $center_y
+  }
+  puts [format "  %s: %d registers over %.0f x %.0f um, split in %d" [$gate getName] $count $width $height $pieces]
+  return [expr { $pieces - 1 }]
+}
+set copies 0
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL" } {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  incr copies [split_gate $gate $gate_span]
+}
+puts "Clock gates split by location: $copies copies added"
+
 # Legalize the new buffers and keep them where they land
 detailed_placement
 foreach inst [$block getInsts] {
@@ -252,3 +328,8 @@ if { ![regsub {\-clk_nets \{[^\}]*\}} $gated_args "-clk_nets {$gated_nets}" gate
 puts "Clock gates: trees on [llength $gated_nets] gated nets ahead of the tap trees"
 set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis {*}$gated_args
+
+# Keep one buffer level below each gate, before the tap trees count the time
+# behind the gates
+source $::env(LPM_FLOW_COMMON)/gate_levels.tcl
+flatten_gate_trees

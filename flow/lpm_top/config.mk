@@ -42,7 +42,9 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+# Every signal pin at release 1.0's position, placed after the power grid
+# as in 1.0, so that the grid keeps 1.0's straps at the pins
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 
@@ -66,6 +68,8 @@ export CTS_ARGS = -clk_nets {clk_tap_0_out clk_tap_1_out clk_tap_2_out clk_tap_3
   -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export LPM_FLOW_COMMON = $(PROJECT_DIR)/flow/common
+export LPM_SLICE_LIB = $(SLICE_VIEWS)/lpm_slice_slow.lib
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl

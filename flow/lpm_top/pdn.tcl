@@ -19,9 +19,11 @@ add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 
 # Via stacks through M7 carry no M7 strap, and the deck wants V6 and V8 cuts
-# wider apart. Four rows of cuts keep the stack's M6 pads under the deck's
-# 0.64 um limit on an M6 shape's height, which the full 1.6 um crossing broke.
-add_pdn_connect -grid {top} -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
+# wider apart. Two rows of cuts keep the stack's M6 pads 0.168 um tall, under
+# the deck's 0.64 um limit, and leave 5 of the 9 M6 tracks of each gcell
+# above a pad free, where four rows left 2 and global routing overflowed
+# (runs/overflow.rst, trial O8).
+add_pdn_connect -grid {top} -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 2
 add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Slices: M7 straps cross the slices' M6 supply straps and join them to the

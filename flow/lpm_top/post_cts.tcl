@@ -13,14 +13,21 @@ unset_case_analysis [get_ports scan_en]
 set_net_routing -layers M6-M7 [get_nets {clk_trunk_* clk_htree_*}]
 estimate_parasitics -placement
 
-# Late clock arrival below one tap, or nothing. With slices on the taps it
-# is the arrival at the slice's clock pin, since the tree builder has matched
-# each tap's registers to its slice's own tree and every tap has a slice. Else
-# it is the mean over the registers below the tap.
-proc tap_latency { number } {
-  if { $::lpm_slice_treed } {
-    return [get_property [get_pins u_slice_$number/clk] arrival_max_rise]
-  }
+source $::env(LPM_FLOW_COMMON)/view_latency.tcl
+
+# Mean late arrival at the slice's registers: the arrival at its clock pin,
+# which hangs on a column outside every tap net, and the middle of its view's
+# early and late latency at the pin's slew
+proc slice_target { number } {
+  set pin [get_pins u_slice_$number/clk]
+  set arrival [get_property $pin arrival_max_rise]
+  lassign [view_latency $::env(LPM_SLICE_LIB) [get_property $pin slew_max]] early late
+  return [expr { $arrival + ($early + $late) / 2.0 }]
+}
+
+# Mean late arrival at the top's ungated registers below one tap, or nothing;
+# the clock gates, which the tree builder sets one level up, are left out
+proc tap_mean { number } {
   set block [ord::get_db_block]
   set total 0.0
   set count 0
@@ -30,7 +37,8 @@ proc tap_latency { number } {
     }
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if { [$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] } {
+      if { [$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+           && ![string match "ICG*" [$master getName]] } {
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set total [expr { $total + [get_property $pin arrival_max_rise] }]
         incr count
@@ -43,12 +51,17 @@ proc tap_latency { number } {
   return [expr { $total / $count }]
 }
 
-# Balance the taps: each tree below a tap was built alone, so pad the faster
-# taps with buffers right after the tap until their arrival is within half a
-# pad (a pad adds about 30 ps) of the slowest tap's
+# Balance each tap's tree to its slice's own tree: the trees below the taps
+# were built alone and the slices' pins hang on the columns, so pad a tap with
+# buffers right after it until its registers' mean arrival is within 8 ps of
+# its slice registers' mean arrival. A large pad adds about 26 ps and a small
+# one about half that, so the taps end within 16 ps of each other where one
+# size alone left 30 (run T28).
 set pad_cell BUFx16f_ASAP7_75t_R
-set pad_tolerance 15.0
-set pad_limit 8
+set small_pad_cell BUFx4f_ASAP7_75t_R
+set pad_tolerance 8.0
+set small_pad_limit 20.0
+set pad_limit 10
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pads {}
@@ -58,30 +71,29 @@ foreach number {0 1 2 3 4 5 6 7} {
   [$block findInst clk_tap_$number] setDoNotTouch 0
 }
 for { set round 0 } { $round < $pad_limit } { incr round } {
-  set latencies [dict create]
-  foreach number {0 1 2 3 4 5 6 7} {
-    set latency [tap_latency $number]
-    if { $latency ne "" } {
-      dict set latencies $number $latency
-    }
-  }
-  if { $round == 0 } {
-    set slowest [tcl::mathfunc::max {*}[dict values $latencies]]
-  }
+  set figures {}
   set padded 0
-  dict for {number latency} $latencies {
-    if { $slowest - $latency <= $pad_tolerance } {
+  foreach number {0 1 2 3 4 5 6 7} {
+    set mean [tap_mean $number]
+    set target [slice_target $number]
+    if { $mean eq "" } {
+      lappend figures [format "%s:none/%.0f" $number $target]
+      continue
+    }
+    lappend figures [format "%s:%.0f/%.0f" $number $mean $target]
+    if { $target - $mean <= $pad_tolerance } {
       continue
     }
     set tap [$block findInst clk_tap_$number]
     lassign [$tap getLocation] x y
-    lappend pads [insert_buffer -buffer_cell $pad_cell -net clk_tap_${number}_out \
+    set cell [expr { $target - $mean > $small_pad_limit ? $pad_cell : $small_pad_cell }]
+    lappend pads [insert_buffer -buffer_cell $cell -net clk_tap_${number}_out \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
       -buffer_name clk_pad_$number -net_name clk_pad_$number]
     incr padded
   }
-  puts [format "Tap balance, round %d: %s ps, %d taps padded" $round \
-    [join [lmap {number latency} $latencies { format "%s:%.0f" $number $latency }] " "] $padded]
+  puts [format "Tap balance, round %d, registers' mean / slice's mean: %s ps, %d taps padded" $round \
+    [join $figures " "] $padded]
   if { $padded == 0 } {
     break
   }
@@ -95,16 +107,9 @@ if { [llength $pads] } {
 }
 detailed_placement
 
-# Repair setup and hold. A slice view without a clock tree times its ports
-# from a pin that carries every register of the slice, so its hold figures
-# mean nothing and only setup is repaired against it.
+# Repair setup and hold
 estimate_parasitics -placement
-if { $::lpm_slice_treed } {
-  repair_timing_helper
-} else {
-  puts "Slice views have no clock tree: repairing setup only"
-  repair_timing_helper -setup
-}
+repair_timing_helper
 detailed_placement
 check_placement
 
