@@ -78,7 +78,7 @@ LEVEL_SDCS := $(wildcard constraints/$(LEVEL)_*.sdc)
 BLOCK_VIEWS_lpm_top := $(wildcard build/lpm_slice/views/lpm_slice.lef build/lpm_slice/views/lpm_slice_*.lib)
 
 # Level scripts by the stage that reads them; the rest belong to the floorplan and placement
-CTS_SCRIPTS := $(wildcard flow/$(LEVEL)/*cts*.tcl flow/$(LEVEL)/clock*.tcl)
+CTS_SCRIPTS := $(wildcard flow/$(LEVEL)/*cts*.tcl flow/$(LEVEL)/clock*.tcl) flow/common/gate_levels.tcl flow/common/view_latency.tcl
 ROUTE_SCRIPTS := $(wildcard flow/$(LEVEL)/*route*.tcl)
 FINAL_SCRIPTS := $(wildcard flow/$(LEVEL)/final*.tcl flow/$(LEVEL)/layer_rc.tcl)
 VIEW_SCRIPTS := flow/common/write_views.tcl
@@ -88,7 +88,7 @@ PLACE_SCRIPTS := $(filter-out $(CTS_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) $
 
 SYNTH_KEY := $(call content_key,$(RTL_HASHED) $(LEVEL_SDC) $(MACRO_LIBS) tools/synth.tcl flow/common/cell_share.py,\
   $(RTL_IDS) $(SYNTH_PARAMS) $(DONT_USE) $(SLOW_CELL_LIBS) $(THREADS) $(TOOL_VERSIONS))
-FLOORPLAN_KEY := $(call content_key,$(LEVEL_CONFIG) $(LEVEL_SDCS) $(PLACE_SCRIPTS) $(BLOCK_VIEWS_$(LEVEL)),\
+FLOORPLAN_KEY := $(call content_key,$(LEVEL_CONFIG) $(LEVEL_SDCS) $(PLACE_SCRIPTS) $(wildcard flow/$(LEVEL)/*.csv) $(BLOCK_VIEWS_$(LEVEL)),\
   $(SYNTH_KEY) $(DONT_USE) $(THREADS) $(FLOW_HOME))
 PLACE_KEY := $(call content_key,$(LEVEL_CONFIG),$(FLOORPLAN_KEY) place)
 CTS_KEY := $(call content_key,$(CTS_SCRIPTS),$(PLACE_KEY) cts)

@@ -161,7 +161,7 @@ top-clock-report-flat:
 	done; exit $$status
 
 # A DEF with one register cut from its clock must fail the clock report, and
-# so must a missing DEF
+# so must a missing DEF and a DEF with a second buffer level below a gate
 top-clock-report-fault:
 	ODB=$(TOP_BUILD)/lpm_top_$(CLOCK_STAGE).odb DEF=$(TOP_BUILD)/clock_fault.def \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) tests/cases/clock_pin_cut.tcl > $(TOP_BUILD)/clock_fault_def.log 2>&1 \
@@ -172,7 +172,14 @@ top-clock-report-fault:
 	@if $(call CLOCK_REPORT,$(TOP_BUILD)/no_such.def,slow) > $(TOP_BUILD)/clock_missing.rpt 2>&1; then \
 	  echo "clock report passed a missing DEF"; exit 1; fi
 	@grep 'missing input' $(TOP_BUILD)/clock_missing.rpt
-	@echo "clock report failed the cut clock pin and the missing DEF, as it must"
+	ODB=$(TOP_BUILD)/lpm_top_$(CLOCK_STAGE).odb DEF=$(TOP_BUILD)/gate_level_fault.def \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) tests/cases/gate_level_add.tcl > $(TOP_BUILD)/gate_level_fault_def.log 2>&1 \
+	  || (tail -5 $(TOP_BUILD)/gate_level_fault_def.log; exit 1)
+	@if $(call CLOCK_REPORT,$(TOP_BUILD)/gate_level_fault.def,slow) > $(TOP_BUILD)/gate_level_fault.rpt 2>&1; then \
+	  echo "clock report passed a second buffer level below a gate"; exit 1; fi
+	@grep 'levels of clock buffers below it' $(TOP_BUILD)/gate_level_fault.rpt \
+	  || { echo "clock report missed the second buffer level"; exit 1; }
+	@echo "clock report failed the cut clock pin, the missing DEF and the added buffer level, as it must"
 
 # Flat setup and hold in each mode at the slow and fast corners, a session each
 FLAT_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
