@@ -59,19 +59,20 @@ M9 over the whole outline, so route nothing of the chip across it.
 Pins
 ----
 
-The positions below are those of release 1.1's hand-off abstract (run H4
-on R2, layout T27). The pin script
-(``flow/lpm_top/pins.tcl``) keeps each pipeline's pins inside 40 um centred
-over its slice, ``clk`` between 1 and 5 um above the southwest corner and
-every other west pin within the spine (y 261.09 to 400.95 um), so a rebuild
-can move a pin within its region. Against 1.0 (T13), 87 west pins moved
-within the spine's part of the west edge (81 of the 82 APB pins, ``pclk``,
-``rst_n``, ``presetn`` and three ``scan_out`` pins, by up to 19 um); the
-lookup pins, ``clk``, ``scan_en`` and the ``scan_in`` pins stand where they
-stood. Take the final positions from the delivered layout, not from this
-table.
+Every signal pin of ``lpm_top`` stands where release 1.0's hand-off abstract
+(layout T13) put it, on the same layer, and every later release keeps it
+there. This is the block's pin contract: you can floorplan and route against
+1.0's abstract, and a new release does not make you route a pin again.
+``flow/lpm_top/pin_table.csv`` holds the 661 pins' layers and rectangles. It
+was made once from 1.0's abstract by ``scripts/pin_table.py`` (``make
+pin-table``), and the pin script places and fixes each pin from it. The
+hand-off read-back (``make handoff-check``) fails when a pin of a delivered
+abstract is missing, moved or on another layer. Release 1.1 had moved 87 west
+pins (81 APB pins, ``pclk``, ``rst_n``, ``presetn`` and three ``scan_out``)
+by up to 19 um within the west edge; release 1.2 puts them back. The slice's
+own pins are inside the block and may move with its layout.
 
-.. list-table:: Signal pins (T27)
+.. list-table:: Signal pins, from 1.0 on
    :header-rows: 1
 
    * - pins
@@ -114,13 +115,13 @@ table.
      - 82
      - west
      - M4
-     - y 311.148 to 392.844
+     - y 311.244 to 392.844
      - 0.096 and more
    * - ``pclk``, ``rst_n``, ``presetn``, ``scan_en``
      - 4
      - west
      - M4
-     - y 322.764, 319.212, 318.732, 392.460
+     - y 312.300, 332.172, 335.244, 392.460
      -
    * - ``scan_in``, ``scan_out``
      - 19 each

@@ -826,9 +826,11 @@ root span, reaches four column buffers at equal length. Each column net
 drives the clock pins of the two slices of its column directly, outside any
 tap net, and one tap buffer beside each slice clock pin. A tap drives only the
 top's registers and gates around it, through a tree that the tree builder
-makes from the placement. Each tap is then padded with buffers until the mean
-arrival at its registers is within 15 ps of the mean arrival at its slice's
-registers, which the slice's timing view gives below its pin. The top's trees
+makes from the placement. Each tap is then padded with buffers of about
+26 ps while the mean arrival at its registers is more than 13 ps before the
+mean arrival at its slice's registers, which the slice's timing view gives
+below its pin, and the tap buffer then takes the threshold flavor (SLVT, LVT
+or RVT) that brings the two nearest, within about 5 ps. The top's trees
 thus match the slices' own trees, not the gated groups. ``pclk`` has an
 ordinary tree over the west end of the spine.
 

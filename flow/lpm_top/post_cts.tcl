@@ -53,15 +53,13 @@ proc tap_mean { number } {
 
 # Balance each tap's tree to its slice's own tree: the trees below the taps
 # were built alone and the slices' pins hang on the columns, so pad a tap with
-# buffers right after it until its registers' mean arrival is within 8 ps of
-# its slice registers' mean arrival. A large pad adds about 26 ps and a small
-# one about half that, so the taps end within 16 ps of each other where one
-# size alone left 30 (run T28).
+# buffers right after it while its registers' mean arrival is more than half
+# a pad (a pad adds about 26 ps) before its slice registers' mean arrival, then
+# take the tap itself to the threshold flavor that ends nearest. A weak pad
+# that drives the tap's tree added 70 ps where 10 were asked (run T29).
 set pad_cell BUFx16f_ASAP7_75t_R
-set small_pad_cell BUFx4f_ASAP7_75t_R
-set pad_tolerance 8.0
-set small_pad_limit 20.0
-set pad_limit 10
+set pad_tolerance 13.0
+set pad_limit 8
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pads {}
@@ -86,8 +84,7 @@ for { set round 0 } { $round < $pad_limit } { incr round } {
     }
     set tap [$block findInst clk_tap_$number]
     lassign [$tap getLocation] x y
-    set cell [expr { $target - $mean > $small_pad_limit ? $pad_cell : $small_pad_cell }]
-    lappend pads [insert_buffer -buffer_cell $cell -net clk_tap_${number}_out \
+    lappend pads [insert_buffer -buffer_cell $pad_cell -net clk_tap_${number}_out \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
       -buffer_name clk_pad_$number -net_name clk_pad_$number]
     incr padded
@@ -100,8 +97,29 @@ for { set round 0 } { $round < $pad_limit } { incr round } {
   estimate_parasitics -placement
 }
 foreach number {0 1 2 3 4 5 6 7} {
-  [$block findInst clk_tap_$number] setDoNotTouch 1
+  set tap [$block findInst clk_tap_$number]
+  set target [slice_target $number]
+  if { [tap_mean $number] eq "" } {
+    $tap setDoNotTouch 1
+    continue
+  }
+  set best [$tap getMaster]
+  set best_error [expr { abs([tap_mean $number] - $target) }]
+  foreach flavor { L R } {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$tap getMaster] getName] "_ASAP7_75t_$flavor" name
+    $tap swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set error [expr { abs([tap_mean $number] - $target) }]
+    if { $error < $best_error } {
+      set best [$tap getMaster]
+      set best_error $error
+    }
+  }
+  $tap swapMaster $best
+  $tap setDoNotTouch 1
+  puts [format "Tap clk_tap_%d as %s: registers' mean %.1f ps from the slice's" $number [$best getName] $best_error]
 }
+estimate_parasitics -placement
 if { [llength $pads] } {
   set_dont_touch $pads
 }
