@@ -745,15 +745,15 @@ spine, and the copy clones with the update engine's core side. The enable of
 the clones of one group is one net from one register or one level of logic,
 as for a single gate.
 
-A run of bits is not always a run of places at the top. The crossbar
-registers of the outer slices stand along their lines between the spine's
-middle and the slice, and in the first 1.2 layout (T28) a clone reached
-registers spread over up to 470 um, 50 to 85 ps below its clock pin. Before
-the tree is built, the flow therefore splits every gate whose registers
-spread over more than 50 um into copies by location, each with the gate's
-clock, enable and test enable, among an equal share of the registers. These
-copies are made in the netlist because only the placement shows the spread.
-The equivalence of the final netlist with the RTL covers them.
+A run of bits is mostly a run of places at the top as well. In the first 1.2
+layout (T28) the crossbar clones of the outer slices reached registers over
+up to 470 um, because the pins were placed before the power grid and the
+lookup buffers moved; with the pins placed after the grid (T29) the widest
+clone's registers span 58 um. Copies of a gate made in the netlist by
+location (tried in T29) have no partner in the RTL, and the equivalence
+check cannot pair them, so every clone is written in the RTL. Where the tree
+builder still puts two levels below a gate, the flow takes out the first
+level's buffers, so that their loads hang on the gate.
 
 1.1 had one gate for each of these groups. The tree builder gave each a
 depth-3 tree below the gate (114 to 117 ps at the top, runs/clock_gating.rst,

@@ -14,6 +14,9 @@ foreach inst [$block getInsts] {
   puts "post_cts.tcl: [$inst getName] clocked from [$net getName] with $registers registers"
 }
 
+# Hold the input port buffers while repair runs
+source $::env(LPM_FLOW_LEVEL)/port_buffers.tcl
+
 # Keep one buffer level below each clock gate
 source $::env(LPM_FLOW_COMMON)/gate_levels.tcl
 flatten_gate_trees
@@ -31,6 +34,7 @@ source $::env(LPM_FLOW_LEVEL)/request_path.tcl
 request_path_to_slvt
 
 # Repair setup and hold, then legalize the new cells
+port_buffers_held 1
 repair_timing_helper
 detailed_placement
 check_placement
@@ -47,6 +51,7 @@ report_clock_skew
 # hold buffers give, while the same buffers count at the slow corner against
 # the port's 475 ps. An SLVT chain is about 1.7 times slower at the slow corner
 # than at the fast one, against 2.4 times for RVT, so it fits that window.
+port_buffers_held 0
 source $::env(LPM_FLOW_LEVEL)/table_cones.tcl
 table_cones_to_slvt
 
@@ -54,6 +59,7 @@ table_cones_to_slvt
 set slow_buffers [get_lib_cells {*/BUF*_ASAP7_75t_R */BUF*_ASAP7_75t_L */HB*}]
 set_dont_use $slow_buffers
 estimate_parasitics -placement
+port_buffers_held 1
 repair_timing_helper -hold
 unset_dont_use $slow_buffers
 detailed_placement

@@ -4,6 +4,8 @@
 # repair puts RVT buffers there, which slow the south lookup inputs at the
 # slow corner 2.4 times as much as at the fast one (run T21: two of them took
 # 87 ps of lookup7_req_valid's path).
+source $::env(LPM_FLOW_LEVEL)/port_buffers.tcl
+port_buffers_held 0
 source $::env(LPM_FLOW_LEVEL)/table_cones.tcl
 set cone_cells [table_cones_to_slvt]
 

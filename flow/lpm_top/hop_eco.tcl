@@ -2,8 +2,8 @@
 
 # An endpoint that the routed top leaves short of hold at the fast corner,
 # with no cell on its path that the flavor ECO could slow down (a scan hop
-# from one flop straight to the next), gets delay buffers in front of its
-# pin. The new cells are placed beside the pin with every other cell held,
+# from one flop straight to the next, or a port straight into a slice), gets
+# delay buffers in front of its pin. The new cells are placed beside the pin with every other cell held,
 # and only the nets they touch are routed again.
 
 foreach name { ODB SPEF SDC LIBS PLATFORM_DIR } {
@@ -13,6 +13,11 @@ foreach name { ODB SPEF SDC LIBS PLATFORM_DIR } {
 }
 set hold_margin 3.0
 set buffer_cell BUFx2_ASAP7_75t_R
+
+# A slice input reads 4 to 6 ps less hold flat than through the slice's view,
+# so its pin gets a wider margin. Buffers in front of a slice pin come out of
+# setup, which flat timing held at +32.7 ps or more on every path (run T30).
+set slice_margin 8.0
 set buffer_limit 4
 
 # Load the routed top at the fast corner
@@ -29,20 +34,24 @@ set block [ord::get_db_block]
 # Find the register pins short of hold
 set short {}
 foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
-  -sort_by_slack -slack_max $hold_margin] {
+  -sort_by_slack -slack_max $slice_margin] {
   set pin [get_property $end endpoint]
+  set slack [get_property $end slack]
   if { [get_property $pin is_port] } {
     puts "hop_eco: [get_full_name $pin] is a port, left to the flavor ECO"
     continue
   }
   set inst [$block findInst [get_full_name [get_property $pin instance]]]
-  if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
-    puts "hop_eco: [get_full_name $pin] lies in a slice, left alone"
+  if { $inst eq "NULL" } {
+    puts "hop_eco: [get_full_name $pin] has no instance at the top, left alone"
     continue
   }
-  lappend short [list [get_full_name $pin] [get_property $end slack]]
+  set margin [expr { [[$inst getMaster] isBlock] ? $slice_margin : $hold_margin }]
+  if { $slack < $margin } {
+    lappend short [list [get_full_name $pin] $slack $margin]
+  }
 }
-puts "hop_eco: [llength $short] register pins short of $hold_margin ps of hold"
+puts "hop_eco: [llength $short] register and slice pins short of $hold_margin ps of hold ($slice_margin ps at a slice)"
 if { [llength $short] == 0 } {
   # Nothing to mend: the database stays as the flavor ECO saved it
   exit 0
@@ -65,7 +74,7 @@ set dbu [$block getDbUnitsPerMicron]
 set touched {}
 set added 0
 foreach entry $short {
-  lassign $entry pin_name slack
+  lassign $entry pin_name slack margin
   set first [get_nets -of_objects [get_pins $pin_name]]
   lappend touched [get_full_name $first]
   for { set count 0 } { $count < $buffer_limit } { incr count } {
@@ -80,7 +89,7 @@ foreach entry $short {
     }
     set slack [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
     puts [format "hop_eco: %s, %d buffers, hold %.1f ps" $pin_name [expr { $count + 1 }] $slack]
-    if { $slack >= $hold_margin } { break }
+    if { $slack >= $margin } { break }
   }
 }
 
