@@ -381,7 +381,8 @@ runs/release12.rst.
      - medium
      - Padding only by whole 30 ps buffers leaves taps up to 30 ps apart,
        which with a slice tree's spread breaks the 45 ps top skew limit.
-     - Pads of two sizes and an 8 ps tolerance.
+     - Whole pads to within half a pad, then the tap buffer's threshold
+       flavor that ends nearest, within about 5 ps in the flow's estimate.
      - Top register skew at SS and FF in the flat clock report.
    * - R12-9
      - medium

@@ -915,7 +915,7 @@ registers.
      - 0, 520 ps
    * - ``bank_req_*``
      -
-     - 0, 790 ps
+     - 0, 780 ps
    * - ``bank_grant``
      - 20, 700 ps
      -
@@ -949,9 +949,13 @@ top's flat timing of the loop decides.
 The top's allocators are ungated and capture on a tap tree. In 1.1 that tree
 was held back to the gated groups' latency, and the allocators captured 16 to
 22 ps later than 1.2's tree lets them, which gave the loop +19.9 ps at the
-top. 1.2 takes those picoseconds from the slice's side of the loop, the
-request register to ``bank_req_*``, which had +37.7 ps against its output
-budget in 1.1: the budget is 790 ps, 20 ps tighter than 1.1's 770 ps.
+top. 1.2 takes part of those picoseconds from the slice's side of the loop,
+the request register to ``bank_req_*``, which had +37.7 ps against its output
+budget in 1.1. Its registers and their path to the pins are SLVT, and the
+budget is 780 ps, 10 ps tighter than 1.1's 770 ps. At 790 ps the path met by
+2.2 ps in one layout and missed by 1.5 ps in another, since the tree builder
+may clock the request registers up to 30 ps after the slice's mean. The
+top's flat timing of the loop, in both revisions, decides the rest.
 
 The static IR drop of 3% is shared as 1.0% inside the slice and 2.0% in the
 top's grid. The top is fed from VDD and VSS bumps that each repeat every 50 um

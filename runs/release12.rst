@@ -1,0 +1,185 @@
+Release 1.2: clock insertion and pins, runs S11, S12, T28 to T30 and R3
+========================================================================
+
+Release 1.2 is release 1.1 with two things put right: the flat clock
+insertion at the slow corner, 662.2 ps in 1.1 against the limit of 650 ps,
+and the 87 west pins that 1.1 had moved away from 1.0's positions. The RTL
+function, the port traces, the floorplan, the outlines and the ECO's function
+are those of 1.1. The cause of 1.1's insertion is in runs/clock_gating.rst
+(Top T27): the top's gated groups had a depth-3 tree below one gate each, and
+the tree builder held the top's ungated registers back to that latency.
+
+What changed
+------------
+
+- RTL (ff42ab6): the bank read data register of each slice, each slice's
+  crossbar line register and the update engine's copy of the line data are
+  split over clones of their gates, 29 or 30 bits a clone, 188 gates a slice
+  and 84 at the top.
+- Clock tree: at most one level of clock buffers below any gate; each slice
+  clock pin on its H-tree column's net, outside every tap net; each tap padded
+  to its slice's mean register arrival and given the threshold flavor that
+  ends nearest; the slice's tree built in clusters of 40 sinks within 40 um.
+- Slice budget: the allocation request output budget is 790 ps (770 in 1.1),
+  with the request path in SLVT.
+- Pins: every signal pin of the top from a table made once from 1.0's
+  abstract, placed after the power grid as in 1.0.
+- Top supply vias: trial O8, two rows of cuts in the M5-to-M8 stacks.
+
+Slice S11 and the seventh tree level
+------------------------------------
+
+S11 was the first slice of the 1.2 RTL, with 1.1's slice flow. The tree
+builder gave it seven levels, 202.1 to 238.1 ps in the flow (S7 of 1.1:
+178.4 to 210.7 ps), and on sign-off's extraction its request path to
+``bank_req_row[10]`` missed the 790 ps budget by 7.0 ps: its register, a
+``SDFHx2`` in LVT, was clocked 30 ps after the mean. Four trial slices from
+the same RTL, each laid out to its final timing on sign-off's extraction,
+set the two changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against S11
+     - tree in the flow, ps
+     - levels
+     - setup, ps
+   * - budget
+     - request budget 825 ps
+     -
+     -
+     - -10.4 (``bank_req_valid``, after repair to ``SDFHx4`` SLVT)
+   * - request path
+     - budget 770 ps, request path in SLVT
+     - 195.3 to 226.7
+     -
+     -
+   * - clusters 40/40 (S12)
+     - request path in SLVT, clusters of 40 sinks within 40 um
+     - 180.6 to 207.6
+     - 6
+     - +2.2 (``bank_req_row[3]``), hold +14.2
+   * - clusters 40/30
+     - as above, within 30 um
+     - 188.3 to 213.9
+     - 7
+     -
+
+The 825 ps budget cannot be met while the request registers' leaves sit
+after the tree's mean, so the budget stays at 790 ps, 20 ps tighter than
+1.1's. S12 is the 1.2 slice: 422 clock buffers, 393 of them leaves, 2 tracks
+of global-route overflow that detailed routing cleared.
+
+Top T28: slice pins on the columns
+----------------------------------
+
+T28 laid out the top with the slice pins on the column nets and the taps
+padded by whole 26 ps buffers to within 15 ps, on S11. Flat clock report on
+sign-off's extraction::
+
+  insertion 672.3 ps (limit 650), skew across both levels 88.4 ps (limit 120)
+  top register skew 59.9 ps (limit 45)
+  slice clock pin skew 10.5 ps (limit 45)
+
+The columns' inputs came at 381.5 to 389.8 ps and the slice pins at up to
+450.0 ps, 61 ps after them, but S11's tree put its latest pins (the bank's
+SRAM clocks) 222 ps below its pin. The top's registers spread from 584 to
+644 ps: the crossbar clones of the outer slices reached registers over up
+to 470 um, 50 to 85 ps below their gates, and the taps ended up to 30 ps
+apart. Flat timing missed by -20.5 ps of setup on the lookup inputs of
+slices 5 and 6 (the wire from the pin to the port buffer took 59 to 71 ps,
+against 19 to 31 ps in slices 4 and 7) and by -3.5 ps of hold at FF on
+those of slices 0 and 4. The pins had been placed before the power grid,
+which trimmed the grid's stubs near the lookup pins; from T29 they are placed
+after it, as in 1.0.
+
+Top T29 and T30
+---------------
+
+T29 took S12, placed the pins after the grid, padded the taps to within
+13 ps and then chose each tap's flavor, and split every gate whose registers
+spread over more than 50 um into copies by location. With T29's placement
+only the update engine's command gate (26 registers over 58 um) was split.
+The equivalence check could not pair that copy, which the RTL does not have
+(``registers without partner (clock gates)``), so T30 drops the split and
+keeps only the RTL's clones.
+
+Flat clock report of T29 on sign-off's extraction (``make check-clock-flat``)::
+
+  group            pins  earliest    latest    skew
+  top              2770     512.2     606.3    21.2
+  u_slice_1        6429     526.7     632.1    27.9
+  u_slice_7        6429     514.1     618.1    27.9
+  pins                8     380.1     445.6    13.7
+
+  insertion 632.1 ps (limit 650), skew across both levels 45.1 ps (limit 120)
+  insertion 476.5 ps at FF, skew 40.4 ps
+
+The flat timing of T29 passed in both modes (setup +17.0 ps at SS, hold
++2.8 ps at FF), and global routing ended with no overflow.
+
+T30 is T29 without the split. Taps 1 and 5 then ended 16 and 20 ps after
+their slices' mean in the flow's estimate, since their own trees, with the
+crossbar and allocator registers, are deeper than a slice's; no pad can take
+time out. Its flat clock report gave 630.4 ps of insertion at SS and
+475.2 ps at FF, 41.8 ps of skew across both levels and 31.5 ps at the top's
+registers. Flat timing missed hold at FF by up to 6.9 ps on inputs of slices
+0, 1, 4 and 5 that come straight from ports (``scan_in[0]`` and
+``scan_in[8]`` into the slices' first scan flops, ``lookup_req_tag[0]``)
+with +32.7 ps of setup or more on every path. The hold-hop ECO on the
+routed top, which had left slice pins alone, now puts delay buffers in
+front of a slice input below 8 ps of hold (a flat path into a slice reads 4
+to 6 ps less than through the view): 51 buffers, after which the flow's
+final timing gave +3.6 ps of setup and +5.7 ps of hold.
+
+The slice's whole sign-off of S12 (``signoff run signoff/lpm_slice.toml -j
+8``, not a clean rebuild) passed every check but ``electrical``: repair after
+the tree had taken out the port buffer of ``lookup_req_addr[25]``
+(``port_buffers: 1 ports meet logic with no buffer or pad between``). From
+96bbc17 the slice holds its input port buffers while repair runs.
+
+The flow's extraction and sign-off's
+-----------------------------------
+
+The flow's final extraction reads the top's clock much faster than
+sign-off's, mostly on the trunk and the H-tree (R12-4). The same layouts,
+flat, one report with each top SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - extraction
+     - columns' inputs
+     - slice pins, latest
+     - insertion SS / FF
+   * - T28
+     - flow
+     - 320.6 to 325.0
+     - 380.2
+     - 600.8 / 411.4
+   * - T28
+     - sign-off
+     - 381.5 to 389.8
+     - 450.0
+     - 672.3 / 498.9
+   * - T29
+     - flow
+     - up to 324.2
+     - 377.7
+     - 562.9 / 391.1
+   * - T29
+     - sign-off
+     - 377.8 to 389.1
+     - 445.6
+     - 632.1 / 476.5
+
+The difference, 69 to 72 ps at SS, is almost all above the slice pins and
+the taps, on the wide trunk and H-tree wires; below them the two agree
+within a few ps. The flow's tap balance compares a tap's registers with its
+own slice, both below the same column, so the difference cancels there, and
+every insertion figure of this record is judged on sign-off's extraction.
+The flow's estimate of clock wires is taken on M5 from 1.2 on (the
+platform's value is 2.7 times as resistive); the flow's own extraction of the
+trunk was not changed.
