@@ -625,3 +625,61 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 2,056 windows with the default draw
      - :doc:`rebuild11`
+   * - S11
+     - 21f3609
+     - slice
+     - 1.2 RTL, 1.1's slice flow, final timing on sign-off's parasitics
+     - -7.0
+     - -12.8
+     - +16.5
+     - 2
+     - 0
+     - tree 202 to 238 ps, 7 levels
+     - :doc:`release12`
+   * - S12
+     - e14d145
+     - slice
+     - clusters of 40 within 40 um, request path SLVT; whole sign-off
+       (not a clean rebuild): electrical failed on one port buffer
+     - +2.2
+     - 0
+     - +14.2
+     - 2
+     - 0
+     - tree 181 to 208 ps, 6 levels
+     - :doc:`release12`
+   * - T28
+     - 21f3609
+     - top
+     - slice pins on the columns, on S11; flat clock and timing on
+       sign-off's extraction
+     - -20.5 (flat)
+     - -565.9 (flat)
+     - -3.5 (flat)
+     -
+     - 0
+     - insertion 672.3 ps
+     - :doc:`release12`
+   * - T29
+     - e14d145
+     - top
+     - on S12, pins after the grid, taps padded and flavored, gates split
+       by location
+     - +17.0 (flat)
+     - 0
+     - +2.8 (flat)
+     - 0
+     - 0
+     - insertion 632.1 ps
+     - :doc:`release12`
+   * - T30
+     - 8368c21
+     - top
+     - T29 without the split; hold-hop ECO at slice pins
+     - +3.6
+     - 0
+     - +5.7
+     -
+     - 0
+     - insertion 630.4 ps before the hop ECO
+     - :doc:`release12`

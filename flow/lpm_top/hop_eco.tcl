@@ -6,7 +6,7 @@
 # delay buffers in front of its pin. The new cells are placed beside the pin with every other cell held,
 # and only the nets they touch are routed again.
 
-foreach name { ODB SPEF SDC LIBS PLATFORM_DIR } {
+foreach name { ODB SPEF SDC LIBS PLATFORM_DIR SETUP_TABLE } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "hop_eco.tcl: $name is not set"
   }
@@ -15,9 +15,21 @@ set hold_margin 3.0
 set buffer_cell BUFx2_ASAP7_75t_R
 
 # A slice input reads 4 to 6 ps less hold flat than through the slice's view,
-# so its pin gets a wider margin. Buffers in front of a slice pin come out of
-# setup, which flat timing held at +32.7 ps or more on every path (run T30).
+# so its pin gets a wider margin. Each buffer in front of a slice pin takes
+# up to 25 ps of setup at the slow corner, so a pin behind a lookup port gets
+# only as many as the port's setup slack in the flavor ECO's table leaves
+# 5 ps of; buffered blind, the south lookup inputs lost up to 25 ps of setup
+# (first rebuild of 1.2).
 set slice_margin 8.0
+set setup_cost 25.0
+set setup_margin 5.0
+set port_setup [dict create]
+set table [open $::env(SETUP_TABLE)]
+while { [gets $table line] >= 0 } {
+  lassign [split $line "\t"] buffer port flavor slack
+  dict set port_setup $port $flavor [list $buffer $slack]
+}
+close $table
 set buffer_limit 4
 
 # Load the routed top at the fast corner
@@ -46,9 +58,26 @@ foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_pa
     puts "hop_eco: [get_full_name $pin] has no instance at the top, left alone"
     continue
   }
-  set margin [expr { [[$inst getMaster] isBlock] ? $slice_margin : $hold_margin }]
+  set margin $hold_margin
+  set limit $buffer_limit
+  if { [[$inst getMaster] isBlock] } {
+    set margin $slice_margin
+    set start [get_full_name [get_property $end startpoint]]
+    if { [dict exists $port_setup $start] } {
+      set flavor_slacks [dict get $port_setup $start]
+      set buffer [lindex [dict values $flavor_slacks] 0 0]
+      regexp {_ASAP7_75t_([A-Z]+)$} [[[$block findInst $buffer] getMaster] getName] -> flavor
+      set setup [lindex [dict get $flavor_slacks $flavor] 1]
+      set limit [expr { min($buffer_limit, int(floor(($setup - $setup_margin) / $setup_cost))) }]
+      if { $slack < $margin && $limit < 1 } {
+        puts [format "hop_eco: %s, hold %.1f ps, left alone: its port %s has %.1f ps of setup" \
+          [get_full_name $pin] $slack $start $setup]
+        continue
+      }
+    }
+  }
   if { $slack < $margin } {
-    lappend short [list [get_full_name $pin] $slack $margin]
+    lappend short [list [get_full_name $pin] $slack $margin $limit]
   }
 }
 puts "hop_eco: [llength $short] register and slice pins short of $hold_margin ps of hold ($slice_margin ps at a slice)"
@@ -74,10 +103,10 @@ set dbu [$block getDbUnitsPerMicron]
 set touched {}
 set added 0
 foreach entry $short {
-  lassign $entry pin_name slack margin
+  lassign $entry pin_name slack margin limit
   set first [get_nets -of_objects [get_pins $pin_name]]
   lappend touched [get_full_name $first]
-  for { set count 0 } { $count < $buffer_limit } { incr count } {
+  for { set count 0 } { $count < $limit } { incr count } {
     set pin [get_pins $pin_name]
     lassign [[$block findITerm $pin_name] getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
