@@ -183,3 +183,22 @@ every insertion figure of this record is judged on sign-off's extraction.
 The flow's estimate of clock wires is taken on M5 from 1.2 on (the
 platform's value is 2.7 times as resistive); the flow's own extraction of the
 trunk was not changed.
+
+Clean rebuild R3
+----------------
+
+Two first attempts at the clean rebuild were stopped once their layouts
+showed a miss, each before any sign-off verdict:
+
+- At 96bbc17 the slice's final timing on sign-off's extraction missed the
+  790 ps request budget by 1.5 ps (``bank_req_row[3]``; S12 had met it by
+  2.2 ps). From febd11b the budget is 780 ps, and that attempt's slice met
+  every path (setup +9.5 ps, hold +14.7 ps; tree 201.8 to 221.5 ps in the
+  flow, seven levels).
+- At febd11b the hold-hop ECO put 58 buffers in front of slice pins, blind
+  to setup, and the top's final timing missed setup on the south lookup
+  inputs by up to 25.5 ps (``u_slice_6/lookup_req_addr[29]``; 11 endpoints).
+  From 1d32569 a slice pin behind a lookup port gets only as many buffers as
+  the port's setup slack in the flavor ECO's table leaves 5 ps of.
+
+R3 is the clean rebuild of 1d32569.
