@@ -6,7 +6,7 @@
 # delay buffers in front of its pin. The new cells are placed beside the pin with every other cell held,
 # and only the nets they touch are routed again.
 
-foreach name { ODB SPEF SDC LIBS PLATFORM_DIR SETUP_TABLE } {
+foreach name { ODB SPEF SDC LIBS SLOW_LIBS SLOW_SPEF PLATFORM_DIR } {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     error "hop_eco.tcl: $name is not set"
   }
@@ -15,37 +15,41 @@ set hold_margin 3.0
 set buffer_cell BUFx2_ASAP7_75t_R
 
 # A slice input reads 4 to 6 ps less hold flat than through the slice's view,
-# so its pin gets a wider margin. Each buffer in front of a slice pin takes
-# up to 25 ps of setup at the slow corner, so a pin behind a lookup port gets
-# only as many as the port's setup slack in the flavor ECO's table leaves
-# 5 ps of; buffered blind, the south lookup inputs lost up to 25 ps of setup
-# (first rebuild of 1.2).
+# so its pin gets a wider margin. A buffer in front of a slice pin also costs
+# setup, so each goes in only while the pin's setup at the slow corner stays
+# above 7 ps, and one that leaves less is taken out again; buffered blind,
+# the south lookup inputs lost up to 25 ps of setup (first rebuild of 1.2).
 set slice_margin 8.0
-set setup_cost 25.0
-set setup_margin 5.0
-set port_setup [dict create]
-set table [open $::env(SETUP_TABLE)]
-while { [gets $table line] >= 0 } {
-  lassign [split $line "\t"] buffer port flavor slack
-  dict set port_setup $port $flavor [list $buffer $slack]
-}
-close $table
+set setup_margin 7.0
 set buffer_limit 4
 
-# Load the routed top at the fast corner
+# Load the routed top at both corners: hold is judged at the fast one and
+# setup at the slow one
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
 foreach lib $::env(LIBS) {
-  read_liberty $lib
+  read_liberty -corner fast $lib
 }
 read_db $::env(ODB)
-read_spef $::env(SPEF)
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+proc setup_at { pin } {
+  return [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+}
+proc hold_at { pin } {
+  return [get_property [lindex [find_timing_paths -to $pin -path_delay min -corner fast] 0] slack]
+}
+
 # Find the register pins short of hold
 set short {}
-foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 \
   -sort_by_slack -slack_max $slice_margin] {
   set pin [get_property $end endpoint]
   set slack [get_property $end slack]
@@ -58,26 +62,9 @@ foreach end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_pa
     puts "hop_eco: [get_full_name $pin] has no instance at the top, left alone"
     continue
   }
-  set margin $hold_margin
-  set limit $buffer_limit
-  if { [[$inst getMaster] isBlock] } {
-    set margin $slice_margin
-    set start [get_full_name [get_property $end startpoint]]
-    if { [dict exists $port_setup $start] } {
-      set flavor_slacks [dict get $port_setup $start]
-      set buffer [lindex [dict values $flavor_slacks] 0 0]
-      regexp {_ASAP7_75t_([A-Z]+)$} [[[$block findInst $buffer] getMaster] getName] -> flavor
-      set setup [lindex [dict get $flavor_slacks $flavor] 1]
-      set limit [expr { min($buffer_limit, int(floor(($setup - $setup_margin) / $setup_cost))) }]
-      if { $slack < $margin && $limit < 1 } {
-        puts [format "hop_eco: %s, hold %.1f ps, left alone: its port %s has %.1f ps of setup" \
-          [get_full_name $pin] $slack $start $setup]
-        continue
-      }
-    }
-  }
+  set margin [expr { [[$inst getMaster] isBlock] ? $slice_margin : $hold_margin }]
   if { $slack < $margin } {
-    lappend short [list [get_full_name $pin] $slack $margin $limit]
+    lappend short [list [get_full_name $pin] $slack $margin]
   }
 }
 puts "hop_eco: [llength $short] register and slice pins short of $hold_margin ps of hold ($slice_margin ps at a slice)"
@@ -103,21 +90,36 @@ set dbu [$block getDbUnitsPerMicron]
 set touched {}
 set added 0
 foreach entry $short {
-  lassign $entry pin_name slack margin limit
+  lassign $entry pin_name slack margin
   set first [get_nets -of_objects [get_pins $pin_name]]
   lappend touched [get_full_name $first]
-  for { set count 0 } { $count < $limit } { incr count } {
+  for { set count 0 } { $count < $buffer_limit } { incr count } {
     set pin [get_pins $pin_name]
     lassign [[$block findITerm $pin_name] getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
       -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
       -buffer_name hold_hop -net_name hold_hop]
+    set inst [$block findInst [get_full_name $buffer]]
+    set setup [setup_at $pin]
+    if { $setup < $setup_margin } {
+      # Take the buffer out again, its load back on its input net
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      set load [$block findITerm $pin_name]
+      $load disconnect
+      $load connect $input
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      puts [format "hop_eco: %s, buffer %d would leave %.1f ps of setup, left out; hold %.1f ps" \
+        $pin_name [expr { $count + 1 }] $setup [hold_at [get_pins $pin_name]]]
+      break
+    }
     incr added
-    foreach iterm [[$block findInst [get_full_name $buffer]] getITerms] {
+    foreach iterm [$inst getITerms] {
       if { [$iterm getNet] ne "NULL" } { lappend touched [[$iterm getNet] getName] }
     }
-    set slack [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]
-    puts [format "hop_eco: %s, %d buffers, hold %.1f ps" $pin_name [expr { $count + 1 }] $slack]
+    set slack [hold_at $pin]
+    puts [format "hop_eco: %s, %d buffers, hold %.1f ps, setup %.1f ps" $pin_name [expr { $count + 1 }] $slack $setup]
     if { $slack >= $margin } { break }
   }
 }
