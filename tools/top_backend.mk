@@ -99,7 +99,7 @@ top-hold-eco:
 	grep -h '^hold_eco:' $(TOP_BUILD)/hold_eco_slow.log $(TOP_BUILD)/hold_eco_fast.log
 	ODB=$(BACKEND_RESULTS)/6_final.odb SPEF=$(HOLD_ECO_RC)/parasitics/FF.spef SDC=constraints/lpm_top_func.sdc \
 	  LIBS="$(FAST_CELL_LIBS) $(SRAM_LIB) $(SLICE_VIEWS)/lpm_slice_fast.lib" PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SETUP_TABLE=$(TOP_BUILD)/hold_eco_setup.tsv \
+	  SLOW_LIBS="$(SLOW_CELL_LIBS) $(SRAM_LIB) $(SLICE_VIEWS)/lpm_slice_slow.lib" SLOW_SPEF=$(HOLD_ECO_RC)/parasitics/SS.spef \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/lpm_top/hop_eco.tcl > $(TOP_BUILD)/hop_eco.log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/hop_eco.log; exit 1)
 	grep -h '^hop_eco:' $(TOP_BUILD)/hop_eco.log
