@@ -341,7 +341,7 @@ runs/release12.rst.
      - The allocation loop and the ECO lose the late capture clock that gave
        them margin: the top's allocators capture 16 to 22 ps earlier once
        their tap is no longer held back.
-     - The slice's request output budget is 790 ps (770 in 1.1), and the
+     - The slice's request output budget is 780 ps (770 in 1.1), and the
        ECO revision is timed flat on 1.2's clock.
      - Worst setup on the loop at both levels and in the ECO revision,
        against R2's.
@@ -365,8 +365,10 @@ runs/release12.rst.
        still has slack against it; the loop then keeps 1.1's slice side and
        loses the capture shift at the top.
      - The request registers and their path to ``bank_req_*`` are taken to
-       SLVT in the slice, and the loop is judged by flat timing of both
-       revisions, not by the budget.
+       SLVT in the slice. A budget of 825 ps, which forces the ECO's share,
+       missed by 10.4 ps even in SLVT, and 790 ps met or missed by 2 ps
+       between layouts, so the budget is 780 ps and the loop is judged by
+       flat timing of both revisions.
      - Flat setup of the loop at SS on both revisions, against R2's.
    * - R12-7
      - medium
@@ -374,7 +376,9 @@ runs/release12.rst.
        between the levels, not only the allocation ports. The south lookup
        inputs, whose window was 42 ps in 1.1, are the tightest.
      - Each tap is padded to its slice's mean register arrival from the
-       slice's own view, and the lookup windows are measured again.
+       slice's own view, and the lookup windows are measured again. The
+       hold-hop ECO buffers a slice input short of hold only while its setup
+       at SS keeps 7 ps.
      - Flat setup at SS and hold at FF in both modes on every interface,
        and the south lookup windows, on both revisions.
    * - R12-8

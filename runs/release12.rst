@@ -198,7 +198,13 @@ showed a miss, each before any sign-off verdict:
 - At febd11b the hold-hop ECO put 58 buffers in front of slice pins, blind
   to setup, and the top's final timing missed setup on the south lookup
   inputs by up to 25.5 ps (``u_slice_6/lookup_req_addr[29]``; 11 endpoints).
-  From 1d32569 a slice pin behind a lookup port gets only as many buffers as
-  the port's setup slack in the flavor ECO's table leaves 5 ps of.
+  At 1d32569 a slice pin behind a lookup port got only as many buffers as
+  the port's setup slack in the flavor ECO's table left 5 ps of, but that
+  table holds only the ports that the flavor ECO weighs, and the third
+  attempt's top missed in the same way. From 0baa26e the hold-hop ECO times
+  both corners in one session and takes a buffer out again where it would
+  leave less than 7 ps of setup at SS. On T30 it added 51 buffers; its own
+  estimate put the tightest pin at +5.2 ps, and the final timing on
+  sign-off's extraction gave +3.6 ps of setup and +5.7 ps of hold.
 
-R3 is the clean rebuild of 1d32569.
+R3 is the clean rebuild of 0baa26e.
