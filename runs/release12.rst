@@ -208,3 +208,19 @@ showed a miss, each before any sign-off verdict:
   sign-off's extraction gave +3.6 ps of setup and +5.7 ps of hold.
 
 R3 is the clean rebuild of 0baa26e.
+
+R3 started at 02:42 UTC. Its slice is that of the second attempt again
+(setup +9.5 ps, hold +14.7 ps on sign-off's extraction). On its top the
+hold-hop ECO left two south lookup inputs short, because one more buffer
+would have left less than 7 ps of setup::
+
+  hop_eco: u_slice_6/lookup_req_valid, buffer 1 would leave 7.0 ps of setup, left out; hold -10.0 ps
+  hop_eco: u_slice_7/lookup_req_valid, buffer 1 would leave 4.7 ps of setup, left out; hold -7.3 ps
+
+Those inputs' window, setup at SS and hold at FF added, is about 17 to
+20 ps in this layout, against about 42 ps for the narrowest south input of
+each slice in 1.1 (W4), so R3's top cannot meet both, and release 1.2 is not
+marked on it. Why the valid inputs of slices 6 and 7 lost their window was
+not found in this session; the port-window tables of R3 (as in W4) are the
+next step.
+
