@@ -221,6 +221,12 @@ Those inputs' window, setup at SS and hold at FF added, is about 17 to
 20 ps in this layout, against about 42 ps for the narrowest south input of
 each slice in 1.1 (W4), so R3's top cannot meet both, and release 1.2 is not
 marked on it. Why the valid inputs of slices 6 and 7 lost their window was
-not found in this session; the port-window tables of R3 (as in W4) are the
-next step.
+not found in this session. R3's final timing at FF gives their path
+(``lookup6_req_valid``) as the port buffer and two SLVT hold buffers into the
+slice pin, 25 ps after the top's mean clock (405.3 ps), against a slice pin
+clocked at 347.3 ps and a hold requirement of the slice's view at that pin
+of 82.0 ps, which is set by the table SRAMs' enable inside the slice. The
+top's final timing of R3 is -9.5 ps of hold and +2.4 ps of setup. The
+port-window tables of R3 (as in W4), with the table SRAMs' clock against the
+slice's mean in S13, are the next step.
 
