@@ -826,13 +826,33 @@ root span, reaches four column buffers at equal length. Each column net
 drives the clock pins of the two slices of its column directly, outside any
 tap net, and one tap buffer beside each slice clock pin. A tap drives only the
 top's registers and gates around it, through a tree that the tree builder
-makes from the placement. Each tap is then padded with buffers of about
-26 ps while the mean arrival at its registers is more than 13 ps before the
-mean arrival at its slice's registers, which the slice's timing view gives
-below its pin, and the tap buffer then takes the threshold flavor (SLVT, LVT
-or RVT) that brings the two nearest, within about 5 ps. The top's trees
-thus match the slices' own trees, not the gated groups. ``pclk`` has an
-ordinary tree over the west end of the spine.
+makes from the placement. Each tap's target is the mean arrival at its
+slice's registers, which the slice's timing view gives below its pin, plus
+15 ps. The tap is padded with SLVT buffers while the mean arrival at its
+registers is more than 10 ps before the target, and the tap buffer then
+takes the threshold flavor (SLVT, LVT or RVT) that brings the two nearest.
+The top's trees thus follow the slices' own trees, not the gated groups.
+``pclk`` has an ordinary tree over the west end of the spine.
+
+The 15 ps move the top's registers, and with them the reference of the top's
+port budgets, later against the slices' registers: by 13 to 14 ps at both
+corners on sign-off's extraction (T31 against R3), where the top's mean
+still came 12 ps before the slices' at SS, since the flow's estimate of the
+tap trees differs from sign-off's extraction. The south lookup inputs end at
+the slices' table SRAMs, which the slices clock after their own mean. With
+the taps on the slices' mean (R3), these SRAMs came 10 to 19 ps after the
+top's mean at SS and 17 to 26 ps after it at FF (run W5 in
+runs/release12.rst): the top's repair then put hold buffers on these inputs,
+each of which costs about twice its fast delay in setup, and two valid
+inputs were left 7 to 10 ps short of hold with no setup for another buffer.
+A later tap trades hold for setup one for one on these inputs, and gives the
+allocators, which capture the slices' requests on tap trees, the same time
+in setup. The last picoseconds of hold on these inputs are the hold-hop
+ECO's, which tries each buffer in three threshold flavors. In 1.1 the table
+SRAMs came 11 to 22 ps before the top's mean at SS (run W4,
+runs/port_window.rst). The pads are SLVT, as the trees on both sides are, so
+that a pad scales alike at SS and FF; an RVT pad is about twice as slow at
+SS as at FF.
 
 In 1.1 each slice pin hung on its tap's net, behind the tap buffer, and came
 up to 73 ps after its column's input (T27). On the column net it loses the

@@ -12,15 +12,23 @@ foreach name { ODB SPEF SDC LIBS SLOW_LIBS SLOW_SPEF PLATFORM_DIR } {
   }
 }
 set hold_margin 3.0
-set buffer_cell BUFx2_ASAP7_75t_R
+
+# Each buffer is tried in three flavors, the slowest first: RVT adds the most
+# hold, SLVT the least setup for its hold, since an RVT cell is about twice
+# as slow at SS as at FF and an SLVT cell about 1.6 times.
+set buffer_cells { BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL }
 
 # A slice input reads 4 to 6 ps less hold flat than through the slice's view,
 # so its pin gets a wider margin. A buffer in front of a slice pin also costs
-# setup, so each goes in only while the pin's setup at the slow corner stays
-# above 7 ps, and one that leaves less is taken out again; buffered blind,
-# the south lookup inputs lost up to 25 ps of setup (first rebuild of 1.2).
+# setup, so a flavor goes in only where the pin's setup at the slow corner
+# stays above 7 ps, and is taken out again where it leaves less; buffered
+# blind, the south lookup inputs lost up to 25 ps of setup (first rebuild of
+# 1.2). Where no flavor keeps 7 ps and the pin still misses hold, the
+# fastest flavor that keeps setup_floor goes in, so that the pin holds at
+# both corners with less than the margins; the log names each such pin.
 set slice_margin 8.0
 set setup_margin 7.0
+set setup_floor 2.0
 set buffer_limit 4
 
 # Load the routed top at both corners: hold is judged at the fast one and
@@ -89,38 +97,81 @@ global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set touched {}
 set added 0
+
+# Put one buffer of the given cell in front of a pin, beside it
+proc add_hop { pin_name cell } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findITerm $pin_name] getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
+    -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+    -buffer_name hold_hop -net_name hold_hop]
+  return [$block findInst [get_full_name $buffer]]
+}
+
+# Take a buffer out again, its load back on its input net
+proc remove_hop { inst pin_name } {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set load [$block findITerm $pin_name]
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 foreach entry $short {
   lassign $entry pin_name slack margin
   set first [get_nets -of_objects [get_pins $pin_name]]
   lappend touched [get_full_name $first]
   for { set count 0 } { $count < $buffer_limit } { incr count } {
-    set pin [get_pins $pin_name]
-    lassign [[$block findITerm $pin_name] getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
-      -buffer_name hold_hop -net_name hold_hop]
-    set inst [$block findInst [get_full_name $buffer]]
-    set setup [setup_at $pin]
-    if { $setup < $setup_margin } {
-      # Take the buffer out again, its load back on its input net
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm Y] getNet]
-      set load [$block findITerm $pin_name]
-      $load disconnect
-      $load connect $input
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      puts [format "hop_eco: %s, buffer %d would leave %.1f ps of setup, left out; hold %.1f ps" \
-        $pin_name [expr { $count + 1 }] $setup [hold_at [get_pins $pin_name]]]
-      break
+    # The slowest flavor that keeps the setup margin
+    set kept ""
+    set tried {}
+    foreach cell $buffer_cells {
+      set inst [add_hop $pin_name $cell]
+      set setup [setup_at [get_pins $pin_name]]
+      if { $setup >= $setup_margin } {
+        set kept $inst
+        break
+      }
+      lappend tried [format "%s %.1f" [regsub {^BUFx2_ASAP7_75t_} $cell ""] $setup]
+      remove_hop $inst $pin_name
+    }
+    set fallback 0
+    if { $kept eq "" } {
+      set hold [hold_at [get_pins $pin_name]]
+      if { $hold >= 0 } {
+        puts [format "hop_eco: %s, buffer %d would leave less than %.1f ps of setup (%s), left out; hold %.1f ps" \
+          $pin_name [expr { $count + 1 }] $setup_margin [join $tried ", "] $hold]
+        break
+      }
+      # Still short of hold at sign-off's zero: the fastest flavor that keeps the floor
+      foreach cell [lreverse $buffer_cells] {
+        set inst [add_hop $pin_name $cell]
+        set setup [setup_at [get_pins $pin_name]]
+        if { $setup >= $setup_floor } {
+          set kept $inst
+          set fallback 1
+          break
+        }
+        remove_hop $inst $pin_name
+      }
+      if { $kept eq "" } {
+        puts [format "hop_eco: %s, buffer %d would leave less than %.1f ps of setup in every flavor (%s), left out; hold %.1f ps" \
+          $pin_name [expr { $count + 1 }] $setup_floor [join $tried ", "] $hold]
+        break
+      }
     }
     incr added
-    foreach iterm [$inst getITerms] {
+    foreach iterm [$kept getITerms] {
       if { [$iterm getNet] ne "NULL" } { lappend touched [[$iterm getNet] getName] }
     }
-    set slack [hold_at $pin]
-    puts [format "hop_eco: %s, %d buffers, hold %.1f ps, setup %.1f ps" $pin_name [expr { $count + 1 }] $slack $setup]
-    if { $slack >= $margin } { break }
+    set slack [hold_at [get_pins $pin_name]]
+    puts [format "hop_eco: %s, %d buffers, the last %s%s, hold %.1f ps, setup %.1f ps" $pin_name [expr { $count + 1 }] \
+      [[$kept getMaster] getName] [expr { $fallback ? " below the setup margin" : "" }] $slack $setup]
+    if { $slack >= $margin || $fallback } { break }
   }
 }
 

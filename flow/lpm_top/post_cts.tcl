@@ -54,12 +54,25 @@ proc tap_mean { number } {
 # Balance each tap's tree to its slice's own tree: the trees below the taps
 # were built alone and the slices' pins hang on the columns, so pad a tap with
 # buffers right after it while its registers' mean arrival is more than half
-# a pad (a pad adds about 26 ps) before its slice registers' mean arrival, then
-# take the tap itself to the threshold flavor that ends nearest. A weak pad
-# that drives the tap's tree added 70 ps where 10 were asked (run T29).
-set pad_cell BUFx16f_ASAP7_75t_R
-set pad_tolerance 13.0
-set pad_limit 8
+# a pad before the target, then take the tap itself to the threshold flavor
+# that ends nearest. A weak pad that drives the tap's tree added 70 ps where
+# 10 were asked (run T29).
+#
+# The target is the slice registers' mean plus tap_offset. The south lookup
+# inputs, whose budget counts from the top registers' mean, end at the slices'
+# table SRAMs, which came 10 to 19 ps after that mean at SS and 17 to 26 ps
+# after it at FF with the taps on the slices' mean (run W5 on R3). Their hold
+# then took buffers that cost about twice their fast delay in setup, and
+# left up to 10 ps of hold that no buffer could mend. A tap that ends later gives those
+# inputs hold one for one against setup, and gives the allocators, which
+# capture the slices' requests on tap trees, the same in setup.
+# The pads are SLVT, as are the trees on both sides, so that a pad scales
+# alike at SS and FF; an RVT pad took about twice as long at SS as at FF in
+# R3's final timing.
+set pad_cell BUFx16f_ASAP7_75t_SL
+set pad_tolerance 10.0
+set pad_limit 10
+set tap_offset 15.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pads {}
@@ -73,7 +86,7 @@ for { set round 0 } { $round < $pad_limit } { incr round } {
   set padded 0
   foreach number {0 1 2 3 4 5 6 7} {
     set mean [tap_mean $number]
-    set target [slice_target $number]
+    set target [expr { [slice_target $number] + $tap_offset }]
     if { $mean eq "" } {
       lappend figures [format "%s:none/%.0f" $number $target]
       continue
@@ -89,7 +102,7 @@ for { set round 0 } { $round < $pad_limit } { incr round } {
       -buffer_name clk_pad_$number -net_name clk_pad_$number]
     incr padded
   }
-  puts [format "Tap balance, round %d, registers' mean / slice's mean: %s ps, %d taps padded" $round \
+  puts [format "Tap balance, round %d, registers' mean / target: %s ps, %d taps padded" $round \
     [join $figures " "] $padded]
   if { $padded == 0 } {
     break
@@ -98,7 +111,7 @@ for { set round 0 } { $round < $pad_limit } { incr round } {
 }
 foreach number {0 1 2 3 4 5 6 7} {
   set tap [$block findInst clk_tap_$number]
-  set target [slice_target $number]
+  set target [expr { [slice_target $number] + $tap_offset }]
   if { [tap_mean $number] eq "" } {
     $tap setDoNotTouch 1
     continue
@@ -117,7 +130,7 @@ foreach number {0 1 2 3 4 5 6 7} {
   }
   $tap swapMaster $best
   $tap setDoNotTouch 1
-  puts [format "Tap clk_tap_%d as %s: registers' mean %.1f ps from the slice's" $number [$best getName] $best_error]
+  puts [format "Tap clk_tap_%d as %s: registers' mean %.1f ps from the target" $number [$best getName] $best_error]
 }
 estimate_parasitics -placement
 if { [llength $pads] } {
