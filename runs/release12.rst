@@ -230,3 +230,124 @@ top's final timing of R3 is -9.5 ps of hold and +2.4 ps of setup. The
 port-window tables of R3 (as in W4), with the table SRAMs' clock against the
 slice's mean in S13, are the next step.
 
+
+Run W5 on R3
+------------
+
+W5 is W4 (runs/port_window.rst) on R3's layouts: ``scripts/port_window.tcl``
+in OpenSTA, one ``sta -threads 2`` session a corner, on R3's top netlist and
+sign-off's extraction with the slice S13 read flat. R3's build folder had
+written the top's final netlist again after the hold-hop ECO, so the netlist
+lacks the ECO's buffers while the extraction has them: the script's
+parasitics check named ``hold23123/Y`` and was turned into a warning in a
+copy of the script for this run only. The per-input windows of W5 therefore
+leave the ECO's buffers out and are not used; its clock figures do not
+depend on them.
+
+.. list-table:: R3's table SRAM clocks against the mean of the top's 2,770
+   registers, W5
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - top registers' mean arrival
+     - 581.8 ps
+     - 430.1 ps
+   * - table SRAM clocks of slices 4 to 7, from that mean
+     - +9.6 to +18.6 ps
+     - +17.0 to +25.6 ps
+   * - W4 (1.1), the same figure
+     - -11 to -22 ps
+     - -3 to -11 ps
+
+In 1.1 the top's registers came after the table SRAMs; in R3 they come 10
+to 26 ps before them. The lookup inputs' budget counts from the top's mean,
+so their hold at FF starts that much shorter, and the top's repair and the
+hold-hop ECO buy it back with buffers that cost about twice their fast delay
+in setup. A slice view at R3's ``lookup_req_valid`` shows the same shift:
+its setup requirement at SS is 139.9 ps and its hold requirement at FF
+78.1 ps, against 165.2 and 52.3 ps in S12 at the same index, with the same
+sum.
+
+Trials T31 and T32
+------------------
+
+T31 is R3 from the top's clock tree on, in a worktree of bb15d14 whose
+build folder was a copy of R3's, with two changes to the tap balance in
+``flow/lpm_top/post_cts.tcl``: each tap's target is its slice's mean plus
+15 ps, and the pads are ``BUFx16f_ASAP7_75t_SL`` within 10 ps in place of
+RVT ones within 13 ps (an RVT pad took 30.7 ps late at SS and 13.9 ps early
+at FF in R3's final timing). ``make layout LEVEL=lpm_top`` then ran from the
+tree on. T32 is T31 with the hold-hop ECO of 90f5e77, which tries each
+buffer as RVT, LVT and SLVT, slowest first, and keeps the first that leaves
+7 ps of setup, or, where none does and hold still misses, the fastest that
+leaves 2 ps; it ran from the top's final stage on
+(``top-final top-hold-eco top-sta``).
+
+.. list-table:: R3, T31 and T32 on sign-off's extraction, ps
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - T31
+     - T32
+   * - taps padded, pads
+     - 4 taps, RVT
+     - 5 taps, 11 SLVT pads
+     - as T31
+   * - top registers' mean, SS / FF, no derate
+     - 581.8 / 430.1 (W5)
+     - 596.2 / 443.2
+     - as T31
+   * - worst hold before the hold-hop ECO
+     - -10.0 (``u_slice_6/lookup_req_valid``)
+     - -4.5 (``u_slice_7/lookup_req_valid``)
+     - as T31
+   * - final timing, setup at SS
+     - +2.4
+     - +2.5
+     - +2.5
+   * - final timing, hold at FF
+     - -9.5, 4 endpoints
+     - -3.0, 2 endpoints
+     - +2.0
+   * - flat timing, func mode (``make check-flat-timing``)
+     -
+     -
+     - +3.7 setup, +0.8 hold: pass
+   * - flat clock report, SS (``make check-clock-flat``)
+     -
+     -
+     - insertion 650.1, top registers' skew 51.5: fail
+   * - flat clock report, FF
+     -
+     -
+     - insertion 488.8, skew 46.8, top 41.0: pass
+
+T32's hold-hop ECO took the two valid inputs with an SLVT buffer each::
+
+  hop_eco: u_slice_7/lookup_req_valid, 1 buffers, the last BUFx2_ASAP7_75t_SL, hold 3.5 ps, setup 8.9 ps
+  hop_eco: u_slice_6/lookup_req_valid, 1 buffers, the last BUFx2_ASAP7_75t_SL, hold 4.1 ps, setup 8.3 ps
+
+The 15 ps moved the top's mean 14.4 ps later at SS and 13.1 ps later at FF
+on sign-off's extraction; the flow's own estimate had put the taps' means
+1.6 to 5.4 ps from their targets, yet on sign-off's extraction, with no
+derate, the top's mean came 176.6 ps after the slices' clock pins at SS and
+116.2 ps at FF, where the slices' own mean comes 188.5 and 122.8 ps after
+them (S13's extraction): 12 ps before the slices at SS and 7 ps at FF. The top's register skew rose
+to 51.5 ps: the latest top registers are now a response crossbar clone
+group on the tap with four pads (640.5 ps late at SS) and the earliest an
+update copy group (589.1 ps).
+
+T32's flat insertion, 650.1 ps, is set by the slices, not by the top: the
+slices' latest registers come at 646.1 to 650.1 ps, their clock pins at up
+to 451.0 ps, and S13's tree takes the rest (165.5 to 190.0 ps at SS with no
+derate on its own extraction). In T29, on S12, the pins came at up to
+445.6 ps and the slices' latest at 632.1 ps. S13's clock pin loads its
+column with 13.1 fF against S12's 9.6 fF, since S13's root buffer stands
+75 um from the pin against 58 um. Fifteen settings of the slice's tree
+builder on S13's placement (cluster sizes and diameters from 20 to 60,
+level balance, buffer lists, a BUFx24 root, a skew bound of 40, a buffer
+distance of 80 um), each judged on the flow's estimate right after the
+tree, gave no shallower tree than the committed one (197.7 to 222.8 ps).
