@@ -48,11 +48,12 @@ set_output_delay {*}$outside -min 0 [get_ports {lookup_req_ready lookup_rsp_vali
 
 # Allocation loop, request register beside the pins at both ends
 # The grant arrives about 700 ps in, and the top's flat timing of the loop decides.
-# The request's budget is 10 ps tighter than release 1.1's 770 ps, since the
-# top's allocators capture earlier behind 1.2's tap trees. At 790 ps, the
-# full shift, the request path missed by 1.5 ps in one layout and met by
-# 2.2 ps in another, so the top's flat timing of the loop decides the rest.
-set_output_delay {*}$outside -max 780 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
+# The request's budget is 20 ps tighter than release 1.1's 770 ps, the full
+# shift by which the top's allocators capture earlier behind 1.2's tap trees.
+# The request registers' leaf buffer is sized up after the tree
+# (flow/lpm_slice/request_path.tcl), since without it the request missed
+# 790 ps by 1.5 ps (T34). The top's flat timing of the loop decides the rest.
+set_output_delay {*}$outside -max 790 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {bank_req_valid bank_req_bank[*] bank_req_row[*]}]
 set_input_delay {*}$outside -max 700 [get_ports bank_grant]
 set_input_delay {*}$outside -min 20 [get_ports bank_grant]

@@ -341,7 +341,7 @@ runs/release12.rst.
      - The allocation loop and the ECO lose the late capture clock that gave
        them margin: the top's allocators capture 16 to 22 ps earlier once
        their tap is no longer held back.
-     - The slice's request output budget is 780 ps (770 in 1.1), and the
+     - The slice's request output budget is 790 ps (770 in 1.1), and the
        ECO revision is timed flat on 1.2's clock.
      - Worst setup on the loop at both levels and in the ECO revision,
        against R2's.
@@ -367,8 +367,9 @@ runs/release12.rst.
      - The request registers and their path to ``bank_req_*`` are taken to
        SLVT in the slice. A budget of 825 ps, which forces the ECO's share,
        missed by 10.4 ps even in SLVT, and 790 ps met or missed by 2 ps
-       between layouts, so the budget is 780 ps and the loop is judged by
-       flat timing of both revisions.
+       between layouts; the request registers' own leaf buffer is sized up
+       after the tree so that they launch about 10 ps earlier, the budget is
+       790 ps, and the loop is judged by flat timing of both revisions.
      - Flat setup of the loop at SS on both revisions, against R2's.
    * - R12-7
      - medium

@@ -826,33 +826,34 @@ root span, reaches four column buffers at equal length. Each column net
 drives the clock pins of the two slices of its column directly, outside any
 tap net, and one tap buffer beside each slice clock pin. A tap drives only the
 top's registers and gates around it, through a tree that the tree builder
-makes from the placement. Each tap's target is the mean arrival at its
-slice's registers, which the slice's timing view gives below its pin, plus
-15 ps. The tap is padded with SLVT buffers while the mean arrival at its
-registers is more than 10 ps before the target, and the tap buffer then
-takes the threshold flavor (SLVT, LVT or RVT) that brings the two nearest.
-The top's trees thus follow the slices' own trees, not the gated groups.
-``pclk`` has an ordinary tree over the west end of the spine.
+makes from the placement. Each tap is then padded with SLVT buffers of about
+17 ps while the mean arrival at its registers is more than 10 ps before the
+mean arrival at its slice's registers, which the slice's timing view gives
+below its pin, and the tap buffer then takes the threshold flavor (SLVT, LVT
+or RVT) that brings the two nearest. The top's trees thus match the slices'
+own trees, not the gated groups. ``pclk`` has an ordinary tree over the west
+end of the spine.
 
-The 15 ps move the top's registers, and with them the reference of the top's
-port budgets, later against the slices' registers: by 13 to 14 ps at both
-corners on sign-off's extraction (T31 against R3), where the top's mean
-still came 12 ps before the slices' at SS, since the flow's estimate of the
-tap trees differs from sign-off's extraction. The south lookup inputs end at
-the slices' table SRAMs, which the slices clock after their own mean. With
-the taps on the slices' mean (R3), these SRAMs came 10 to 19 ps after the
-top's mean at SS and 17 to 26 ps after it at FF (run W5 in
-runs/release12.rst): the top's repair then put hold buffers on these inputs,
-each of which costs about twice its fast delay in setup, and two valid
-inputs were left 7 to 10 ps short of hold with no setup for another buffer.
-A later tap trades hold for setup one for one on these inputs, and gives the
-allocators, which capture the slices' requests on tap trees, the same time
-in setup. The last picoseconds of hold on these inputs are the hold-hop
-ECO's, which tries each buffer in three threshold flavors. In 1.1 the table
-SRAMs came 11 to 22 ps before the top's mean at SS (run W4,
-runs/port_window.rst). The pads are SLVT, as the trees on both sides are, so
-that a pad scales alike at SS and FF; an RVT pad is about twice as slow at
-SS as at FF.
+The pads are SLVT, as the trees on both sides are, so that a pad scales
+alike at SS and FF. The clean rebuild R3 padded the taps with RVT buffers,
+which take about twice as long at SS as at FF. Balanced at SS, its top
+registers then came further ahead of the slices' table SRAMs at FF than at
+SS (10 to 19 ps at SS, 17 to 26 ps at FF, run W5), so the south lookup
+inputs, whose budget counts from the top's mean and which end at those
+SRAMs, started short of hold, and two of them stayed 7 to 10 ps short with
+no setup left for a buffer. With SLVT pads on the same slice the top closed
+at +6.1 ps of setup and +1.9 ps of hold (T33). A target 15 ps later than the
+slices' mean was tried as well (T31, T32): it bought the same hold but
+raised the top registers' skew to 51.5 ps, and is not kept. The last
+picoseconds of hold on these inputs are the hold-hop ECO's, which tries each
+buffer as RVT, LVT and SLVT.
+
+Behind the taps the gated groups spread more than the ungated registers: in
+T33 the top's registers spread over 46.0 ps at SS, from an update copy group
+at 583.6 ps to a response crossbar group at 629.6 ps, against the limit of
+45 ps at each level. After the taps, each clock gate on ``clk`` therefore
+takes the threshold flavor (SLVT, LVT or RVT) that brings the mean arrival
+at its registers nearest the slices' mean, as the tap buffers do.
 
 In 1.1 each slice pin hung on its tap's net, behind the tap buffer, and came
 up to 73 ps after its column's input (T27). On the column net it loses the
@@ -935,7 +936,7 @@ registers.
      - 0, 520 ps
    * - ``bank_req_*``
      -
-     - 0, 780 ps
+     - 0, 790 ps
    * - ``bank_grant``
      - 20, 700 ps
      -
@@ -972,10 +973,16 @@ was held back to the gated groups' latency, and the allocators captured 16 to
 top. 1.2 takes part of those picoseconds from the slice's side of the loop,
 the request register to ``bank_req_*``, which had +37.7 ps against its output
 budget in 1.1. Its registers and their path to the pins are SLVT, and the
-budget is 780 ps, 10 ps tighter than 1.1's 770 ps. At 790 ps the path met by
-2.2 ps in one layout and missed by 1.5 ps in another, since the tree builder
-may clock the request registers up to 30 ps after the slice's mean. The
-top's flat timing of the loop, in both revisions, decides the rest.
+budget is 790 ps, 20 ps tighter than 1.1's 770 ps, the full shift. The tree
+builder puts the fifteen request registers on one leaf of their own, which
+with a BUFx4f came 36 ps after the slice's mean and left the request to
+``bank_req_row[3]`` 1.5 ps short (T34); after the tree the flow sizes that
+leaf buffer up to a BUFx12f, so that they launch about 10 ps earlier with
+34.5 ps of setup left on the paths into them. At 780 ps the slice's tree
+builder made a tree of seven levels from the placement, whose latest
+register came 12 ps later than the six-level tree at 790 ps (R3 against
+T34). The top's flat timing of the loop, in both revisions, decides the
+rest.
 
 The static IR drop of 3% is shared as 1.0% inside the slice and 2.0% in the
 top's grid. The top is fed from VDD and VSS bumps that each repeat every 50 um

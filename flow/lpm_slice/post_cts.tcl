@@ -21,6 +21,10 @@ source $::env(LPM_FLOW_LEVEL)/port_buffers.tcl
 source $::env(LPM_FLOW_COMMON)/gate_levels.tcl
 flatten_gate_trees
 
+# Clock the allocation request registers from a stronger leaf buffer
+source $::env(LPM_FLOW_LEVEL)/request_path.tcl
+request_leaves_up BUFx12f_ASAP7_75t_SL
+
 # Read the constraints again, so the port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(LPM_SDC)
@@ -30,7 +34,6 @@ estimate_parasitics -placement
 # Take the allocation request path to SLVT. In sign-off's extraction its
 # registers, whose leaves the tree builder may put 30 ps after the mean, left
 # the 790 ps budget 7 ps short in LVT.
-source $::env(LPM_FLOW_LEVEL)/request_path.tcl
 request_path_to_slvt
 
 # Repair setup and hold, then legalize the new cells

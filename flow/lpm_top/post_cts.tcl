@@ -54,25 +54,19 @@ proc tap_mean { number } {
 # Balance each tap's tree to its slice's own tree: the trees below the taps
 # were built alone and the slices' pins hang on the columns, so pad a tap with
 # buffers right after it while its registers' mean arrival is more than half
-# a pad before the target, then take the tap itself to the threshold flavor
-# that ends nearest. A weak pad that drives the tap's tree added 70 ps where
-# 10 were asked (run T29).
+# a pad before its slice registers' mean arrival, then take the tap itself to
+# the threshold flavor that ends nearest. A weak pad that drives the tap's
+# tree added 70 ps where 10 were asked (run T29).
 #
-# The target is the slice registers' mean plus tap_offset. The south lookup
-# inputs, whose budget counts from the top registers' mean, end at the slices'
-# table SRAMs, which came 10 to 19 ps after that mean at SS and 17 to 26 ps
-# after it at FF with the taps on the slices' mean (run W5 on R3). Their hold
-# then took buffers that cost about twice their fast delay in setup, and
-# left up to 10 ps of hold that no buffer could mend. A tap that ends later gives those
-# inputs hold one for one against setup, and gives the allocators, which
-# capture the slices' requests on tap trees, the same in setup.
 # The pads are SLVT, as are the trees on both sides, so that a pad scales
-# alike at SS and FF; an RVT pad took about twice as long at SS as at FF in
-# R3's final timing.
+# alike at SS and FF. An RVT pad took about twice as long at SS as at FF
+# (30.7 ps late against 13.9 ps early in R3's final timing), which put the
+# top's registers further ahead of the slices' table SRAMs at FF than at SS
+# and cost the south lookup inputs their hold (runs/release12.rst, W5 and
+# T33).
 set pad_cell BUFx16f_ASAP7_75t_SL
 set pad_tolerance 10.0
 set pad_limit 10
-set tap_offset 15.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pads {}
@@ -86,7 +80,7 @@ for { set round 0 } { $round < $pad_limit } { incr round } {
   set padded 0
   foreach number {0 1 2 3 4 5 6 7} {
     set mean [tap_mean $number]
-    set target [expr { [slice_target $number] + $tap_offset }]
+    set target [slice_target $number]
     if { $mean eq "" } {
       lappend figures [format "%s:none/%.0f" $number $target]
       continue
@@ -111,7 +105,7 @@ for { set round 0 } { $round < $pad_limit } { incr round } {
 }
 foreach number {0 1 2 3 4 5 6 7} {
   set tap [$block findInst clk_tap_$number]
-  set target [expr { [slice_target $number] + $tap_offset }]
+  set target [slice_target $number]
   if { [tap_mean $number] eq "" } {
     $tap setDoNotTouch 1
     continue
@@ -133,6 +127,81 @@ foreach number {0 1 2 3 4 5 6 7} {
   puts [format "Tap clk_tap_%d as %s: registers' mean %.1f ps from the target" $number [$best getName] $best_error]
 }
 estimate_parasitics -placement
+
+# Mean late arrival at the registers behind a clock gate, on its output net
+# and one buffer level below, or nothing
+proc gate_mean { inst } {
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  foreach iterm [[lindex $nets 0] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$iterm isInputSignal] && [string match BUF* [$master getName]] } {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set total 0.0
+  set count 0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+           && ![string match "ICG*" [$master getName]] } {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set total [expr { $total + [get_property $pin arrival_max_rise] }]
+        incr count
+      }
+    }
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [expr { $total / $count }]
+}
+
+# Each clock gate on clk takes the threshold flavor that brings its
+# registers' mean nearest the slices' mean, as the taps do. Behind the taps
+# the gated groups spread more than the ungated registers: in T33 the top's
+# registers spread over 46.0 ps at SS, from an update copy group at 583.6 ps
+# to a response crossbar group at 629.6 ps.
+set slice_mean [expr { [tcl::mathop::+ {*}[lmap number {0 1 2 3 4 5 6 7} { slice_target $number }]] / 8.0 }]
+set gate_errors {}
+set gates_swapped 0
+foreach inst [$block getInsts] {
+  if { ![string match "ICG*" [[$inst getMaster] getName]] || [string match "u_update_apb.*" [$inst getName]] } {
+    continue
+  }
+  set mean [gate_mean $inst]
+  if { $mean eq "" } {
+    continue
+  }
+  set first [$inst getMaster]
+  set best $first
+  set best_error [expr { abs($mean - $slice_mean) }]
+  foreach flavor { SL L R } {
+    if { ![regsub {_ASAP7_75t_[A-Z]+$} [$first getName] "_ASAP7_75t_$flavor" name] } {
+      continue
+    }
+    set master [[ord::get_db] findMaster $name]
+    if { $master eq "NULL" || $master eq $first } {
+      continue
+    }
+    $inst swapMaster $master
+    estimate_parasitics -placement
+    set error [expr { abs([gate_mean $inst] - $slice_mean) }]
+    if { $error < $best_error } {
+      set best $master
+      set best_error $error
+    }
+  }
+  $inst swapMaster $best
+  if { $best ne $first } {
+    incr gates_swapped
+  }
+  lappend gate_errors [format "%.1f" [expr { [gate_mean $inst] - $slice_mean }]]
+}
+estimate_parasitics -placement
+puts [format "Clock gates on clk: %d, %d given another flavor, their registers' mean from the slices' mean %s to %s ps" \
+  [llength $gate_errors] $gates_swapped [tcl::mathfunc::min {*}$gate_errors] [tcl::mathfunc::max {*}$gate_errors]]
+
 if { [llength $pads] } {
   set_dont_touch $pads
 }
