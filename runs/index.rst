@@ -683,3 +683,80 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - insertion 630.4 ps before the hop ECO
      - :doc:`release12`
+   * - R3 slice (S13)
+     - 0baa26e
+     - slice
+     - clean rebuild of 0baa26e, request budget 780 ps; final timing on sign-off's extraction
+     - +9.5
+     - 0
+     - +14.7
+     - 1
+     - 0
+     - tree 202 to 222 ps, 7 levels
+     - :doc:`release12`
+   * - R3 top
+     - 0baa26e
+     - top
+     - clean rebuild of 0baa26e, RVT tap pads; final timing on sign-off's extraction; two south valid inputs short of hold
+     - +2.4
+     - 0
+     - -9.5
+     -
+     - 0
+     - not released
+     - :doc:`release12`
+   * - T31
+     - bb15d14
+     - top
+     - R3 from the tree on, taps 15 ps after the slices' mean, SLVT pads
+     - +2.5
+     - 0
+     - -3.0
+     -
+     - 0
+     - top registers' mean +14.4 ps at SS
+     - :doc:`release12`
+   * - T32
+     - 90f5e77
+     - top
+     - T31 with the three-flavor hold-hop ECO; flat checks
+     - +2.5
+     - 0
+     - +2.0
+     -
+     - 0
+     - insertion 650.1 ps, top skew 51.5 ps
+     - :doc:`release12`
+   * - T33
+     - 90f5e77
+     - top
+     - T32 with the taps on the slices' mean; flat checks
+     - +6.1
+     - 0
+     - +1.9
+     -
+     - 0
+     - insertion 653.1 ps, top skew 46.0 ps
+     - :doc:`release12`
+   * - T34
+     - 90f5e77
+     - slice
+     - request budget 790 ps; final timing on sign-off's extraction
+     - -1.5
+     - -1.5
+     - +14.2
+     - 3
+     - 0
+     - tree 181 to 208 ps, 6 levels
+     - :doc:`release12`
+   * - S14
+     - 1b80899
+     - slice
+     - T34 with the request registers' leaf buffer sized up
+     - +14.5
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - tree 181 to 208 ps, 6 levels
+     - :doc:`release12`

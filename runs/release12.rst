@@ -140,7 +140,7 @@ the tree had taken out the port buffer of ``lookup_req_addr[25]``
 96bbc17 the slice holds its input port buffers while repair runs.
 
 The flow's extraction and sign-off's
------------------------------------
+------------------------------------
 
 The flow's final extraction reads the top's clock much faster than
 sign-off's, mostly on the trunk and the H-tree (R12-4). The same layouts,
@@ -351,3 +351,84 @@ builder on S13's placement (cluster sizes and diameters from 20 to 60,
 level balance, buffer lists, a BUFx24 root, a skew bound of 40, a buffer
 distance of 80 um), each judged on the flow's estimate right after the
 tree, gave no shallower tree than the committed one (197.7 to 222.8 ps).
+
+Trial T33: SLVT pads on the slices' mean
+----------------------------------------
+
+T33 is T32 with the taps' target back on the slices' mean, the SLVT pads
+and the three-flavor hold-hop ECO kept (``make layout LEVEL=lpm_top`` in the
+same worktree, which placed the top again from its synthesis). Two taps took
+two pads each and two took one. The hold-hop ECO then left every south
+input at +1.2 ps of hold or more, most with an RVT or LVT buffer::
+
+  hop_eco: u_slice_6/lookup_req_valid, 1 buffers, the last BUFx2_ASAP7_75t_R, hold 4.1 ps, setup 7.8 ps
+  hop_eco: u_slice_7/lookup_req_valid, 1 buffers, the last BUFx2_ASAP7_75t_L, hold 5.5 ps, setup 12.1 ps
+
+.. list-table:: T33 on sign-off's extraction
+   :header-rows: 1
+
+   * - check
+     - result
+   * - final timing, setup at SS and hold at FF
+     - +6.1 ps and +1.9 ps
+   * - flat timing, func and shift (``make check-flat-timing``)
+     - +7.6 ps of setup, +2.2 ps of hold: pass
+   * - flat clock report, SS (``make check-clock-flat``)
+     - insertion 653.1 ps, top registers' skew 46.0 ps: fail
+   * - flat clock report, FF
+     - insertion 491.4 ps, skew 50.0 ps, top registers 31.6 ps: pass
+
+With RVT pads (R3) the top's hold missed by 9.5 ps on this slice; with SLVT
+pads and no other change to the tree it holds. The insertion is the
+slices' (S13, seven levels) and the top's register skew is set by two gated
+groups: an update copy group at 583.6 ps and a response crossbar group at
+629.6 ps, late at SS.
+
+Trial T34 and slice S14: the request budget at 790 ps
+-----------------------------------------------------
+
+S13's tree of seven levels is what the tree builder made from the
+placement of the slice at a request budget of 780 ps; at 790 ps (S12, and
+the first rebuild attempt at 96bbc17) it made six. T34 is the slice of
+90f5e77 with the budget at 790 ps in both slice modes, built by
+``make slice`` in a worktree of its own. Its tree reproduced S12's (180.6 to
+207.6 ps in the flow, six levels, 422 buffers), and on sign-off's extraction
+only ``bank_req_row[3]`` missed, by 1.48 ps. The path starts at the request
+register, whose leaf buffer (``clkbuf_leaf_94_clk``, BUFx4f, sixteen sinks,
+fifteen of them the request registers) clocks it at 189.2 ps against the
+mean register's 152.6 ps; the paths into those fifteen registers had
+34.5 ps of setup and 36.9 ps of hold left at SS.
+
+S14 is T34 with that leaf buffer sized to BUFx12f after the tree
+(``request_leaves_up`` in ``flow/lpm_slice/request_path.tcl``, called from
+the slice's ``post_cts.tcl`` before repair), built by ``make slice`` from
+the placement on; the tree builder's tree is the same.
+
+.. list-table:: S13, T34 and S14, the slice's final timing on sign-off's
+   extraction
+   :header-rows: 1
+
+   * - figure
+     - S13 (R3)
+     - T34
+     - S14
+   * - request budget
+     - 780 ps
+     - 790 ps
+     - 790 ps
+   * - tree in the flow, levels
+     - 201.8 to 221.5 ps, 7
+     - 180.6 to 207.6 ps, 6
+     - 180.6 to 207.6 ps, 6
+   * - global-route overflow
+     - 1 track
+     - 3 tracks
+     - none
+   * - setup, func at SS
+     - +9.5 ps
+     - -1.48 ps (``bank_req_row[3]``)
+     - +14.5 ps
+   * - hold, func at FF
+     - +14.7 ps
+     - +14.2 ps
+     - +13.3 ps
