@@ -23,7 +23,7 @@ NAME_RULES = [
     ("fill and decap", "fill", r"^FILLER_", r"^(DECAP|FILLER)"),
     ("tap", "taps", r"^TAP_TAPCELL_ROW_", r"^TAPCELL"),
     ("endcap", "taps", r"^PHY_EDGE_ROW_", r"^TAPCELL"),
-    ("hold buffer", "hold", r"^hold\d+$", r"^(BUF|HB\d)"),
+    ("hold buffer", "hold", r"^hold(_hop)?\d+$", r"^(BUF|HB\d)"),
     ("clock tree buffer", "clock", r"^(clkbuf_|clkload\d+$)", r"^(BUF|INV|CKINV)"),
     ("clock trunk", "clock", r"^clk_(trunk|htree|tap|pad)_", r"^BUF"),
     ("repair buffer", "repeaters", r"^(rebuffer|split|wire|max_length|load_slew)\d+$", REPEATER_MASTER),
