@@ -140,7 +140,11 @@ proc swap_short { block buffers flavors hold_margin setup_margin } {
   close $table
 
   # Give each buffer short of either margin the flavor that leaves the most
-  # of the smaller margin
+  # of the smaller margin. Where no flavor holds both margins, that flavor
+  # still goes in: keeping the routed flavor left a path 10.4 ps short of
+  # setup at SS where SLVT gave +1.0 ps of setup and +9.6 ps of hold (first
+  # attempt at the fourth clean rebuild of 1.2), and two buffers on one path
+  # each read their setup with the other one unchanged.
   set swapped 0
   foreach entry $buffers {
     lassign $entry name port
@@ -163,17 +167,18 @@ proc swap_short { block buffers flavors hold_margin setup_margin } {
       set flavor_setup [dict get $setup $name $flavor]
       puts [format "hold_eco: %s %s hold %.1f ps, setup %.1f ps" $name $flavor $flavor_hold $flavor_setup]
       set spare [expr { min($flavor_hold - $hold_margin, $flavor_setup - $setup_margin) }]
-      if { $spare >= 0 && $spare > $best } {
+      if { $spare > $best } {
         set chosen $flavor
         set best $spare
         set chosen_hold $flavor_hold
         set chosen_setup $flavor_setup
       }
     }
-    if { $chosen eq "" } {
+    if { $best < 0 } {
+      puts [format "hold_eco: %s (%s) no flavor holds both margins, the closest is %s" $name $port $chosen]
+    }
+    if { [flavor_master $master $chosen] eq $master } {
       replace_cell $name $master
-      puts [format "hold_eco: %s (%s) hold %.1f ps, setup %.1f ps, no flavor holds both margins" \
-        $name $port $hold $slow]
       continue
     }
     replace_cell $name [flavor_master $master $chosen]

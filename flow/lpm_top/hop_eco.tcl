@@ -57,7 +57,7 @@ proc hold_at { pin } {
 
 # Find the register pins short of hold
 set short {}
-foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 50 -endpoint_path_count 1 \
+foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
   -sort_by_slack -slack_max $slice_margin] {
   set pin [get_property $end endpoint]
   set slack [get_property $end slack]
