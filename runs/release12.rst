@@ -432,3 +432,37 @@ the placement on; the tree builder's tree is the same.
      - +14.7 ps
      - +14.2 ps
      - +13.3 ps
+
+Trial T36 and the rebuild attempt at 1b80899
+--------------------------------------------
+
+T36 is T33 with each clock gate on ``clk`` given the threshold flavor that
+brings its registers' mean nearest the slices' mean (``post_cts.tcl`` of
+1b80899, run from the top's tree on R3's slice). The gates' registers then
+came within -3.4 to +14.6 ps of the slices' mean in the flow's estimate
+(26 of 74 gates changed flavor), and on sign-off's extraction the top's
+register skew at SS fell from 46.0 to 39.6 ps (33.3 ps at FF). The new
+tree moved the south windows again: ``u_slice_5/lookup_req_valid`` kept
+-1.3 ps of hold, since no flavor of a hold-hop buffer left 2 ps of setup,
+and the final timing gave -1.4 ps of hold (flat -1.6 ps). Insertion on S13
+stayed over the limit (651.4 ps).
+
+A clean rebuild of 1b80899 (S14 and the top with SLVT pads and flavored
+gates) started at 06:25 UTC. Its slice signed off (``SIGNOFF PASS
+lpm_slice: 28 passed``, setup +21.2 ps, hold +13.2 ps, 117.01 mW), and the
+hold-hop ECO left every slice input at +8.6 ps of hold or more. But the
+top's final timing on sign-off's extraction missed setup by 10.4 ps on
+``lookup5_req_addr[31]``, whose path carries two hold buffers and the port
+buffer, all RVT. The lookup-port flavor ECO had weighed each of the two
+hold buffers alone::
+
+  hold_eco: hold24615 SL hold 9.6 ps, setup 1.0 ps
+  hold_eco: hold24615 R hold 12.3 ps, setup -10.4 ps
+  hold_eco: hold24615 (@) hold 12.3 ps, setup -10.4 ps, no flavor holds both margins
+
+Neither flavor alone held its 2 ps setup margin, so both stayed RVT, where
+SLVT for both would have held both margins. From e609d86 the ECO takes the
+flavor that leaves the most of the smaller margin even where that is below
+zero, as its own description said, and the hold-hop ECO, which had stopped
+at the first 50 endpoints short of hold (exactly 50 in that attempt), reads
+every one. The attempt was stopped during the top's sign-off.
