@@ -466,3 +466,34 @@ flavor that leaves the most of the smaller margin even where that is below
 zero, as its own description said, and the hold-hop ECO, which had stopped
 at the first 50 endpoints short of hold (exactly 50 in that attempt), reads
 every one. The attempt was stopped during the top's sign-off.
+
+Trial T38: the port ECOs of e609d86 on that attempt's top
+---------------------------------------------------------
+
+T38 ran the top's final stage, the lookup-port flavor ECO, the hold-hop ECO
+and the final timing of e609d86 on a copy of the stopped attempt's build
+folder, whose slice and routed top are those that a clean rebuild of
+e609d86 makes again, since the two commits differ only in these two ECO
+scripts. The flavor ECO took both hold buffers of ``lookup5_req_addr[31]``
+to SLVT::
+
+  hold_eco: hold24615 (@) no flavor holds both margins, the closest is SL
+  hold_eco: hold22817 (@) no flavor holds both margins, the closest is SL
+  hold_eco: 13 buffers swapped
+  hop_eco: 127 register and slice pins short of 3.0 ps of hold (8.0 ps at a slice)
+  hop_eco: 122 buffers added, 251 nets routed again
+
+.. list-table:: T38 on sign-off's extraction
+   :header-rows: 1
+
+   * - check
+     - result
+   * - final timing, setup at SS and hold at FF
+     - +3.4 ps and +4.1 ps
+   * - flat timing, func and shift
+     - +5.2 ps of setup, +3.7 ps of hold: pass
+   * - flat clock report, SS
+     - insertion 633.8 ps, skew 52.7 ps across both levels, 37.5 ps at the
+       top's registers, 8.6 ps at the slice pins: pass
+   * - flat clock report, FF
+     - insertion 478.2 ps, skew 47.6 ps, top registers 32.1 ps: pass
