@@ -760,3 +760,47 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - tree 181 to 208 ps, 6 levels
      - :doc:`release12`
+   * - T36
+     - 1b80899
+     - top
+     - T33 with each clock gate flavored to the slices' mean; flat checks
+     - +8.1
+     - 0
+     - -1.4
+     -
+     - 0
+     - insertion 651.4 ps, top skew 39.6 ps
+     - :doc:`release12`
+   * - T38
+     - e609d86
+     - top
+     - the port ECOs of e609d86 on the 1b80899 attempt's top; flat checks
+     - +3.4
+     - 0
+     - +4.1
+     - 1
+     - 0
+     - insertion 633.8 ps, top skew 37.5 ps
+     - :doc:`release12`
+   * - R5 slice (S14)
+     - e609d86
+     - slice
+     - clean rebuild of e609d86; whole sign-off PASS
+     - +21.2
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 5,312.5 (cells); release 1.2
+     - :doc:`release12`
+   * - R5 top (T38)
+     - e609d86
+     - top
+     - clean rebuild of e609d86; whole sign-off PASS
+     - +3.3
+     - 0
+     - +3.5
+     - 1
+     - 0
+     - 4,154.5 (cells); release 1.2
+     - :doc:`release12`

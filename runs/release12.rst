@@ -497,3 +497,244 @@ to SLVT::
        top's registers, 8.6 ps at the slice pins: pass
    * - flat clock report, FF
      - insertion 478.2 ps, skew 47.6 ps, top registers 32.1 ps: pass
+
+Clean rebuild R5 and release 1.2
+================================
+
+R5 rebuilt both levels and both revisions of commit e609d86 from a fresh
+clone of main, with ``build`` pointing at an empty folder, by one ``make
+signoff`` with the thread counts pinned in the Makefile. It started at 07:09
+UTC. Its slice repeats S14 and its top T38 line for line (``md5sum`` of
+each final DEF without its ``#`` and date lines); its ECO revision, laid
+into T38 by ``eco/eco.tcl``, is called E38 here.
+
+Verdicts
+--------
+
+::
+
+  lpm_slice: SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  lpm_top: SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  lpm_top_eco: started at 09:50:56, running when this record was written
+
+Each run was started with ``--record`` (the Makefile's default) and wrote
+its figures into the checkout's ``runs/signoff.csv``, whose rows were copied
+into this repository.
+
+Own checks
+----------
+
+.. list-table:: ``make checks`` and ``make eco-checks`` in R5, both exit 0
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - ECO revision
+   * - scan flush
+     - slice (2 chains) and top (19 chains): pass
+     - 19 chains: pass
+   * - flat clock report, SS
+     - insertion 633.8 ps, skew 52.7 ps across both levels, top registers
+       37.5 ps, slice clock pins 8.6 ps: pass
+     - insertion 634.1 ps, skew 52.9 ps, top registers 37.6 ps, slice
+       pins 8.8 ps: pass
+   * - flat clock report, FF
+     - insertion 478.2 ps, skew 47.6 ps, top registers 32.1 ps: pass
+     - insertion 478.3 ps, skew 47.8 ps, top registers 32.3 ps: pass
+   * - flat timing, func and shift
+     - setup +5.2 ps (SS), hold +3.7 ps (FF): pass
+     - setup +3.7 ps (SS), hold +3.3 ps (FF): pass
+   * - four-state reset check, RTL and netlist
+     - 646 core and 58 APB samples, 0 errors; 1,588 gate enables
+       (8 x 188 + 84), none unknown after each reset; fails as it must on
+       a slice netlist with one gate more: pass
+     - the same: pass
+   * - SLVT share, final netlists
+     - slice 30.1%, top 14.4%: pass
+     - top 14.6%: pass
+   * - slice utilization at the floorplan
+     - 62.0%: pass
+     - the same slice
+   * - cells added and moved
+     -
+     - 90 added, 0 moved, at most 300: pass
+
+The insertion budget of doc/spec.rst against R5 at SS, late with derate on
+sign-off's extraction: the columns' inputs come at 384.7 to 391.7 ps
+(budget 390 ps), the slices' clock pins at up to 448.8 ps, 57.1 ps after
+their column's input (budget 60 ps), and the slices' latest registers
+(``u_ingress.input_key[0]``) 185.0 ps below their pin (budget 185 ps); the
+top's latest register is ``u_crossbar.line_data[138]`` at 618.6 ps. The
+insertion, 633.8 ps, leaves 16.2 ps of the 650 ps limit, and the ECO
+revision's leaves took 0.3 ps of it.
+
+Run W6, the south lookup window
+-------------------------------
+
+W6 is W4 on R5's layouts (``scripts/port_window.tcl``, one ``sta -threads
+2`` session a corner, on the top netlist and sign-off's extraction of T38
+and the slice S14 read flat, in the trial worktree whose layouts R5
+repeats). The top registers' mean came at 563.9 ps at SS and 420.4 ps at
+FF; the table SRAMs of the south slices came 11.3 to 29.6 ps after it at SS
+and 11.3 to 27.2 ps at FF, now alike at both corners (R3: 10 to 19 and 17
+to 26 ps).
+
+.. list-table:: Narrowest south input of each slice, W6 against W4 (1.1), ps
+   :header-rows: 1
+
+   * - slice
+     - input
+     - setup
+     - hold
+     - window
+     - window, W4
+   * - 4
+     - ``addr[30]``
+     - +11.3
+     - +9.5
+     - 20.8
+     - 42.2
+   * - 5
+     - ``addr[30]``
+     - +5.2
+     - +7.4
+     - 12.6
+     - 42.6
+   * - 6
+     - ``valid``
+     - +10.4
+     - +15.0
+     - 25.4
+     - 42.3
+   * - 7
+     - ``addr[30]``
+     - +9.3
+     - +11.4
+     - 20.7
+     - 42.3
+
+The window is narrower than 1.1's by 17 to 30 ps. 1.2's slice clock pins
+hang on the columns and the top's registers behind the taps, so the shared
+clock path up to the columns, whose derate the port budget's reference
+register earns no credit for, is the same length, but the table SRAMs come
+11 to 30 ps after the top's mean where in 1.1 they came 11 to 22 ps before
+it, so the inputs start each cycle shorter of hold, and the buffers that buy
+it back cost about 1.7 to 2 times their fast delay in setup. Sign-off's own
+timing of R5's top gives the south lookup inputs +3.3 ps of setup at SS and
++3.5 ps of hold at FF.
+
+Before and after, 1.1 (R2) against 1.2 (R5)
+-------------------------------------------
+
+Both columns come from the clean rebuilds: R2 for 1.1 (runs/rebuild11.rst,
+layouts S10, T27 and E27) and R5 for 1.2 (layouts S14, T38 and E38). Clock
+figures are the own checks' flat clock reports on sign-off's extraction,
+with derate; power is sign-off's power check on the workload run at TT,
+split by ``scripts/power_split.py`` as in runs/clock_gating.rst, the SRAM
+row being the rest of the slice's figure; cells are ``runs/cells.rst``
+(1.1) and ``runs/cells12.rst`` (1.2). Power and every figure of a path
+through an SRAM rest on the SRAMs' typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (R2)
+     - 1.2 (R5)
+   * - H-tree columns' inputs, SS
+     - 389.4 to 389.7 ps
+     - 384.7 to 391.7 ps
+   * - slice clock pins, latest, SS
+     - 462.8 ps, behind the taps
+     - 448.8 ps, on the columns
+   * - below a slice pin / the top's latest register, SS
+     - 184.1 ps / 662.2 ps (``u_alloc_4.after_pointer[3]``)
+     - 185.0 ps / 618.6 ps (``u_crossbar.line_data[138]``)
+   * - insertion, base SS / FF (limit 650 ps)
+     - 662.2 / 497.5 ps
+     - 633.8 / 478.2 ps
+   * - insertion, ECO SS / FF
+     - 665.9 / 497.4 ps
+     - 634.1 / 478.3 ps
+   * - skew across both levels, SS / FF (limit 120 ps)
+     - 50.6 / 46.7 ps
+     - 52.7 / 47.6 ps
+   * - skew of the top's registers, SS / FF (limit 45 ps)
+     - 36.2 / 28.9 ps
+     - 37.5 / 32.1 ps
+   * - clock buffers, slice / top
+     - 351 / 316
+     - 422 / 359
+   * - clock gates, slice / top
+     - 181 / 19
+     - 188 / 84
+   * - hold buffers, slice / top
+     - 3,933 / 993
+     - 4,262 / 538
+   * - power, block
+     - 949.0 mW
+     - 947.7 mW
+   * - power, one slice: SRAMs, registers, clock tree, other logic
+     - 117.2 mW: 109.2, 2.88, 3.11, 2.06
+     - 117.0 mW: 109.2, 2.90, 2.93, 2.00
+   * - power, the top's own cells: registers, clock tree, other logic
+     - 11.10 mW: 2.72, 2.72, 5.67
+     - 11.56 mW: 2.72, 3.39, 5.45
+   * - slice cells synthesized / placed
+     - 25,642 / 37,755
+     - 25,418 / 37,552
+   * - slice placed: logic, repeaters, hold, clock, taps
+     - 25,780 / 5,975 / 3,933 / 351 / 1,716
+     - 25,564 / 5,588 / 4,262 / 422 / 1,716
+   * - top cells synthesized / placed
+     - 15,572 / 62,842
+     - 15,638 / 62,563
+   * - top placed: logic, repeaters, hold, clock, taps
+     - 15,596 / 16,258 / 993 / 316 / 29,679
+     - 15,676 / 16,311 / 538 / 359 / 29,679
+   * - ECO revision cells synthesized / placed
+     - 15,731 / 62,937
+     - 15,866 / 62,653
+   * - slice setup / hold (sign-off)
+     - +21.0 / +10.9 ps
+     - +21.2 / +13.2 ps
+   * - top setup / hold (sign-off)
+     - +17.9 / +10.3 ps
+     - +3.3 / +3.5 ps
+   * - ECO revision setup / hold (sign-off)
+     - +8.1 / +10.2 ps
+     - running
+   * - south lookup window, narrowest input of a slice
+     - 42.2 to 42.6 ps (W4)
+     - 12.6 to 25.4 ps (W6)
+   * - allocation loop at the top, worst setup (sign-off, SS)
+     - +19.9 ps (``u_alloc_1.range_row[10]`` from slice 3)
+     - +81.3 ps (``u_alloc_4.range_row[9]`` from slice 6)
+   * - allocation loop in the ECO revision
+     - +8.1 ps
+     - running
+   * - slice request to ``bank_req_*`` against its budget
+     - +37.7 ps at 770 ps
+     - +34.1 ps at 790 ps (``bank_req_row[3]``)
+   * - SLVT share, slice / top / ECO top (limit 32%)
+     - 29.8% / 10.5% / 10.7%
+     - 30.1% / 14.4% / 14.6%
+   * - lookups per cycle, two-line latency
+     - 3.772, 12 cycles
+     - 3.772, 12 cycles
+
+The block's power in the workload run is 947.7 mW against 949.0 mW in 1.1:
+1.1's power recovery is kept. The slices give back 0.2 mW each; the top's
+own cells take 0.46 mW more, its clock tree 0.67 mW more with 65 more gates
+and the SLVT tap pads, and its other logic 0.22 mW less.
+
+The allocation loop gained at the top, not lost as the plan expected
+(R12-3): the slice's request registers, on their own leaf sized up after
+the tree, launch earlier than in 1.1, while the top's allocators capture on
+the taps; how much each side gave was not split. The slice carries 329 more
+hold buffers than in 1.1, against the plan's hope of fewer; its tree is one
+level shallower and spreads over 25.9 ps at SS, and the cause of the extra
+buffers was not looked into. The top carries 455 fewer, most of them on the south lookup
+inputs, which the flavor and hold-hop ECOs now time on sign-off's
+extraction. The top's SLVT share rose from 10.5% to 14.4% with the SLVT
+pads and flavors and the ECOs' SLVT buffers.
