@@ -508,6 +508,35 @@ UTC. Its slice repeats S14 and its top T38 line for line (``md5sum`` of
 each final DEF without its ``#`` and date lines); its ECO revision, laid
 into T38 by ``eco/eco.tcl``, is called E38 here.
 
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what ran side by side
+     - start
+     - end
+   * - 1
+     - the slice to GDS, its views and its final timing (4 threads)
+     - 07:09
+     - 07:22
+   * - 2
+     - the slice's sign-off (8) beside the top's layout, port ECOs and final
+       timing, then the ECO revision's synthesis and layout (4)
+     - 07:22
+     - 07:53
+   * - 3
+     - the top's sign-off (11) beside the own checks of both revisions (4)
+     - 07:53
+     - 09:50
+   * - 4
+     - the ECO revision's sign-off (15)
+     - 09:50
+     - running at 11:00
+
+The top's sign-off took 117 minutes against R2's 61: beside it ran, by
+hand, the end of the south window run W6 on T38, the layout
+pictures and the hand-off H5, and its DRC alone took 7,024 s.
+
 Verdicts
 --------
 
