@@ -493,8 +493,8 @@ Physical checks
 ---------------
 
 R5's whole sign-off runs passed DRC and LVS on the slice and the base
-revision of 1.2; the ECO revision's run was still running when this
-page was written. The DRC deck checks a random draw of windows:
+revision of 1.2, and on the ECO revision, whose draw of the same 1,206
+windows found 507,704 such markers. The DRC deck checks a random draw of windows:
 the default draw covered 1,206 of the die's 6,030 windows, so about four
 fifths of the block were not checked by it. It found no violation in the
 judged rules, and 507,523 markers in rules that stock ASAP7 blocks also
@@ -539,22 +539,22 @@ finds no free cycle in its first 16. In the workload it is nothing:
      - 12
      - 12
    * - run
-     - R2 ``lpm_top``
-     - R2 ``lpm_top_eco``
+     - R5 ``lpm_top``
+     - R5 ``lpm_top_eco``
 
 No line write in the workload waits 16 cycles, which is why both revisions
 give the same figures. The ECO revision's ``hot_bank`` run, which hammers
-each bank in turn while writing its lines, passed in R2's ``lpm_top_eco``
+each bank in turn while writing its lines, passed in R5's ``lpm_top_eco``
 run, as it did in 1.0's run N1.
 
-Both revisions of release 1.1 are signed off. The clean rebuild R2
-(runs/rebuild11.rst) rebuilt S10, T27 and E27 exactly and gave SIGNOFF PASS
-at ``lpm_slice``, ``lpm_top`` and ``lpm_top_eco``. The ECO revision signs
-off with +8.1 ps of setup and +10.2 ps of hold, a static drop of 0.91%, an
-estimate, and 95 cells added and none moved against a limit of 300. On
-sign-off's extraction its clock reaches the latest register at 665.9 ps
-(slow, over the 650 ps limit, as the base's 662.2 ps) and 497.4 ps (fast),
-with 54.2 ps of skew across both levels (R2's own checks).
+Both revisions of release 1.2 are signed off. The clean rebuild R5
+(runs/release12.rst) built S14, T38 and E38 and gave SIGNOFF PASS at
+``lpm_slice``, ``lpm_top`` and ``lpm_top_eco``. The ECO revision signs off
+with +3.4 ps of setup and +4.0 ps of hold, a static drop of 0.91%, an
+estimate, and 90 cells added and none moved against a limit of 300. On
+sign-off's extraction its clock reaches the latest register at 634.1 ps
+(slow) and 478.3 ps (fast), with 52.9 ps of skew across both levels (R5's
+own checks).
 
 You select a revision by the files that you take:
 

@@ -531,9 +531,9 @@ into T38 by ``eco/eco.tcl``, is called E38 here.
    * - 4
      - the ECO revision's sign-off (15)
      - 09:50
-     - running at 11:00
+     - 11:42
 
-The top's sign-off took 117 minutes against R2's 61: beside it ran, by
+The top's sign-off took 117 minutes and the ECO revision's 112, against R2's 61 and 51: beside it ran, by
 hand, the end of the south window run W6 on T38, the layout
 pictures and the hand-off H5, and its DRC alone took 7,024 s.
 
@@ -544,7 +544,7 @@ Verdicts
 
   lpm_slice: SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   lpm_top: SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-  lpm_top_eco: started at 09:50:56, running when this record was written
+  lpm_top_eco: SIGNOFF PASS lpm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Each run was started with ``--record`` (the Makefile's default) and wrote
 its figures into the checkout's ``runs/signoff.csv``, whose rows were copied
@@ -732,7 +732,7 @@ through an SRAM rest on the SRAMs' typical-only model and are estimates.
      - +3.3 / +3.5 ps
    * - ECO revision setup / hold (sign-off)
      - +8.1 / +10.2 ps
-     - running
+     - +3.4 / +4.0 ps
    * - south lookup window, narrowest input of a slice
      - 42.2 to 42.6 ps (W4)
      - 12.6 to 25.4 ps (W6)
@@ -741,7 +741,7 @@ through an SRAM rest on the SRAMs' typical-only model and are estimates.
      - +81.3 ps (``u_alloc_4.range_row[9]`` from slice 6)
    * - allocation loop in the ECO revision
      - +8.1 ps
-     - running
+     - +74.9 ps (``u_alloc_4.range_row[9]`` from slice 5)
    * - slice request to ``bank_req_*`` against its budget
      - +37.7 ps at 770 ps
      - +34.1 ps at 790 ps (``bank_req_row[3]``)
