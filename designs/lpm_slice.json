@@ -59,7 +59,8 @@
       "+test=apb_errors",
       "+test=mixed",
       "+test=gated_reset",
-      "+test=dense_keys"
+      "+test=dense_keys",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/spec.rst",

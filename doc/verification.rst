@@ -160,6 +160,14 @@ Runs
        another field and another hop. The generator fails unless every
        context of every slice has, for each of the 20 key bits, a compare
        whose hop that bit inverted in the stored key would change
+   * - ``reset_edge``
+     - lookups held on all eight pipelines across six core resets alone of
+       12 to 40 cycles, each begun at another point of the traffic. Each
+       ``lookupP_req_ready`` must be low in the cycle before the first edge
+       of reset state, so that no lookup is transferred at that edge, and
+       every lookup transferred earlier that the reset does not drop returns
+       its result. The generator fails on a model that transfers a lookup at
+       that edge, and the run fails on RTL that does
 
 Other checks
 ------------

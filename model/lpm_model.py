@@ -396,6 +396,11 @@ class Core:
         for index, slice_ in enumerate(slices):
             slice_.edge(edge, offers[index], grants[index], self.xbar[index],
                         table_we, table_spine, update_data)
+        # No slice is ready in the cycle before a reset edge, so that no lookup
+        # is transferred at the edge that takes every slice into reset
+        if self.reset_pipeline[-1] == 0:
+            for slice_ in slices:
+                slice_.ready = 0
 
         # Response crossbar registers
         returned = [False] * SLICES

@@ -5,6 +5,8 @@ module lpm_ingress
 (
   input  logic                    clk,
   input  logic                    reset_n,
+  // The slice's reset port, one edge ahead of reset_n
+  input  logic                    rst_n,
 
   // Lookup request port
   input  logic                    lookup_req_valid,
@@ -66,8 +68,11 @@ module lpm_ingress
   // Both outcomes are formed ahead of the port's valid, which then only selects
   // between them. The transfer's context is marked in use one edge later, from
   // the input register, so the valid fans out to nothing else in this block.
-  assign ready_after_transfer = reset_n && !table_we && (context_freed || other_free);
-  assign ready_after_idle = reset_n && !table_we && (context_freed || any_free);
+  // rst_n low means that the next edge is the slice's first edge of reset
+  // state, so ready is low in the cycle before it and no lookup is transferred
+  // at that edge.
+  assign ready_after_transfer = reset_n && rst_n && !table_we && (context_freed || other_free);
+  assign ready_after_idle = reset_n && rst_n && !table_we && (context_freed || any_free);
 
   // Ready and the input register's valid
   always_ff @(posedge clk) begin

@@ -90,6 +90,7 @@ module lpm_slice
   lpm_ingress u_ingress (
     .clk              (clk),
     .reset_n          (reset_n),
+    .rst_n            (rst_n),
     .lookup_req_valid (lookup_req_valid),
     .lookup_req_key   (lookup_req_addr[KEY_BITS-1:0]),
     .lookup_req_tag   (lookup_req_tag),
