@@ -370,7 +370,8 @@ Resets
 two-flop synchronizer in both clock domains, and every register behind them
 resets synchronously. Hold each reset low for at least four periods of both
 clocks, which is 40 ns with ``pclk`` at 10 ns, and keep both clocks running
-while either reset is low. A shorter pulse can be seen by one domain and
+while either reset is low. Outside resets either clock may stop; transfers
+and commands then wait for it. A shorter pulse can be seen by one domain and
 missed by the other. Drive each reset from a glitch-free source. The wire
 from each reset pin to its first synchronizer stages is bounded to one core
 period (952 ps), with no hold check, and R5 meets it with +887.0 ps
@@ -398,8 +399,9 @@ period (952 ps), with no hold check, and R5 meets it with +887.0 ps
      - Lookups continue.
      - The APB registers return to their reset values and ``apb_pready``
        stays low. A command that the core side had already taken still
-       completes, without DONE, and BUSY reads 1 until it ends. No new
-       command can appear from the reset.
+       completes, without DONE, and BUSY reads 1 until it ends; one that it
+       had not yet taken is dropped. No new command can appear from the
+       reset.
      - The third ``pclk`` edge after the release is first sampled is the
        first that accepts a transfer.
 

@@ -34,9 +34,10 @@ Each pipeline P has its own request and response port on ``clk``.
 A lookup is transferred at an edge at which ``req_valid`` and ``req_ready``
 are both high. ``req_ready`` is a register and does not depend on
 ``req_valid`` in the same cycle, so you may raise ``req_valid`` at any time and
-hold it until the transfer. ``req_ready`` is low while the slice is in reset,
-while all its contexts are in use, and in the cycle before a table write
-changes the slice's copy of the direct table.
+hold it until the transfer. You may also lower ``req_valid``, or change the
+address and tag, before the transfer. ``req_ready`` is low while the slice is
+in reset, while all its 60 contexts are in use, and in the cycle before a
+table write changes the slice's copy of the direct table.
 
 Results carry no backpressure. Each result is presented for exactly one cycle
 and there is exactly one result for each transfer. Results of one pipeline
@@ -161,18 +162,21 @@ When requests meet
        cycle; results already queued go first
    * - two lookups with one tag
      - both are served and both results carry the tag; their order is free
-   * - a command during a core reset
-     - the write completes with ``apb_pslverr`` and has no effect
+   * - a command while STATUS.CORE_RESET is high
+     - the write completes with ``apb_pslverr`` and has no effect; a command
+       accepted before that ends as aborted
    * - a command while BUSY
      - the write completes with ``apb_pslverr`` and has no effect
    * - a core reset while a command is held
      - the command ends as aborted (STATUS.ABORTED, DONE); a table write may
        already have switched the tables, so you must keep the lines of both
        the old and the new chunk and repeat the table write until it ends
-       normally before freeing either
+       normally before freeing either; an aborted line write may or may not
+       have written its line
    * - an APB reset while a command is held
-     - the command completes without setting DONE; BUSY reads 1 until it has
-       ended
+     - a command that the core side has taken completes without setting DONE,
+       and BUSY reads 1 until it has ended; one that it has not yet taken is
+       dropped
    * - an APB access during an APB reset
      - ``apb_pready`` stays low until the APB logic is out of reset, and the
        transfer then completes normally

@@ -335,7 +335,8 @@ Contexts and ready
 ~~~~~~~~~~~~~~~~~~
 
 Each slice owns ``CONTEXTS`` contexts, numbered from 0. ``CONTEXTS`` is a
-constant of the package ``lpm_pkg`` and may be set from 16 to 96. A context
+constant of the package ``lpm_pkg`` and may be set from 16 to 96; it is 60
+in both revisions. A context
 holds the key (address bits 19:0), the tag, the root line, the depth, the
 level (lines already compared), the current line and an old flag. A context
 is in use from its transfer edge up to the edge at which its result loads the
@@ -560,9 +561,11 @@ that edge, the APB side lowers its request and sets STATUS.ABORTED. The second
 case exists because the core reset clears the hold level five ``clk`` edges
 after ``rst_n`` falls, which can reach the APB side at the same ``pclk`` edge
 as CORE_RESET. BUSY then falls with the interrupt. A
-table write that had reached edge W before the reset has switched the tables
-although it ends as aborted. Command writes while the APB side sees the core
-reset fail with ``apb_pslverr``.
+table write whose edge W is at or before e+5 has switched all eight copies of
+the table although it ends as aborted. A line write granted before e+5, so
+that its SRAM write at G+1 is at or before e+5, has written its line; one not
+yet granted has not. Command writes while the APB side sees the core reset
+fail with ``apb_pslverr``.
 
 An APB reset alone returns the APB registers to their reset values and leaves
 lookups running. ``apb_pready`` stays low until the APB logic is out of reset.
@@ -589,7 +592,7 @@ exact on all twelve bits. The register map and the errors are in
 Each accepted command sets an owned flag, which an APB reset clears.
 IRQ_STATUS.DONE is set, and the owned flag cleared, at the first ``pclk`` edge
 that samples BUSY low with the owned flag set, one edge after BUSY falls. A
-set of DONE wins over a write-one-to-clear at the same edge. ``apb_irq`` is a
+command accepted at that edge sets the flag again. A set of DONE wins over a write-one-to-clear at the same edge. ``apb_irq`` is a
 register loaded with DONE AND IRQ_ENABLE.DONE from before the edge.
 
 Clocks, modes and scan
@@ -611,10 +614,12 @@ Clocks, modes and scan
      - 10 ns
      - APB registers, update engine APB side
 
-The clocks are asynchronous. Every crossing goes through a synchronizer or
-carries data qualified by one, with a bounded delay in the constraints. The
-modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz,
-``scan_en`` is 1 and both resets are held inactive.
+The clocks are asynchronous, and ``clk``'s period must not exceed
+``pclk``'s. Every crossing goes through a synchronizer or carries data
+qualified by one, with a bounded delay in the constraints. The modes are
+``func`` and ``shift``. In ``func``, ``scan_en`` is 0 and ``scan_in`` is
+ignored. In ``shift`` both clocks run at 100 MHz, ``scan_en`` is 1 and both
+resets are held inactive.
 
 Registers outside the synchronizers use synchronous resets, because no ASAP7
 scan flop has an asynchronous one. Scan chains are per clock domain and
