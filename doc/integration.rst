@@ -385,14 +385,15 @@ period (952 ps), with no hold check, and R5 meets it with +887.0 ps
      - APB side and update engine
      - after release
    * - ``rst_n`` low
-     - Every ``lookupP_req_ready`` falls five ``clk`` edges after the first
-       edge that samples the reset. Lookups in flight are dropped without a
-       result, including one transferred at the edge at which
-       ``lookupP_req_ready`` falls. The tables in the SRAMs are kept.
+     - Every ``lookupP_req_ready`` falls at the fourth ``clk`` edge after
+       the first edge e that samples the reset, so that no lookup is
+       transferred at e+5, the first edge of reset state. Lookups in flight
+       are dropped without a result. The tables in the SRAMs are kept.
      - STATUS.CORE_RESET rises. A command in progress ends as aborted
        (STATUS.ABORTED and DONE). A COMMAND write fails with
-       ``apb_pslverr``. A table write that had already switched the tables
-       stays switched.
+       ``apb_pslverr`` while STATUS.CORE_RESET is high. A table write that
+       had already switched the tables stays switched, and a line write
+       that had already been granted its bank has written its line.
      - ``lookupP_req_ready`` stays low for five ``clk`` edges after the
        release is first sampled.
    * - ``presetn`` low

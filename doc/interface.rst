@@ -36,8 +36,9 @@ are both high. ``req_ready`` is a register and does not depend on
 ``req_valid`` in the same cycle, so you may raise ``req_valid`` at any time and
 hold it until the transfer. You may also lower ``req_valid``, or change the
 address and tag, before the transfer. ``req_ready`` is low while the slice is
-in reset, while all its 60 contexts are in use, and in the cycle before a
-table write changes the slice's copy of the direct table.
+in reset and in the cycle before its first edge of reset state, while all its
+60 contexts are in use, and in the cycle before a table write changes the
+slice's copy of the direct table.
 
 Results carry no backpressure. Each result is presented for exactly one cycle
 and there is exactly one result for each transfer. Results of one pipeline
@@ -181,20 +182,23 @@ When requests meet
      - ``apb_pready`` stays low until the APB logic is out of reset, and the
        transfer then completes normally
    * - a lookup during a core reset
-     - ``req_ready`` is low from the first edge of reset state and nothing is
-       transferred after it; lookups in flight, including one transferred at
-       that edge, are dropped without a result
+     - ``req_ready`` is low from the cycle before the first edge of reset
+       state, so nothing is transferred at that edge or after it; lookups
+       transferred earlier and still in flight are dropped without a result
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are active low and asynchronous. Hold each low for at
-least four periods of both clocks. A core reset alone drops every lookup in
-flight and keeps ``req_ready`` low for five ``clk`` edges after the release is
-first sampled. The SRAM contents, and so the tables, stay as they were. An APB
-reset alone returns the registers above to their reset values and leaves
-lookups running. The first ``pclk`` edge at which a new transfer can be
-accepted is the third after the release of ``presetn`` is first sampled.
+``rst_n`` and ``presetn`` are active low and asynchronous. Hold each low for
+at least four periods of both clocks. A core reset alone drops every lookup in
+flight. It holds ``req_ready`` low from the cycle before its first edge of
+reset state, the fifth ``clk`` edge after the fall of ``rst_n`` is first
+sampled, until the fifth ``clk`` edge after the release is first sampled, at
+which ``req_ready`` can load 1 again. The SRAM contents, and so the tables,
+stay as they were. An APB reset alone returns the registers above to their
+reset values and leaves lookups running. The first ``pclk`` edge at which a
+new transfer can be accepted is the third after the release of ``presetn`` is
+first sampled.
 
 The staging registers (LINE_ADDR, TABLE_WORD and DATA0 to DATA7) are clock
 gated. A write to one of them lands at the end of its access cycle, so a read

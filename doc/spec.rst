@@ -344,8 +344,9 @@ result register, where it is freed. The transfer at edge t takes the
 lowest-numbered context that is free in S(t-1).
 
 ``lookup_req_ready`` is a register. At edge t it is loaded with 1 exactly when
-the slice is out of reset at t, at least one context is free in S(t), and
-``table_we`` is not sampled high at t (a table write falls on edge t+1).
+the slice is out of reset at t and at t+1 (its ``rst_n`` port is sampled high
+at t), at least one context is free in S(t), and ``table_we`` is not sampled
+high at t (a table write falls on edge t+1).
 
 Direct table
 ~~~~~~~~~~~~
@@ -549,11 +550,13 @@ report.
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
-A core reset alone drops every lookup in flight, including one transferred
-at the first edge of reset state (e+5), which still saw ``lookup_req_ready``
-high. Results sampled up to and including edge e+5 are presented normally.
-From e+5 the reset holds every ``lookup_req_ready`` low and clears the allocators and crossbar pipelines and the
-core side of the update engine, and leaves the SRAM contents as they were.
+A core reset alone drops every lookup in flight. Every
+``lookup_req_ready`` is low from cycle e+4, so that no lookup is transferred
+at e+5, the first edge of reset state, and loads 1 again at the earliest at
+edge e'+5, where e' is the first edge that samples ``rst_n`` high. Results
+sampled up to and including edge e+5 are presented normally. From e+5 the
+reset clears the allocators and crossbar pipelines and the core side of the
+update engine, and leaves the SRAM contents as they were.
 STATUS.CORE_RESET is the inverted second flop of the ``rst_n`` synchronizer on
 ``pclk``. At a ``pclk`` edge that samples CORE_RESET high while BUSY is high,
 or while the end of a command accepted since the last APB reset is detected at
