@@ -12,7 +12,7 @@ SLICE_VIEWS := build/lpm_slice/views
 SLICE_LIB := $(SLICE_VIEWS)/lpm_slice_slow.lib
 
 .PHONY: test cases cases-check function coverage synth place layout views slice top early \
-  check-floorplan check-floorplan-fault check-flow check-flow-fault equivalence picture cells checks handoff \
+  check-floorplan check-floorplan-fault check-floorplan-fault-top check-flow check-flow-fault equivalence picture cells checks handoff \
   signoff-level signoff clean
 
 # Continuous-integration suite
@@ -82,6 +82,10 @@ check-floorplan:
 
 check-floorplan-fault:
 	python3 scripts/check_floorplan.py --level lpm_slice --self-test
+
+# The top's channels between slices, against a slice moved 0.1 um east
+check-floorplan-fault-top:
+	python3 scripts/check_floorplan.py --level lpm_top --self-test --faults macro-gap
 
 # Pin table of the top, which flow/lpm_top/pins.tcl places and the hand-off
 # read-back compares: every signal pin where release 1.0's abstract put it

@@ -805,7 +805,11 @@ Top
 
 The top is 892.242 x 662.04 um, an aspect of 1.35. Slices 0 to 3 form the
 north row from west to east and slices 4 to 7 the south row, at a pitch of
-220.05 um with 12 um channels between them and at the east and west edges.
+219.984 um, the widest on the 0.048 um grid of block origins that leaves at
+most 12 um between neighbours: the channels between slices are 11.976 um
+wide, and the slices stand 12.144 um from the west edge and 12.138 um from
+the east edge. The floorplan check measures the channels between slices as
+placed and fails on one wider than 12 um.
 Slices 0 and 1 are placed R0, 2 and 3 MY, 4 and 5 MX, and 6 and 7 R180, so
 every slice faces its pipeline's edge, its south edge faces the spine, and its
 allocation corner faces the middle of the spine.

@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-FAULTS = ("orientation", "pin-side", "keep-out", "scan", "layer", "utilization")
+FAULTS = ("orientation", "pin-side", "keep-out", "scan", "layer", "utilization", "macro-gap")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -191,6 +191,7 @@ def check_macros(design, sizes, pin_edges, settings, failures):
         if shape[0] < die[0] or shape[1] < die[1] or shape[2] > die[2] or shape[3] > die[3]:
             failures.append(f"macro {name} lies outside the die")
     say(f"{len(macros)} macros, orientations {sorted({v[1][2] for v in macros.values() if v[1]})}")
+    check_macro_gaps(macros, boxes, settings, failures)
 
     # Every pin edge must face another macro's pin edge across a channel
     if not settings.get("CHECK_CHANNEL"):
@@ -214,6 +215,34 @@ def check_macros(design, sizes, pin_edges, settings, failures):
             if partner is None:
                 failures.append(f"the {edge} pin edge of {name} faces no macro across a channel")
     return boxes
+
+
+def check_macro_gaps(macros, boxes, settings, failures):
+    """Channels between neighbouring blocks of one master in a row: at most the
+    width that CHECK_MACRO_GAP gives, as placed"""
+    if not settings.get("CHECK_MACRO_GAP"):
+        say("no CHECK_MACRO_GAP, so the channels between blocks in a row are not measured")
+        return
+    master, most = settings["CHECK_MACRO_GAP"].split()
+    most = float(most)
+    rows = {}
+    for name, (shape, _edges) in boxes.items():
+        if macros[name][0] == master:
+            rows.setdefault((shape[1], shape[3]), []).append((shape[0], shape[2], name))
+    if not rows:
+        failures.append(f"CHECK_MACRO_GAP names {master}, which is not placed")
+        return
+    widest = 0.0
+    for row in rows.values():
+        row.sort()
+        for (_low, high, name), (low, _high, other) in zip(row, row[1:]):
+            gap = low - high
+            widest = max(widest, gap)
+            if gap > most + 1e-6:
+                failures.append(f"the channel between {name} and {other} is {gap:.3f} um, "
+                                f"more than {most:g}")
+    say(f"{sum(len(row) for row in rows.values())} {master} blocks in {len(rows)} rows, "
+        f"widest channel between neighbours {widest:.3f} um (at most {most:g})")
 
 
 def check_keep_outs(design, sizes, boxes, settings, failures):
@@ -407,7 +436,7 @@ def check_scan(design, settings, failures, stitched):
         failures.append(f"{len(scan - chained)} scan flops are in no chain")
 
 
-def inject(design, fault, macro_masters):
+def inject(design, fault, macro_masters, settings):
     """Break the design in memory, to see the check fail."""
     components = design["components"]
     if fault == "orientation":
@@ -427,6 +456,13 @@ def inject(design, fault, macro_masters):
         design["nets"][net] = [c for c in design["nets"][net] if c[1] != "SI"]
     elif fault == "layer":
         design["special_layers"].add("M7")
+    elif fault == "macro-gap":
+        # The east-most block of the lowest row moves 0.1 um further east
+        master = need(settings, "CHECK_MACRO_GAP").split()[0]
+        placed = [(l[1], l[0], n) for n, (m, l) in components.items() if m == master and l]
+        _y, x, name = max(placed, key=lambda item: (-item[0], item[1]))
+        master, location = components[name]
+        components[name] = (master, (location[0] + 0.1, location[1], location[2]))
     elif fault == "utilization":
         for name, (master, location) in list(components.items()):
             if master not in macro_masters:
@@ -480,7 +516,7 @@ def check_stage(settings, sizes, pin_edges, def_file, stage, fault=None):
         pin_edges.update(more_edges)
         say(f"{master} from {view}")
     if fault:
-        inject(design, fault, set(pin_edges))
+        inject(design, fault, set(pin_edges), settings)
     boxes = check_macros(design, sizes, pin_edges, settings, failures)
     check_utilization(design, sizes, boxes, settings, failures, stage)
     check_pins(design, settings, failures, stage)
@@ -503,6 +539,8 @@ def main():
     parser.add_argument("--inject", choices=FAULTS, help="break the input on purpose; the check must then fail")
     parser.add_argument("--self-test", action="store_true",
                         help="break the placed DEF in each way in turn and require every check to fail")
+    parser.add_argument("--faults", nargs="+", choices=FAULTS,
+                        help="the faults that --self-test tries (default: every fault that the level's settings check)")
     args = parser.parse_args()
 
     if args.level or args.self_test:
@@ -525,14 +563,18 @@ def main():
             if check_stage(settings, sizes, pin_edges, def_file, stage):
                 say("FAIL: the unbroken input already fails")
                 return 1
+            faults = args.faults or [fault for fault in FAULTS
+                                     if fault != "macro-gap" or settings.get("CHECK_MACRO_GAP")]
+            for fault in sorted(set(FAULTS) - set(faults)):
+                say(f"fault {fault} not tried at {config}")
             missed = []
-            for fault in FAULTS:
+            for fault in faults:
                 if not check_stage(settings, sizes, pin_edges, def_file, stage, fault):
                     missed.append(fault)
             if missed:
                 say(f"FAIL: no check caught {', '.join(missed)}")
                 return 1
-            say(f"PASS: each of {len(FAULTS)} faults was caught")
+            say(f"PASS: each of {len(faults)} faults was caught")
             return 0
         failures = []
         for def_file, stage in stages:

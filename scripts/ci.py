@@ -49,6 +49,7 @@ PLAN = [
     step("top_early", "make early LEVEL=lpm_top SIGNOFF_THREADS=4", ["top_layout"], threads=4,
          writes=["build/signoff/lpm_top-early"]),
     step("top_floorplan", "make check-floorplan LEVEL=lpm_top", ["top_layout"]),
+    step("top_floorplan_fault", "make check-floorplan-fault-top", ["top_layout"]),
     step("top_flow", "make check-flow LEVEL=lpm_top", ["top_layout"]),
     step("top_flow_fault", "make check-flow-fault LEVEL=lpm_top", ["top_layout"]),
     step("top_equivalence", "make equivalence LEVEL=lpm_top EQ_THREADS=3", ["top_layout"], threads=3,

@@ -81,6 +81,8 @@ export IO_PLACER_V = M5
 # Floorplan check: slices, pins above and below their slices, the rest west
 export CHECK_UTILIZATION = 72 2
 export CHECK_MACRO_ORIENTATIONS = N FN FS S
+# Widest channel between neighbouring slices (requirements: at most 12 um)
+export CHECK_MACRO_GAP = lpm_slice 12
 export CHECK_SUPPLY_LAYER = M9
 export CHECK_PINS = lookup0_*:north:0.10-0.16 lookup1_*:north:0.35-0.41 lookup2_*:north:0.59-0.65 lookup3_*:north:0.84-0.90 lookup4_*:south:0.10-0.16 lookup5_*:south:0.35-0.41 lookup6_*:south:0.59-0.65 lookup7_*:south:0.84-0.90 clk:west:0-0.01 *:west:0.39-0.61
 

@@ -8,6 +8,9 @@ import sys
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+# place_macro puts a block's origin on this grid
+MACRO_GRID = 0.048
+# Widest channel between neighbouring slices
 CHANNEL = 12.0
 EDGE_MARGIN = 6.0
 SPINE_WIRES = 2700
@@ -17,6 +20,14 @@ HORIZONTAL_PITCHES = {"M4": 0.048, "M6": 0.064}
 
 def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def snap_near(value, grid):
+    return round(value / grid) * grid
 
 
 def slice_size(lef_path):
@@ -46,17 +57,25 @@ def main():
     print(f"floorplan.py: spine {spine:.2f} um for {SPINE_WIRES} wires at "
           f"{tracks_per_um:.2f} tracks/um and {SPINE_ROUTE_SHARE:.0%} use")
 
-    # Outline: four slices and five channels across, two rows and the spine up
-    pitch_x = snap_up(width + CHANNEL, SITE_WIDTH)
-    die_width = snap_up(4 * pitch_x + CHANNEL, SITE_WIDTH)
+    # Outline: four slices and five channels of 12 um across, each slice with
+    # its channel rounded up to whole sites, then two rows and the spine up
+    die_width = snap_up(4 * snap_up(width + CHANNEL, SITE_WIDTH) + CHANNEL, SITE_WIDTH)
+    # Slices on the macro grid at the widest pitch that leaves at most CHANNEL
+    # between neighbours, centred across the die
+    pitch_x = snap_down(width + CHANNEL, MACRO_GRID)
+    gap = pitch_x - width
+    x_origin = snap_near((die_width - 4 * width - 3 * gap) / 2, MACRO_GRID)
     # Rows run out to the die edge, so port buffers can stand beside the lookup pins
     south_y = snap_up(EDGE_MARGIN, ROW_HEIGHT)
     spine_low = snap_up(south_y + height, ROW_HEIGHT)
     north_y = spine_low + spine
     die_height = snap_up(north_y + height, ROW_HEIGHT) + south_y
-    x_origin = snap_up(CHANNEL, SITE_WIDTH)
+    east = die_width - x_origin - 3 * pitch_x - width
     print(f"floorplan.py: die {die_width:.3f} x {die_height:.3f} um, "
-          f"aspect {die_width / die_height:.2f}, slice pitch {pitch_x:.3f} um")
+          f"aspect {die_width / die_height:.2f}, slice pitch {pitch_x:.3f} um, "
+          f"{gap:.3f} um between slices, {x_origin:.3f} and {east:.3f} um to the west and east edges")
+    if gap > CHANNEL + 1e-6 or x_origin < CHANNEL - 1e-6 or east < CHANNEL - 1e-6:
+        sys.exit("floorplan.py: the slices do not fit the outline with these channels")
 
     # Slices 0-3 north row, 4-7 south row, both west to east
     orientations = ["R0", "R0", "MY", "MY", "MX", "MX", "R180", "R180"]
