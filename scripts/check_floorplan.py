@@ -569,7 +569,11 @@ def main():
                 say(f"fault {fault} not tried at {config}")
             missed = []
             for fault in faults:
-                if not check_stage(settings, sizes, pin_edges, def_file, stage, fault):
+                failures = check_stage(settings, sizes, pin_edges, def_file, stage, fault)
+                # A moved block also lands in keep-outs: the channel check itself must fail
+                if fault == "macro-gap":
+                    failures = [failure for failure in failures if failure.startswith("the channel between")]
+                if not failures:
                     missed.append(fault)
             if missed:
                 say(f"FAIL: no check caught {', '.join(missed)}")
