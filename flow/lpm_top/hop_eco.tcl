@@ -23,12 +23,16 @@ set buffer_cells { BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL }
 # setup, so a flavor goes in only where the pin's setup at the slow corner
 # stays above 7 ps, and is taken out again where it leaves less; buffered
 # blind, the south lookup inputs lost up to 25 ps of setup (first rebuild of
-# 1.2). Where no flavor keeps 7 ps and the pin still misses hold, the
-# fastest flavor that keeps setup_floor goes in, so that the pin holds at
-# both corners with less than the margins; the log names each such pin.
+# 1.2). Where no flavor keeps 7 ps and the pin has less than hold_floor of
+# hold, the fastest flavor that keeps setup_floor goes in, so that the pin
+# holds at both corners with less than the margins; the log names each such
+# pin. hold_floor covers the extraction after this ECO, which moved a south
+# lookup pin's hold by 1.2 ps (T39: +0.6 ps here, -0.55 ps in the final
+# timing).
 set slice_margin 8.0
 set setup_margin 7.0
 set setup_floor 2.0
+set hold_floor 2.0
 set buffer_limit 4
 
 # Load the routed top at both corners: hold is judged at the fast one and
@@ -142,12 +146,12 @@ foreach entry $short {
     set fallback 0
     if { $kept eq "" } {
       set hold [hold_at [get_pins $pin_name]]
-      if { $hold >= 0 } {
+      if { $hold >= $hold_floor } {
         puts [format "hop_eco: %s, buffer %d would leave less than %.1f ps of setup (%s), left out; hold %.1f ps" \
           $pin_name [expr { $count + 1 }] $setup_margin [join $tried ", "] $hold]
         break
       }
-      # Still short of hold at sign-off's zero: the fastest flavor that keeps the floor
+      # Short of the hold floor: the fastest flavor that keeps the setup floor
       foreach cell [lreverse $buffer_cells] {
         set inst [add_hop $pin_name $cell]
         set setup [setup_at [get_pins $pin_name]]
