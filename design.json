@@ -70,8 +70,7 @@
       "+test=apb_errors",
       "+test=mixed",
       "+test=gated_reset",
-      "+test=dense_keys",
-      "+test=reset_edge"
+      "+test=dense_keys"
     ]
   },
   "spec": "doc/spec.rst",

@@ -195,12 +195,12 @@ Evidence
      - ECO
      - base
      - ``hot_bank``, ``drain``, ``apb_reset`` and ``apb_errors`` fail, the
-       other seven pass
+       other eight pass
    * - ``make eco-cross``
      - base
      - ECO
      - ``hot_bank``, ``drain``, ``apb_reset`` and ``apb_errors`` fail, the
-       other seven pass
+       other eight pass
 
 The runs see the change in both directions. On the patched RTL the base
 revision's ``hot_bank`` fails at core line 836 with

@@ -151,7 +151,13 @@ Runs
        register must still read 0, which shows that no staging strobe leaves
        reset set. After a core reset alone the registers keep their values,
        both in the first access while STATUS.CORE_RESET is high and in the
-       first after it clears
+       first after it clears. Last, lookups are held on all eight pipelines
+       across six more core resets alone of 12 to 40 cycles, each begun at
+       another point of the traffic: each ``lookupP_req_ready`` must be low
+       in the cycle before the first edge of reset state, so that no lookup
+       is transferred at that edge, and every lookup transferred earlier
+       that the reset does not drop returns its result. The generator fails
+       on a model that transfers a lookup at that edge
    * - ``dense_keys``
      - all eight pipelines on depth-1 chunks of one bank, so that each slice
        is granted one line in eight cycles and fills every context. The
@@ -160,14 +166,6 @@ Runs
        another field and another hop. The generator fails unless every
        context of every slice has, for each of the 20 key bits, a compare
        whose hop that bit inverted in the stored key would change
-   * - ``reset_edge``
-     - lookups held on all eight pipelines across six core resets alone of
-       12 to 40 cycles, each begun at another point of the traffic. Each
-       ``lookupP_req_ready`` must be low in the cycle before the first edge
-       of reset state, so that no lookup is transferred at that edge, and
-       every lookup transferred earlier that the reset does not drop returns
-       its result. The generator fails on a model that transfers a lookup at
-       that edge, and the run fails on RTL that does
 
 Other checks
 ------------

@@ -26,7 +26,7 @@ RUNS = ["workload", "latency", "depths", "hot_bank", "drain", "apb_reset", "core
 
 # Later runs go here, because the ECO revision's patch holds the list above as
 # context and applies without fuzz
-RUNS += ["gated_reset", "dense_keys", "reset_edge"]
+RUNS += ["gated_reset", "dense_keys"]
 
 STATUS_BUSY = 1
 STATUS_ABORTED = 2
@@ -2343,17 +2343,36 @@ def run_gated_reset(contexts):
         yield from idle_core(100)
         sc.marks["saturated"] = True
         yield from wait_mark(sc, "done")
+
+        # Last, lookups held on all eight pipelines across six core resets
+        # alone, each begun at another point of the traffic: no lookup may be
+        # transferred at the first edge of reset state, and every lookup
+        # transferred before it that the reset does not drop returns its result
+        set_traffic(sc, lambda: uniform_source(sc, prefixes))
+        for gap, length in zip((37, 120, 9, 301, 64, 15), (12, 13, 40, 17, 23, 12)):
+            yield from idle_core(gap)
+            sc.core_reset_plan = (sc.core_line + 1, length)
+            reset_edges.append(sc.core_line + 1 + lpm.CORE_RESET_DEPTH)
+            while sc.core_reset_plan is not None:
+                yield
+        yield from idle_core(200)
         set_traffic(sc, None)
         yield from wait_idle(sc)
         yield from idle_core(10)
 
+    reset_edges = []
     scenario.run(core, apb)
+    offered = [sum(valid for valid, _address, _tag in scenario.bench.core_lines[edge][0][0])
+               for edge in reset_edges]
+    if offered != [lpm.SLICES] * 6:
+        fail(f"gated_reset: pipelines offering a lookup at the first edge of each held reset: {offered}")
     if min(in_flight) == 0:
         fail("gated_reset: an APB reset starts with no lookup in flight")
     reads, writes = check_first_accesses(scenario, STAGING)
     scenario.figures = {"APB resets with a read first": reads,
                         "APB resets with a write first": writes,
-                        "fewest lookups in flight at an APB reset": min(in_flight)}
+                        "fewest lookups in flight at an APB reset": min(in_flight),
+                        "core resets with a lookup offered on every pipeline at their first edge": len(offered)}
     return scenario
 
 
@@ -2462,52 +2481,6 @@ def run_dense_keys(contexts):
     return scenario
 
 
-def run_reset_edge(contexts):
-    """Lookups held on all eight pipelines across six core resets, each begun
-    at another point of the traffic: no lookup may be transferred at the first
-    edge of reset state, and every lookup transferred before it that the reset
-    does not drop returns its result"""
-    scenario = Scenario("reset_edge", contexts, 2856, 1714, seed=23)
-    lines, entries = mixed_tables(scenario, 10)
-    prefixes = list(range(0x640, 0x640 + len(entries)))
-    words = {}
-    spread_entries(words, prefixes[0], entries)
-    gaps = [37, 120, 9, 301, 64, 15]
-    lengths = [12, 13, 40, 17, 23, 12]
-    held = []
-
-    def apb(sc):
-        yield from apb_reset_start(sc)
-        yield from load(sc, lines, words)
-        sc.marks["loaded"] = True
-        yield from wait_mark_apb(sc, "done")
-
-    def core(sc):
-        yield from reset_start(sc)
-        yield from wait_mark(sc, "loaded")
-        yield from idle_core(10)
-        set_traffic(sc, lambda: uniform_source(sc, prefixes))
-        for gap, length in zip(gaps, lengths):
-            yield from idle_core(gap)
-            sc.core_reset_plan = (sc.core_line + 1, length)
-            held.append(sc.core_line + 1 + lpm.CORE_RESET_DEPTH)
-            while sc.core_reset_plan is not None:
-                yield
-        yield from idle_core(200)
-        set_traffic(sc, None)
-        yield from wait_idle(sc)
-        yield from idle_core(10)
-        sc.marks["done"] = True
-
-    scenario.run(core, apb)
-    offered = [sum(valid for valid, _address, _tag in scenario.bench.core_lines[edge][0][0])
-               for edge in held]
-    if offered != [lpm.SLICES] * len(gaps):
-        fail(f"reset_edge: pipelines offering a lookup at the first edge of each reset: {offered}")
-    scenario.figures = {"resets with a lookup offered on every pipeline at their first edge": len(held)}
-    return scenario
-
-
 RUNNERS = {
     "workload": run_workload,
     "latency": run_latency,
@@ -2521,7 +2494,6 @@ RUNNERS = {
     "mixed": run_mixed,
     "gated_reset": run_gated_reset,
     "dense_keys": run_dense_keys,
-    "reset_edge": run_reset_edge,
 }
 
 
