@@ -29,12 +29,13 @@ Placement
 Place the block unrotated (R0). Each interface has its pins on one edge, so
 a rotation or a mirror moves the clock off the southwest corner and turns
 the pipelines' ports away from their pipelines. The slices stand 6.21 um
-from the north and south edges and 12.048 um from the west edge, and the
+from the north and south edges, 12.144 um from the west edge and 12.138 um
+from the east edge, with 11.976 um between neighbours, and the
 block's cells reach its edges, so keep your own cells outside the outline.
 The block's signals use M2 to M7 and its supply straps fill most of M8 and
 M9 over the whole outline, so route nothing of the chip across it.
 
-.. list-table:: Slices inside the block (T13 and T27)
+.. list-table:: Slices inside the block (T40)
    :header-rows: 1
 
    * - slice
@@ -43,19 +44,19 @@ M9 over the whole outline, so route nothing of the chip across it.
      - orientation
    * - ``u_slice_0``, ``u_slice_1``
      - north
-     - (12.048, 400.95), (232.128, 400.95)
+     - (12.144, 400.95), (232.128, 400.95)
      - R0
    * - ``u_slice_2``, ``u_slice_3``
      - north
-     - (452.160, 400.95), (672.192, 400.95)
+     - (452.112, 400.95), (672.096, 400.95)
      - MY
    * - ``u_slice_4``, ``u_slice_5``
      - south
-     - (12.048, 6.21), (232.128, 6.21)
+     - (12.144, 6.21), (232.128, 6.21)
      - MX
    * - ``u_slice_6``, ``u_slice_7``
      - south
-     - (452.160, 6.21), (672.192, 6.21)
+     - (452.112, 6.21), (672.096, 6.21)
      - R180
 
 Pins
