@@ -804,3 +804,80 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 4,154.5 (cells); release 1.2
      - :doc:`release12`
+   * - B1
+     - a78a0f8
+     - both
+     - the testbench on 1.2's RTL and on the mended ingress
+     -
+     -
+     -
+     -
+     -
+     - 1.2's RTL fails ``core_reset`` and ``gated_reset``; all twelve pass after
+     - :doc:`reset_channels`
+   * - S15
+     - 48b78dc
+     - slice
+     - the mended ingress; final timing on sign-off's extraction
+     - +15.7
+     - 0
+     - +13.9
+     - 1
+     - 0
+     - 38,480 cells placed
+     - :doc:`reset_channels`
+   * - T39
+     - e9eb1dd
+     - top
+     - 11.976 um channels around S15; final timing on sign-off's extraction
+     - +4.4
+     - 0
+     - -0.55
+     - 1
+     - 0
+     - hold miss on ``u_slice_5/lookup_req_addr[30]``
+     - :doc:`reset_channels`
+   * - T40
+     - 1c6fc08
+     - top
+     - T39 from its routed database, the port ECO with a 2 ps hold floor
+     - +2.3
+     - 0
+     - +2.2
+     - 1
+     - 0
+     - 64,253 cells placed
+     - :doc:`reset_channels`
+   * - R6 slice (S15)
+     - a78a0f8
+     - slice
+     - whole sign-off of S15; PASS
+     - +15.4
+     - 0
+     - +13.2
+     - 1
+     - 0
+     - 5,376.8 (cells)
+     - :doc:`reset_channels`
+   * - R6 top (T40)
+     - a78a0f8
+     - top
+     - whole sign-off of T40; PASS
+     - +2.3
+     - 0
+     - +1.6
+     - 1
+     - 0
+     - 4,349.1 (cells)
+     - :doc:`reset_channels`
+   * - R6 ECO (E40)
+     - a78a0f8
+     - top, ECO
+     - whole sign-off of E40; PASS
+     - +2.1
+     - 0
+     - +2.0
+     - 1
+     - 0
+     - 4,361.7 (cells); 95 cells added, 0 moved
+     - :doc:`reset_channels`

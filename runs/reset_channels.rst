@@ -1,5 +1,5 @@
 Ready at core reset and the slice channels, runs B1, S15, T39, T40, E40 and R6
-=============================================================================
+==============================================================================
 
 Two faults of release 1.2 needed a change to a laid-out design: a lookup
 transferred at the first edge of core reset state got no result, and the
@@ -119,3 +119,140 @@ overflow on M6 and no router violations.
 
 E40 is the ECO revision laid into T40 by ``eco/eco.tcl``: 95 cells added,
 0 base cells moved.
+
+Sign-off run R6
+---------------
+
+R6 is the whole sign-off of S15, T40 and E40 at commit a78a0f8, in this
+checkout's build folder, which started empty: the slice and the top were
+laid out from the committed files as above, and each level's ``signoff
+run`` was started by hand (``make signoff-run-lpm_slice``,
+``signoff-run-lpm_top`` with ``TOP_SIGNOFF_THREADS=15``, and
+``signoff-run-lpm_top_eco``), not by one ``make signoff``. The top's run
+came after the slice's; the ECO revision's was started once the top's run
+had finished its routing and drop checks and had only DRC windows left,
+with its process group paused whenever free memory fell under 5 GB
+(twice, 03:39 to 03:41 and 03:42 to 03:46, while the top's last DRC windows ran).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - started
+     - ended
+     - verdict
+   * - ``lpm_slice``
+     - 00:36
+     - 00:56
+     - SIGNOFF PASS lpm_slice: 28 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults, record
+   * - ``lpm_top``
+     - 02:46
+     - 03:47
+     - SIGNOFF PASS lpm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   * - ``lpm_top_eco``
+     - 03:32
+     - 04:37
+     - SIGNOFF PASS lpm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Earlier whole runs that do not count:
+
+- S15, 00:12 to 00:29: the design check failed on the thirteenth testbench
+  run, as told above. A run before it was stopped when its process group
+  was killed together with the first ECO layout.
+- T40, 00:36 to 01:59: every check passed but ``levels`` (``lpm_slice: no
+  run of its own has judged this GDS``). It had started one second after
+  the slice's run, which empties its folder first, so it found no slice
+  verdict; ``make signoff`` runs the slice's sign-off before the top's for
+  this reason. A second run, started at 02:02 beside the ECO revision's,
+  was stopped seven minutes in, when the two left 2 GB of memory free.
+- E40, 01:36 to 02:44: the design check failed on 13 testbench runs, since
+  ``build/eco/tree`` still held the ECO revision's sources from before the
+  held-lookup resets joined ``gated_reset``; ``make eco-design`` wrote
+  them again (12 runs) before the counted run. Every other check passed,
+  with +2.1 ps of setup and +2.0 ps of hold.
+
+.. list-table:: Sign-off figures, R6 against R5 (release 1.2)
+   :header-rows: 1
+
+   * - figure
+     - R6
+     - R5
+   * - slice setup at SS / hold at FF
+     - +15.4 / +13.2 ps
+     - +21.2 / +13.2 ps
+   * - top setup at SS / hold at FF
+     - +2.3 / +1.6 ps
+     - +3.3 / +3.5 ps
+   * - ECO revision setup at SS / hold at FF
+     - +2.1 / +2.0 ps
+     - +3.4 / +4.0 ps
+   * - port budgets' reference at SS, TT, FF (``clk``)
+     - 573.0, 477.1, 426.0 ps
+     - 564.2, 470.4, 420.7 ps
+   * - south lookup window, narrowest (slice 5)
+     - 10.8 ps
+     - 9.8 ps
+   * - static IR drop, slice / top / ECO
+     - 0.40% / 0.91% / 0.91%
+     - 0.36% / 0.91% / 0.91%
+   * - power, slice / block / ECO block (TT, workload)
+     - 117.2 / 949.4 / 949.4 mW
+     - 117.0 / 947.7 / 947.7 mW
+   * - ECO cells added / moved
+     - 95 / 0
+     - 90 / 0
+   * - DRC windows of the top, judged violations
+     - 1,206 of 6,030, 0
+     - 1,206 of 6,030, 0
+
+.. list-table:: ``make checks`` and ``make eco-checks`` on R6's layouts, both exit 0
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - ECO revision
+   * - scan flush
+     - slice (2 chains) and top (19 chains): pass
+     - 19 chains: pass
+   * - flat clock report, SS
+     - insertion 643.9 ps, skew 58.2 ps across both levels, top registers
+       39.4 ps, slice clock pins 7.0 ps: pass
+     - insertion 643.9 ps, skew 58.2 ps, top registers 40.9 ps, slice pins
+       7.0 ps: pass
+   * - flat clock report, FF
+     - insertion 481.5 ps, skew 39.5 ps, top registers 28.6 ps: pass
+     - insertion 481.5 ps, skew 39.5 ps, top registers 28.6 ps: pass
+   * - flat timing, func and shift
+     - setup +3.1 ps (SS), hold +1.0 ps (FF): pass
+     - setup +4.1 ps (SS), hold +1.7 ps (FF): pass
+   * - four-state reset check, RTL and netlist
+     - 646 core and 58 APB samples, 0 errors; 1,588 gate enables
+       (8 x 188 + 84), none unknown after each reset;
+       fails as it must on a slice netlist with one gate more: pass
+     - the same: pass
+   * - SLVT share, final netlists
+     - slice 29.9%, top 13.6%: pass
+     - top 13.8%: pass
+   * - slice utilization at the floorplan
+     - 62.0%: pass
+     - the same slice
+   * - cells added and moved
+     -
+     - 95 added, 0 moved, at most 300: pass
+
+The flat clock report at SS puts the H-tree columns' inputs at 383.8 to
+389.4 ps (budget 390 ps), the latest slice clock pin, ``u_slice_1/clk``,
+at 450.4 ps, 61.0 ps after its column's input (389.4 ps; budget 60 ps),
+and the slices' latest
+registers (``u_bank.range_rdata[91]``) 193.5 ps below their pin (budget
+185 ps); the top's latest register is ``u_crossbar.line_data[15]`` at
+625.0 ps. The insertion, 643.9 ps, leaves 6.1 ps of the 650 ps limit.
+
+Hand-off H6
+-----------
+
+``make handoff HANDOFF_RUN=H6`` wrote the hand-off sets of S15, T40 and E40
+from R6's build, and ``make handoff-check`` read them back: 3 sets passed,
+each top abstract with all 661 signal pins where ``flow/lpm_top/pin_table.csv``
+puts them.
