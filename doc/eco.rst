@@ -183,14 +183,15 @@ Evidence
      - ECO
      - ECO
      - all twelve runs pass
-   * - sign-off function checks of the top (lock, design, bench)
+   * - whole sign-off of the ECO revision, ``lpm_top_eco`` in R6
      - ECO
      - ECO
-     - pass, 14 of 14 bench items
-   * - sign-off function checks of the slice (lock, design, bench)
-     - ECO
-     - ECO
-     - pass, 13 of 13 bench items
+     - pass, 16 of 16 bench items
+   * - whole sign-off of the slice, ``lpm_slice`` in R6; the slice is the
+       same in both revisions
+     - base
+     - base
+     - pass, 15 of 15 bench items
    * - ``make eco-cross``
      - ECO
      - base

@@ -10,133 +10,23 @@ resets on its west edge, and the chip's clock generator at its southwest
 corner.
 
 Each figure on this page names the run that made it. This page describes
-release 1.2. R5 is its clean rebuild (runs/release12.rst), whose layouts
-are S14 (slice), T38 (top) and E38 (the ECO revision on T38), with a whole
-sign-off run of each level and revision; W6 is the timing run of the south
-lookup ports on that layout (runs/release12.rst). Figures of release 1.1
-come from its clean rebuild R2 (runs/rebuild11.rst, layouts S10, T27 and
-E27) and W4 (runs/port_window.rst); figures of release 1.0 from its layouts
-S4, T13 and E13, its clean rebuild R1 (runs/rebuild.rst), W1, F2 (the flat
-clock report of T13 on sign-off's extraction, runs/flat_timing.rst) and N1
-(the workload bench on the ECO revision). The records of these runs are in
-runs/. The outline, pin positions, slice placement, constraints at the top's
-ports and register map of 1.2 are those of 1.0; the top's supply grid takes
-two rows of cuts in its M5-to-M8 via stacks since 1.2.
+the current layout, release 1.2 with two faults mended: no lookup is
+transferred at the first edge of a core reset, and the channels between
+slices are 11.976 um wide (runs/reset_channels.rst). Its layouts are S15
+(slice), T40 (top) and E40 (the ECO revision on T40), and R6 is the whole
+sign-off run of each level and revision on them. Figures of release 1.2
+come from its clean rebuild R5 (runs/release12.rst, layouts S14, T38 and
+E38) and W6, the timing run of the south lookup ports on that layout.
+Figures of release 1.1 come from its clean rebuild R2 (runs/rebuild11.rst,
+layouts S10, T27 and E27) and W4 (runs/port_window.rst); figures of release
+1.0 from its layouts S4, T13 and E13, its clean rebuild R1
+(runs/rebuild.rst), W1, F2 (the flat clock report of T13 on sign-off's
+extraction, runs/flat_timing.rst) and N1 (the workload bench on the ECO
+revision). The records of these runs are in runs/. The outline, pin
+positions, constraints at the top's ports and register map are those of
+1.0; the top's supply grid takes two rows of cuts in its M5-to-M8 via
+stacks since 1.2.
 
-Placement
----------
-
-Place the block unrotated (R0). Each interface has its pins on one edge, so
-a rotation or a mirror moves the clock off the southwest corner and turns
-the pipelines' ports away from their pipelines. The slices stand 6.21 um
-from the north and south edges, 12.144 um from the west edge and 12.138 um
-from the east edge, with 11.976 um between neighbours, and the
-block's cells reach its edges, so keep your own cells outside the outline.
-The block's signals use M2 to M7 and its supply straps fill most of M8 and
-M9 over the whole outline, so route nothing of the chip across it.
-
-.. list-table:: Slices inside the block (T40)
-   :header-rows: 1
-
-   * - slice
-     - pipeline edge
-     - origin, um
-     - orientation
-   * - ``u_slice_0``, ``u_slice_1``
-     - north
-     - (12.144, 400.95), (232.128, 400.95)
-     - R0
-   * - ``u_slice_2``, ``u_slice_3``
-     - north
-     - (452.112, 400.95), (672.096, 400.95)
-     - MY
-   * - ``u_slice_4``, ``u_slice_5``
-     - south
-     - (12.144, 6.21), (232.128, 6.21)
-     - MX
-   * - ``u_slice_6``, ``u_slice_7``
-     - south
-     - (452.112, 6.21), (672.096, 6.21)
-     - R180
-
-Pins
-----
-
-Every signal pin of ``lpm_top`` stands where release 1.0's hand-off abstract
-(layout T13) put it, on the same layer, and every later release keeps it
-there. This is the block's pin contract: you can floorplan and route against
-1.0's abstract, and a new release does not make you route a pin again.
-``flow/lpm_top/pin_table.csv`` holds the 661 pins' layers and rectangles. It
-was made once from 1.0's abstract by ``scripts/pin_table.py`` (``make
-pin-table``), and the pin script places and fixes each pin from it. The
-hand-off read-back (``make handoff-check``) fails when a pin of a delivered
-abstract is missing, moved or on another layer. Release 1.1 had moved 87 west
-pins (81 APB pins, ``pclk``, ``rst_n``, ``presetn`` and three ``scan_out``)
-by up to 19 um within the west edge; release 1.2 puts them back. The slice's
-own pins are inside the block and may move with its layout.
-
-.. list-table:: Signal pins, from 1.0 on
-   :header-rows: 1
-
-   * - pins
-     - count
-     - edge
-     - layer
-     - position, um
-     - pitch, um
-   * - ``lookup0_*``, ``lookup4_*``
-     - 67 each
-     - north, south
-     - M5
-     - x 109.644 to 122.316
-     - 0.192, a few at 0.096
-   * - ``lookup1_*``, ``lookup5_*``
-     - 67 each
-     - north, south
-     - M5
-     - x 329.868 to 342.348
-     - as above
-   * - ``lookup2_*``, ``lookup6_*``
-     - 67 each
-     - north, south
-     - M5
-     - x 549.900 to 562.572
-     - as above
-   * - ``lookup3_*``, ``lookup7_*``
-     - 67 each
-     - north, south
-     - M5
-     - x 769.932 to 782.604
-     - as above
-   * - ``clk``
-     - 1
-     - west
-     - M4
-     - y 4.908
-     -
-   * - ``apb_*``
-     - 82
-     - west
-     - M4
-     - y 311.244 to 392.844
-     - 0.096 and more
-   * - ``pclk``, ``rst_n``, ``presetn``, ``scan_en``
-     - 4
-     - west
-     - M4
-     - y 312.300, 332.172, 335.244, 392.460
-     -
-   * - ``scan_in``, ``scan_out``
-     - 19 each
-     - west
-     - M4
-     - y 261.132 to 400.908
-     - 0.096 and more
-
-Lookup pins are 0.024 um wide and 0.084 um deep, and west pins 0.084 um deep
-and 0.024 um wide. Each lookup input passes one port buffer of the top and
-goes straight into its slice, and each lookup output comes from a slice
-register through a port buffer. The supply pins are described under
 `Power`_.
 
 Clock
@@ -147,67 +37,67 @@ A trunk of SLVT buffers runs from there to the middle of the spine, where an
 H-tree reaches the eight slices' clock pins and the branches of the top's
 registers. ``pclk`` has its own small tree at the west end of the spine.
 
-The insertion and skew below are those of release 1.2, from the flat clock
-report of the clean rebuild R5 (``make checks`` and ``make eco-checks``,
-both levels' netlists read flat, the top on sign-off's extraction and each
-slice on its own SPEF), with the 5% derate, early arrivals at 0.95 and
-late ones at 1.05. Release 1.1's figures (R2, on the same extraction) stand
-beside them. Each slice clock pin hangs on its H-tree column's net, and the
-top's registers on a tap beside it, padded to the slices' mean.
+The insertion and skew below are those of the current layout, from the
+flat clock report of run R6 (``make checks`` and ``make eco-checks``, both
+levels' netlists read flat, the top on sign-off's extraction and each slice
+on its own SPEF), with the 5% derate, early arrivals at 0.95 and late ones
+at 1.05. Release 1.2's figures (R5, on the same extraction) stand beside
+them. Each slice clock pin hangs on its H-tree column's net, and the top's
+registers on a tap beside it, padded to the slices' mean.
 
 .. list-table:: ``clk`` to every register of both levels (flat, sign-off's extraction)
    :header-rows: 1
 
    * - figure
-     - 1.2 base, SS
-     - 1.2 base, FF
-     - 1.2 ECO, SS
-     - 1.2 ECO, FF
-     - 1.1 base, SS / FF (R2)
+     - base, SS
+     - base, FF
+     - ECO, SS
+     - ECO, FF
+     - 1.2 base, SS / FF (R5)
    * - latest register, against a limit of 650 ps
-     - 633.8 ps
-     - 478.2 ps
-     - 634.1 ps
-     - 478.3 ps
-     - 662.2 / 497.5 ps
+     - 643.9 ps
+     - 481.5 ps
+     - 643.9 ps
+     - 481.5 ps
+     - 633.8 / 478.2 ps
    * - skew across both levels, against 120 ps
-     - 52.7 ps
-     - 47.6 ps
-     - 52.9 ps
-     - 47.8 ps
-     - 50.6 / 46.7 ps
+     - 58.2 ps
+     - 39.5 ps
+     - 58.2 ps
+     - 39.5 ps
+     - 52.7 / 47.6 ps
    * - skew of the top's registers, against 45 ps
-     - 37.5 ps
-     - 32.1 ps
-     - 37.6 ps
-     - 32.3 ps
-     - 36.2 / 28.9 ps
+     - 39.4 ps
+     - 28.6 ps
+     - 40.9 ps
+     - 28.6 ps
+     - 37.5 / 32.1 ps
    * - skew of the slices' clock pins, against 45 ps
-     - 8.6 ps
-     - 7.7 ps
-     - 8.8 ps
-     - 7.8 ps
-     - 12.8 / 11.4 ps
+     - 7.0 ps
+     - 6.1 ps
+     - 7.0 ps
+     - 6.1 ps
+     - 8.6 / 7.7 ps
    * - slices' clock pins, latest
-     - 448.8 ps
-     - 351.0 ps
+     - 450.4 ps
+     - 352.9 ps
      -
      -
-     - 462.8 ps at SS
+     - 448.8 / 351.0 ps
 
-Release 1.2 meets the 650 ps insertion limit at both corners and in both
-revisions, with 16.2 ps to spare at SS; 1.1 missed it by 12.2 ps. The
-latest registers are now the slices' (``u_ingress.input_key[0]`` of slices
-1 and 5, 185.0 ps below a clock pin at 448.8 ps); the top's latest is
-``u_crossbar.line_data[138]`` at 618.6 ps. Skew at every level and across
-both levels is within its limit at both corners. The FF figures include
-the same derate.
+The layout meets the 650 ps insertion limit at both corners and in both
+revisions, with 6.1 ps to spare at SS (1.2: 16.2 ps). The latest registers
+are the slices' (``u_bank.range_rdata[91]`` of slice 1, 193.5 ps below its
+clock pin at 450.4 ps, where the plan gives the slice's tree 185 ps); the
+top's latest is ``u_crossbar.line_data[15]`` at 625.0 ps. Skew at every
+level and across both levels is within its limit at both corners. The FF
+figures include the same derate.
 
-In R5's sign-off run of the base revision, the top register nearest the
+In R6's sign-off run of the base revision, the top register nearest the
 mean clock arrival of the top's registers, the port budgets' reference, is
-clocked at 564.2 ps at SS, 470.4 ps at TT and 420.7 ps at FF (1.1: a mean of
-606.1, 504.5 and 450.7 ps in R2), and for ``pclk`` at 98.7, 75.5 and
-63.7 ps (1.1: 93.8, 71.1 and 59.0 ps). The port budgets below count from
+clocked at 573.0 ps at SS, 477.1 ps at TT and 426.0 ps at FF (1.2: 564.2,
+470.4 and 420.7 ps in R5), and for ``pclk`` at 115.5, 87.6 and 72.6 ps
+(1.2: 98.7, 75.5 and 63.7 ps). The port budgets below count from
 that reference, so balance your pipelines' registers against it.
 
 Port budgets
@@ -222,7 +112,7 @@ from the pin, its setup included. Inputs are timed with a
 ``BUFx4_ASAP7_75t_L`` driving them, outputs with 10 fF of load, with 30 ps of
 setup and 8 ps of hold uncertainty and the 5% derate.
 
-.. list-table:: Functional mode budgets and sign-off slack of R5's base revision (1.1's R2 in brackets)
+.. list-table:: Functional mode budgets and sign-off slack of R6's base revision (1.2's R5 in brackets)
    :header-rows: 1
 
    * - ports
@@ -235,47 +125,47 @@ setup and 8 ps of hold uncertainty and the 5% derate.
      - ``clk``
      - 380, 0 ps
      -
-     - +68.1 ps (+100.9)
-     - +7.7 ps (+13.0)
+     - +70.7 ps (+68.1)
+     - +6.4 ps (+7.7)
    * - lookup outputs, pipelines 0 to 3
      - ``clk``
      -
      - 380, 0 ps
-     - +154.9 ps (+199.5)
-     - +109.7 ps (+98.4)
+     - +167.0 ps (+154.9)
+     - +122.8 ps (+109.7)
    * - lookup inputs, pipelines 4 to 7
      - ``clk``
      - 475, 0 ps
      -
-     - +3.3 ps (+17.9)
-     - +3.5 ps (+10.3)
+     - +2.3 ps (+3.3)
+     - +1.6 ps (+3.5)
    * - lookup outputs, pipelines 4 to 7
      - ``clk``
      -
      - 475, 0 ps
-     - +77.3 ps (+108.6)
-     - +109.6 ps (+98.3)
+     - +85.0 ps (+77.3)
+     - +122.8 ps (+109.6)
    * - APB inputs
      - ``pclk``
      - 5,000, 0 ps
      -
-     - +3,957.8 ps (+3,882.5)
-     - +13.7 ps (+14.5)
+     - +3,947.5 ps (+3,957.8)
+     - +13.2 ps (+13.7)
    * - APB outputs
      - ``pclk``
      -
      - 5,000, 0 ps
-     - +4,729.4 ps (+4,723.6)
-     - +70.3 ps (+66.5)
+     - +4,716.8 ps (+4,729.4)
+     - +68.0 ps (+70.3)
    * - ``scan_in``, ``scan_out``, held in this mode
      - own chain's clock
      - 100, 0 ps
      - 100, 0 ps
-     - +185.5 ps (+148.6)
-     - +10.1 ps (+13.8)
+     - +143.3 ps (+185.5)
+     - +8.1 ps (+10.1)
 
 The figures are the worst slack of each group in the per-endpoint tables of
-R5's ``lpm_top`` run (``timing/func/SS/sta.tsv`` and ``FF/sta.tsv``).
+R6's ``lpm_top`` run (``timing/func/SS/sta.tsv`` and ``FF/sta.tsv``).
 The lookup input slacks end at the direct-table SRAMs' pins, whose timing
 comes from the typical-only SRAM model, so they are estimates. In the shift
 mode both clocks run at 10 ns and every scan port has 5,000 ps outside. The resets have no budget of this kind and are described under
@@ -285,24 +175,24 @@ The minimum delay of 0 means that the block holds its own paths only up to
 the reference register's clock edge. An input must not change before that
 edge at the fast corner. If your launching register's clock arrives earlier
 than the block's reference, its clock-to-output delay and wire must cover
-the difference, because the lookup inputs keep only 3.5 ps (south) and
-7.7 ps (north) of hold slack in release 1.2. An output changes at the
-earliest 8 ps plus its hold slack after the reference edge at the fast
-corner, about 117 ps for the lookup outputs. Your capturing register's hold time, and any lateness of its clock
+the difference, because the lookup inputs keep only 1.6 ps (south) and
+6.4 ps (north) of hold slack in R6. An output changes at the earliest 8 ps
+plus its hold slack after the reference edge at the fast corner, about
+131 ps for the lookup outputs. Your capturing register's hold time, and any lateness of its clock
 against the reference, must fit inside that.
 
 South lookup inputs
 -------------------
 
 The lookup inputs of pipelines 4 to 7 use the whole of the 475 ps budget
-and the 0 ps minimum. Release 1.2 signs them off with +3.3 ps of setup
-(``lookup5_req_addr[30]``) and +3.5 ps of hold (``lookup6_req_addr[30]``)
-in R5 (1.1: +17.9 and +10.3 ps in R2; 1.0: +3.7 and +0.2 ps). The setup side ends at the SRAMs, so these
-margins and the windows below are estimates on the typical-only SRAM model.
-Meet both bounds as stated at both corners. Any extra variation between
-your pipelines' clock and the block's, beyond the uncertainty and derate
-above, has to come out of your side of the budget, the 475 ps for setup and
-your launch delay for hold.
+and the 0 ps minimum. R6 signs them off with +2.3 ps of setup
+(``lookup4_req_addr[30]``) and +1.6 ps of hold (``lookup4_req_addr[31]``)
+(1.2: +3.3 and +3.5 ps in R5; 1.1: +17.9 and +10.3 ps in R2). The setup
+side ends at the SRAMs, so these margins and the windows below are
+estimates on the typical-only SRAM model. Meet both bounds as stated at
+both corners. Any extra variation between your pipelines' clock and the
+block's, beyond the uncertainty and derate above, has to come out of your
+side of the budget, the 475 ps for setup and your launch delay for hold.
 
 Setup at the slow corner and hold at the fast one add up to the window of
 an input. The narrowest input of each south slice:
@@ -312,54 +202,57 @@ an input. The narrowest input of each south slice:
 
    * - slice
      - input
-     - setup, SS (R5)
-     - hold, FF (R5)
-     - window, R5 sign-off
-     - window, W6 flat
+     - setup, SS (R6)
+     - hold, FF (R6)
+     - window, R6 sign-off
+     - window, 1.2 (R5 sign-off)
      - window, 1.1 (R2 sign-off)
    * - 4
      - ``addr[30]``
-     - +9.5
+     - +2.3
      - +8.6
+     - 10.9
      - 18.1
-     - 20.8
      - 41.7
    * - 5
      - ``addr[30]``
-     - +3.3
-     - +6.5
+     - +2.9
+     - +7.9
+     - 10.8
      - 9.8
-     - 12.6
      - 42.2
    * - 6
      - ``valid``
-     - +8.4
-     - +14.9
+     - +4.3
+     - +14.6
+     - 18.9
      - 23.3
-     - 25.4
      - 41.8
    * - 7
      - ``addr[30]``
-     - +7.4
-     - +10.5
+     - +14.7
+     - +4.8
+     - 19.5
      - 17.9
-     - 20.7
      - 41.8
 
-The sign-off windows come from the per-endpoint tables of R5's ``lpm_top``
-run; W6 is the flat timing run of runs/release12.rst on the same layout.
-1.2's windows are 18 to 32 ps narrower than 1.1's: the slices' table SRAMs
-are clocked 11 to 30 ps after the top's reference, where in 1.1 they came
-before it, and the hold buffers that make up for it at FF cost setup at SS
-(runs/release12.rst, W5 and W6).
+The sign-off windows come from the per-endpoint tables of each run's
+``lpm_top`` sign-off. 1.2's windows are 18 to 32 ps narrower than 1.1's:
+the slices' table SRAMs are clocked 11 to 30 ps after the top's reference,
+where in 1.1 they came before it, and the hold buffers that make up for it
+at FF cost setup at SS (runs/release12.rst, W5 and W6). The port ECO on the
+routed top buffers a south input for hold only while its setup at SS stays
+above 7 ps, or above 2 ps where its hold is under 2 ps; R6's
+``lookup4_req_addr[31]`` was left at +3.4 ps of hold by that rule and signs
+off with +1.6 ps.
 Three things set the window (run W1). The top's port buffer stands on both
 the setup and the hold path, and its slow delay exceeds its fast one. The
 check takes the reference register's clock late and the capturing SRAM's
 or register's clock early at the slow corner, and the reverse at the fast
 one. Inside the slice, hold buffers on the port-to-SRAM branch meet the
 SRAM's 50 ps hold at the fast corner and take about twice as long at the
-slow one. The north lookup inputs have 380 ps outside and keep 68.1 ps of
-setup, and 7.7 ps of hold. Laid out anew, the slice and top have moved
+slow one. The north lookup inputs have 380 ps outside and keep 70.7 ps of
+setup, and 6.4 ps of hold. Laid out anew, the slice and top have moved
 these windows by 10 to 30 ps (trial T15 and run W4, runs/port_window.rst),
 so any new layout of either level has its lookup windows checked again
 before sign-off.
@@ -375,8 +268,9 @@ while either reset is low. Outside resets either clock may stop; transfers
 and commands then wait for it. A shorter pulse can be seen by one domain and
 missed by the other. Drive each reset from a glitch-free source. The wire
 from each reset pin to its first synchronizer stages is bounded to one core
-period (952 ps), with no hold check, and R5 meets it with +887.0 ps
-(``rst_n``) and +879.4 ps (``presetn``) at SS (1.1: +882.7 and +886.0 ps).
+period (952 ps), with no hold check, and R6 meets it with +894.2 ps
+(``rst_n``) and +886.0 ps (``presetn``) at SS (1.2: +887.0 and +879.4 ps in
+R5).
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -446,7 +340,7 @@ M6 supply straps, and M5, M2 and M1 reach the cells. The hand-off LEF gives
 the M8 straps as supply pins too, and covers M1 to M7 with obstructions.
 
 The drop figures assume the bumps that ``scripts/bumps.py`` placed over the
-T13 layout, which R2's and R5's runs read too (``signoff/lpm_top_power.toml``). VDD and VSS bumps each repeat
+T13 layout, which R2's, R5's and R6's runs read too (``signoff/lpm_top_power.toml``). VDD and VSS bumps each repeat
 every 50 um. Their rows alternate every 25 um, and each bump is a 16 um pad
 that feeds the M9 straps under it at points 2 um apart. Over the block that
 is 234 VDD bumps at x = 11.375 + 50i, y = 18.52 + 50j um and 234 VSS bumps
@@ -456,7 +350,7 @@ package and bump resistance are not included. If your bump map differs,
 write the sources again and run the sign-off drop check before you rely on
 the figures.
 
-.. list-table:: Static IR drop against its shares of 3%, release 1.2 (1.1 in brackets)
+.. list-table:: Static IR drop against its shares of 3%, R6 (release 1.2's R5 in brackets)
    :header-rows: 1
 
    * - level
@@ -466,57 +360,56 @@ the figures.
      - run
    * - slice
      - 1.0%
-     - 0.34% (0.40%)
-     - 0.36% (0.40%)
-     - R5 ``lpm_slice`` (1.1: R2)
+     - 0.40% (0.34%)
+     - 0.39% (0.36%)
+     - R6 ``lpm_slice`` (1.2: R5)
    * - top, each slice as its own run's power
      - 2.0%
      - 0.88% (0.88%)
-     - 0.91%, 6.37 mV (0.91%)
-     - R5 ``lpm_top`` (1.1: R2)
+     - 0.91%, 6.39 mV (0.91%)
+     - R6 ``lpm_top`` (1.2: R5)
    * - both levels, added
      - 3.0%
-     - 1.22% (1.28%)
-     - 1.27% (1.31%)
+     - 1.28% (1.22%)
+     - 1.30% (1.27%)
      -
 
 Every power and drop figure here is an estimate, because the SRAMs have
 only a typical model. Sign-off's power check, run on the workload at TT,
-gives 947.7 mW for the block in release 1.2 (R5 ``lpm_top``; 1.1:
-949.0 mW in R2, 1.0: 1,000.5 mW in T13), of which each slice takes
-117.0 mW (R5 ``lpm_slice``; 1.1: 117.2 mW) and the top's own cells 11.6 mW
-(1.1: 11.1 mW). The twenty SRAMs of a slice take 109.2 mW of its 117.0 mW,
+gives 949.4 mW for the block in R6 (``lpm_top``; 1.2: 947.7 mW in R5,
+1.1: 949.0 mW in R2, 1.0: 1,000.5 mW in T13), of which each slice takes
+117.2 mW (R6 ``lpm_slice``; 1.2: 117.0 mW) and the top's own cells 11.6 mW
+(1.2: 11.6 mW). The twenty SRAMs of a slice take 109.2 mW of its 117.2 mW,
 5.46 mW each on average, as in 1.0 and 1.1. That is the 2.5 mW that the slice's limits set for every macro
 plus 2.96 mW from the SRAM model at the workload's activity. The 160 SRAMs
 of the block thus take about 873 mW. At 0.7 V the block draws about 1.36 A
 on each net in the workload, about 5.8 mA for each bump above. The bump
-map is the one written over T13; the 1.2 top has the same outline and
+map is the one written over T13; the current top has the same outline and
 supply straps.
 
 Physical checks
 ---------------
 
-R5's whole sign-off runs passed DRC and LVS on the slice and the base
-revision of 1.2, and on the ECO revision, whose draw of the same 1,206
-windows found 507,704 such markers. The DRC deck checks a random draw of windows:
-the default draw covered 1,206 of the die's 6,030 windows, so about four
-fifths of the block were not checked by it. It found no violation in the
-judged rules, and 507,523 markers in rules that stock ASAP7 blocks also
-break, which sign-off does not judge. Your chip-level DRC will report those
-markers too. The slice's run checked 110 of its 546 windows, with 44,359
-such markers. No second draw with another seed was made on 1.2's layouts
-(1.1's second draw, run D3, found no violation in the judged rules). The
-rest of the die has not been through the deck; run your chip-level DRC on
-all of it.
+R6's whole sign-off runs passed DRC and LVS on the slice and on both
+revisions of the top. The DRC deck checks a random draw of windows: the
+default draw covered 1,206 of the top's 6,030 windows, so about four fifths
+of the block were not checked by it. It found no violation in the judged
+rules, and 525,534 markers in the base revision (528,427 in the ECO
+revision) in rules that stock ASAP7 blocks also break, which sign-off does
+not judge. Your chip-level DRC will report those markers too. The slice's
+run checked 110 of its 546 windows, with 45,197 such markers. No second
+draw with another seed was made on R6's layouts (1.1's second draw, run
+D3, found no violation in the judged rules). The rest of the die has not
+been through the deck; run your chip-level DRC on all of it.
 
 Revisions
 ---------
 
 Both revisions ship. They have the same outline, pins, slices, placement,
 clock tree, constraints and register map, and sign-off's frozen check on
-the ECO revision (R5) confirms that the ports, pins, pin order, outline,
-placement and clock tree of the base are kept. The ECO revision adds 90
-cells to the top and moves none (E38; 95 in 1.1's E27).
+the ECO revision (R6) confirms that the ports, pins, pin order, outline,
+placement and clock tree of the base are kept. The ECO revision adds 95
+cells to the top and moves none (E40; 90 in 1.2's E38).
 
 The ECO revision changes one rule at the ports. In the base revision a line
 write takes its bank only in a cycle in which no pipeline requests it, so
@@ -543,22 +436,21 @@ finds no free cycle in its first 16. In the workload it is nothing:
      - 12
      - 12
    * - run
-     - R5 ``lpm_top``
-     - R5 ``lpm_top_eco``
+     - R6 ``lpm_top``
+     - R6 ``lpm_top_eco``
 
 No line write in the workload waits 16 cycles, which is why both revisions
 give the same figures. The ECO revision's ``hot_bank`` run, which hammers
-each bank in turn while writing its lines, passed in R5's ``lpm_top_eco``
+each bank in turn while writing its lines, passed in R6's ``lpm_top_eco``
 run, as it did in 1.0's run N1.
 
-Both revisions of release 1.2 are signed off. The clean rebuild R5
-(runs/release12.rst) built S14, T38 and E38 and gave SIGNOFF PASS at
-``lpm_slice``, ``lpm_top`` and ``lpm_top_eco``. The ECO revision signs off
-with +3.4 ps of setup and +4.0 ps of hold, a static drop of 0.91%, an
-estimate, and 90 cells added and none moved against a limit of 300. On
-sign-off's extraction its clock reaches the latest register at 634.1 ps
-(slow) and 478.3 ps (fast), with 52.9 ps of skew across both levels (R5's
-own checks).
+Both revisions of the current layout are signed off. R6 (runs/reset_channels.rst)
+gave SIGNOFF PASS at ``lpm_slice``, ``lpm_top`` and ``lpm_top_eco`` on S15,
+T40 and E40. The ECO revision signs off with +2.1 ps of setup and +2.0 ps
+of hold, a static drop of 0.91%, an estimate, and 95 cells added and none
+moved against a limit of 300. On sign-off's extraction its clock reaches
+the latest register at 643.9 ps (slow) and 481.5 ps (fast), with 58.2 ps of
+skew across both levels (R6's own checks).
 
 You select a revision by the files that you take:
 
