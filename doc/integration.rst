@@ -27,6 +27,120 @@ positions, constraints at the top's ports and register map are those of
 1.0; the top's supply grid takes two rows of cuts in its M5-to-M8 via
 stacks since 1.2.
 
+Placement
+---------
+
+Place the block unrotated (R0). Each interface has its pins on one edge, so
+a rotation or a mirror moves the clock off the southwest corner and turns
+the pipelines' ports away from their pipelines. The slices stand 6.21 um
+from the north and south edges, 12.144 um from the west edge and 12.138 um
+from the east edge, with 11.976 um between neighbours, and the
+block's cells reach its edges, so keep your own cells outside the outline.
+The block's signals use M2 to M7 and its supply straps fill most of M8 and
+M9 over the whole outline, so route nothing of the chip across it.
+
+.. list-table:: Slices inside the block (T40)
+   :header-rows: 1
+
+   * - slice
+     - pipeline edge
+     - origin, um
+     - orientation
+   * - ``u_slice_0``, ``u_slice_1``
+     - north
+     - (12.144, 400.95), (232.128, 400.95)
+     - R0
+   * - ``u_slice_2``, ``u_slice_3``
+     - north
+     - (452.112, 400.95), (672.096, 400.95)
+     - MY
+   * - ``u_slice_4``, ``u_slice_5``
+     - south
+     - (12.144, 6.21), (232.128, 6.21)
+     - MX
+   * - ``u_slice_6``, ``u_slice_7``
+     - south
+     - (452.112, 6.21), (672.096, 6.21)
+     - R180
+
+Pins
+----
+
+Every signal pin of ``lpm_top`` stands where release 1.0's hand-off abstract
+(layout T13) put it, on the same layer, and every later release keeps it
+there. This is the block's pin contract: you can floorplan and route against
+1.0's abstract, and a new release does not make you route a pin again.
+``flow/lpm_top/pin_table.csv`` holds the 661 pins' layers and rectangles. It
+was made once from 1.0's abstract by ``scripts/pin_table.py`` (``make
+pin-table``), and the pin script places and fixes each pin from it. The
+hand-off read-back (``make handoff-check``) fails when a pin of a delivered
+abstract is missing, moved or on another layer. Release 1.1 had moved 87 west
+pins (81 APB pins, ``pclk``, ``rst_n``, ``presetn`` and three ``scan_out``)
+by up to 19 um within the west edge; release 1.2 puts them back. The slice's
+own pins are inside the block and may move with its layout.
+
+.. list-table:: Signal pins, from 1.0 on
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - position, um
+     - pitch, um
+   * - ``lookup0_*``, ``lookup4_*``
+     - 67 each
+     - north, south
+     - M5
+     - x 109.644 to 122.316
+     - 0.192, a few at 0.096
+   * - ``lookup1_*``, ``lookup5_*``
+     - 67 each
+     - north, south
+     - M5
+     - x 329.868 to 342.348
+     - as above
+   * - ``lookup2_*``, ``lookup6_*``
+     - 67 each
+     - north, south
+     - M5
+     - x 549.900 to 562.572
+     - as above
+   * - ``lookup3_*``, ``lookup7_*``
+     - 67 each
+     - north, south
+     - M5
+     - x 769.932 to 782.604
+     - as above
+   * - ``clk``
+     - 1
+     - west
+     - M4
+     - y 4.908
+     -
+   * - ``apb_*``
+     - 82
+     - west
+     - M4
+     - y 311.244 to 392.844
+     - 0.096 and more
+   * - ``pclk``, ``rst_n``, ``presetn``, ``scan_en``
+     - 4
+     - west
+     - M4
+     - y 312.300, 332.172, 335.244, 392.460
+     -
+   * - ``scan_in``, ``scan_out``
+     - 19 each
+     - west
+     - M4
+     - y 261.132 to 400.908
+     - 0.096 and more
+
+Lookup pins are 0.024 um wide and 0.084 um deep, and west pins 0.084 um deep
+and 0.024 um wide. Each lookup input passes one port buffer of the top and
+goes straight into its slice, and each lookup output comes from a slice
+register through a port buffer. The supply pins are described under
 `Power`_.
 
 Clock
