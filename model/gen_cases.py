@@ -329,6 +329,7 @@ class Scenario:
         self.result_log = []
         self.apb_reset_lines = 5
         self.presetn_until = None
+        self.apb_reset_plan = None
         self.core_reset_plan = None
 
     # Time conversions between the two clocks
@@ -408,6 +409,11 @@ class Scenario:
         def drive(self, line):
             scenario = self.scenario
             scenario.apb_line = line
+            plan = scenario.apb_reset_plan
+            if plan is not None and line == plan[0]:
+                scenario.presetn = 0
+                scenario.presetn_until = plan[0] + plan[1]
+                scenario.apb_reset_plan = None
             if scenario.presetn_until is not None and line >= scenario.presetn_until:
                 scenario.presetn = 1
                 scenario.presetn_until = None
@@ -2172,18 +2178,58 @@ def lookups_in_flight(scenario):
 
 
 def write_into_reset(scenario, address, data, lead):
-    """Writes a register with presetn falling lead pclk lines before the setup
-    line, so that reset state begins at edge accept + 3 - lead: lead 2 puts it
-    on the edge at which the write lands, lead 1 one edge later"""
+    """Writes a register with its setup line lead pclk lines after presetn
+    falls at edge e. Lead 1 is accepted at e + 1 and lands at e + 2, and the
+    reset state at e + 3 clears it. Lead 2 would complete at e + 3, so it waits
+    through the reset, is accepted at the third edge after the release and
+    lands."""
     fall = scenario.apb_line
     scenario.presetn = 0
     scenario.presetn_until = fall + 5
+    apb_reset_values(scenario)
     yield from idle(lead)
     _prdata, _pslverr, accept = yield from write(scenario, address, data)
-    if accept != fall + lead:
+    expected = fall + lead if lead == 1 else scenario_release(scenario, fall) + 3
+    if accept != expected:
         fail(f"{scenario.name}: write {address:#05x} accepted at pclk line {accept}, "
-             f"{accept - fall} lines after presetn fell instead of {lead}")
+             f"{accept - fall} lines after presetn fell instead of {expected - fall}")
+    if lead == 1:
+        apb_reset_values(scenario)
+
+
+def scenario_release(scenario, fall):
+    """The pclk line at which presetn rose after falling at the given line"""
+    levels = [pins[5] for pins, _outputs in scenario.bench.apb_lines]
+    return next(line for line in range(fall + 1, len(levels)) if levels[line])
+
+
+def writes_through_reset(scenario, values, fall_after, length):
+    """Writes the staging registers back to back, with no idle line, while
+    presetn falls fall_after lines after the first setup line and stays low
+    for length lines; returns the number of writes that waited through the
+    reset. No write may be accepted at e + 2, where it would complete at the
+    first edge of reset state: each write accepted before it is cleared by the
+    reset, and each accepted after the release lands."""
+    fall = scenario.apb_line + fall_after
+    scenario.apb_reset_plan = (fall, length)
+    accepts = []
+    for address in STAGING:
+        _prdata, _pslverr, accept = yield from write(scenario, address, values[address])
+        accepts.append((address, accept))
+    release = fall + length
     apb_reset_values(scenario)
+    held = 0
+    for address, accept in accepts:
+        if fall + 2 <= accept < release + 3:
+            fail(f"{scenario.name}: write {address:#05x} accepted at pclk line {accept}, "
+                 f"{accept - fall} lines after presetn fell")
+        if accept >= release + 3:
+            scenario.shadow[address] = values[address] & REGISTER_MASKS.get(address, 0xFFFFFFFF)
+        if accept == release + 3:
+            held += 1
+    if held != 1:
+        fail(f"{scenario.name}: {held} writes accepted first after the APB reset from pclk line {fall}")
+    return fall
 
 
 def accepted_transfers(scenario):
@@ -2289,7 +2335,8 @@ def run_gated_reset(contexts):
             yield from read_all(sc, {}, first)
             previous = values
 
-        # Write a register as presetn falls, with the reset on its landing edge and one edge later
+        # Write a register as presetn falls: lead 1 lands before the reset
+        # state, which clears it, and lead 2 waits through the reset and lands
         for lead, first in ((2, 3), (1, 8)):
             values = staging_values(rng, previous)
             yield from write_all(sc, values)
@@ -2297,7 +2344,19 @@ def run_gated_reset(contexts):
             data = staging_values(rng, values)[address]
             in_flight.append(lookups_in_flight(sc))
             yield from write_into_reset(sc, address, data, lead)
-            yield from read_all(sc, {}, first)
+            yield from read_all(sc, dict(sc.shadow), first)
+            previous = values
+
+        # Write the staging registers back to back through an APB reset alone,
+        # with presetn falling at either phase of a transfer: in the even
+        # cases a transfer completes at e + 1 and the next one's setup is
+        # sampled at e + 2, in the odd ones a write is accepted at e + 1
+        for first, (fall_after, length) in enumerate(((4, 5), (9, 6), (10, 7), (15, 5))):
+            values = staging_values(rng, previous)
+            in_flight.append(lookups_in_flight(sc))
+            fall = yield from writes_through_reset(sc, values, fall_after, length)
+            through_falls.append(fall)
+            yield from read_all(sc, dict(sc.shadow), first)
             previous = values
 
         # Write first after an APB reset alone, then read every register
@@ -2361,7 +2420,13 @@ def run_gated_reset(contexts):
         yield from idle_core(10)
 
     reset_edges = []
+    through_falls = []
     scenario.run(core, apb)
+    lines = scenario.bench.apb_lines
+    setups = [fall for fall in through_falls if lines[fall + 2][0][0] and not lines[fall + 2][0][1]]
+    if len(setups) != 2:
+        fail(f"gated_reset: {len(setups)} back-to-back APB resets with a setup sampled at e + 2, "
+             f"expected 2")
     offered = [sum(valid for valid, _address, _tag in scenario.bench.core_lines[edge][0][0])
                for edge in reset_edges]
     if offered != [lpm.SLICES] * 6:
@@ -2372,6 +2437,7 @@ def run_gated_reset(contexts):
     scenario.figures = {"APB resets with a read first": reads,
                         "APB resets with a write first": writes,
                         "fewest lookups in flight at an APB reset": min(in_flight),
+                        "back-to-back APB resets with a setup sampled at e + 2": len(setups),
                         "core resets with a lookup offered on every pipeline at their first edge": len(offered)}
     return scenario
 

@@ -598,8 +598,9 @@ class Apb:
             self.advance_syncs(rst_n, hold_level)
             return
 
-        # Accept edge: the transfer sees the state before the edge
-        accept = psel and not self.pready
+        # Accept edge: the transfer sees the state before the edge, and is
+        # accepted only when the next edge is out of reset too
+        accept = psel and not self.pready and self.reset_sync[2] == 1
         error = False
         rdata = 0
         if accept:
