@@ -8,6 +8,7 @@ module lpm_reset_pipeline (
   output logic slice_reset_n,
   output logic core_reset_n,
   output logic apb_reset_n,
+  output logic apb_reset_next_n,
   output logic core_reset_seen,
   output logic apb_reset_seen
 );
@@ -49,6 +50,9 @@ module lpm_reset_pipeline (
   always_ff @(posedge pclk) begin
     apb_reset_n <= apb_synced;
   end
+
+  // The value that apb_reset_n takes at the next edge
+  assign apb_reset_next_n = apb_synced;
 
   // Show the core reset to the APB side
   lpm_sync u_core_to_apb (

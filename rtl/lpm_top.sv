@@ -100,6 +100,7 @@ module lpm_top
   logic                              slice_reset_n;
   logic                              core_reset_n;
   logic                              apb_reset_n;
+  logic                              apb_reset_next_n;
   logic                              core_reset_seen;
   logic                              apb_reset_seen;
   logic [SLICES-1:0]                 bank_req_valid;
@@ -134,15 +135,16 @@ module lpm_top
 
   // Resets
   lpm_reset_pipeline u_reset (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .pclk            (pclk),
-    .presetn         (presetn),
-    .slice_reset_n   (slice_reset_n),
-    .core_reset_n    (core_reset_n),
-    .apb_reset_n     (apb_reset_n),
-    .core_reset_seen (core_reset_seen),
-    .apb_reset_seen  (apb_reset_seen)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .slice_reset_n    (slice_reset_n),
+    .core_reset_n     (core_reset_n),
+    .apb_reset_n      (apb_reset_n),
+    .apb_reset_next_n (apb_reset_next_n),
+    .core_reset_seen  (core_reset_seen),
+    .apb_reset_seen   (apb_reset_seen)
   );
 
   // Lookup slices
@@ -568,6 +570,7 @@ module lpm_top
   lpm_update_apb u_update_apb (
     .pclk            (pclk),
     .reset_n         (apb_reset_n),
+    .reset_next_n    (apb_reset_next_n),
     .scan_en         (scan_en),
     .core_reset_seen (core_reset_seen),
     .hold_level      (hold_level),

@@ -5,6 +5,7 @@ module lpm_update_apb
 (
   input  logic                       pclk,
   input  logic                       reset_n,
+  input  logic                       reset_next_n,
   input  logic                       scan_en,
   input  logic                       core_reset_seen,
   input  logic                       hold_level,
@@ -69,8 +70,10 @@ module lpm_update_apb
 
   // Accept a transfer in the setup cycle
   // apb_penable stays unread, because a transfer that waited through an APB
-  // reset is accepted in its access cycle.
-  assign accept = apb_psel && !apb_pready;
+  // reset is accepted in its access cycle. A transfer is accepted only when
+  // the next edge is out of reset too, so that none completes at the edge at
+  // which the registers take their reset state.
+  assign accept = apb_psel && !apb_pready && reset_next_n;
 
   // Decode the address
   assign data_select = apb_paddr[11:5] == 7'd1 && apb_paddr[1:0] == 2'd0;
