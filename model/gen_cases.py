@@ -2184,23 +2184,18 @@ def write_into_reset(scenario, address, data, lead):
     through the reset, is accepted at the third edge after the release and
     lands."""
     fall = scenario.apb_line
+    release = fall + 5
     scenario.presetn = 0
-    scenario.presetn_until = fall + 5
+    scenario.presetn_until = release
     apb_reset_values(scenario)
     yield from idle(lead)
     _prdata, _pslverr, accept = yield from write(scenario, address, data)
-    expected = fall + lead if lead == 1 else scenario_release(scenario, fall) + 3
+    expected = fall + lead if lead == 1 else release + 3
     if accept != expected:
         fail(f"{scenario.name}: write {address:#05x} accepted at pclk line {accept}, "
              f"{accept - fall} lines after presetn fell instead of {expected - fall}")
     if lead == 1:
         apb_reset_values(scenario)
-
-
-def scenario_release(scenario, fall):
-    """The pclk line at which presetn rose after falling at the given line"""
-    levels = [pins[5] for pins, _outputs in scenario.bench.apb_lines]
-    return next(line for line in range(fall + 1, len(levels)) if levels[line])
 
 
 def writes_through_reset(scenario, values, fall_after, length):
