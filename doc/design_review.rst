@@ -73,12 +73,17 @@ Runs are those of :doc:`verification`, and their results are in runs/.
      - Each reset was synchronized only in its own domain, yet reached the
        other. An APB write in the first cycle after ``presetn`` rose completed
        OKAY while its register was still in reset, so it was lost.
-     - Both resets are synchronized in both domains, and ``apb_pready`` stays
-       low until the APB logic is out of reset.
-     - The sign-off crossing check, and runs ``apb_reset`` and
-       ``core_reset`` with an access in the first cycle after each reset.
+     - Both resets are synchronized in both domains, and ``apb_pready`` is
+       low from the cycle before the first edge of APB reset state until
+       the APB logic is out of reset, so that no transfer completes at that
+       edge and a transfer in progress waits through the reset.
+     - The sign-off crossing check, runs ``apb_reset`` and ``core_reset``
+       with an access in the first cycle after each reset, and run
+       ``gated_reset``, whose staging writes run back to back into APB
+       resets.
      - The crossings check and gate-level ``apb_reset`` and ``core_reset`` on
        the final netlists in R1 ``lpm_top`` and R1 ``lpm_top_eco``: pass.
+       ``gated_reset`` on the RTL of both revisions in R7: pass.
    * - DR6
      - medium
      - The core reset asserted asynchronously into nine synchronous

@@ -179,8 +179,10 @@ When requests meet
        and BUSY reads 1 until it has ended; one that it has not yet taken is
        dropped
    * - an APB access during an APB reset
-     - ``apb_pready`` stays low until the APB logic is out of reset, and the
-       transfer then completes normally
+     - ``apb_pready`` is low from the cycle before the first edge of reset
+       state, so no transfer completes at that edge; a transfer in progress
+       waits in its access cycle, is accepted at the third ``pclk`` edge
+       after the release is first sampled and completes normally at the next
    * - a lookup during a core reset
      - ``req_ready`` is low from the cycle before the first edge of reset
        state, so nothing is transferred at that edge or after it; lookups
@@ -196,9 +198,11 @@ reset state, the fifth ``clk`` edge after the fall of ``rst_n`` is first
 sampled, until the fifth ``clk`` edge after the release is first sampled, at
 which ``req_ready`` can load 1 again. The SRAM contents, and so the tables,
 stay as they were. An APB reset alone returns the registers above to their
-reset values and leaves lookups running. The first ``pclk`` edge at which a
-new transfer can be accepted is the third after the release of ``presetn`` is
-first sampled.
+reset values and leaves lookups running. It holds ``apb_pready`` low from the
+cycle before its first edge of reset state, the third ``pclk`` edge after
+the fall of ``presetn`` is first sampled, so no transfer completes at that
+edge or during the reset. The first ``pclk`` edge at which a transfer can be
+accepted is the third after the release of ``presetn`` is first sampled.
 
 The staging registers (LINE_ADDR, TABLE_WORD and DATA0 to DATA7) are clock
 gated. A write to one of them lands at the end of its access cycle, so a read
@@ -221,5 +225,7 @@ reset, and each register returns to its reset value like the others.
      - 0
      - the last value written
 
-A staging write that is accepted at the last edge before an APB reset is
-cleared by the reset. The other registers software can read are not gated.
+A staging write that completes before an APB reset has landed, and the
+reset clears it with the other registers; one still in progress waits
+through the reset and lands after it. The other registers software can read
+are not gated.

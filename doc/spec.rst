@@ -571,7 +571,11 @@ yet granted has not. Command writes while the APB side sees the core reset
 fail with ``apb_pslverr``.
 
 An APB reset alone returns the APB registers to their reset values and leaves
-lookups running. ``apb_pready`` stays low until the APB logic is out of reset.
+lookups running. ``apb_pready`` is low from cycle e+2, so that no transfer
+completes at e+3, the first edge of reset state, and stays low until the APB
+logic is out of reset. A transfer then in progress waits in its access cycle
+and is accepted at edge e'+3, where e' is the first edge that samples
+``presetn`` high.
 The synchronized APB reset clears the core side's request synchronizer, so no
 command appears from a reset. A command that the core side has already taken
 still completes, without setting the interrupt. After an APB reset, BUSY
@@ -582,9 +586,11 @@ APB side
 
 The APB side completes every transfer in two cycles and never inserts wait
 states once it is out of reset. At the ``pclk`` edge that samples
-``apb_psel`` high with ``apb_pready`` low and the APB logic out of reset (the
-accept edge), it registers the read data and the error, applies a write that
-has no error, and raises ``apb_pready`` for the access cycle. A write to a
+``apb_psel`` high with ``apb_pready`` low, the APB logic out of reset and the
+second flop of the ``presetn`` synchronizer high, so that the next edge is
+out of reset too (the accept edge), it registers the read data and the
+error, applies a write that has no error, and raises ``apb_pready`` for the
+access cycle. A write to a
 staging register (DATA0 to DATA7, LINE_ADDR, TABLE_WORD) lands one edge later,
 at the end of the access cycle (see Clock gating). At the next edge
 the transfer completes and ``apb_pready``, ``apb_prdata`` and ``apb_pslverr``

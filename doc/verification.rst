@@ -143,9 +143,15 @@ Runs
        TABLE_WORD) across resets of one domain in mid-traffic. Each register
        is written with a nonzero value and read in the next transfer, and
        after an APB reset alone every register must read 0. Each register is
-       the first access after one of these resets, and the run also resets
-       the APB side on the edge at which a staging write lands and one edge
-       after it. In five more APB resets alone the first access is a write
+       the first access after one of these resets. A write whose setup is
+       sampled at e+1 of an APB reset lands at e+2 and is cleared by the
+       reset; one whose setup is sampled at e+2 waits through the reset and
+       lands after it. In four APB resets the staging registers are written
+       back to back with no idle cycle, two with a setup sampled at e+2 and
+       two with a write accepted at e+1, and every register is read after
+       each: no transfer may complete at e+3, the first edge of reset state,
+       and the generator fails on a model that accepts one at e+2. In five
+       more APB resets alone the first access is a write
        held across the reset's end, to IRQ_ENABLE, LINE_ADDR, TABLE_WORD,
        DATA0 or DATA7, of a value with bit 0 set, and every other staging
        register must still read 0, which shows that no staging strobe leaves
