@@ -881,3 +881,58 @@ macro area of the level. Records of the runs are beside this table.
      - 0
      - 4,361.7 (cells); 95 cells added, 0 moved
      - :doc:`reset_channels`
+   * - B2
+     - 4e2d21c
+     - top
+     - the testbench on the RTL before and after the APB accept mend
+     -
+     -
+     -
+     -
+     -
+     - the RTL before fails ``gated_reset``; all twelve pass after
+     - :doc:`apb_reset_edge`
+   * - T41
+     - 84115bb
+     - top
+     - the APB accept mend around S15; final timing on sign-off's extraction
+     - +6.9
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 65,433 cells placed
+     - :doc:`apb_reset_edge`
+   * - R7 slice (S15)
+     - 4e2d21c
+     - slice
+     - whole sign-off of S15; PASS
+     - +15.4
+     - 0
+     - +13.2
+     - 1
+     - 0
+     - 5,376.8 (cells)
+     - :doc:`apb_reset_edge`
+   * - R7 top (T41)
+     - 4e2d21c
+     - top
+     - whole sign-off of T41; PASS
+     - +7.1
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 4,466.4 (cells)
+     - :doc:`apb_reset_edge`
+   * - R7 ECO (E41)
+     - 4e2d21c
+     - top, ECO
+     - whole sign-off of E41; PASS
+     - +8.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,479.1 (cells); 97 cells added, 0 moved
+     - :doc:`apb_reset_edge`
