@@ -183,11 +183,11 @@ Evidence
      - ECO
      - ECO
      - all twelve runs pass
-   * - whole sign-off of the ECO revision, ``lpm_top_eco`` in R6
+   * - whole sign-off of the ECO revision, ``lpm_top_eco`` in R7
      - ECO
      - ECO
      - pass, 16 of 16 bench items
-   * - whole sign-off of the slice, ``lpm_slice`` in R6; the slice is the
+   * - whole sign-off of the slice, ``lpm_slice`` in R7; the slice is the
        same in both revisions
      - base
      - base

@@ -10,22 +10,22 @@ resets on its west edge, and the chip's clock generator at its southwest
 corner.
 
 Each figure on this page names the run that made it. This page describes
-the current layout, release 1.2 with two faults mended: no lookup is
-transferred at the first edge of a core reset, and the channels between
-slices are 11.976 um wide (runs/reset_channels.rst). Its layouts are S15
-(slice), T40 (top) and E40 (the ECO revision on T40), and R6 is the whole
-sign-off run of each level and revision on them. Figures of release 1.2
-come from its clean rebuild R5 (runs/release12.rst, layouts S14, T38 and
-E38) and W6, the timing run of the south lookup ports on that layout.
-Figures of release 1.1 come from its clean rebuild R2 (runs/rebuild11.rst,
-layouts S10, T27 and E27) and W4 (runs/port_window.rst); figures of release
-1.0 from its layouts S4, T13 and E13, its clean rebuild R1
-(runs/rebuild.rst), W1, F2 (the flat clock report of T13 on sign-off's
-extraction, runs/flat_timing.rst) and N1 (the workload bench on the ECO
-revision). The records of these runs are in runs/. The outline, pin
-positions, constraints at the top's ports and register map are those of
-1.0; the top's supply grid takes two rows of cuts in its M5-to-M8 via
-stacks since 1.2.
+the current layout: release 1.2's design with no lookup transferred at the
+first edge of a core reset, no APB transfer completed at the first edge of
+an APB reset, and 11.976 um channels between slices. Its layouts are S15
+(slice), T41 (top) and E41 (the ECO revision on T41), and R7 is the whole
+sign-off run of each level and revision on them (runs/apb_reset_edge.rst).
+Figures of release 1.2 come from its clean rebuild R5 (runs/release12.rst,
+layouts S14, T38 and E38) and W6, the timing run of the south lookup ports
+on that layout. Figures of release 1.1 come from its clean rebuild R2
+(runs/rebuild11.rst, layouts S10, T27 and E27) and W4
+(runs/port_window.rst); figures of release 1.0 from its layouts S4, T13 and
+E13, its clean rebuild R1 (runs/rebuild.rst), W1, F2 (the flat clock report
+of T13 on sign-off's extraction, runs/flat_timing.rst) and N1 (the workload
+bench on the ECO revision). The records of these runs are in runs/. The
+outline, pin positions, constraints at the top's ports and register map are
+those of 1.0; the top's supply grid takes two rows of cuts in its M5-to-M8
+via stacks since 1.2.
 
 Placement
 ---------
@@ -39,7 +39,7 @@ block's cells reach its edges, so keep your own cells outside the outline.
 The block's signals use M2 to M7 and its supply straps fill most of M8 and
 M9 over the whole outline, so route nothing of the chip across it.
 
-.. list-table:: Slices inside the block (T40)
+.. list-table:: Slices inside the block (T41)
    :header-rows: 1
 
    * - slice
@@ -152,7 +152,7 @@ H-tree reaches the eight slices' clock pins and the branches of the top's
 registers. ``pclk`` has its own small tree at the west end of the spine.
 
 The insertion and skew below are those of the current layout, from the
-flat clock report of run R6 (``make checks`` and ``make eco-checks``, both
+flat clock report of run R7 (``make checks`` and ``make eco-checks``, both
 levels' netlists read flat, the top on sign-off's extraction and each slice
 on its own SPEF), with the 5% derate, early arrivals at 0.95 and late ones
 at 1.05. Release 1.2's figures (R5, on the same extraction) stand beside
@@ -169,48 +169,48 @@ registers on a tap beside it, padded to the slices' mean.
      - ECO, FF
      - 1.2 base, SS / FF (R5)
    * - latest register, against a limit of 650 ps
-     - 643.9 ps
-     - 481.5 ps
-     - 643.9 ps
-     - 481.5 ps
+     - 639.2 ps
+     - 477.7 ps
+     - 639.1 ps
+     - 477.7 ps
      - 633.8 / 478.2 ps
    * - skew across both levels, against 120 ps
-     - 58.2 ps
-     - 39.5 ps
-     - 58.2 ps
-     - 39.5 ps
+     - 53.4 ps
+     - 40.9 ps
+     - 53.4 ps
+     - 40.9 ps
      - 52.7 / 47.6 ps
    * - skew of the top's registers, against 45 ps
-     - 39.4 ps
-     - 28.6 ps
-     - 40.9 ps
-     - 28.6 ps
+     - 39.6 ps
+     - 38.0 ps
+     - 39.6 ps
+     - 38.0 ps
      - 37.5 / 32.1 ps
    * - skew of the slices' clock pins, against 45 ps
-     - 7.0 ps
-     - 6.1 ps
-     - 7.0 ps
-     - 6.1 ps
+     - 6.5 ps
+     - 5.7 ps
+     - 6.4 ps
+     - 5.7 ps
      - 8.6 / 7.7 ps
    * - slices' clock pins, latest
-     - 450.4 ps
-     - 352.9 ps
-     -
-     -
+     - 445.6 ps
+     - 349.1 ps
+     - 445.6 ps
+     - 349.1 ps
      - 448.8 / 351.0 ps
 
 The layout meets the 650 ps insertion limit at both corners and in both
-revisions, with 6.1 ps to spare at SS (1.2: 16.2 ps). The latest registers
-are the slices' (``u_bank.range_rdata[91]`` of slice 1, 193.5 ps below its
-clock pin at 450.4 ps, where the plan gives the slice's tree 185 ps); the
-top's latest is ``u_crossbar.line_data[15]`` at 625.0 ps. Skew at every
+revisions, with 10.8 ps to spare at SS (1.2: 16.2 ps). The latest registers
+are the slices' (``u_bank.range_rdata[91]`` of slice 4, 193.6 ps below its
+clock pin at 445.6 ps, where the plan gives the slice's tree 185 ps); the
+top's latest is ``u_update_core.copy_line[8]`` at 625.4 ps. Skew at every
 level and across both levels is within its limit at both corners. The FF
 figures include the same derate.
 
-In R6's sign-off run of the base revision, the top register nearest the
+In R7's sign-off run of the base revision, the top register nearest the
 mean clock arrival of the top's registers, the port budgets' reference, is
-clocked at 573.0 ps at SS, 477.1 ps at TT and 426.0 ps at FF (1.2: 564.2,
-470.4 and 420.7 ps in R5), and for ``pclk`` at 115.5, 87.6 and 72.6 ps
+clocked at 568.5 ps at SS, 473.6 ps at TT and 423.2 ps at FF (1.2: 564.2,
+470.4 and 420.7 ps in R5), and for ``pclk`` at 108.1, 81.8 and 67.4 ps
 (1.2: 98.7, 75.5 and 63.7 ps). The port budgets below count from
 that reference, so balance your pipelines' registers against it.
 
@@ -226,7 +226,7 @@ from the pin, its setup included. Inputs are timed with a
 ``BUFx4_ASAP7_75t_L`` driving them, outputs with 10 fF of load, with 30 ps of
 setup and 8 ps of hold uncertainty and the 5% derate.
 
-.. list-table:: Functional mode budgets and sign-off slack of R6's base revision (1.2's R5 in brackets)
+.. list-table:: Functional mode budgets and sign-off slack of R7's base revision (1.2's R5 in brackets)
    :header-rows: 1
 
    * - ports
@@ -239,47 +239,47 @@ setup and 8 ps of hold uncertainty and the 5% derate.
      - ``clk``
      - 380, 0 ps
      -
-     - +70.7 ps (+68.1)
-     - +6.4 ps (+7.7)
+     - +69.1 ps (+68.1)
+     - +8.3 ps (+7.7)
    * - lookup outputs, pipelines 0 to 3
      - ``clk``
      -
      - 380, 0 ps
-     - +167.0 ps (+154.9)
-     - +122.8 ps (+109.7)
+     - +167.2 ps (+154.9)
+     - +121.7 ps (+109.7)
    * - lookup inputs, pipelines 4 to 7
      - ``clk``
      - 475, 0 ps
      -
-     - +2.3 ps (+3.3)
-     - +1.6 ps (+3.5)
+     - +7.1 ps (+3.3)
+     - +4.7 ps (+3.5)
    * - lookup outputs, pipelines 4 to 7
      - ``clk``
      -
      - 475, 0 ps
-     - +85.0 ps (+77.3)
-     - +122.8 ps (+109.6)
+     - +84.7 ps (+77.3)
+     - +120.3 ps (+109.6)
    * - APB inputs
      - ``pclk``
      - 5,000, 0 ps
      -
-     - +3,947.5 ps (+3,957.8)
-     - +13.2 ps (+13.7)
+     - +3,925.3 ps (+3,957.8)
+     - +15.9 ps (+13.7)
    * - APB outputs
      - ``pclk``
      -
      - 5,000, 0 ps
-     - +4,716.8 ps (+4,729.4)
-     - +68.0 ps (+70.3)
+     - +4,730.3 ps (+4,729.4)
+     - +68.4 ps (+70.3)
    * - ``scan_in``, ``scan_out``, held in this mode
      - own chain's clock
      - 100, 0 ps
      - 100, 0 ps
-     - +143.3 ps (+185.5)
-     - +8.1 ps (+10.1)
+     - +150.5 ps (+185.5)
+     - +9.3 ps (+10.1)
 
 The figures are the worst slack of each group in the per-endpoint tables of
-R6's ``lpm_top`` run (``timing/func/SS/sta.tsv`` and ``FF/sta.tsv``).
+R7's ``lpm_top`` run (``timing/func/SS/sta.tsv`` and ``FF/sta.tsv``).
 The lookup input slacks end at the direct-table SRAMs' pins, whose timing
 comes from the typical-only SRAM model, so they are estimates. In the shift
 mode both clocks run at 10 ns and every scan port has 5,000 ps outside. The resets have no budget of this kind and are described under
@@ -289,18 +289,18 @@ The minimum delay of 0 means that the block holds its own paths only up to
 the reference register's clock edge. An input must not change before that
 edge at the fast corner. If your launching register's clock arrives earlier
 than the block's reference, its clock-to-output delay and wire must cover
-the difference, because the lookup inputs keep only 1.6 ps (south) and
-6.4 ps (north) of hold slack in R6. An output changes at the earliest 8 ps
+the difference, because the lookup inputs keep only 4.7 ps (south) and
+8.3 ps (north) of hold slack in R7. An output changes at the earliest 8 ps
 plus its hold slack after the reference edge at the fast corner, about
-131 ps for the lookup outputs. Your capturing register's hold time, and any lateness of its clock
+128 ps for the lookup outputs. Your capturing register's hold time, and any lateness of its clock
 against the reference, must fit inside that.
 
 South lookup inputs
 -------------------
 
 The lookup inputs of pipelines 4 to 7 use the whole of the 475 ps budget
-and the 0 ps minimum. R6 signs them off with +2.3 ps of setup
-(``lookup4_req_addr[30]``) and +1.6 ps of hold (``lookup4_req_addr[31]``)
+and the 0 ps minimum. R7 signs them off with +7.1 ps of setup
+(``lookup7_req_valid``) and +4.7 ps of hold (``lookup4_req_addr[30]``)
 (1.2: +3.3 and +3.5 ps in R5; 1.1: +17.9 and +10.3 ps in R2). The setup
 side ends at the SRAMs, so these margins and the windows below are
 estimates on the typical-only SRAM model. Meet both bounds as stated at
@@ -316,37 +316,37 @@ an input. The narrowest input of each south slice:
 
    * - slice
      - input
-     - setup, SS (R6)
-     - hold, FF (R6)
-     - window, R6 sign-off
+     - setup, SS (R7)
+     - hold, FF (R7)
+     - window, R7 sign-off
      - window, 1.2 (R5 sign-off)
      - window, 1.1 (R2 sign-off)
    * - 4
-     - ``addr[30]``
-     - +2.3
-     - +8.6
-     - 10.9
+     - ``addr[31]``
+     - +8.0
+     - +5.6
+     - 13.6
      - 18.1
      - 41.7
    * - 5
-     - ``addr[30]``
-     - +2.9
-     - +7.9
-     - 10.8
+     - ``addr[31]``
+     - +9.9
+     - +5.6
+     - 15.4
      - 9.8
      - 42.2
    * - 6
-     - ``valid``
-     - +4.3
-     - +14.6
-     - 18.9
+     - ``addr[30]``
+     - +9.3
+     - +8.6
+     - 17.9
      - 23.3
      - 41.8
    * - 7
      - ``addr[30]``
-     - +14.7
-     - +4.8
-     - 19.5
+     - +7.9
+     - +10.3
+     - 18.2
      - 17.9
      - 41.8
 
@@ -356,17 +356,15 @@ the slices' table SRAMs are clocked 11 to 30 ps after the top's reference,
 where in 1.1 they came before it, and the hold buffers that make up for it
 at FF cost setup at SS (runs/release12.rst, W5 and W6). The port ECO on the
 routed top buffers a south input for hold only while its setup at SS stays
-above 7 ps, or above 2 ps where its hold is under 2 ps; R6's
-``lookup4_req_addr[31]`` was left at +3.4 ps of hold by that rule and signs
-off with +1.6 ps.
+above 7 ps, or above 2 ps where its hold is under 2 ps.
 Three things set the window (run W1). The top's port buffer stands on both
 the setup and the hold path, and its slow delay exceeds its fast one. The
 check takes the reference register's clock late and the capturing SRAM's
 or register's clock early at the slow corner, and the reverse at the fast
 one. Inside the slice, hold buffers on the port-to-SRAM branch meet the
 SRAM's 50 ps hold at the fast corner and take about twice as long at the
-slow one. The north lookup inputs have 380 ps outside and keep 70.7 ps of
-setup, and 6.4 ps of hold. Laid out anew, the slice and top have moved
+slow one. The north lookup inputs have 380 ps outside and keep 69.1 ps of
+setup, and 8.3 ps of hold. Laid out anew, the slice and top have moved
 these windows by 10 to 30 ps (trial T15 and run W4, runs/port_window.rst),
 so any new layout of either level has its lookup windows checked again
 before sign-off.
@@ -382,8 +380,8 @@ while either reset is low. Outside resets either clock may stop; transfers
 and commands then wait for it. A shorter pulse can be seen by one domain and
 missed by the other. Drive each reset from a glitch-free source. The wire
 from each reset pin to its first synchronizer stages is bounded to one core
-period (952 ps), with no hold check, and R6 meets it with +894.2 ps
-(``rst_n``) and +886.0 ps (``presetn``) at SS (1.2: +887.0 and +879.4 ps in
+period (952 ps), with no hold check, and R7 meets it with +888.7 ps
+(``rst_n``) and +884.7 ps (``presetn``) at SS (1.2: +887.0 and +879.4 ps in
 R5).
 
 .. list-table:: What each reset does alone
@@ -407,8 +405,10 @@ R5).
        release is first sampled.
    * - ``presetn`` low
      - Lookups continue.
-     - The APB registers return to their reset values and ``apb_pready``
-       stays low. A command that the core side had already taken still
+     - ``apb_pready`` falls at the second ``pclk`` edge after the first
+       edge e that samples the reset, so that no transfer completes at e+3,
+       the first edge of reset state, and stays low. The APB registers
+       return to their reset values. A command that the core side had already taken still
        completes, without DONE, and BUSY reads 1 until it ends; one that it
        had not yet taken is dropped. No new command can appear from the
        reset.
@@ -428,7 +428,8 @@ The update engine's registers sit behind a 32-bit APB port on ``pclk``
 cycles for every transfer and never inserts a wait state.
 
 The block accepts a transfer at the first ``pclk`` edge that samples
-``apb_psel`` high while ``apb_pready`` is low. ``apb_penable`` is not read.
+``apb_psel`` high while ``apb_pready`` is low and the next edge is out of
+reset. ``apb_penable`` is not read.
 The address, direction and write data are therefore taken in the setup
 cycle, where APB requires them to be valid already. ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are registers that are high or valid in
@@ -438,10 +439,12 @@ and IRQ_ENABLE.DONE, and stays high until software clears DONE.
 
 Because the enable is not read, the block does not check the protocol. A
 master that holds ``apb_psel`` high after a transfer completes starts a new
-transfer at the next edge. During an APB reset ``apb_pready`` stays low, so
-a transfer that arrives then waits in its access cycle. It is accepted at
-the third ``pclk`` edge after the release is first sampled and completes at
-the next. Your APB fabric must allow that wait without a timeout.
+transfer at the next edge. From the cycle before an APB reset's first
+edge of reset state until the reset ends ``apb_pready`` stays low, so no
+transfer completes at that edge, and a transfer in progress or arriving then
+waits in its access cycle. It is accepted at the third ``pclk`` edge after
+the release is first sampled and completes at the next, and its write
+lands. Your APB fabric must allow that wait without a timeout.
 
 Power
 -----
@@ -454,7 +457,7 @@ M6 supply straps, and M5, M2 and M1 reach the cells. The hand-off LEF gives
 the M8 straps as supply pins too, and covers M1 to M7 with obstructions.
 
 The drop figures assume the bumps that ``scripts/bumps.py`` placed over the
-T13 layout, which R2's, R5's and R6's runs read too (``signoff/lpm_top_power.toml``). VDD and VSS bumps each repeat
+T13 layout, which R2's, R5's and R7's runs read too (``signoff/lpm_top_power.toml``). VDD and VSS bumps each repeat
 every 50 um. Their rows alternate every 25 um, and each bump is a 16 um pad
 that feeds the M9 straps under it at points 2 um apart. Over the block that
 is 234 VDD bumps at x = 11.375 + 50i, y = 18.52 + 50j um and 234 VSS bumps
@@ -464,7 +467,7 @@ package and bump resistance are not included. If your bump map differs,
 write the sources again and run the sign-off drop check before you rely on
 the figures.
 
-.. list-table:: Static IR drop against its shares of 3%, R6 (release 1.2's R5 in brackets)
+.. list-table:: Static IR drop against its shares of 3%, R7 (release 1.2's R5 in brackets)
    :header-rows: 1
 
    * - level
@@ -476,12 +479,12 @@ the figures.
      - 1.0%
      - 0.40% (0.34%)
      - 0.39% (0.36%)
-     - R6 ``lpm_slice`` (1.2: R5)
+     - R7 ``lpm_slice`` (1.2: R5)
    * - top, each slice as its own run's power
      - 2.0%
      - 0.88% (0.88%)
      - 0.91%, 6.39 mV (0.91%)
-     - R6 ``lpm_top`` (1.2: R5)
+     - R7 ``lpm_top`` (1.2: R5)
    * - both levels, added
      - 3.0%
      - 1.28% (1.22%)
@@ -490,9 +493,9 @@ the figures.
 
 Every power and drop figure here is an estimate, because the SRAMs have
 only a typical model. Sign-off's power check, run on the workload at TT,
-gives 949.4 mW for the block in R6 (``lpm_top``; 1.2: 947.7 mW in R5,
+gives 949.4 mW for the block in R7 (``lpm_top``; 1.2: 947.7 mW in R5,
 1.1: 949.0 mW in R2, 1.0: 1,000.5 mW in T13), of which each slice takes
-117.2 mW (R6 ``lpm_slice``; 1.2: 117.0 mW) and the top's own cells 11.6 mW
+117.2 mW (R7 ``lpm_slice``; 1.2: 117.0 mW) and the top's own cells 11.7 mW
 (1.2: 11.6 mW). The twenty SRAMs of a slice take 109.2 mW of its 117.2 mW,
 5.46 mW each on average, as in 1.0 and 1.1. That is the 2.5 mW that the slice's limits set for every macro
 plus 2.96 mW from the SRAM model at the workload's activity. The 160 SRAMs
@@ -504,26 +507,26 @@ supply straps.
 Physical checks
 ---------------
 
-R6's whole sign-off runs passed DRC and LVS on the slice and on both
+R7's whole sign-off runs passed DRC and LVS on the slice and on both
 revisions of the top. The DRC deck checks a random draw of windows: the
 default draw covered 1,206 of the top's 6,030 windows, so about four fifths
 of the block were not checked by it. It found no violation in the judged
-rules, and 525,534 markers in the base revision (528,427 in the ECO
+rules, and 523,217 markers in the base revision (524,996 in the ECO
 revision) in rules that stock ASAP7 blocks also break, which sign-off does
 not judge. Your chip-level DRC will report those markers too. The slice's
-run checked 110 of its 546 windows, with 45,197 such markers. No second
-draw with another seed was made on R6's layouts (1.1's second draw, run
-D3, found no violation in the judged rules). The rest of the die has not
-been through the deck; run your chip-level DRC on all of it.
+run checked 110 of its 546 windows, with 45,197 such markers. No second draw with another seed was made on
+R7's layouts (1.1's second draw, run D3, found no violation in the judged
+rules). The rest of the die has not been through the deck; run your chip-level DRC
+on all of it.
 
 Revisions
 ---------
 
 Both revisions ship. They have the same outline, pins, slices, placement,
 clock tree, constraints and register map, and sign-off's frozen check on
-the ECO revision (R6) confirms that the ports, pins, pin order, outline,
-placement and clock tree of the base are kept. The ECO revision adds 95
-cells to the top and moves none (E40; 90 in 1.2's E38).
+the ECO revision (R7) confirms that the ports, pins, pin order, outline,
+placement and clock tree of the base are kept. The ECO revision adds 97
+cells to the top and moves none (E41; 90 in 1.2's E38).
 
 The ECO revision changes one rule at the ports. In the base revision a line
 write takes its bank only in a cycle in which no pipeline requests it, so
@@ -550,21 +553,21 @@ finds no free cycle in its first 16. In the workload it is nothing:
      - 12
      - 12
    * - run
-     - R6 ``lpm_top``
-     - R6 ``lpm_top_eco``
+     - R7 ``lpm_top``
+     - R7 ``lpm_top_eco``
 
 No line write in the workload waits 16 cycles, which is why both revisions
 give the same figures. The ECO revision's ``hot_bank`` run, which hammers
-each bank in turn while writing its lines, passed in R6's ``lpm_top_eco``
+each bank in turn while writing its lines, passed in R7's ``lpm_top_eco``
 run, as it did in 1.0's run N1.
 
-Both revisions of the current layout are signed off. R6 (runs/reset_channels.rst)
+Both revisions of the current layout are signed off. R7 (runs/apb_reset_edge.rst)
 gave SIGNOFF PASS at ``lpm_slice``, ``lpm_top`` and ``lpm_top_eco`` on S15,
-T40 and E40. The ECO revision signs off with +2.1 ps of setup and +2.0 ps
-of hold, a static drop of 0.91%, an estimate, and 95 cells added and none
+T41 and E41. The ECO revision signs off with +8.7 ps of setup and +5.1 ps
+of hold, a static drop of 0.91%, an estimate, and 97 cells added and none
 moved against a limit of 300. On sign-off's extraction its clock reaches
-the latest register at 643.9 ps (slow) and 481.5 ps (fast), with 58.2 ps of
-skew across both levels (R6's own checks).
+the latest register at 639.1 ps (slow) and 477.7 ps (fast), with 53.4 ps of
+skew across both levels (R7's own checks).
 
 You select a revision by the files that you take:
 
