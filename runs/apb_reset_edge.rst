@@ -223,3 +223,32 @@ Hand-off H7
 from R7's build, and ``make handoff-check`` read them back: 3 sets passed,
 each top abstract with all 661 signal pins where ``flow/lpm_top/pin_table.csv``
 puts them.
+
+DRC draw D4
+-----------
+
+Run D4 is a second draw with ``--seed 2`` on T41, ``make drc-draw-lpm_top
+DRC_SEED=2 DRC_THREADS=7``, from 08:26 to 09:55 beside R7's ECO revision
+run; it writes ``build/signoff/lpm_top-drc-seed2`` and its log in
+``build/signoff-logs/``. Its verdict lines::
+
+  PASS  drc          3 of 3 items passed, 5307 s
+  SIGNOFF PARTIAL lpm_top (not signed off): 1 passed; not run: lock, ...
+
+It checked 1,206 windows with no violation in the judged rules and 518,590
+markers in 16 unjudged stock rules. ``scripts/drc_windows.py``, run with
+``$PYTHON_EXE`` on the folders of R7's default draw and D4, gives::
+
+  drc_windows: first draw 1206, second draw 1206, in both 387, together 2025 windows
+
+so 2,025 of T41's 6,030 windows, 34% of the die, have been through the
+deck, and the rest have not.
+
+CI suite
+--------
+
+``.ci/run`` on a clean clone of 30f79e7 in ``/var/cache``, with an empty
+home folder and its own empty build folder, passed its self-test and all 24
+steps in 25.6 minutes of wall time, beside D4 and an ECO revision draw; its
+top's final netlist is the same file as T41's (equal md5 sums), and its
+final timing reads the same +6.94 and +4.30 ps.
