@@ -514,9 +514,10 @@ of the block were not checked by it. It found no violation in the judged
 rules, and 523,217 markers in the base revision (524,996 in the ECO
 revision) in rules that stock ASAP7 blocks also break, which sign-off does
 not judge. Your chip-level DRC will report those markers too. The slice's
-run checked 110 of its 546 windows, with 45,197 such markers. A second draw with another seed on the base
-revision (run D4) checked 1,206 more windows, 2,025 of the 6,030 with the
-first, and found no violation in the judged rules either. The rest of the die has not been through the deck; run your chip-level DRC
+run checked 110 of its 546 windows, with 45,197 such markers. A second draw with another seed on each
+revision (run D4) brought the windows checked to 2,025 (base) and 2,028
+(ECO) of the 6,030, and found no violation in the judged rules either. The
+rest of the die has not been through the deck; run your chip-level DRC
 on all of it.
 
 Revisions

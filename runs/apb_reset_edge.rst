@@ -224,25 +224,31 @@ from R7's build, and ``make handoff-check`` read them back: 3 sets passed,
 each top abstract with all 661 signal pins where ``flow/lpm_top/pin_table.csv``
 puts them.
 
-DRC draw D4
------------
+DRC draws D4
+------------
 
-Run D4 is a second draw with ``--seed 2`` on T41, ``make drc-draw-lpm_top
-DRC_SEED=2 DRC_THREADS=7``, from 08:26 to 09:55 beside R7's ECO revision
-run; it writes ``build/signoff/lpm_top-drc-seed2`` and its log in
-``build/signoff-logs/``. Its verdict lines::
+Run D4 is a second draw with ``--seed 2`` on each revision: ``make
+drc-draw-lpm_top DRC_SEED=2 DRC_THREADS=7`` on T41, from 08:26 to 09:55
+beside R7's ECO revision run, and ``make drc-draw-lpm_top_eco DRC_SEED=2
+DRC_THREADS=8`` on E41, from 09:34 to 10:56. Each writes its own folder,
+``build/signoff/lpm_top-drc-seed2`` and ``lpm_top_eco-drc-seed2``, and its
+log in ``build/signoff-logs/``. The verdict lines::
 
   PASS  drc          3 of 3 items passed, 5307 s
   SIGNOFF PARTIAL lpm_top (not signed off): 1 passed; not run: lock, ...
+  PASS  drc          3 of 3 items passed, 4945 s
+  SIGNOFF PARTIAL lpm_top_eco (not signed off): 1 passed; not run: lock, ...
 
-It checked 1,206 windows with no violation in the judged rules and 518,590
-markers in 16 unjudged stock rules. ``scripts/drc_windows.py``, run with
-``$PYTHON_EXE`` on the folders of R7's default draw and D4, gives::
+Each checked 1,206 windows with no violation in the judged rules, and
+518,590 (base) and 519,017 (ECO) markers in 16 unjudged stock rules.
+``scripts/drc_windows.py``, run with ``$PYTHON_EXE`` on the folders of R7's
+default draw and D4 of each revision, gives::
 
   drc_windows: first draw 1206, second draw 1206, in both 387, together 2025 windows
+  drc_windows: first draw 1206, second draw 1206, in both 384, together 2028 windows
 
-so 2,025 of T41's 6,030 windows, 34% of the die, have been through the
-deck, and the rest have not.
+so 2,025 (base) and 2,028 (ECO) of the 6,030 windows, 34% of the die, have
+been through the deck, and the rest have not.
 
 CI suite
 --------
