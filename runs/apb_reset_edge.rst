@@ -255,6 +255,6 @@ CI suite
 
 ``.ci/run`` on a clean clone of 30f79e7 in ``/var/cache``, with an empty
 home folder and its own empty build folder, passed its self-test and all 24
-steps in 25.6 minutes of wall time, beside D4 and an ECO revision draw; its
+steps in 25.6 minutes of wall time, beside both draws of D4; its
 top's final netlist is the same file as T41's (equal md5 sums), and its
 final timing reads the same +6.94 and +4.30 ps.
